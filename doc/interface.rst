@@ -30,10 +30,11 @@ Clocks and resets
    * - ``scan_en``
      - in
      - 1 in scan shift mode, 0 in functional mode
-   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+   * - ``scan_in[43:0]``, ``scan_out[43:0]``
      - in, out
-     - twelve scan chains of the top level (the partitions' chains are stitched into them). ``scan_out``
-       reads 0 until the chains are stitched after synthesis.
+     - 44 scan chains. Bits 4b+c (b = 0 to 7, c = 0 to 3) are chain c of partition ``u_bank<b>``, passed
+       straight through, and bits 32 to 43 are the top level's own twelve chains. ``scan_out`` reads 0
+       until the chains are stitched after synthesis.
 
 Both resets are synchronous. ``rst_n`` must be held low for at least 4 rising edges of ``clk``, and
 ``axi_aresetn`` for at least 2 rising edges of ``clk_ctl``. A rising edge at which a reset input is
