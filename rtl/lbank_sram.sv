@@ -1,0 +1,78 @@
+// Line buffer of one bank: four 64x256 SRAMs, SRAM q holding bytes 32q to 32q+31 of each line
+module lbank_sram (
+  input  logic          clk,
+  input  logic          scan_en,
+
+  input  logic          write_valid,
+  input  logic          write_beat,
+  input  logic [5:0]    write_slot,
+  input  logic [511:0]  write_data,
+
+  input  logic          read_valid,
+  input  logic [3:0]    read_ram,
+  input  logic [5:0]    read_slot,
+
+  output logic [1023:0] line
+);
+
+  logic [3:0]   write_ram;
+  logic [3:0]   enable;
+  logic [5:0]   address     [4];
+  logic [255:0] write_half  [4];
+  logic [255:0] read_data   [4];
+
+  // beat 0 fills SRAMs 0 and 1, beat 1 fills SRAMs 2 and 3
+  assign write_ram = write_valid ? (write_beat ? 4'b1100 : 4'b0011) : 4'b0000;
+
+  for (genvar q = 0; q < 4; q++) begin : g_ram
+    // The read term stays one gate from the grant pins. The enable is forced off in shift mode, which
+    // also blocks the write because the macro ignores we_in while ce_in is low.
+    assign enable[q]     = ~scan_en & (write_ram[q] | (read_valid & read_ram[q]));
+    assign address[q]    = write_ram[q] ? write_slot : read_slot;
+    assign write_half[q] = write_data[256*(q%2) +: 256];
+    assign line[256*q +: 256] = read_data[q];
+  end
+
+  fakeram7_64x256 u_ram0 (
+    .clk     (clk),
+    .ce_in   (enable[0]),
+    .we_in   (write_ram[0]),
+    .addr_in (address[0]),
+    .wd_in   (write_half[0]),
+    .rd_out  (read_data[0])
+  );
+
+  fakeram7_64x256 u_ram1 (
+    .clk     (clk),
+    .ce_in   (enable[1]),
+    .we_in   (write_ram[1]),
+    .addr_in (address[1]),
+    .wd_in   (write_half[1]),
+    .rd_out  (read_data[1])
+  );
+
+  fakeram7_64x256 u_ram2 (
+    .clk     (clk),
+    .ce_in   (enable[2]),
+    .we_in   (write_ram[2]),
+    .addr_in (address[2]),
+    .wd_in   (write_half[2]),
+    .rd_out  (read_data[2])
+  );
+
+  fakeram7_64x256 u_ram3 (
+    .clk     (clk),
+    .ce_in   (enable[3]),
+    .we_in   (write_ram[3]),
+    .addr_in (address[3]),
+    .wd_in   (write_half[3]),
+    .rd_out  (read_data[3])
+  );
+
+  // The arbiter keeps reads off an SRAM while a fill writes it.
+  for (genvar q = 0; q < 4; q++) begin : g_check
+    read_while_written: assert property (@(posedge clk) disable iff (scan_en)
+      !(write_ram[q] && read_valid && read_ram[q]));
+  end
+
+endmodule
