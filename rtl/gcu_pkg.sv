@@ -1,0 +1,10 @@
+// Shared sizes for the gcu block
+package gcu_pkg;
+  localparam int RQ_DEPTH    = 12;
+  localparam int RQ_IDX_W    = $clog2(RQ_DEPTH);
+  localparam int NBANK       = 8;
+  localparam int NLANE       = 8;
+  localparam int RET_CREDITS = 6;
+  localparam int TOP_CHAINS  = 12;
+  localparam int BANK_CHAINS = 4;
+endpackage
