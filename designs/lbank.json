@@ -28,16 +28,27 @@
   "bench": {
     "top": "lbank_tb",
     "files": [
+      "tb/lbank_ref_pkg.sv",
+      "tb/lbank_stimulus_pkg.sv",
       "tb/lbank_tb.sv"
     ],
     "inc": [],
     "seconds": 10,
     "plusargs": [
-      "+test=basic"
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2 +slots=6",
+      "+test=fill_grant +seed=3",
+      "+test=idle +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset +seed=6 +slots=10",
+      "+test=scan +seed=7",
+      "+test=stress +seed=8",
+      "+test=traffic +seed=9 +slots=2",
+      "+test=idle +seed=10 +slots=16"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/lbank_tb.sv",
+  "model": "tb/lbank_ref_pkg.sv",
   "macros": [
     "fakeram7_64x256"
   ],
