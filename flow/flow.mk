@@ -1,0 +1,126 @@
+# Physical flow: technology set-up, pins, the lbank partition and the top
+# Included from the project's Makefile; runs from the project's root.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+SETUP_DIR := build/setup
+FLOW_BUILD := build/flow
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
+	SETUP_DIR=$(abspath $(SETUP_DIR)) DONT_USE_CELLS="$$(cat $(SETUP_DIR)/dont_use.txt)"
+LBANK_WORK ?= $(FLOW_BUILD)/lbank
+LBANK = $(ORFS) DESIGN_CONFIG=$(abspath flow/lbank/config.mk) WORK_HOME=$(abspath $(LBANK_WORK))
+LBANK_RESULTS = $(LBANK_WORK)/results/asap7/lbank/base
+LBANK_REPORTS = $(LBANK_WORK)/reports/asap7/lbank/base
+OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
+
+.PHONY: setup pins pins-check \
+	lbank-synth lbank-floorplan lbank-place lbank-cts lbank-grt lbank-route lbank-final lbank-clean \
+	lbank-check lbank-abstract gcu-synth gcu-floorplan gcu-place gcu-cts gcu-grt gcu-route gcu-final ci-flow
+
+# Technology set-up
+setup: $(SETUP_DIR)/setup.mk
+
+$(SETUP_DIR)/setup.mk: flow/setup/techsetup.tcl flow/setup/calibration.tcl $(wildcard signoff/*.limits.toml)
+	mkdir -p $(SETUP_DIR)
+	SETUP_DIR=$(SETUP_DIR) openroad -no_init -no_splash -exit flow/setup/techsetup.tcl > $(SETUP_DIR)/techsetup.log 2>&1 \
+		|| { tail -20 $(SETUP_DIR)/techsetup.log; exit 1; }
+	@echo "setup: $(SETUP_DIR) written, record in $(SETUP_DIR)/setup.rpt"
+
+# Pins and partition budgets, from the pin tables
+pins: constraints/lbank_budget.sdc constraints/gcu_budget.sdc
+
+constraints/%_budget.sdc: pins/%.pins scripts/flow/pins.tcl
+	tclsh scripts/flow/pins.tcl budget $< $@
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PORTLIST = yosys -q -p "read_liberty -lib $(KIT_LIB)/fakeram7_64x256.lib; \
+	read_liberty -lib $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	read_slang -D SYNTHESIS --ignore-assertions --top $(1) $(2); tee -q -o $(3) portlist $(1)"
+
+# Port check of each table against its RTL, elaborated by Yosys, and of each committed budget
+# file against its table
+pins-check:
+	mkdir -p $(FLOW_BUILD)/pins
+	for level in lbank gcu; do \
+		tclsh scripts/flow/pins.tcl budget pins/$$level.pins $(FLOW_BUILD)/pins/$${level}_budget.sdc; \
+		cmp $(FLOW_BUILD)/pins/$${level}_budget.sdc constraints/$${level}_budget.sdc \
+			|| { echo "constraints/$${level}_budget.sdc is older than pins/$$level.pins: make pins" >&2; exit 1; }; \
+	done
+	$(call PORTLIST,lbank,rtl/gcu_pkg.sv rtl/gcu_clock_gate.sv rtl/gcu_secded.sv rtl/lbank*.sv,$(FLOW_BUILD)/pins/lbank.ports)
+	tclsh scripts/flow/pins.tcl check pins/lbank.pins $(FLOW_BUILD)/pins/lbank.ports lbank
+	$(call PORTLIST,gcu,rtl/gcu_pkg.sv $(filter-out rtl/gcu_pkg.sv,$(wildcard rtl/*.sv)),$(FLOW_BUILD)/pins/gcu.ports)
+	tclsh scripts/flow/pins.tcl check pins/gcu.pins $(FLOW_BUILD)/pins/gcu.ports gcu
+
+# lbank partition
+# Each stage keeps its database (ORFS's numbered .odb files), so a stage can be run again alone.
+lbank-synth: setup constraints/lbank_budget.sdc
+	$(LBANK) synth
+
+lbank-floorplan: lbank-synth
+	$(LBANK) floorplan
+
+lbank-place: lbank-floorplan
+	$(LBANK) place
+
+lbank-cts: lbank-place
+	$(LBANK) cts
+
+lbank-grt: lbank-cts
+	$(LBANK) grt
+
+lbank-route: lbank-grt
+	$(LBANK) route
+
+lbank-final: lbank-route
+	$(LBANK) finish
+
+lbank-clean:
+	rm -rf $(LBANK_WORK)
+
+# Floorplan and scan targets on the latest lbank database
+LBANK_LATEST = $$(ls -t $(LBANK_RESULTS)/[2-6]_*.odb | head -1)
+CHECK_FLOORPLAN = CHECK_CONFIG=flow/lbank/config.mk CHECK_PINS=pins/lbank.pins CHECK_LIMITS=signoff/lbank.limits.toml \
+	$(OPENROAD_CHECK) scripts/flow/check_floorplan.tcl
+
+lbank-check:
+	CHECK_ODB=$(LBANK_LATEST) $(CHECK_FLOORPLAN)
+
+# Partition views for the top: one LEF, and one Liberty per corner, each corner in a session of its own
+# so that the fast view does not take the slow clock-to-output. LBANK_ABSTRACT_SOURCE=4_cts gives early
+# views from the clock tree.
+LBANK_ABSTRACT_SOURCE ?= 6_final
+
+lbank-abstract:
+	for corner in slow fast; do \
+		$(LBANK) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(LBANK_ABSTRACT_SOURCE) || exit 1; \
+	done
+
+# Top level
+# flow/gcu/gcu.mk holds the top's flow under top-*; these names lead there.
+gcu-synth: top-synth
+gcu-floorplan: top-floorplan
+gcu-place: top-place
+gcu-cts: top-cts
+gcu-grt: top-grt
+gcu-route: top-route
+gcu-final: top-final
+
+# CI: the partition through global and detailed placement, then the flow's own gates in both modes
+# The grid check needs legal rows, so the gates read the detailed placement.
+CHECK_FLOW = SETUP_DIR=$(SETUP_DIR) $(OPENROAD_CHECK) scripts/flow/check_flow.tcl
+
+# CI builds in a folder of its own, so that it never meets a working run.
+ci-flow: LBANK_WORK = $(FLOW_BUILD)/ci
+ci-flow: setup constraints/lbank_budget.sdc
+	$(LBANK) do-yosys-canonicalize do-yosys do-1_synth
+	$(LBANK) do-floorplan
+	$(LBANK) do-place
+	for mode in func shift; do \
+		CHECK_ODB=$(LBANK_RESULTS)/3_place.odb CHECK_SDC=constraints/lbank_$$mode.sdc $(CHECK_FLOW) \
+			> $(LBANK_REPORTS)/check_flow_$$mode.log 2>&1 || { grep CHECK $(LBANK_REPORTS)/check_flow_$$mode.log; exit 1; }; \
+		grep CHECK $(LBANK_REPORTS)/check_flow_$$mode.log; \
+	done
+	CHECK_ODB=$(LBANK_RESULTS)/3_place.odb $(CHECK_FLOORPLAN) > $(LBANK_REPORTS)/check_floorplan.log 2>&1 \
+		|| { grep FLOORPLAN $(LBANK_REPORTS)/check_floorplan.log; exit 1; }
+	grep FLOORPLAN $(LBANK_REPORTS)/check_floorplan.log

@@ -1,0 +1,93 @@
+# lbank partition, ORFS settings by stage
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+KIT := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = lbank
+export DESIGN_NICKNAME = lbank
+export PLATFORM = asap7
+
+export SETUP_DIR ?= $(PROJECT_ROOT)/build/setup
+include $(SETUP_DIR)/setup.mk
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+export FLOW_LBANK = $(PROJECT_ROOT)/flow/lbank
+export PIN_TABLE = $(PROJECT_ROOT)/pins/lbank.pins
+export PINS_TCL = $(PROJECT_ROOT)/scripts/flow/pins.tcl
+export PROJECT_ROOT
+
+# Sources
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+	gcu_pkg.sv gcu_clock_gate.sv gcu_secded.sv \
+	lbank_fill.sv lbank_sram.sv lbank_payload.sv lbank_grant.sv lbank_select.sv lbank_output.sv lbank.sv)
+export SYNTH_HDL_FRONTEND = slang
+
+# SDC_FILE is gone from the environment after synthesis, so the hooks read the mode's SDC by this name.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lbank_func.sdc
+export LBANK_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram7_64x256.lib
+
+# Corners
+# The flow repairs at the slow and the fast corner. Sign-off's SS and FF are these libraries.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc.tcl
+
+# Synthesis
+# The stock adder map and ABC's own pass in synth give slow logic at this size on ASAP7.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+LBANK_PERIOD_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' $(SDC_FILE) | head -1)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(LBANK_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_SYNTH_PS)" | bc)
+
+# Floorplan
+# The core is sized from the synthesized netlist in floorplan.tcl.
+export LBANK_UTILIZATION = 0.53
+export LBANK_AREA_GROWTH = 1.12
+export LBANK_BAND_UM = 14.0
+export LBANK_CORE_MARGIN_UM = 1.08
+export LBANK_MACRO_HALO_UM = 1.0
+export PRE_FLOORPLAN_TCL = $(FLOW_LBANK)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_LBANK)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LBANK)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LBANK)/macros.tcl
+export MACRO_PLACE_HALO = $(LBANK_MACRO_HALO_UM) $(LBANK_MACRO_HALO_UM)
+export MACRO_ROWS_HALO_X = $(LBANK_MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y = $(LBANK_MACRO_HALO_UM)
+export TAPCELL_TCL = $(FLOW_LBANK)/tapcell.tcl
+export PDN_TCL = $(FLOW_LBANK)/pdn.tcl
+
+# Placement
+# Hold repair after the tree adds a buffer to nearly every input path, all in the band along the spine
+# edge, so global placement leaves room there.
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_LBANK)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LBANK)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LBANK)/place_repair.tcl
+
+# Clock tree
+export CTS_BUF_LIST = $(SETUP_CLOCK_BUFFERS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(FLOW_LBANK)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_LBANK)/cts_post.tcl
+
+# Routing
+# The partition routes on M1 to M6; M7 and above stay free for the top.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LBANK)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LBANK)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_LBANK)/route_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_LBANK)/route_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_LBANK)/final_post.tcl
+
+export SKIP_REPORT_METRICS = 0

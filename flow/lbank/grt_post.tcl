@@ -1,0 +1,4 @@
+# Endpoints at global route, and supplies of the cells that repair added
+source $::env(FLOW_COMMON)/margins.tcl
+margin::record grt
+global_connect

@@ -1,0 +1,35 @@
+# SRAMs in two stacks of two on the side edges, pin edges facing the central column
+# Fill beat 0 writes SRAMs 0 and 1 and beat 1 writes SRAMs 2 and 3 from the same halves of the fill
+# register, so SRAMs 0 and 2 share fill_data[255:0] and stack in the west, SRAMs 1 and 3 in the east.
+# The kit's pins are on the west edge of the macro: the west stack is mirrored (MY) to face east.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend srams $inst }
+}
+if {[llength $srams] != 4} { error "macros: expected four fakeram7_64x256, found [llength $srams]" }
+
+proc sram_by_index {srams index} {
+    foreach inst $srams {
+        if {[regexp "u_ram$index\$" [$inst getName]]} { return $inst }
+    }
+    error "macros: no SRAM instance ending in u_ram$index"
+}
+
+set width [[[lindex $srams 0] getMaster] getWidth]
+set height [[[lindex $srams 0] getMaster] getHeight]
+set placements [list \
+    0 [list [$core xMin]            [expr {[$core yMin] + $height}] MY] \
+    2 [list [$core xMin]            [$core yMin]                    MY] \
+    1 [list [expr {[$core xMax] - $width}] [expr {[$core yMin] + $height}] R0] \
+    3 [list [expr {[$core xMax] - $width}] [$core yMin]             R0]]
+foreach {index placement} $placements {
+    lassign $placement x y orient
+    set inst [sram_by_index $srams $index]
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts "macros: [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"
+}

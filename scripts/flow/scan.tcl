@@ -1,0 +1,114 @@
+# Scan insertion on the database: DFFHQN to SDFH, then chains stitched by location
+# SDFH has QN only, so every chain inverts at each flop. No lockup latch is needed: one clock, one edge.
+
+namespace eval scan {}
+
+# Swap every DFFHQN for the SDFH of the same drive and flavour. Until the chains are stitched, each
+# flop's SI takes its own QN, so that no scan input floats.
+proc scan::swap {enable_port} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavour]} continue
+        set twin [$db findMaster SDFHx${drive}_$flavour]
+        if {$twin eq "NULL"} { error "scan: no SDFHx${drive}_$flavour" }
+        set name [$inst getName]
+        foreach term {CLK D QN} {
+            set net($term) [[$inst findITerm $term] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set flop [odb::dbInst_create $block $twin $name]
+        foreach term {CLK D QN} {
+            [$flop findITerm $term] connect $net($term)
+        }
+        [$flop findITerm SE] connect $enable
+        [$flop findITerm SI] connect $net(QN)
+        incr count
+    }
+    puts "scan: swapped $count flops"
+    return $count
+}
+
+# Remove a net that nothing reads any more, with the cells that only drove it, back to the tie cell
+proc scan::prune {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        odb::dbNet_destroy $net
+        if {$driver eq ""} { return }
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        set net $next
+    }
+}
+
+proc scan::flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+# Stitch placed flops into as many chains as the bus has bits. The die is cut into that many columns of
+# equal flop count, west to east, and each column is walked in rows of row_um, alternating direction.
+proc scan::stitch {in_port out_port {row_um 10.0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inputs [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string match "$in_port\\\[*\\\]" [$bterm getName]] ? [$bterm getName] : [continue]} }]]
+    set chains [llength $inputs]
+    if {$chains == 0} { error "scan: no $in_port bits" }
+
+    set placed {}
+    foreach flop [scan::flops] {
+        if {![$flop isPlaced]} { error "scan: [$flop getName] is not placed" }
+        set box [$flop getBBox]
+        lappend placed [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set total [llength $placed]
+    set row [expr {round($row_um * $dbu)}]
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set column {}
+        foreach entry [lrange $placed $first $last] {
+            lassign $entry flop x y
+            set band [expr {$y / $row}]
+            lappend column [list $flop [expr {$band % 2 ? -$x : $x}] $band]
+        }
+        set column [lsort -integer -index 1 $column]
+        set column [lsort -integer -index 2 $column]
+
+        set scan_in [$block findBTerm "$in_port\[$chain\]"]
+        set net [$scan_in getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "$in_port\[$chain\]"]
+            $scan_in connect $net
+        }
+        foreach entry $column {
+            set flop [lindex $entry 0]
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $net
+            set net [[$flop findITerm QN] getNet]
+        }
+
+        # scan_out was tied low in the RTL until now
+        set scan_out [$block findBTerm "$out_port\[$chain\]"]
+        set tie_net [$scan_out getNet]
+        $scan_out disconnect
+        $scan_out connect $net
+        scan::prune $tie_net
+        puts "scan: chain $chain has [llength $column] flops"
+    }
+}
