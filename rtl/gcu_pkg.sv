@@ -7,4 +7,5 @@ package gcu_pkg;
   localparam int RET_CREDITS = 6;
   localparam int TOP_CHAINS  = 12;
   localparam int BANK_CHAINS = 4;
+  localparam int SCAN_CHAINS = NBANK * BANK_CHAINS + TOP_CHAINS;
 endpackage
