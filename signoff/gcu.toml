@@ -4,9 +4,9 @@ design = "designs/gcu.json"
 patience = 6
 
 [files]
-synth = "build/gcu/results/1_synth.v"
-odb = "build/gcu/results/6_final.odb"
-gds = "build/gcu/results/6_final.gds"
+synth = "build/flow/gcu/results/asap7/gcu/base/1_2_yosys.v"
+odb = "build/flow/gcu/results/asap7/gcu/base/6_final.odb"
+gds = "build/flow/gcu/results/asap7/gcu/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +22,9 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "lbank"
-lef = "build/lbank/views/lbank.lef"
-gds = "build/lbank/results/6_final.gds"
-lib = { slow = "build/lbank/views/lbank_slow.lib", typical = "build/lbank/views/lbank_typical.lib", fast = "build/lbank/views/lbank_fast.lib" }
+lef = "build/flow/lbank/views/lbank.lef"
+gds = "build/flow/lbank/results/asap7/lbank/base/6_final.gds"
+lib = { slow = "build/flow/lbank/views/lbank_slow.lib", typical = "build/flow/lbank/views/lbank_typical.lib", fast = "build/flow/lbank/views/lbank_fast.lib" }
 
 # Scan chains are stitched after synthesis
 [[inserted]]
