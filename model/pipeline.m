@@ -40,7 +40,7 @@ type
     gid: Gid;
     line: Line;
     lane: Lane;
-    pair: Pair;
+    pair: Pair;                    -- SRAM pair that holds the element's word
     last: boolean;
   end;
 
@@ -99,10 +99,10 @@ type
   Members: array[0..WINDOW-1] of boolean;
 
   -- stage 3 decisions of one cycle: refreshed hits and groups A and B
-  Plan: record
+  Choice: record
     hit: array[0..WINDOW-1] of boolean;
     slot: array[0..WINDOW-1] of SlotIndex;
-    lead: array[0..1] of 0..WINDOW;
+    first: array[0..1] of 0..WINDOW;
     member: array[0..1] of Members;
     formed: array[0..1] of boolean;
   end;
@@ -146,7 +146,8 @@ var
 
   l2queue: array[0..L2QUEUE-1] of Id;
   l2queueCount: 0..L2QUEUE;
-  l2port: Beat;                     -- half unused
+  l2portValid: boolean;
+  l2port: Id;
 
   p1: Beat;
   p2: Beat;
@@ -273,71 +274,71 @@ begin
 end;
 
 -- stage 3: hit refresh against the previous cycle's allocations, then up to two groups
-procedure PlanGroups(var plan: Plan);
+procedure ChooseGroups(var choice: Choice);
 var
   taken: array[Lane] of boolean;
   t: SlotIndex;
   b: Bank;
 begin
   for i: 0..WINDOW-1 do
-    plan.hit[i] := false;
+    choice.hit[i] := false;
     if window[i].valid then
       if window[i].hit then
-        plan.hit[i] := true;
-        plan.slot[i] := window[i].slot;
+        choice.hit[i] := true;
+        choice.slot[i] := window[i].slot;
       elsif bypassHit(window[i].e, t) then
-        plan.hit[i] := true;
-        plan.slot[i] := t;
+        choice.hit[i] := true;
+        choice.slot[i] := t;
       end;
     end;
   end;
 
   -- group A: the first element's line; group B: the first element of another bank
-  plan.lead[0] := WINDOW;
-  plan.lead[1] := WINDOW;
+  choice.first[0] := WINDOW;
+  choice.first[1] := WINDOW;
   for i: 0..WINDOW-1 do
     if window[i].valid then
-      if plan.lead[0] = WINDOW then
-        plan.lead[0] := i;
-      elsif plan.lead[1] = WINDOW & window[i].e.line.bank != window[plan.lead[0]].e.line.bank then
-        plan.lead[1] := i;
+      if choice.first[0] = WINDOW then
+        choice.first[0] := i;
+      elsif choice.first[1] = WINDOW & window[i].e.line.bank != window[choice.first[0]].e.line.bank then
+        choice.first[1] := i;
       end;
     end;
   end;
 
-  -- members: elements of the lead's line, first element per lane
+  -- members: elements of the group's line, first element per lane
   for g: 0..1 do
-    plan.formed[g] := false;
+    choice.formed[g] := false;
     for i: 0..WINDOW-1 do
-      plan.member[g][i] := false;
+      choice.member[g][i] := false;
     end;
-    if plan.lead[g] < WINDOW then
+    if choice.first[g] < WINDOW then
       for k: Lane do
         taken[k] := false;
       end;
       for i: 0..WINDOW-1 do
-        if window[i].valid & window[i].e.line = window[plan.lead[g]].e.line & !taken[window[i].e.lane] then
-          plan.member[g][i] := true;
+        if window[i].valid & window[i].e.line = window[choice.first[g]].e.line & !taken[window[i].e.lane] then
+          choice.member[g][i] := true;
           taken[window[i].e.lane] := true;
-          if plan.hit[i] != plan.hit[plan.lead[g]] then
+          if choice.hit[i] != choice.hit[choice.first[g]] then
             error "elements of one line disagree on the hit";
           end;
         end;
       end;
-      b := window[plan.lead[g]].e.line.bank;
-      plan.formed[g] := mirrorCount[b] < QUEUE
-        & (plan.hit[plan.lead[g]] | used[b] < SLOTS)
+      b := window[choice.first[g]].e.line.bank;
+      choice.formed[g] := mirrorCount[b] < QUEUE
+        & (choice.hit[choice.first[g]] | used[b] < SLOTS)
         & L2QUEUE - l2queueCount >= 2;
     end;
   end;
 end;
 
 function windowEmpties(): boolean;
-var plan: Plan;
+var choice: Choice;
 begin
-  PlanGroups(plan);
+  ChooseGroups(choice);
   return forall i: 0..WINDOW-1 do
-    !window[i].valid | (plan.formed[0] & plan.member[0][i]) | (plan.formed[1] & plan.member[1][i])
+    !window[i].valid | (choice.formed[0] & choice.member[0][i]) | (choice.formed[1] & choice.member[1][i])
   end;
 end;
 
@@ -395,7 +396,7 @@ begin
       Shift(l2queue[i].slot);
     end;
   end;
-  if l2port.valid & l2port.bank = b then
+  if l2portValid & l2port.bank = b then
     Shift(l2port.slot);
   end;
   if p1.valid & p1.bank = b then
@@ -440,7 +441,7 @@ var
   accepted: boolean;
   total: 0..BUFFER + 2;
 
-  plan: Plan;
+  choice: Choice;
   written: array[0..TABLE-1] of boolean;
   b: Bank;
   s: SlotIndex;
@@ -575,6 +576,9 @@ begin
             keep[c][pick[c]] := exists k: Lane do work[c][pick[c]].lanes[k] end;
           end;
         end;
+        if lanes > gather[oldestGid].remaining then
+          error "element granted twice";
+        end;
         nGather[oldestGid].remaining := gather[oldestGid].remaining - lanes;
         if nGather[oldestGid].remaining = 0 then
           nGather[oldestGid].phase := Free;
@@ -602,13 +606,13 @@ begin
   end;
 
   -- stage 3
-  PlanGroups(plan);
+  ChooseGroups(choice);
   nWindow := window;
   for i: 0..WINDOW-1 do
     if window[i].valid then
-      nWindow[i].hit := plan.hit[i];
-      if plan.hit[i] then
-        nWindow[i].slot := plan.slot[i];
+      nWindow[i].hit := choice.hit[i];
+      if choice.hit[i] then
+        nWindow[i].slot := choice.slot[i];
       end;
     end;
   end;
@@ -649,10 +653,10 @@ begin
   end;
 
   for g: 0..1 do
-    if plan.formed[g] then
-      b := window[plan.lead[g]].e.line.bank;
-      if plan.hit[plan.lead[g]] then
-        s := plan.slot[plan.lead[g]];
+    if choice.formed[g] then
+      b := window[choice.first[g]].e.line.bank;
+      if choice.hit[choice.first[g]] then
+        s := choice.slot[choice.first[g]];
       else
         s := used[b];
         if slot[b][s].allocated then
@@ -664,8 +668,8 @@ begin
           error "identifier reused before both beats of its previous fill";
         end;
         nSlot[b][s].allocated := true;
-        nSlot[b][s].line := window[plan.lead[g]].e.line;
-        nSlot[b][s].gid := window[plan.lead[g]].e.gid;
+        nSlot[b][s].line := window[choice.first[g]].e.line;
+        nSlot[b][s].gid := window[choice.first[g]].e.gid;
         for k: Pair do
           nSlot[b][s].received[k] := false;
           nSlot[b][s].written[k] := false;
@@ -678,8 +682,8 @@ begin
 
         written[nTableNext] := true;
         nTable[nTableNext].valid := true;
-        nTable[nTableNext].line := window[plan.lead[g]].e.line;
-        nTable[nTableNext].gid := window[plan.lead[g]].e.gid;
+        nTable[nTableNext].line := window[choice.first[g]].e.line;
+        nTable[nTableNext].gid := window[choice.first[g]].e.gid;
         nTable[nTableNext].slot := s;
         nTableNext := (nTableNext + 1) % TABLE;
 
@@ -688,8 +692,8 @@ begin
       end;
 
       q := nMirrorCount[b];
-      nMirror[b][q].gid := window[plan.lead[g]].e.gid;
-      nMirror[b][q].line := window[plan.lead[g]].e.line;
+      nMirror[b][q].gid := window[choice.first[g]].e.gid;
+      nMirror[b][q].line := window[choice.first[g]].e.line;
       nMirror[b][q].slot := s;
       for k: Lane do
         nMirror[b][q].lanes[k] := false;
@@ -698,7 +702,7 @@ begin
         nMirror[b][q].ram[k] := false;
       end;
       for i: 0..WINDOW-1 do
-        if plan.member[g][i] then
+        if choice.member[g][i] then
           nMirror[b][q].lanes[window[i].e.lane] := true;
           nMirror[b][q].ram[window[i].e.pair] := true;
           nWindow[i].valid := false;
@@ -710,7 +714,7 @@ begin
           end;
         end;
       end;
-      if plan.hit[plan.lead[g]] then
+      if choice.hit[choice.first[g]] then
         nMirror[b][q].filled := filled(b, s)
           | (HIT_SEES_FILL & completes & p1.bank = b & p1.slot = s);
       else
@@ -790,19 +794,16 @@ begin
   end;
 
   -- L2 request port, fill port into P1
-  if l2port.valid then
+  if l2portValid then
     for k: Pair do
       nSlot[l2port.bank][l2port.slot].owed[k] := true;
     end;
   end;
-  if l2queueCount > 0 then
-    l2port.valid := true;
-    l2port.bank := l2queue[0].bank;
-    l2port.slot := l2queue[0].slot;
+  l2portValid := l2queueCount > 0;
+  if l2portValid then
+    l2port := l2queue[0];
   else
-    l2port.valid := false;
-    undefine l2port.bank;
-    undefine l2port.slot;
+    undefine l2port;
   end;
   p2 := p1;
   p1 := beat;
@@ -913,7 +914,7 @@ begin
   undefine l2queue;
   l2queueCount := 0;
   undefine l2port;
-  l2port.valid := false;
+  l2portValid := false;
   undefine p1;
   p1.valid := false;
   undefine p2;

@@ -525,7 +525,6 @@ ruleset b: Bank; s: SlotIndex; k: Beat do
     FillBeat(b, s, k, true);
     Settle();
   end;
-
 end;
 
 -- A stale or repeated beat changes nothing, so one identifier per bank stands for all: the oldest
@@ -578,7 +577,7 @@ end;
 
 -- properties
 
-invariant "slots in use lie between the release and allocation pointers"
+invariant "slots in use run from the release pointer to the allocation pointer"
   forall b: Bank do
     forall s: SlotIndex do
       (slot[b][s].state = Free) = (s >= used[b])
