@@ -1,0 +1,101 @@
+// L2 fill input register, identifier check and fill bus to the banks
+module gcu_fill (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         l2fill_valid,
+  output logic         l2fill_ready,
+  input  logic [8:0]   l2fill_id,
+  input  logic         l2fill_beat,
+  input  logic         l2fill_err,
+  input  logic [511:0] l2fill_data,
+
+  // slot state of the beat held in the input register
+  output logic [2:0]   beat_bank,
+  output logic [5:0]   beat_slot,
+  output logic         beat_number,
+  input  logic [1:0]   slot_received [8],
+
+  // a beat that is written, to the slot state, the coalescer and the mirrors
+  output logic         beat_valid,
+  output logic         beat_err,
+  output logic         beat_completes,
+
+  // SRAMs that the held beat writes, per bank, for the arbiter's exclusion (written or not)
+  output logic         held_valid,
+  output logic [3:0]   held_ram [8],
+
+  output logic [7:0]   fill_valid,
+  output logic [5:0]   fill_slot,
+  output logic         fill_beat,
+  output logic [511:0] fill_data,
+
+  output logic         event_fill_drop,
+  output logic         event_fill_err
+);
+
+  logic         p1_valid;
+  logic [8:0]   p1_id;
+  logic         p1_beat;
+  logic         p1_err;
+  logic [511:0] p1_data;
+  logic         take;
+  logic         data_clk;
+
+  assign l2fill_ready = !rst && !scan_en;
+  assign take         = l2fill_valid && l2fill_ready;
+
+  gcu_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (rst || take),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    p1_id   <= l2fill_id;
+    p1_beat <= l2fill_beat;
+    p1_err  <= l2fill_err;
+    p1_data <= l2fill_data;
+  end
+
+  // The exclusion mask is decoded at the port and registered with the beat, so the arbiter reads
+  // it straight from a register.
+  always_ff @(posedge clk)
+    if (rst) begin
+      p1_valid <= 1'b0;
+      for (int b = 0; b < 8; b++)
+        held_ram[b] <= '0;
+    end else begin
+      p1_valid <= take;
+      for (int b = 0; b < 8; b++)
+        held_ram[b] <= (take && l2fill_id[8:6] == 3'(b)) ? (l2fill_beat ? 4'b1100 : 4'b0011) : 4'b0000;
+    end
+
+  // A beat is written only while its slot waits for it. A free slot reads as fully received, so a
+  // stale or repeated beat is dropped here.
+  logic [1:0] received;
+
+  assign beat_bank   = p1_id[8:6];
+  assign beat_slot   = p1_id[5:0];
+  assign beat_number = p1_beat;
+  assign received    = slot_received[p1_id[8:6]];
+
+  assign beat_valid     = p1_valid && !received[p1_beat];
+  assign beat_err       = p1_err;
+  assign beat_completes = received[!p1_beat];
+  assign held_valid     = p1_valid;
+
+  always_comb
+    for (int b = 0; b < 8; b++)
+      fill_valid[b] = beat_valid && p1_id[8:6] == 3'(b);
+
+  assign fill_slot = p1_id[5:0];
+  assign fill_beat = p1_beat;
+  assign fill_data = p1_data;
+
+  assign event_fill_drop = p1_valid && received[p1_beat];
+  assign event_fill_err  = beat_valid && p1_err;
+
+endmodule
