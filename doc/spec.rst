@@ -228,13 +228,17 @@ Stage 2 compares each element with the coalescing table and builds the 8 x 8 sam
 matrices of the batch. The table has 16 entries (valid, line, bank, slot, gid) and holds the lines most
 recently requested by the gathers in the coalescer, replaced first in, first out. A hit needs the same
 line and the same gid, because the line buffer is not coherent and a store may have changed the line
-since an earlier gather read it. When the last element of a gather leaves stage 3, all table entries of
-that gid are invalidated, and a later gather with the same gid cannot hit them.
+since an earlier gather read it. When the stage 3 window that held the last element of a gather
+empties, all table entries of that gid are invalidated, including one written in that same cycle, and a
+later gather with the same gid cannot hit them. Waiting for the whole window matters because the last
+element can leave first, in group B, while an earlier element of the batch still allocates a line.
 
 Stage 3 holds a window of up to eight elements. A line allocated by stage 3 in one cycle is written to
 the table at the end of that cycle, too late for the stage 2 lookup of the next batch. Stage 3 therefore
 compares each waiting element, in every cycle, with the (up to two) lines that it allocated in the
-previous cycle and takes a match as a hit. Without this bypass a unit-stride gather would fetch each line
+previous cycle and takes a match of line and gid as a hit. The gid matters here as in the table: the
+first element of the next gather must not hit a line that the previous gather allocated a cycle
+earlier. Without this bypass a unit-stride gather would fetch each line
 twice.
 
 Each cycle stage 3 forms up to two groups for two different banks. Group A is the line of the first
@@ -347,7 +351,10 @@ Per bank the grant register carries ``gnt_valid``, ``gnt_idx``, ``gnt_slot``, ``
 enable in the partition is one gate from its port.
 
 All grants of a cycle belong to the oldest gather, and a write does not mix gathers. The arbiter keeps
-the remaining element count of each gid, loaded from the popcount of its mask. A grant cycle subtracts
+the remaining element count of each gid, loaded from the popcount of its mask when the count arrives a
+few cycles after acceptance, and a started bit that says the count is there. Nothing of a gather is
+granted before its started bit is set, because before that its count reads 0 and would complete it at
+once with an empty write. A grant cycle subtracts
 the number of lanes granted. The cycle that brings the count of the oldest gather to zero is marked last,
 completion of the gather is signalled, and the oldest-gather pointer moves on. A gather with an empty
 mask produces one write with no lane enabled when it becomes the oldest. With the grant the arbiter sends
