@@ -1,8 +1,9 @@
 // Bank arbiter: lane arbitration across the banks' candidates, return credits and gather completion.
 // Each lane goes to one requesting bank with a rotating priority per lane, and lanes that lose stay
 // in their entries for the next cycle. The oldest gather returns first: it is granted only after its
-// gather_start and while a return credit is held, its remaining count falls by the lanes granted,
-// and the cycle that brings it to zero (or the null write of an empty gather) completes it.
+// gather_start and while a return credit is held, and its remaining count falls by the lanes granted.
+// A gather completes with the grant that brings the count to zero, or with the null write of an
+// empty gather.
 module gcu_arbiter
   import gcu_pkg::*;
 (
@@ -12,6 +13,7 @@ module gcu_arbiter
   input  logic [7:0] candidate_lanes [8],
   output logic [7:0] won_lanes [8],
   output logic       oldest_gid,
+  output logic       oldest_changed,
 
   input  logic       gather_start_valid,
   input  logic       gather_start_gid,
@@ -32,27 +34,31 @@ module gcu_arbiter
 
   logic       started [2];
   logic [8:0] remaining [2];
-  logic [3:0] last_count;
-  logic [8:0] left;
   logic [5:0] tag [2];
   logic [2:0] credits;
   logic [2:0] priority_bank [8];
+  logic [3:0] last_count;
+  logic       granted_lanes;
+  logic [8:0] left;
+  logic       finished;
 
   logic       may_grant;
   logic [7:0] requested;
   logic [3:0] lane_count;
   logic       null_write;
   logic       granting;
-  logic       completes;
+  logic       changes;
 
-  assign may_grant = started[oldest_gid] && credits != 3'd0;
+  // The lanes granted in a cycle are taken off the count in the next cycle, and a gather whose count
+  // reaches zero that way is finished then, from registers only. Its last write was granted in the
+  // previous cycle, whose return information is on the outputs now, so the last flag and the done
+  // pulse are still aligned with that write. Nothing is granted in the finishing cycle.
+  assign left     = remaining[oldest_gid] - 9'(last_count);
+  assign finished = granted_lanes && left == 9'd0;
 
-  // The lanes granted in a cycle are taken off the count in the next one, so the subtraction stays
-  // out of the arbitration path. After a completion nothing is pending.
-  assign left = remaining[oldest_gid] - 9'(last_count);
+  assign may_grant = started[oldest_gid] && credits != 3'd0 && !finished;
 
-  // Every requested lane is granted to some bank, so the lane count and the completion do not wait
-  // for the arbitration.
+  // every requested lane is granted to some bank
   always_comb begin
     requested = '0;
     for (int b = 0; b < 8; b++)
@@ -62,9 +68,10 @@ module gcu_arbiter
       lane_count = lane_count + 4'(requested[k]);
   end
 
+  // A count of zero without lanes granted in the previous cycle is an empty gather.
   assign null_write = may_grant && left == 9'd0;
   assign granting   = null_write || (may_grant && requested != 8'd0);
-  assign completes  = granting && left == 9'(lane_count);
+  assign changes    = null_write || finished;
 
   // lane arbitration
   logic [7:0] winner [8];
@@ -92,10 +99,12 @@ module gcu_arbiter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      oldest_gid <= 1'b0;
-      started    <= '{1'b0, 1'b0};
-      last_count <= '0;
-      credits    <= 3'(RET_CREDITS);
+      oldest_gid     <= 1'b0;
+      oldest_changed <= 1'b0;
+      started        <= '{1'b0, 1'b0};
+      last_count     <= '0;
+      granted_lanes  <= 1'b0;
+      credits        <= 3'(RET_CREDITS);
       for (int k = 0; k < 8; k++)
         priority_bank[k] <= '0;
     end else begin
@@ -107,8 +116,10 @@ module gcu_arbiter
             priority_bank[k] <= 3'(b + 1);
 
       remaining[oldest_gid] <= left;
-      last_count            <= (granting && !completes) ? lane_count : 4'd0;
-      if (completes) begin
+      last_count            <= (granting && !null_write) ? lane_count : 4'd0;
+      granted_lanes         <= granting && !null_write;
+      oldest_changed        <= changes;
+      if (changes) begin
         started[oldest_gid] <= 1'b0;
         oldest_gid          <= !oldest_gid;
       end
@@ -122,23 +133,28 @@ module gcu_arbiter
   end
 
   // return information, in the cycle the partitions see the grants
+  logic       null_written;
+  logic       done_gid;
   logic [7:0] clash_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ret_info_valid    <= 1'b0;
-      gather_done_valid <= 1'b0;
-      clash_q           <= '0;
+      ret_info_valid <= 1'b0;
+      null_written   <= 1'b0;
+      clash_q        <= '0;
     end else begin
-      ret_info_valid    <= granting;
-      gather_done_valid <= completes;
-      clash_q           <= clash;
+      ret_info_valid <= granting;
+      null_written   <= null_write;
+      clash_q        <= clash;
     end
-    ret_info_lanes  <= may_grant ? requested : 8'd0;
-    ret_info_tag    <= tag[oldest_gid];
-    ret_info_last   <= completes;
-    gather_done_gid <= oldest_gid;
+    ret_info_lanes <= may_grant ? requested : 8'd0;
+    ret_info_tag   <= tag[oldest_gid];
+    done_gid       <= oldest_gid;
   end
+
+  assign ret_info_last     = null_written || finished;
+  assign gather_done_valid = null_written || finished;
+  assign gather_done_gid   = done_gid;
 
   // replays are counted one cycle after the grant
   always_comb begin
@@ -148,7 +164,7 @@ module gcu_arbiter
   end
 
   assign active = started[0] || started[1] || credits != 3'(RET_CREDITS) || ret_info_valid ||
-                  gather_done_valid || clash_q != 8'd0;
+                  null_written || clash_q != 8'd0;
 
   // one bank per lane, credits never below zero or above the buffer, and a start only for a free gid
   for (genvar k = 0; k < 8; k++) begin : g_check

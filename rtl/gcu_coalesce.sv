@@ -1,10 +1,10 @@
 // Coalescer: address generation, line lookup and group formation.
-// Stage 1 adds the gather base to up to eight DAQ head entries of one gather, compares their lines
-// pairwise and parks the batch in a two-entry buffer, so the DAQ pop depends on registered state only.
-// Stage 2 takes the first two distinct lines of the buffered batch with all their elements, looks both
-// lines up in the 16-entry table and hashes their banks. Stage 3 holds these two lines, forms one group
-// per line and bank (first element of each lane), allocates a slot for a line that misses and hands
-// each group to its bank's queue mirror. Lines are allocated in order of first occurrence.
+// Stage 1 turns up to eight DAQ head entries of one gather into line offsets and words, compares the
+// offsets pairwise and parks the batch in a two-entry buffer, so the DAQ pop depends on registered
+// state only. Stage 2 takes the first two distinct lines of the buffered batch with all their
+// elements, looks both up in the 16-entry table and hashes their banks. Stage 3 holds these two lines,
+// forms one group per line (first element of each lane), allocates a slot for a line that misses and
+// hands each group to its bank's queue mirror. Lines are allocated in order of first occurrence.
 module gcu_coalesce (
   input  logic         clk,
   input  logic         rst,
@@ -604,8 +604,11 @@ module gcu_coalesce (
     !(group_valid[0] && group_valid[1] && group_bank[0] == group_bank[1]));
 
   for (genvar g = 0; g < 2; g++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst)
-      !(allocate[g] && !bank_slot_free[window_bank[g]]));
+    logic slot_free;
+
+    assign slot_free = bank_slot_free[window_bank[g]];
+
+    assert property (@(posedge clk) disable iff (rst) !(allocate[g] && !slot_free));
   end
 
 endmodule

@@ -243,7 +243,10 @@ module gcu_core
   logic [7:0] candidate_lanes [8];
   logic [7:0] won_lanes [8];
   logic       oldest_gid;
+  logic       oldest_changed;
 
+  // The slot state takes every held beat of its bank without the identifier check, because a beat
+  // that is not waited for finds its bit already set. This keeps the check off the update path.
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic here [2];
     logic write_valid;
@@ -261,7 +264,7 @@ module gcu_core
       .clk             (slots_clk),
       .rst             (rst),
       .allocate        (write_valid && group_miss[source]),
-      .beat_valid      (beat_valid && beat_bank == 3'(b)),
+      .beat_valid      (fill_held && beat_bank == 3'(b)),
       .beat_slot       (beat_slot),
       .beat_number     (beat_number),
       .lookup_slot     (beat_slot),
@@ -296,6 +299,7 @@ module gcu_core
       .release_slot    (release_slot[b]),
       .release_held    (mirror_held),
       .oldest_gid      (oldest_gid),
+      .oldest_changed  (oldest_changed),
       .candidate_lanes (candidate_lanes[b]),
       .won_lanes       (won_lanes[b]),
       .rq_valid        (rq_valid[b]),
@@ -326,6 +330,7 @@ module gcu_core
     .candidate_lanes    (candidate_lanes),
     .won_lanes          (won_lanes),
     .oldest_gid         (oldest_gid),
+    .oldest_changed     (oldest_changed),
     .gather_start_valid (gather_start_valid),
     .gather_start_gid   (gather_start_gid),
     .gather_start_count (gather_start_count),

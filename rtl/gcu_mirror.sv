@@ -3,7 +3,9 @@
 // index. An age matrix keeps the entries in write order, and the bank's candidate is the oldest
 // entry that is filled, belongs to the oldest gather and does not read the SRAM pair that this
 // cycle's fill beat writes. Lanes granted by the arbiter leave the entry, which is freed with its
-// last lane.
+// last lane. Each entry keeps a flag that it belongs to the oldest gather, so the candidate does not
+// wait for a gid compare. A gather completes with no entry left, so in the cycle after a completion
+// every entry belongs to the new oldest gather, and the flags are set then.
 module gcu_mirror
   import gcu_pkg::*;
 (
@@ -35,6 +37,7 @@ module gcu_mirror
 
   // arbitration
   input  logic                oldest_gid,
+  input  logic                oldest_changed,
   output logic [7:0]          candidate_lanes,
   input  logic [7:0]          won_lanes,
 
@@ -56,12 +59,12 @@ module gcu_mirror
   localparam int N = RQ_DEPTH;
 
   logic [N-1:0] valid;
-  logic         entry_gid [N];
   logic [5:0]   entry_slot [N];
   logic [3:0]   entry_ram [N];
   logic [7:0]   entry_lanes [N];
   logic [N-1:0] filled;
   logic [N-1:0] poison;
+  logic [N-1:0] of_oldest;
 
   // older[i][j]: entry i was written before entry j (kept for i < j, the rest is implied)
   logic         older_upper [N][N];
@@ -84,7 +87,7 @@ module gcu_mirror
 
   always_comb begin
     for (int i = 0; i < N; i++)
-      eligible[i] = valid[i] && filled[i] && entry_gid[i] == oldest_gid &&
+      eligible[i] = valid[i] && filled[i] && (of_oldest[i] || oldest_changed) &&
                     (entry_ram[i] & excluded_ram) == 4'b0000;
     for (int i = 0; i < N; i++) begin
       pick[i] = eligible[i];
@@ -117,7 +120,6 @@ module gcu_mirror
   // entry fields set once per write
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic       entry_clk;
-    logic       gid;
     logic [5:0] slot;
     logic [3:0] ram;
 
@@ -129,12 +131,10 @@ module gcu_mirror
     );
 
     always_ff @(posedge entry_clk) begin
-      gid  <= write_gid;
       slot <= write_slot;
       ram  <= write_ram;
     end
 
-    assign entry_gid[i]  = gid;
     assign entry_slot[i] = slot;
     assign entry_ram[i]  = ram;
   end
@@ -148,6 +148,7 @@ module gcu_mirror
         valid[i] <= 1'b0;
       end else if (write_select[i]) begin
         valid[i]       <= 1'b1;
+        of_oldest[i]   <= write_gid == oldest_gid;
         entry_lanes[i] <= write_lanes;
         filled[i]      <= write_filled;
         poison[i]      <= write_poison;
@@ -156,6 +157,8 @@ module gcu_mirror
           entry_lanes[i] <= entry_lanes[i] & ~won_lanes;
           valid[i]       <= (entry_lanes[i] & ~won_lanes) != 8'd0;
         end
+        if (oldest_changed)
+          of_oldest[i] <= 1'b1;
         filled[i] <= filled[i] || (beat_here && beat_completes);
         poison[i] <= poison[i] || (beat_here && beat_err);
       end

@@ -1,8 +1,9 @@
 // Slot state of one bank: circular allocation, received beats and in-order release.
 // Slots are allocated at the allocation pointer and released at the release pointer, at most one of
 // each per cycle. A free slot reads as having both beats, so a fill beat for it is dropped, and
-// allocation clears both beats. The slot at the release pointer goes once both beats are in and
-// neither the coalescer nor a queue entry names it.
+// allocation clears both beats. A beat sets its bit whether or not it was waited for. The slot at
+// the release pointer goes once both beats are in and neither the coalescer nor a queue entry
+// names it.
 module gcu_slots (
   input  logic       clk,
   input  logic       rst,
@@ -58,10 +59,12 @@ module gcu_slots (
   assign release_slot    = release_ptr;
   assign in_use          = count != 7'd0;
 
-  // a slot is allocated only when free, and a beat is written only into a waiting slot
+  // a slot is allocated only when free
+  logic [1:0] alloc_received;
+
+  assign alloc_received = received[alloc_ptr];
+
   assert property (@(posedge clk) disable iff (rst)
-    !(allocate && (count == 7'd64 || received[alloc_ptr] != 2'b11)));
-  assert property (@(posedge clk) disable iff (rst)
-    !(beat_valid && received[beat_slot][beat_number]));
+    !(allocate && (count == 7'd64 || alloc_received != 2'b11)));
 
 endmodule
