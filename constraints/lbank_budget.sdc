@@ -8,23 +8,27 @@ set period($port_clock(clk)) [get_property [get_clocks $port_clock(clk)] period]
 
 # fill
 set_input_delay {*}$outside(clk) -max [expr {0.60 * $period($port_clock(clk))}] [get_ports {fill_valid {fill_slot[*]} fill_beat {fill_data[*]}}]
-set_input_delay {*}$outside(clk) -min 0 [get_ports {fill_valid {fill_slot[*]} fill_beat {fill_data[*]}}]
+set_input_delay {*}$outside(clk) -min 111 [get_ports {fill_valid {fill_slot[*]} fill_beat {fill_data[*]}}]
 
 # request
 set_input_delay {*}$outside(clk) -max [expr {0.60 * $period($port_clock(clk))}] [get_ports {rq_valid {rq_idx[*]} {rq_word[*]} {rq_row[*]}}]
-set_input_delay {*}$outside(clk) -min 0 [get_ports {rq_valid {rq_idx[*]} {rq_word[*]} {rq_row[*]}}]
+set_input_delay {*}$outside(clk) -min 111 [get_ports {rq_valid {rq_idx[*]} {rq_word[*]} {rq_row[*]}}]
 
 # grant
 set_input_delay {*}$outside(clk) -max [expr {0.60 * $period($port_clock(clk))}] [get_ports {gnt_valid {gnt_idx[*]} {gnt_slot[*]} {gnt_lanes[*]} {gnt_ram[*]} gnt_poison}]
-set_input_delay {*}$outside(clk) -min 0 [get_ports {gnt_valid {gnt_idx[*]} {gnt_slot[*]} {gnt_lanes[*]} {gnt_ram[*]} gnt_poison}]
+set_input_delay {*}$outside(clk) -min 111 [get_ports {gnt_valid {gnt_idx[*]} {gnt_slot[*]} {gnt_lanes[*]} {gnt_ram[*]} gnt_poison}]
 
 # control
-set_input_delay {*}$outside(clk) -max [expr {0.60 * $period($port_clock(clk))}] [get_ports {rst_n wake scan_en}]
-set_input_delay {*}$outside(clk) -min 0 [get_ports {rst_n wake scan_en}]
+set_input_delay {*}$outside(clk) -max [expr {0.60 * $period($port_clock(clk))}] [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside(clk) -min 111 [get_ports {rst_n scan_en}]
+
+# wake
+set_input_delay {*}$outside(clk) -max [expr {0.30 * $period($port_clock(clk))}] [get_ports {wake}]
+set_input_delay {*}$outside(clk) -min 111 [get_ports {wake}]
 
 # scan
 set_input_delay {*}$outside(clk) -max [expr {0.60 * $period($port_clock(clk))}] [get_ports {{scan_in[*]}}]
-set_input_delay {*}$outside(clk) -min 0 [get_ports {{scan_in[*]}}]
+set_input_delay {*}$outside(clk) -min 111 [get_ports {{scan_in[*]}}]
 set_output_delay {*}$outside(clk) -max [expr {0.60 * $period($port_clock(clk))}] [get_ports {{scan_out[*]}}]
 set_output_delay {*}$outside(clk) -min 0 [get_ports {{scan_out[*]}}]
 

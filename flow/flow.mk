@@ -16,7 +16,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
 .PHONY: setup pins pins-check \
 	lbank-synth lbank-floorplan lbank-place lbank-cts lbank-grt lbank-route lbank-final lbank-clean \
-	lbank-check lbank-abstract gcu-synth gcu-floorplan gcu-place gcu-cts gcu-grt gcu-route gcu-final ci-flow
+	lbank-check lbank-views gcu-synth gcu-floorplan gcu-place gcu-cts gcu-grt gcu-route gcu-final ci-flow
 
 # Technology set-up
 setup: $(SETUP_DIR)/setup.mk
@@ -87,13 +87,17 @@ lbank-check:
 	CHECK_ODB=$(LBANK_LATEST) $(CHECK_FLOORPLAN)
 
 # Partition views for the top: one LEF, and one Liberty per corner, each corner in a session of its own
-# so that the fast view does not take the slow clock-to-output. LBANK_ABSTRACT_SOURCE=4_cts gives early
-# views from the clock tree.
+# so that the fast view does not take the slow clock-to-output. LBANK_ABSTRACT_SOURCE=3_place or 4_cts
+# gives early views.
 LBANK_ABSTRACT_SOURCE ?= 6_final
+LBANK_VIEWS_DIR = $(LBANK_WORK)/views
 
-lbank-abstract:
-	for corner in slow fast; do \
-		$(LBANK) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(LBANK_ABSTRACT_SOURCE) || exit 1; \
+lbank-views:
+	for corner in slow typical fast; do \
+		$(LBANK) run RUN_SCRIPT=$(abspath flow/lbank/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_SOURCE=$(LBANK_ABSTRACT_SOURCE) VIEW_DIR=$(abspath $(LBANK_VIEWS_DIR)) \
+			> /dev/null || exit 1; \
+		grep "^views:" $(LBANK_WORK)/logs/asap7/lbank/base/views_$$corner.log; \
 	done
 
 # Top level

@@ -34,6 +34,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves the partition's views alone.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc.tcl
 
 # Synthesis
@@ -46,25 +48,31 @@ LBANK_PERIOD_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' 
 export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(LBANK_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_SYNTH_PS)" | bc)
 
 # Floorplan
-# The core is sized from the synthesized netlist in floorplan.tcl.
-export LBANK_UTILIZATION = 0.53
-export LBANK_AREA_GROWTH = 1.12
+# The core is sized from the synthesized netlist in floorplan.tcl. At the specification's 53% the central
+# column between the SRAM stacks is 29 um wide, and about 1,900 nets cross the middle of the partition on
+# M3 in the column and M5 over the SRAMs: global routing kept 9,000 of vertical overflow. At 43.5% the
+# column is 38 um and the overflow fell to about 200 within 10 iterations. Growth is the clock-tree run's
+# cell area over the scan netlist's (1.117) and 1% for routing repair.
+export LBANK_UTILIZATION = 0.435
+export LBANK_AREA_GROWTH = 1.13
 export LBANK_BAND_UM = 14.0
 export LBANK_CORE_MARGIN_UM = 1.08
 export LBANK_MACRO_HALO_UM = 1.0
+# Rows stop 4 um short of the SRAM pin edges. Every M4 track in the read and write windows is a pin, and
+# with rows up to 1 um from the edge the strap-to-rail via stacks of an M5 strap 2.7 um away fenced the
+# pins in: detailed routing stopped with DRT-0255 on the read data of the east stack.
+export LBANK_MACRO_HALO_X_UM = 4.0
 export PRE_FLOORPLAN_TCL = $(FLOW_LBANK)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_LBANK)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LBANK)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LBANK)/macros.tcl
-export MACRO_PLACE_HALO = $(LBANK_MACRO_HALO_UM) $(LBANK_MACRO_HALO_UM)
-export MACRO_ROWS_HALO_X = $(LBANK_MACRO_HALO_UM)
+export MACRO_PLACE_HALO = $(LBANK_MACRO_HALO_X_UM) $(LBANK_MACRO_HALO_UM)
+export MACRO_ROWS_HALO_X = $(LBANK_MACRO_HALO_X_UM)
 export MACRO_ROWS_HALO_Y = $(LBANK_MACRO_HALO_UM)
 export TAPCELL_TCL = $(FLOW_LBANK)/tapcell.tcl
 export PDN_TCL = $(FLOW_LBANK)/pdn.tcl
 
 # Placement
-# Hold repair after the tree adds a buffer to nearly every input path, all in the band along the spine
-# edge, so global placement leaves room there.
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/scan_stitch.tcl
@@ -74,6 +82,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LBANK)/place_repair.tcl
 
 # Clock tree
 export CTS_BUF_LIST = $(SETUP_CLOCK_BUFFERS)
+export LBANK_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_LBANK)/cts_pre.tcl
@@ -81,6 +90,10 @@ export POST_CTS_TCL = $(FLOW_LBANK)/cts_post.tcl
 
 # Routing
 # The partition routes on M1 to M6; M7 and above stay free for the top.
+export FASTROUTE_TCL = $(FLOW_LBANK)/fastroute.tcl
+# The overflow falls to about 125 within 15 iterations and stays there, one track here and there between
+# the SRAM read windows, which detailed routing absorbs.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6

@@ -1,20 +1,22 @@
-# Timing repair after the tree, with port budgets taken from the built tree
+# SRAM clocks, then timing repair with port budgets taken from the built tree
 # The SDC is read again so that at_mean_arrival measures the tree; scan_en stays free as before.
 source $::env(FLOW_COMMON)/margins.tcl
+source $::env(FLOW_LBANK)/sram_clock.tcl
+sram_clock::attach $::env(LBANK_SRAM_CLOCK_BUFFER)
+detailed_placement
+
 set ::clock_tree_built 1
 source $::env(LBANK_SDC)
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 margin::apply cts
 estimate_parasitics -placement
 
-# Setup first, then hold. Every input and every SRAM input needs hold delay, so hold repair may add
-# more buffers than the stock 20%, and they may have to move further than the stock legalizer allows
-# (100 um across, 30 um up or down).
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper -hold -max_buffer_percent 40
-detailed_placement -max_displacement {100 30}
+repair_timing_helper -hold
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_tns
@@ -22,5 +24,5 @@ report_wns
 report_worst_slack -min
 margin::record cts
 
-# Supplies of the cells that repair added
+# Supplies of the cells that the tree and repair added
 global_connect

@@ -1,8 +1,10 @@
 # Floorplan set-up: scan enable, stage margin and the core size from the synthesized netlist
 source $::env(FLOW_COMMON)/margins.tcl
 
-# The flow leaves scan_en free so that shift paths get hold repair; sign-off's modes hold it.
+# The flow leaves scan_en free so that shift paths get hold repair; sign-off's modes hold it. It is
+# constant in both modes and never switches within a functional cycle, so its setup is not timed here.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 margin::apply synth
 
 # Core size
@@ -37,6 +39,7 @@ set sram_area [expr {$macros * $macro_width * $macro_height}]
 set utilization $::env(LBANK_UTILIZATION)
 set growth $::env(LBANK_AREA_GROWTH)
 set halo $::env(LBANK_MACRO_HALO_UM)
+set halo_x $::env(LBANK_MACRO_HALO_X_UM)
 set margin $::env(LBANK_CORE_MARGIN_UM)
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -50,7 +53,7 @@ set core_area [expr {$final_area / $utilization + $sram_area}]
 set core_height [expr {ceil((2 * $macro_height + $halo + $::env(LBANK_BAND_UM)) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 # The die's 1.5:1 shape, channels of at most 12 um and an 80 um spine need width >= 0.75 height + 15.
-set min_core_width [expr {max(0.75 * $die_height + 15 - 2 * $margin, 2 * ($macro_width + $halo) + 14)}]
+set min_core_width [expr {max(0.75 * $die_height + 15 - 2 * $margin, 2 * ($macro_width + $halo_x) + 14)}]
 set core_width [expr {max($core_area / $core_height, $min_core_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]

@@ -1,7 +1,10 @@
 # SRAMs in two stacks of two on the side edges, pin edges facing the central column
 # Fill beat 0 writes SRAMs 0 and 1 and beat 1 writes SRAMs 2 and 3 from the same halves of the fill
 # register, so SRAMs 0 and 2 share fill_data[255:0] and stack in the west, SRAMs 1 and 3 in the east.
-# The kit's pins are on the west edge of the macro: the west stack is mirrored (MY) to face east.
+# The kit's pins are on the west edge of the macro, with the read data in its lowest 12 um and the write
+# data above. The west stack is mirrored about y to face east. The lower SRAMs are also mirrored about x,
+# so that all four read windows meet in the middle of the column, where the word select takes the line.
+# Unturned, the lower read data sat at the bottom edge and every bit of it crossed the column twice.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,9 +26,9 @@ set width [[[lindex $srams 0] getMaster] getWidth]
 set height [[[lindex $srams 0] getMaster] getHeight]
 set placements [list \
     0 [list [$core xMin]            [expr {[$core yMin] + $height}] MY] \
-    2 [list [$core xMin]            [$core yMin]                    MY] \
+    2 [list [$core xMin]            [$core yMin]                    R180] \
     1 [list [expr {[$core xMax] - $width}] [expr {[$core yMin] + $height}] R0] \
-    3 [list [expr {[$core xMax] - $width}] [$core yMin]             R0]]
+    3 [list [expr {[$core xMax] - $width}] [$core yMin]             MX]]
 foreach {index placement} $placements {
     lassign $placement x y orient
     set inst [sram_by_index $srams $index]

@@ -112,7 +112,8 @@ if {$die_width < 0.75 * $die_height + 15 - 0.01} {
 set before $failures
 
 # SRAMs: flush with a side edge of the core, pin edge toward the centre, keep-out free of cells
-# The kit's fakeram pins are on the macro's west edge, so R0 faces east-side macros inward and MY west-side ones.
+# The kit's fakeram pins are on the macro's west edge, so R0 or MX faces east-side macros inward and MY or
+# R180 west-side ones. The lower pair is the one mirrored about x, so that the read windows meet mid-height.
 if {[llength $macros] != 4} { fail "[llength $macros] macros, expected 4" }
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set halo [expr {round($halo_um * $dbu)}]
@@ -120,11 +121,14 @@ foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
     set orient [$inst getOrient]
+    set lower [expr {[$box yMin] == [$core yMin]}]
     if {[$box xMax] <= $centre} {
-        if {$orient ne "MY"} { fail "$name in the west stack is $orient, not MY" }
+        set expected [expr {$lower ? "R180" : "MY"}]
+        if {$orient ne $expected} { fail "$name in the west stack is $orient, not $expected" }
         if {[$box xMin] != [$core xMin]} { fail "$name is not flush with the core's west edge" }
     } elseif {[$box xMin] >= $centre} {
-        if {$orient ne "R0"} { fail "$name in the east stack is $orient, not R0" }
+        set expected [expr {$lower ? "MX" : "R0"}]
+        if {$orient ne $expected} { fail "$name in the east stack is $orient, not $expected" }
         if {[$box xMax] != [$core xMax]} { fail "$name is not flush with the core's east edge" }
     } else {
         fail "$name straddles the centre line"

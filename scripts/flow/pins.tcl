@@ -75,6 +75,7 @@ proc pins::pattern {row} {
 }
 
 # Budget SDC
+# A budget cell is the maximum delay, or max/min (60%/10%); the minimum is 0 where none is given.
 proc pins::delay_value {value} {
     if {[regexp {^([0-9.]+)%$} $value -> percent]} {
         return "\[expr {[format %.2f [expr {$percent / 100.0}]] * \$period(\$port_clock(CLOCK))}\]"
@@ -105,10 +106,13 @@ proc pins::budget {file out} {
             set ports [lmap row $members { expr {[dict get $row direction] eq $direction ? [pins::pattern $row] : [continue]} }]
             if {![llength $ports]} continue
             if {$value eq "-"} { error "$file: $group has ${direction}s but no $direction budget" }
-            set delay [string map [list CLOCK $clock] [pins::delay_value $value]]
+            lassign [split $value /] maximum minimum
+            if {$minimum eq ""} { set minimum 0 }
             set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
-            append text "$command {*}\$outside($clock) -max $delay \[get_ports {$ports}\]\n"
-            append text "$command {*}\$outside($clock) -min 0 \[get_ports {$ports}\]\n"
+            foreach side {max min} delay [list $maximum $minimum] {
+                set delay [string map [list CLOCK $clock] [pins::delay_value $delay]]
+                append text "$command {*}\$outside($clock) -$side $delay \[get_ports {$ports}\]\n"
+            }
         }
     }
     set stream [open $out w]

@@ -59,19 +59,33 @@ proc scan::flops {} {
 }
 
 # Stitch placed flops into as many chains as the bus has bits. The die is cut into that many columns of
-# equal flop count, west to east, and each column is walked in rows of row_um, alternating direction.
-proc scan::stitch {in_port out_port {row_um 10.0}} {
+# equal flop count, west to east. In each column the flops of one clock net (one clock gate, before the
+# tree is built) are walked together, in rows of row_um and alternating direction, because a hop between
+# two gated branches carries their skew and would need a hold buffer at shift. bits names the bus bits
+# to stitch (all of them by default), so that a level can pass other bits through to its blocks.
+proc scan::stitch {in_port out_port {row_um 10.0} {bits {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set inputs [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string match "$in_port\\\[*\\\]" [$bterm getName]] ? [$bterm getName] : [continue]} }]]
-    set chains [llength $inputs]
+    if {![llength $bits]} {
+        foreach bterm [$block getBTerms] {
+            if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> name bit] && $name eq $in_port} { lappend bits $bit }
+        }
+        set bits [lsort -integer $bits]
+    }
+    set chains [llength $bits]
     if {$chains == 0} { error "scan: no $in_port bits" }
+    foreach bit $bits {
+        if {[$block findBTerm "$in_port\[$bit\]"] eq "NULL" || [$block findBTerm "$out_port\[$bit\]"] eq "NULL"} {
+            error "scan: no $in_port\[$bit\] or $out_port\[$bit\]"
+        }
+    }
 
     set placed {}
     foreach flop [scan::flops] {
         if {![$flop isPlaced]} { error "scan: [$flop getName] is not placed" }
         set box [$flop getBBox]
-        lappend placed [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set clock [[[$flop findITerm CLK] getNet] getName]
+        lappend placed [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
     }
     set placed [lsort -integer -index 1 $placed]
     set total [llength $placed]
@@ -81,18 +95,31 @@ proc scan::stitch {in_port out_port {row_um 10.0}} {
         set first [expr {$chain * $total / $chains}]
         set last [expr {($chain + 1) * $total / $chains - 1}]
         set column {}
+        array unset centre
         foreach entry [lrange $placed $first $last] {
-            lassign $entry flop x y
+            lassign $entry flop x y clock
             set band [expr {$y / $row}]
-            lappend column [list $flop [expr {$band % 2 ? -$x : $x}] $band]
+            lappend column [list $flop [expr {$band % 2 ? -$x : $x}] $band $clock]
+            lappend centre($clock) $y
         }
+
+        # Clock groups south to north by their mean height; lsort is stable, so the walk stays inside each
+        set rank {}
+        foreach clock [array names centre] {
+            lappend rank [list $clock [expr {[tcl::mathop::+ {*}$centre($clock)] / [llength $centre($clock)]}]]
+        }
+        set order {}
+        foreach entry [lsort -real -index 1 $rank] { dict set order [lindex $entry 0] [dict size $order] }
+        set column [lmap entry $column { linsert $entry end [dict get $order [lindex $entry 3]] }]
         set column [lsort -integer -index 1 $column]
         set column [lsort -integer -index 2 $column]
+        set column [lsort -integer -index 4 $column]
 
-        set scan_in [$block findBTerm "$in_port\[$chain\]"]
+        set bit [lindex $bits $chain]
+        set scan_in [$block findBTerm "$in_port\[$bit\]"]
         set net [$scan_in getNet]
         if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "$in_port\[$chain\]"]
+            set net [odb::dbNet_create $block "$in_port\[$bit\]"]
             $scan_in connect $net
         }
         foreach entry $column {
@@ -104,11 +131,11 @@ proc scan::stitch {in_port out_port {row_um 10.0}} {
         }
 
         # scan_out was tied low in the RTL until now
-        set scan_out [$block findBTerm "$out_port\[$chain\]"]
+        set scan_out [$block findBTerm "$out_port\[$bit\]"]
         set tie_net [$scan_out getNet]
         $scan_out disconnect
         $scan_out connect $net
         scan::prune $tie_net
-        puts "scan: chain $chain has [llength $column] flops"
+        puts "scan: chain $bit has [llength $column] flops in [dict size $order] clock groups"
     }
 }

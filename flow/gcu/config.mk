@@ -1,0 +1,99 @@
+# gcu top level, ORFS settings by stage
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = gcu
+export DESIGN_NICKNAME = gcu
+export PLATFORM = asap7
+
+export SETUP_DIR ?= $(PROJECT_ROOT)/build/setup
+include $(SETUP_DIR)/setup.mk
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+export FLOW_GCU = $(PROJECT_ROOT)/flow/gcu
+export PIN_TABLE = $(PROJECT_ROOT)/pins/gcu.pins
+export PINS_TCL = $(PROJECT_ROOT)/scripts/flow/pins.tcl
+export PROJECT_ROOT
+
+# Sources
+# lbank stays a black box: the flow blackboxes every cell of ADDITIONAL_LIBS, which holds the partition's
+# Liberty, so its RTL is not read here.
+GCU_RTL := $(filter-out $(PROJECT_ROOT)/rtl/gcu_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/gcu*.sv))
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/gcu_pkg.sv $(GCU_RTL)
+export SYNTH_HDL_FRONTEND = slang
+
+# SDC_FILE is gone from the environment after synthesis, so the hooks read the mode's SDC by this name.
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/gcu_func.sdc
+export GCU_SDC = $(SDC_FILE)
+
+# Partition views
+# One LEF, and one Liberty per corner, each written in a session with that corner alone.
+export LBANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/lbank/results/asap7/lbank/base
+export LBANK_LEF = $(LBANK_VIEWS)/lbank.lef
+export LBANK_SLOW_LIB = $(LBANK_VIEWS)/lbank_slow.lib
+export LBANK_FAST_LIB = $(LBANK_VIEWS)/lbank_fast.lib
+export ADDITIONAL_LEFS = $(LBANK_LEF)
+export ADDITIONAL_LIBS = $(LBANK_SLOW_LIB)
+
+# Corners
+# The flow repairs at the slow and the fast corner. Sign-off's SS and FF are these libraries.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LBANK_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LBANK_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc.tcl
+
+# Synthesis
+# Units keep their hierarchy so that placement can find them by instance name (u_core/u_coalesce/...).
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_GCU)/synth_merge.tcl
+GCU_PERIOD_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' $(SDC_FILE) | head -1)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(GCU_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_SYNTH_PS)" | bc)
+
+# Floorplan
+# The die is derived from the partition outline in floorplan.tcl.
+export GCU_SPINE_UM = 80.0
+export GCU_CHANNEL_MAX_UM = 12.0
+export GCU_EDGE_UM = 2.16
+export GCU_ASPECT = 1.5
+export GCU_CORE_MARGIN_UM = 1.08
+export GCU_MACRO_HALO_UM = 1.0
+export PRE_FLOORPLAN_TCL = $(FLOW_GCU)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_GCU)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_GCU)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_GCU)/macros.tcl
+export MACRO_PLACE_HALO = $(GCU_MACRO_HALO_UM) $(GCU_MACRO_HALO_UM)
+export MACRO_ROWS_HALO_X = $(GCU_MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y = $(GCU_MACRO_HALO_UM)
+export TAPCELL_TCL = $(FLOW_GCU)/tapcell.tcl
+export PDN_TCL = $(FLOW_GCU)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_GCU)/place_guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_GCU)/place_release.tcl
+export PRE_RESIZE_TCL = $(FLOW_GCU)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_GCU)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_GCU)/place_repair.tcl
+
+# Clock tree
+export CTS_BUF_LIST = $(SETUP_CLOCK_BUFFERS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(FLOW_GCU)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_GCU)/cts_post.tcl
+
+# Routing
+# The top routes on M1 to M7; M8 and M9 carry the supply mesh only.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_GCU)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_GCU)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_GCU)/route_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_GCU)/final_pre.tcl
+
+export SKIP_REPORT_METRICS = 0

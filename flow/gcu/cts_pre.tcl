@@ -1,0 +1,3 @@
+# Clock tree margin
+source $::env(FLOW_COMMON)/margins.tcl
+margin::apply cts

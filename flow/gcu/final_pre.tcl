@@ -1,0 +1,7 @@
+# Sign-off uncertainty, and resistance on the supply-only layers
+# The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021). These are the
+# extraction rules' sheet values.
+source $::env(FLOW_COMMON)/margins.tcl
+margin::apply final
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

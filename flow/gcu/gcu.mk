@@ -1,0 +1,52 @@
+# gcu top level, included next to flow/flow.mk; runs from the project's root
+# The targets are named top-* because flow/flow.mk keeps gcu-* for its own entry points.
+
+GCU_WORK ?= $(FLOW_BUILD)/gcu
+GCU_SDC ?= constraints/gcu_func.sdc
+GCU_LBANK_VIEWS ?= $(LBANK_WORK)/views
+GCU = $(ORFS) DESIGN_CONFIG=$(abspath flow/gcu/config.mk) WORK_HOME=$(abspath $(GCU_WORK)) \
+	LBANK_VIEWS=$(abspath $(GCU_LBANK_VIEWS)) SDC_FILE=$(abspath $(GCU_SDC))
+GCU_RESULTS = $(GCU_WORK)/results/asap7/gcu/base
+GCU_REPORTS = $(GCU_WORK)/reports/asap7/gcu/base
+GCU_VIEWS = $(addprefix $(GCU_LBANK_VIEWS)/,lbank.lef lbank_slow.lib lbank_fast.lib)
+
+.PHONY: top-abstract-deps top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+	top-image top-clean
+
+# Partition views
+# The partition flow writes them, one corner to a session, from LBANK_ABSTRACT_SOURCE (6_final unless set).
+top-abstract-deps: $(GCU_VIEWS)
+
+$(GCU_VIEWS):
+	$(MAKE) --no-print-directory lbank-views
+
+# Stages
+# Each stage keeps its database (ORFS's numbered .odb files), so a stage can be run again alone.
+top-synth: setup constraints/gcu_budget.sdc top-abstract-deps
+	$(GCU) synth
+
+top-floorplan: top-synth
+	$(GCU) floorplan
+
+top-place: top-floorplan
+	$(GCU) place
+
+top-cts: top-place
+	$(GCU) cts
+
+top-grt: top-cts
+	$(GCU) grt
+
+top-route: top-grt
+	$(GCU) route
+
+top-final: top-route
+	$(GCU) finish
+
+# Picture of the latest database, headless
+top-image:
+	IMAGE_ODB=$$(ls -t $(GCU_RESULTS)/[2-6]_*.odb | head -1) IMAGE_PNG=$(GCU_REPORTS)/layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/gcu/image.tcl
+
+top-clean:
+	rm -rf $(GCU_WORK)

@@ -1,0 +1,3 @@
+# Placement margin
+source $::env(FLOW_COMMON)/margins.tcl
+margin::apply place
