@@ -109,8 +109,8 @@ written. Run names will be added when those runs exist.
      - The queue mirrors, slot state and return buffer at the top (about 8,800 flops, about 30,000 cells)
        left the partition at 13,000 to 15,000 cells, not the customer's split.
      - medium
-     - The specification states the expected split. The first synthesis gives real counts at
-       ``RQ_DEPTH`` = 12.
+     - The specification states the expected split. The first synthesis gave about 15,200 cells
+       per partition and about 77,000 at the top; ``RQ_DEPTH`` = 9 comes nearest the total.
      - cell counts recorded at the first synthesis
    * - R14
      - Gather A needs index beats 0 and 5 and gather B beats 6 and 7, and B is accepted while A is still
@@ -133,5 +133,6 @@ written. Run names will be added when those runs exist.
        three queue entries each. Nine entries overflowed a depth of 8, so the gather paid the L2 latency
        twice (worked by hand, about 63 cycles of writes with a 60-cycle L2).
      - medium
-     - ``RQ_DEPTH`` = 12, inside the accepted 4 to 12 and at least 9.
+     - ``RQ_DEPTH`` = 9, inside the accepted 4 to 12, the smallest depth that holds the case, and the
+       nearest to the customer's total size.
      - top bench, unit-stride run at base 0x308 with a long L2 latency: writes span 33 or 34 cycles

@@ -344,8 +344,8 @@ Registers
    * - 0x0C
      - ``CONFIG``
      - RO
-     - 0x0008080C
-     - bits 7 to 0 request-queue depth (12), 15 to 8 banks (8), 23 to 16 lanes (8)
+     - 0x00080809
+     - bits 7 to 0 request-queue depth (9), 15 to 8 banks (8), 23 to 16 lanes (8)
    * - 0x10
      - ``GATHERS``
      - RO

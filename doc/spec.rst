@@ -37,7 +37,7 @@ The names below are fixed, because the sign-off limits use them.
    * - resets
      - ``rst_n`` (core domain) and ``axi_aresetn`` (control domain), active low, synchronous
    * - sizing parameter
-     - ``RQ_DEPTH`` = 12, entries in the request queue of each bank
+     - ``RQ_DEPTH`` = 9, entries in the request queue of each bank
 
 
 Data flow and pipeline
@@ -770,11 +770,11 @@ Main sizes and margins
      - value
      - reason
    * - request-queue depth ``RQ_DEPTH``
-     - 12
+     - 9
      - base 0x308 needs 9 entries in bank 7 (see Addressing and bank hash)
    * - request-queue index ``I``
      - 4 bits
-     - ceil(log2(12))
+     - ceil(log2(9))
    * - DAQ
      - 16 entries
      - a beat of 8 can be written while the coalescer takes 8
@@ -816,12 +816,17 @@ The requirements put the depth at 8 and accept 4 to 12, and the sustained rate u
 follows it. At 8, the unit-stride gather at base 0x308 puts nine entries into bank 7 (three each for
 lines 7, 14 and 21). The ninth can be written only after line 7 has arrived and been granted, so the
 gather pays the L2 latency twice. Worked by hand with a 60-cycle L2, its writes span about 63 cycles
-instead of 33 or 34. Any depth from 9 to 16 needs the same 4-bit index. We take 12, the top of the
-accepted range, because the rate under bank conflicts grows with the depth and our cell estimate is below
-the required total anyway. Because the split queue keeps its control at the top, we expect a top of about
-30,000 cells and partitions of about 15,000 each, about 150,000 in all, against 18,000, 21,000 and
-186,000 in the requirements. These are estimates, and the cell counts at the first synthesis with this
-depth are recorded with the run records.
+instead of 33 or 34. Any depth from 9 to 16 needs the same 4-bit index.
+
+The depth is set to come nearest the customer's total of about 186,000 placed cells. The first
+synthesis gave about 15,200 cells for the partition (about 17,100 after the clock tree) and about
+77,000 for the top with the partitions as black boxes, because the split queue keeps its control, the
+coalescer and the return buffer at the top. At a depth of 12 all levels come to about 214,000 cells.
+Every entry costs 72 payload flops in each partition and a mirror entry at the top, so the smallest
+depth that the base 0x308 case allows, 9, comes nearest, at about 205,000 (estimated from the unit
+counts; the run records give the measured figures). The top stays far over the customer's 18,000 and
+the locked ceiling of 36,000, which is listed as open: cutting it would mean moving the queue control
+into the partitions, which the one-cycle arbiter rules out.
 
 
 Verification figures

@@ -1,6 +1,6 @@
 // Shared sizes for the gcu block
 package gcu_pkg;
-  localparam int RQ_DEPTH    = 12;
+  localparam int RQ_DEPTH    = 9;
   localparam int RQ_IDX_W    = $clog2(RQ_DEPTH);
   localparam int NBANK       = 8;
   localparam int NLANE       = 8;

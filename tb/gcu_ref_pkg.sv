@@ -16,7 +16,7 @@ package gcu_ref_pkg;
   localparam logic [7:0] REG_COUNT_CLEAR = 8'h28;
 
   localparam logic [31:0] ID_VALUE     = 32'h4743_5501;
-  localparam logic [31:0] CONFIG_VALUE = 32'h0008_080C;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0008_0809;
   localparam logic [1:0]  RESP_OKAY    = 2'b00;
   localparam logic [1:0]  RESP_SLVERR  = 2'b10;
 
@@ -80,10 +80,12 @@ package gcu_ref_pkg;
 
   // addressing, in 8-byte units
   function automatic logic [44:0] element_address(logic [44:0] base, logic [31:0] index);
+    /* verilator no_inline_task */
     return base + {{13{index[31]}}, index};
   endfunction
 
   function automatic logic [40:0] element_line(logic [44:0] base, logic [31:0] index);
+    /* verilator no_inline_task */
     logic [44:0] address;
     address = element_address(base, index);
     return address[44:4];
@@ -91,6 +93,7 @@ package gcu_ref_pkg;
 
   // bank hash, used only to build conflicting stimulus
   function automatic logic [2:0] line_bank(logic [40:0] line);
+    /* verilator no_inline_task */
     logic [2:0] sum;
     sum = '0;
     for (int g = 0; g < 7; g++) sum = sum + line[3*g +: 3];
@@ -110,6 +113,7 @@ package gcu_ref_pkg;
   endfunction
 
   function automatic logic [63:0] mix64(logic [63:0] x);
+    /* verilator no_inline_task */
     x = (x ^ (x >> 30)) * 64'hbf58_476d_1ce4_e5b9;
     x = (x ^ (x >> 27)) * 64'h94d0_49bb_1331_11eb;
     return x ^ (x >> 31);
@@ -146,32 +150,32 @@ package gcu_ref_pkg;
     return fill_err(line, 1'b0) || fill_err(line, 1'b1);
   endfunction
 
-  // SECDED (72,64)
-  function automatic int data_position(int i);
+  // SECDED (72,64): data bit i sits at the (i+1)-th position from 3 up that is not a power of two
+  function automatic logic [6:0][63:0] build_check_masks();
+    logic [6:0][63:0] masks;
     int position;
-    int count;
+    masks    = '0;
     position = 2;
-    count = -1;
-    while (count < i) begin
+    for (int i = 0; i < 64; i++) begin
       position++;
-      if ((position & (position - 1)) != 0) count++;
+      while ((position & (position - 1)) == 0) position++;
+      for (int j = 0; j < 7; j++) masks[j][i] = position[j];
     end
-    return position;
+    return masks;
   endfunction
 
+  localparam logic [6:0][63:0] CHECK_MASK = build_check_masks();
+
   function automatic logic [7:0] secded_check(logic [63:0] data);
+    /* verilator no_inline_task */
     logic [7:0] check;
-    check = '0;
-    for (int i = 0; i < 64; i++) begin
-      int position;
-      position = data_position(i);
-      for (int j = 0; j < 7; j++) if (position[j]) check[j] ^= data[i];
-    end
+    for (int j = 0; j < 7; j++) check[j] = ^(data & CHECK_MASK[j]);
     check[7] = ^data ^ ^check[6:0];
     return check;
   endfunction
 
   function automatic logic [71:0] lane_value(logic [63:0] data, bit poison);
+    /* verilator no_inline_task */
     logic [7:0] check;
     check = secded_check(data);
     if (poison) check[1:0] = ~check[1:0];
