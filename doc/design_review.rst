@@ -6,8 +6,9 @@ only the requirements and the architecture. Each fault was accepted only when it
 concrete case worked through step by step, and each was fixed in the specification. R14 to R16 were found
 in the same way in the specification itself and fixed there.
 
-The last column names each test by what it checks, because the top testbench runs are still being
-written. Run names will be added when those runs exist.
+The last column names the run that covers each case. Top bench runs are named by their plusargs
+(``test=ustride`` and so on, listed in the design description), and their results are in the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -17,14 +18,14 @@ written. Run names will be added when those runs exist.
      - failing case
      - severity
      - fix
-     - covered by (run name to be added)
+     - covered by
    * - R1
      - Unit stride at a line-aligned base. The second batch of a line was compared before the first
        batch's allocation was visible, so every line was fetched twice (64 fill beats for 16 lines, about
        4 elements per cycle).
      - high
      - Stage 3 compares every waiting element with the lines it allocated in the previous cycle.
-     - top bench, unit-stride run: L2 request count 16, ``ustride_write_cycles`` at most 32
+     - top bench ``test=ustride``: 16 line requests and ``ustride_write_cycles`` = 32
    * - R2
      - Gather A with only element 5 active and gather B with only element 7, back to back. Both entered
        the coalescer with A's base and tag, so B's element was read from the wrong address and B never
@@ -32,7 +33,7 @@ written. Run names will be added when those runs exist.
      - high
      - Each DAQ entry carries its gather id. Groups never mix gathers, and base and tag are taken per
        gather.
-     - top bench, back-to-back single-element gathers with different bases
+     - top bench ``test=directed``, back-to-back single-element gathers with different bases
    * - R3
      - With an XOR bank hash, unit stride from line 24 put lines 31 and 32 in bank 4, and the fill of 32
        collided with the reads of 31 (34 write cycles for 28 of the 64 alignments). Strides of 64 lines
@@ -40,78 +41,79 @@ written. Run names will be added when those runs exist.
      - high
      - Bank is the sum of the seven 3-bit groups of line bits 20:0, modulo 8. Fill-to-grant distance
        fixed at 2 cycles.
-     - top bench, unit-stride runs at base lines 0, 20, 24 and 31 modulo 64, and a stride of 64 lines
+     - top bench ``test=ustride``: 32 cycles at base lines 0, 20, 24 and 31, and a stride of 64 lines
    * - R4
      - A base one word past a line start spans 17 lines, 34 fill beats, so 33 or 34 write cycles, while
        a figure that left out one end read 32.
      - high
      - Both ends are counted. The 32-cycle goal applies at a line-aligned base with cold lines, and the
        fill-port bound for other bases is stated and reported.
-     - top bench, unit-stride run: ``ustride_write_cycles`` and the unaligned figure
+     - top bench ``test=ustride``: 32 cycles aligned, 33 and 34 unaligned
    * - R5
      - An element hit line L in stage 2 while the previous miss evicted L. The slot was released in the
        next cycle and the element's entry was written for a free slot.
      - high
      - Elements in coalescer stages 2 and 3 count as references in the release rule.
-     - protocol model counterexample as a bench case, and a strided gather after the table has turned
-       over
+     - slot protocol model (rule PIN_WINDOW fails when removed) and top bench ``test=directed``, strided
+       gathers after the table has turned over with hits in flight
    * - R6
      - With ``rf_ready`` registered, a write was taken twice (a second ``rf_last``) or writes went out
        every second cycle (about 63 cycles for 32 writes). The same held for ``l2req_ready`` and
        ``idx_req_ready``.
      - high
      - Each ready input drives its own port register's load enable directly.
-     - top bench, ``rf_ready`` toggling every cycle and random stalls on every ready, with the protocol
-       monitors
+     - top bench ``test=stall``, ``rf_ready`` toggling every cycle and random stalls on every ready, with
+       the protocol monitors
    * - R7
      - A partition whose ``wake`` was 0 at power-up got no clock during reset, so its output register
        kept random bits that the OR merge spread into every lane. A root gate that closed before the
        output register was cleared did the same.
      - high
      - Every gate enable includes reset. The root gate stays open until the output register is clear.
-     - gate-level simulation from a random start and from all ones, and a gather after an idle period
+     - partition bench ``test=idle`` and ``test=reset`` from random payload, top bench ``test=ustride``
+       (a gather after idle, 32 cycles); gate-level simulation from random starts not run yet
    * - R8
      - A core reset while gather A had index beats and fills outstanding. After reset gather B took A's
        beats and A's fill landed in B's slot.
      - high
      - ``rst_n`` resets the whole vector domain, so the index source and L2 interface drop outstanding
        responses. A fill for a slot that is not waiting is dropped and counted.
-     - top bench, core reset at minimum length in mid-traffic, then a gather in the first cycle after
-       reset
+     - top bench ``test=reset``, core reset at minimum length in mid-traffic, then a gather in the first
+       cycle after reset
    * - R9
      - Gather A read line X, a store changed X, and gather B hit X in the coalescing table and returned
        the old value.
      - high
      - Table entries carry the gather id and hit only within one gather.
-     - top bench, memory written between two gathers on the same lines
+     - top bench ``test=directed``, memory written between two gathers on the same lines
    * - R10
      - Deriving the SRAM enables from the payload in the grant's cycle took about 585 ps at SS against
        the partition's 411 ps.
      - high
      - The top keeps a 4-bit SRAM mask per mirror entry and sends it as ``gnt_ram``, one gate from each
        enable.
-     - partition placed timing from ``gnt_*`` to the SRAM pins
+     - partition trial 6 placed and clock-tree timing (``gnt_*`` paths meet setup; SRAM input hold +14.8 ps at FF)
    * - R11
      - From column 0's ``ret_`` through four OR stages over 400 um, SECDED and the buffer multiplexer
        took about 985 of 1,111 ps in LVT and failed in RVT.
      - medium
      - SECDED is encoded in each partition in cycle 6, so the merge stays a plain OR. ``ret_data`` is
        576 bits.
-     - top placed timing and flat timing of the merge path
+     - top placed timing and flat timing of the merge path (not run yet)
    * - R12
      - A 105 x 115 um partition less 6,224 um2 of SRAM left 5,851 um2 for 2,500 um2 of cells, 43%
        utilization instead of 53%.
      - medium
      - Core area is cell area / 0.53 + 6,224 um2, with width at least 0.75 x height + 15 um (about 101 x
        108 um, die about 452 x 301 um).
-     - utilization and channel checks on the placed and final layouts
+     - partition trials 5 and 6: 53% does not route, floorplan at 43.5%, open
    * - R13
      - The queue mirrors, slot state and return buffer at the top (about 8,800 flops, about 30,000 cells)
        left the partition at 13,000 to 15,000 cells, not the customer's split.
      - medium
      - The specification states the expected split. The first synthesis gave about 15,200 cells
        per partition and about 77,000 at the top; ``RQ_DEPTH`` = 9 comes nearest the total.
-     - cell counts recorded at the first synthesis
+     - first synthesis counts in the partition and top trial records
    * - R14
      - Gather A needs index beats 0 and 5 and gather B beats 6 and 7, and B is accepted while A is still
        being scanned. A request carried only the beat number, so the index source could not tell whose
@@ -119,7 +121,7 @@ written. Run names will be added when those runs exist.
      - high
      - ``idx_req_tag[5:0]`` carries the issue tag of the gather being scanned. The gathers held carry
        different tags, and beats return in request order.
-     - top bench, B accepted during A's scan, with the index source checking ``idx_req_tag`` on every
+     - top bench ``test=random`` and ``test=directed``, the index source reading ``idx_req_tag`` on every
        request
    * - R15
      - The element address was undefined for a base with bits 2:0 set, and the extension of the index was
@@ -127,7 +129,7 @@ written. Run names will be added when those runs exist.
      - high
      - The port is ``issue_base[47:3]``. The index is signed and sign-extended, so 0xFFFFFFFF gives
        base - 8.
-     - top bench, indices with bit 31 set
+     - top bench ``test=directed``, indices with bit 31 set
    * - R16
      - Unit stride at base 0x308 covers lines 6 to 22, and lines 7, 14 and 21 all fall in bank 7 with
        three queue entries each. Nine entries overflowed a depth of 8, so the gather paid the L2 latency
@@ -135,4 +137,4 @@ written. Run names will be added when those runs exist.
      - medium
      - ``RQ_DEPTH`` = 9, inside the accepted 4 to 12, the smallest depth that holds the case, and the
        nearest to the customer's total size.
-     - top bench, unit-stride run at base 0x308 with a long L2 latency: writes span 33 or 34 cycles
+     - top bench ``test=ustride``, base 0x308 with a 60-cycle L2: 33 cycles

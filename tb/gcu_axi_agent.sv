@@ -109,80 +109,110 @@ module gcu_axi_agent
     axi_wstrb  = '0;
   end
 
-  // write channel
+  // Write channel. With early set, the next write is offered while the previous one waits for its
+  // response, which the unit must not take before that response.
+  bit early = 0;
   int write_id = -1;
+  int next_id = -1;
   bit aw_done;
   bit w_done;
   int aw_wait;
   int w_wait;
+  bit next_aw_done;
+  bit next_w_done;
+
+  task automatic offer_write(int id);
+    if (write_aw_delay[id] == 0) begin
+      awvalid_q  <= 1'b1;
+      axi_awaddr <= write_address[id];
+    end
+    if (write_w_delay[id] == 0) begin
+      wvalid_q  <= 1'b1;
+      axi_wdata <= write_data[id];
+      axi_wstrb <= write_strobe[id];
+    end
+  endtask
 
   always @(posedge clk_ctl) begin
     if (write_id >= 0) begin
       if (axi_awvalid && axi_awready) begin
-        aw_done = 1;
+        if (next_id >= 0) next_aw_done = 1;
+        else              aw_done = 1;
         awvalid_q  <= 1'b0;
         axi_awaddr <= 8'($urandom);
       end
       if (axi_wvalid && axi_wready) begin
-        w_done = 1;
+        if (next_id >= 0) next_w_done = 1;
+        else              w_done = 1;
         wvalid_q  <= 1'b0;
         axi_wdata <= $urandom;
         axi_wstrb <= 4'($urandom);
       end
       if (aw_done && w_done && write_effect[write_id] < 0) write_effect[write_id] = cycle;
+      if (next_id >= 0 && next_aw_done && next_w_done && write_effect[next_id] < 0) write_effect[next_id] = cycle;
       if (axi_bvalid && axi_bready) begin
         write_response[write_id]       = axi_bresp;
         write_response_cycle[write_id] = cycle;
         write_done[write_id]           = 1;
-        write_id = -1;
+        write_id = next_id;
+        aw_done  = next_aw_done;
+        w_done   = next_w_done;
+        next_id  = -1;
         axi_bready <= 1'b0;
       end else if (!axi_aresetn) begin
         write_dropped[write_id] = 1;
         write_done[write_id]    = 1;
+        if (next_id >= 0) begin
+          write_dropped[next_id] = 1;
+          write_done[next_id]    = 1;
+        end
         write_id = -1;
+        next_id  = -1;
         awvalid_q  <= 1'b0;
         wvalid_q   <= 1'b0;
         axi_bready <= 1'b0;
       end else begin
-        if (!aw_done && !awvalid_q) begin
-          if (aw_wait > 0) aw_wait--;
-          if (aw_wait == 0) begin
-            awvalid_q  <= 1'b1;
-            axi_awaddr <= write_address[write_id];
+        if (next_id < 0 && early && aw_done && w_done && write_queue.size() > 0) begin
+          next_id      = write_queue.pop_front();
+          next_aw_done = 0;
+          next_w_done  = 0;
+          offer_write(next_id);
+        end else if (next_id < 0) begin
+          if (!aw_done && !awvalid_q) begin
+            if (aw_wait > 0) aw_wait--;
+            if (aw_wait == 0) begin
+              awvalid_q  <= 1'b1;
+              axi_awaddr <= write_address[write_id];
+            end
           end
-        end
-        if (!w_done && !wvalid_q) begin
-          if (w_wait > 0) w_wait--;
-          if (w_wait == 0) begin
-            wvalid_q  <= 1'b1;
-            axi_wdata <= write_data[write_id];
-            axi_wstrb <= write_strobe[write_id];
+          if (!w_done && !wvalid_q) begin
+            if (w_wait > 0) w_wait--;
+            if (w_wait == 0) begin
+              wvalid_q  <= 1'b1;
+              axi_wdata <= write_data[write_id];
+              axi_wstrb <= write_strobe[write_id];
+            end
           end
         end
         axi_bready <= chance(ready_percent);
       end
-    end else if (write_queue.size() > 0 && axi_aresetn) begin
-      // start in the cycle after this edge
+    end
+
+    // start in the cycle after this edge
+    if (write_id < 0 && write_queue.size() > 0 && axi_aresetn) begin
       write_id = write_queue.pop_front();
       aw_done  = 0;
       w_done   = 0;
       aw_wait  = write_aw_delay[write_id];
       w_wait   = write_w_delay[write_id];
-      if (aw_wait == 0) begin
-        awvalid_q  <= 1'b1;
-        axi_awaddr <= write_address[write_id];
-      end
-      if (w_wait == 0) begin
-        wvalid_q  <= 1'b1;
-        axi_wdata <= write_data[write_id];
-        axi_wstrb <= write_strobe[write_id];
-      end
+      offer_write(write_id);
       axi_bready <= chance(ready_percent);
     end
   end
 
-  // read channel
+  // read channel, with the same early offer
   int read_id = -1;
+  int next_read = -1;
   bit ar_done;
   int ar_wait;
 
@@ -190,8 +220,12 @@ module gcu_axi_agent
     if (read_id >= 0) begin
       if (axi_rvalid && read_seen[read_id] < 0) read_seen[read_id] = cycle;
       if (axi_arvalid && axi_arready) begin
-        ar_done = 1;
-        read_accept[read_id] = cycle;
+        if (next_read >= 0) begin
+          read_accept[next_read] = cycle;
+        end else begin
+          ar_done = 1;
+          read_accept[read_id] = cycle;
+        end
         arvalid_q  <= 1'b0;
         axi_araddr <= 8'($urandom);
       end
@@ -199,16 +233,27 @@ module gcu_axi_agent
         read_data[read_id]     = axi_rdata;
         read_response[read_id] = axi_rresp;
         read_done[read_id]     = 1;
-        read_id = -1;
+        read_id   = next_read;
+        ar_done   = next_read >= 0 && read_accept[next_read] >= 0;
+        next_read = -1;
         axi_rready <= 1'b0;
       end else if (!axi_aresetn) begin
         read_dropped[read_id] = 1;
         read_done[read_id]    = 1;
-        read_id = -1;
+        if (next_read >= 0) begin
+          read_dropped[next_read] = 1;
+          read_done[next_read]    = 1;
+        end
+        read_id   = -1;
+        next_read = -1;
         arvalid_q  <= 1'b0;
         axi_rready <= 1'b0;
       end else begin
-        if (!ar_done && !arvalid_q) begin
+        if (next_read < 0 && early && ar_done && read_queue.size() > 0) begin
+          next_read = read_queue.pop_front();
+          arvalid_q  <= 1'b1;
+          axi_araddr <= read_address[next_read];
+        end else if (next_read < 0 && !ar_done && !arvalid_q) begin
           if (ar_wait > 0) ar_wait--;
           if (ar_wait == 0) begin
             arvalid_q  <= 1'b1;
@@ -217,7 +262,9 @@ module gcu_axi_agent
         end
         axi_rready <= chance(ready_percent);
       end
-    end else if (read_queue.size() > 0 && axi_aresetn) begin
+    end
+
+    if (read_id < 0 && read_queue.size() > 0 && axi_aresetn) begin
       read_id = read_queue.pop_front();
       ar_done = 0;
       ar_wait = read_delay[read_id];

@@ -17,8 +17,6 @@ module gcu_issue_agent
   int      gap_max        = 0;
   bit      offer_in_reset = 0;
   bit      flush_request  = 0;
-  int      accepted       = 0;
-  int      last_accept    = 0;
 
   logic valid_q;
   int   wait_cycles = 0;
@@ -36,8 +34,6 @@ module gcu_issue_agent
     taken = valid_q && issue_ready && rst_n;
     if (taken) begin
       if (queue.size() > 0) void'(queue.pop_front());
-      accepted++;
-      last_accept = cycle;
       wait_cycles = gap_min + ((gap_max > gap_min) ? int'($urandom % (gap_max - gap_min + 1)) : 0);
     end
 

@@ -27,11 +27,6 @@ module gcu_l2_agent
   int repeat_percent = 0;
   int stale_pending  = 0;
 
-  int requests_taken = 0;
-  int beats_sent     = 0;
-  int repeats_sent   = 0;
-  int stale_sent     = 0;
-
   typedef struct packed {
     logic [40:0] line;
     logic [8:0]  id;
@@ -88,12 +83,10 @@ module gcu_l2_agent
         l2fill_err  <= 1'($urandom);
         l2fill_data <= noise();
         repeat_valid = 1'b0;
-        repeats_sent++;
       end else if (stale_pending > 0) begin
         valid_q     <= 1'b1;
         drive_noise();
         stale_pending--;
-        stale_sent++;
       end else begin
         int pick;
         pick = -1;
@@ -117,7 +110,6 @@ module gcu_l2_agent
           l2fill_beat <= beat;
           l2fill_err  <= fill_err(request.line, beat);
           l2fill_data <= fill_data(request.line, beat);
-          beats_sent++;
           request.left[beat] = 1'b0;
           if (request.left != 2'b00 && chance(repeat_percent)) begin
             repeat_valid = 1'b1;
@@ -147,7 +139,6 @@ module gcu_l2_agent
     request.left = 2'b11;
     request.swap = chance(swap_percent);
     requests.push_back(request);
-    requests_taken++;
   endtask
 
   function automatic bit quiet();

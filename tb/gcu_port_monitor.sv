@@ -137,6 +137,10 @@ module gcu_port_monitor
     if (axi_bvalid && axi_bready)   b_count++;
     if (axi_arvalid && axi_arready) ar_count++;
     if (axi_rvalid && axi_rready)   r_count++;
+    if (aw_count > b_count + 1 || w_count > b_count + 1)
+      fail("a second write was taken before the first was answered");
+    if (ar_count > r_count + 1)
+      fail("a second read was taken before the first was answered");
     if (!axi_aresetn) begin
       aw_count = 0;
       w_count  = 0;

@@ -5,7 +5,6 @@ module gcu_scoreboard
 (
   input logic         clk,
   input logic         rst_n,
-  input logic         scan_en,
 
   input logic         issue_valid,
   input logic         issue_ready,
@@ -83,13 +82,11 @@ module gcu_scoreboard
   int completed_total = 0;
   int writes_total    = 0;
   int l2req_total     = 0;
-  int last_accept     = 0;
   int last_write      = 0;
   int done_first_write [64];
   int done_last_write [64];
   int done_writes [64];
   int done_requests [64];
-  int done_expected [64];
   int index_cycle [64][32];
   int offer_cycle [64][256];
 
@@ -176,7 +173,6 @@ module gcu_scoreboard
         if (issue_mask[8*b +: 8] != 8'h00) expected_requests_q.push_back(request);
       end
       accepted_total++;
-      last_accept = cycle;
     end else if (issue_ready && held_count >= MAX_HELD) begin
       fail($sformatf("issue_ready high while %0d gathers are held", held_count));
     end
@@ -348,7 +344,6 @@ module gcu_scoreboard
       done_last_write[held_tag[g]]  = held_last_write[g];
       done_writes[held_tag[g]]      = held_writes[g];
       done_requests[held_tag[g]]    = held_requests_known[g] ? held_requests[g] : -1;
-      done_expected[held_tag[g]]    = expected_count;
       completed_total++;
       held_head = slot_of(1);
       held_count--;

@@ -64,7 +64,103 @@ module gcu_tb;
   logic [31:0]  axi_rdata;
   logic [1:0]   axi_rresp;
 
-  gcu dut (.*);
+  // The design sees its clocks 100 ps after the bench and its inputs 200 ps after the bench drives
+  // them. Verilator can otherwise let an assignment that the bench makes at a clock edge reach the
+  // design's flops at that same edge, depending on its evaluation order.
+  localparam real CLOCK_DELAY_NS = 0.1;
+  localparam real INPUT_DELAY_NS = 0.2;
+
+  wire dut_clk;
+  assign #(CLOCK_DELAY_NS) dut_clk = clk;
+  wire dut_clk_ctl;
+  assign #(CLOCK_DELAY_NS) dut_clk_ctl = clk_ctl;
+  wire [$bits(rst_n)-1:0] dut_rst_n;
+  assign #(INPUT_DELAY_NS) dut_rst_n = rst_n;
+  wire [$bits(axi_aresetn)-1:0] dut_axi_aresetn;
+  assign #(INPUT_DELAY_NS) dut_axi_aresetn = axi_aresetn;
+  wire [$bits(scan_en)-1:0] dut_scan_en;
+  assign #(INPUT_DELAY_NS) dut_scan_en = scan_en;
+  wire [$bits(scan_in)-1:0] dut_scan_in;
+  assign #(INPUT_DELAY_NS) dut_scan_in = scan_in;
+  wire [$bits(issue_valid)-1:0] dut_issue_valid;
+  assign #(INPUT_DELAY_NS) dut_issue_valid = issue_valid;
+  wire [$bits(issue_base)-1:0] dut_issue_base;
+  assign #(INPUT_DELAY_NS) dut_issue_base = issue_base;
+  wire [$bits(issue_mask)-1:0] dut_issue_mask;
+  assign #(INPUT_DELAY_NS) dut_issue_mask = issue_mask;
+  wire [$bits(issue_tag)-1:0] dut_issue_tag;
+  assign #(INPUT_DELAY_NS) dut_issue_tag = issue_tag;
+  wire [$bits(idx_req_ready)-1:0] dut_idx_req_ready;
+  assign #(INPUT_DELAY_NS) dut_idx_req_ready = idx_req_ready;
+  wire [$bits(idx_valid)-1:0] dut_idx_valid;
+  assign #(INPUT_DELAY_NS) dut_idx_valid = idx_valid;
+  wire [$bits(idx_data)-1:0] dut_idx_data;
+  assign #(INPUT_DELAY_NS) dut_idx_data = idx_data;
+  wire [$bits(rf_ready)-1:0] dut_rf_ready;
+  assign #(INPUT_DELAY_NS) dut_rf_ready = rf_ready;
+  wire [$bits(l2req_ready)-1:0] dut_l2req_ready;
+  assign #(INPUT_DELAY_NS) dut_l2req_ready = l2req_ready;
+  wire [$bits(l2fill_valid)-1:0] dut_l2fill_valid;
+  assign #(INPUT_DELAY_NS) dut_l2fill_valid = l2fill_valid;
+  wire [$bits(l2fill_id)-1:0] dut_l2fill_id;
+  assign #(INPUT_DELAY_NS) dut_l2fill_id = l2fill_id;
+  wire [$bits(l2fill_beat)-1:0] dut_l2fill_beat;
+  assign #(INPUT_DELAY_NS) dut_l2fill_beat = l2fill_beat;
+  wire [$bits(l2fill_err)-1:0] dut_l2fill_err;
+  assign #(INPUT_DELAY_NS) dut_l2fill_err = l2fill_err;
+  wire [$bits(l2fill_data)-1:0] dut_l2fill_data;
+  assign #(INPUT_DELAY_NS) dut_l2fill_data = l2fill_data;
+  wire [$bits(axi_awvalid)-1:0] dut_axi_awvalid;
+  assign #(INPUT_DELAY_NS) dut_axi_awvalid = axi_awvalid;
+  wire [$bits(axi_awaddr)-1:0] dut_axi_awaddr;
+  assign #(INPUT_DELAY_NS) dut_axi_awaddr = axi_awaddr;
+  wire [$bits(axi_wvalid)-1:0] dut_axi_wvalid;
+  assign #(INPUT_DELAY_NS) dut_axi_wvalid = axi_wvalid;
+  wire [$bits(axi_wdata)-1:0] dut_axi_wdata;
+  assign #(INPUT_DELAY_NS) dut_axi_wdata = axi_wdata;
+  wire [$bits(axi_wstrb)-1:0] dut_axi_wstrb;
+  assign #(INPUT_DELAY_NS) dut_axi_wstrb = axi_wstrb;
+  wire [$bits(axi_bready)-1:0] dut_axi_bready;
+  assign #(INPUT_DELAY_NS) dut_axi_bready = axi_bready;
+  wire [$bits(axi_arvalid)-1:0] dut_axi_arvalid;
+  assign #(INPUT_DELAY_NS) dut_axi_arvalid = axi_arvalid;
+  wire [$bits(axi_araddr)-1:0] dut_axi_araddr;
+  assign #(INPUT_DELAY_NS) dut_axi_araddr = axi_araddr;
+  wire [$bits(axi_rready)-1:0] dut_axi_rready;
+  assign #(INPUT_DELAY_NS) dut_axi_rready = axi_rready;
+
+  gcu dut (
+    .clk (dut_clk),
+    .clk_ctl (dut_clk_ctl),
+    .rst_n (dut_rst_n),
+    .axi_aresetn (dut_axi_aresetn),
+    .scan_en (dut_scan_en),
+    .scan_in (dut_scan_in),
+    .issue_valid (dut_issue_valid),
+    .issue_base (dut_issue_base),
+    .issue_mask (dut_issue_mask),
+    .issue_tag (dut_issue_tag),
+    .idx_req_ready (dut_idx_req_ready),
+    .idx_valid (dut_idx_valid),
+    .idx_data (dut_idx_data),
+    .rf_ready (dut_rf_ready),
+    .l2req_ready (dut_l2req_ready),
+    .l2fill_valid (dut_l2fill_valid),
+    .l2fill_id (dut_l2fill_id),
+    .l2fill_beat (dut_l2fill_beat),
+    .l2fill_err (dut_l2fill_err),
+    .l2fill_data (dut_l2fill_data),
+    .axi_awvalid (dut_axi_awvalid),
+    .axi_awaddr (dut_axi_awaddr),
+    .axi_wvalid (dut_axi_wvalid),
+    .axi_wdata (dut_axi_wdata),
+    .axi_wstrb (dut_axi_wstrb),
+    .axi_bready (dut_axi_bready),
+    .axi_arvalid (dut_axi_arvalid),
+    .axi_araddr (dut_axi_araddr),
+    .axi_rready (dut_axi_rready),
+    .*
+  );
 
   gcu_issue_agent u_issue (
     .clk, .rst_n, .issue_valid, .issue_ready, .issue_base, .issue_mask, .issue_tag
@@ -92,7 +188,7 @@ module gcu_tb;
   );
 
   gcu_scoreboard u_sb (
-    .clk, .rst_n, .scan_en,
+    .clk, .rst_n,
     .issue_valid, .issue_ready, .issue_base, .issue_mask, .issue_tag,
     .idx_req_valid, .idx_req_ready, .idx_req_beat, .idx_req_tag, .idx_valid, .idx_ready, .idx_data,
     .rf_valid, .rf_ready, .rf_en, .rf_data, .rf_row, .rf_tag, .rf_last,
@@ -139,12 +235,16 @@ module gcu_tb;
   bit    read_busy = 0;
   bit    transfer_done = 0;
   int    control_release = 0;
+  int    control_resets = 0;
 
+  // The pure helpers below stay out of line to bound the bench's build time.
   function automatic bit chance(int percent);
+    /* verilator no_inline_task */
     return ($urandom % 100) < percent;
   endfunction
 
   function automatic int pick(int lo, int hi);
+    /* verilator no_inline_task */
     return lo + int'($urandom % (hi - lo + 1));
   endfunction
 
@@ -167,6 +267,7 @@ module gcu_tb;
   endfunction
 
   function automatic gather_t blank_gather(logic [44:0] base, logic [255:0] mask);
+    /* verilator no_inline_task */
     gather_t g;
     g.base = base;
     g.mask = mask;
@@ -176,6 +277,7 @@ module gcu_tb;
   endfunction
 
   function automatic gather_t strided(logic [44:0] base, longint stride, logic [255:0] mask);
+    /* verilator no_inline_task */
     gather_t g;
     g = blank_gather(base, mask);
     for (int e = 0; e < 256; e++) if (mask[e]) g.index[e] = 32'(longint'(e) * stride);
@@ -183,6 +285,7 @@ module gcu_tb;
   endfunction
 
   function automatic gather_t scattered(logic [44:0] base, int span_words, logic [255:0] mask);
+    /* verilator no_inline_task */
     gather_t g;
     g = blank_gather(base, mask);
     for (int e = 0; e < 256; e++) if (mask[e]) g.index[e] = 32'($urandom % span_words);
@@ -190,16 +293,19 @@ module gcu_tb;
   endfunction
 
   function automatic logic [255:0] random_mask(int percent);
+    /* verilator no_inline_task */
     logic [255:0] mask;
     for (int e = 0; e < 256; e++) mask[e] = chance(percent);
     return mask;
   endfunction
 
   function automatic logic [44:0] random_base();
+    /* verilator no_inline_task */
     return {13'($urandom), $urandom};
   endfunction
 
   function automatic logic [44:0] line_base(logic [40:0] line, int word);
+    /* verilator no_inline_task */
     return {line, 4'(word)};
   endfunction
 
@@ -304,6 +410,7 @@ module gcu_tb;
 
   task automatic control_reset(int edges = 2);
     @(posedge clk_ctl);
+    control_resets++;
     ctrl_enable = 1'b1;
     u_sb.issue_blocked = 0;
     axi_aresetn <= #DRIVE 1'b0;
@@ -314,6 +421,7 @@ module gcu_tb;
 
   task automatic both_resets();
     @(posedge clk_ctl);
+    control_resets++;
     ctrl_enable = 1'b1;
     u_sb.issue_blocked = 0;
     rst_n       <= #DRIVE 1'b0;
@@ -366,7 +474,10 @@ module gcu_tb;
     bit dropped;
     int effect_cycle;
     int response_cycle;
+    int resets;
+    resets = control_resets;
     axi_write(address, data, strobe, aw_delay, w_delay, response, dropped, effect_cycle, response_cycle);
+    if (dropped && resets != control_resets) return;
     if (dropped) fail($sformatf("write of %h dropped outside a control reset", address));
     else if (response !== expected) fail($sformatf("write of %h answered %b, expected %b", address, response, expected));
     note_write(address, data, strobe, response, effect_cycle, response_cycle);
@@ -404,10 +515,13 @@ module gcu_tb;
     bit dropped;
     int accept_cycle;
     int seen_cycle;
+    int resets;
     while (read_busy) @(posedge clk);
     read_busy = 1;
+    resets = control_resets;
     axi_read(address, ar_delay, data, response, dropped, accept_cycle, seen_cycle);
     read_busy = 0;
+    if (dropped && resets != control_resets) return;
     if (dropped) begin
       fail($sformatf("read of %h dropped outside a control reset", address));
       return;
@@ -517,7 +631,7 @@ module gcu_tb;
       fail($sformatf("%s: writes span %0d cycles, expected %0d to %0d", name, span, limit_lo, limit_hi));
   endtask
 
-  task automatic measure_latency(int first, int later, logic [31:0] later_index, string name);
+  task automatic measure_latency(int first, int later, logic [31:0] later_index, bit report);
     gather_t g;
     int span;
     int writes;
@@ -535,7 +649,7 @@ module gcu_tb;
     run_alone(g, span, writes, requests);
     u_index.hold_beat   = -1;
     latency = u_sb.offer_cycle[g.tag][later] - u_sb.index_cycle[g.tag][later / 8];
-    if (name != "") begin
+    if (report) begin
       figure("idx_to_rf_cycles", latency);
       figure("daq_to_rf_cycles", latency - 1);
     end
@@ -551,7 +665,6 @@ module gcu_tb;
     int writes;
     int requests;
     int load_gathers;
-    int load_first;
     longint load_start;
 
     agents_ideal(12);
@@ -569,6 +682,13 @@ module gcu_tb;
     measure_ustride(line_base(region + 340, 15), "ustride_unaligned15_write_cycles", 32, 34);
     agents_ideal(60);
     measure_ustride(45'h308 >> 3, "ustride_0x308_write_cycles", 32, 34);
+    measure_ustride(line_base(region + 400, 0), "ustride_l2_60_write_cycles", 32, 32);
+
+    // an index source that answers in 6 cycles still sustains the full rate
+    agents_ideal(12);
+    u_index.latency_min = 6;
+    u_index.latency_max = 6;
+    measure_ustride(line_base(region + 440, 0), "ustride_index6_write_cycles", 32, 32);
     agents_ideal(12);
 
     // a stride of 64 lines
@@ -577,16 +697,14 @@ module gcu_tb;
     figure("stride64_write_cycles", span);
 
     // latency of an element whose line is present
-    measure_latency(0, 255, 32'd5, "idx_to_rf");
-    measure_latency(3, 130, 32'd12, "");
+    measure_latency(0, 255, 32'd5, 1);
+    measure_latency(3, 130, 32'd12, 0);
     read_counters();
-    expect_replays_if_zero();
 
     // full load
     agents_ideal(20);
     wait_quiet();
     load_start   = now_ns();
-    load_first   = u_sb.accepted_total;
     load_gathers = 0;
     figure("load_start_ns", load_start);
     while (now_ns() - load_start < 3000) begin
@@ -610,13 +728,9 @@ module gcu_tb;
     read_counters();
   endtask
 
-  task automatic expect_replays_if_zero();
-    logic [31:0] data;
-    reg_read(REG_REPLAYS, data);
-  endtask
-
   // random gathers of every kind the bench knows
   function automatic gather_t random_gather();
+    /* verilator no_inline_task */
     gather_t      g;
     logic [255:0] mask;
     logic [44:0]  base;
@@ -884,8 +998,9 @@ module gcu_tb;
   endtask
 
   task automatic test_stall();
-    gather_t g;
-    int accepted;
+    gather_t     g;
+    int          accepted;
+    logic [31:0] replays;
 
     // rf_ready toggling every cycle
     agents_ideal(10);
@@ -902,7 +1017,9 @@ module gcu_tb;
     wait_quiet();
     u_rf.ready_toggle = 0;
 
-    // a long stall with two gathers held and a third offered
+    // A long stall with two gathers held and a third offered. Lines of every bank fill during the
+    // stall, so banks must compete for lanes when it ends.
+    reg_read(REG_REPLAYS, replays);
     u_rf.stall_from  = cycle + 30;
     u_rf.stall_until = cycle + 630;
     for (int i = 0; i < 3; i++) begin
@@ -913,8 +1030,10 @@ module gcu_tb;
     begin
       logic [31:0] data;
       reg_read(REG_STATUS, data, 5);
+      wait_quiet();
+      reg_read(REG_REPLAYS, data);
+      if (data <= replays) fail($sformatf("REPLAYS did not count after a stall with every bank filled (%0d, before %0d)", data, replays));
     end
-    wait_quiet();
 
     // one gather held under a stall
     u_rf.stall_from  = cycle + 10;
@@ -1053,6 +1172,40 @@ module gcu_tb;
     reg_write(8'h3C, 32'h1, RESP_SLVERR, 4'hF, 2, 0);
     reg_read(REG_CTRL, data);
 
+    // transfers offered while the one before still waits for its response
+    begin
+      int          ids [$];
+      logic [7:0]  addresses [$];
+      logic [31:0] values [$];
+      logic [3:0]  strobes [$];
+      u_axi.early         = 1;
+      u_axi.ready_percent = 25;
+      addresses = '{REG_CTRL, 8'h30, REG_CTRL, REG_COUNT_CLEAR, REG_CTRL, REG_ID, REG_CTRL};
+      values    = '{32'h0, 32'h1, 32'h1, 32'h0, 32'h0, 32'h5, 32'h1};
+      strobes   = '{4'hF, 4'hF, 4'hF, 4'hF, 4'h7, 4'hF, 4'hF};
+      foreach (addresses[i]) ids.push_back(u_axi.post_write(addresses[i], values[i], strobes[i]));
+      while (!u_axi.write_done[ids[$]]) @(posedge clk_ctl);
+      foreach (ids[i]) begin
+        logic [1:0] expected;
+        expected = (addresses[i] == REG_CTRL || addresses[i] == REG_COUNT_CLEAR) && strobes[i] == 4'hF ? RESP_OKAY : RESP_SLVERR;
+        if (u_axi.write_dropped[ids[i]] || u_axi.write_response[ids[i]] !== expected)
+          fail($sformatf("write %0d of a back-to-back series to %h answered %b, expected %b",
+                         i, addresses[i], u_axi.write_response[ids[i]], expected));
+        note_write(addresses[i], values[i], strobes[i], u_axi.write_response[ids[i]],
+                   u_axi.write_effect[ids[i]], u_axi.write_response_cycle[ids[i]]);
+      end
+      ids.delete();
+      addresses = '{REG_ID, REG_CONFIG, 8'h2C, REG_CTRL, REG_COUNT_CLEAR, REG_ID};
+      foreach (addresses[i]) ids.push_back(u_axi.post_read(addresses[i]));
+      while (!u_axi.read_done[ids[$]]) @(posedge clk_ctl);
+      foreach (ids[i]) begin
+        if (u_axi.read_dropped[ids[i]]) fail("read of a back-to-back series dropped");
+        else check_read(addresses[i], u_axi.read_data[ids[i]], u_axi.read_response[ids[i]], u_axi.read_seen[ids[i]], -1);
+      end
+      u_axi.early         = 0;
+      u_axi.ready_percent = 100;
+    end
+
     // a read and a write of CTRL together, with slow response ports
     for (int i = 0; i < 8; i++) begin
       u_axi.ready_percent = (i < 4) ? 100 : 40;
@@ -1162,6 +1315,28 @@ module gcu_tb;
       read_counters();
     end
 
+    // core reset while writes wait at a stalled or toggling register-file port
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        g = strided(random_base(), pick(1, 3), '1);
+        submit(g);
+      end
+      if (i % 2) begin
+        u_rf.ready_toggle = 1;
+      end else begin
+        u_rf.stall_from  = cycle + pick(10, 40);
+        u_rf.stall_until = cycle + 400;
+      end
+      clocks(pick(50, 90));
+      core_reset();
+      u_rf.ready_toggle = 0;
+      u_rf.stall_until  = cycle;
+      g = random_gather();
+      submit(g);
+      wait_quiet();
+      read_counters();
+    end
+
     // the control registers keep their values through a core reset
     set_enable(0);
     core_reset();
@@ -1214,7 +1389,7 @@ module gcu_tb;
       fork
         control_reset();
         begin
-          @(posedge clk_ctl);
+          while (axi_aresetn) @(posedge clk);
           if (i == 0) reg_read(REG_ID, data);
           else        reg_write(REG_CTRL, 32'h1);
         end
@@ -1257,6 +1432,7 @@ module gcu_tb;
         scan_in <= #DRIVE {12'($urandom), $urandom};
         @(posedge clk);
       end
+      control_resets++;
       rst_n       <= #DRIVE 1'b0;
       axi_aresetn <= #DRIVE 1'b0;
       ctrl_enable  = 1'b1;

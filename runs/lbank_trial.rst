@@ -1,0 +1,82 @@
+Partition trial runs
+====================
+
+These runs took ``lbank`` from the first synthesis to global routing at 900 MHz. Figures are at SS with
+the committed functional SDC and no stage margin, before extraction, and rest on the SRAM's
+typical-only Liberty, so they are estimates.
+
+First synthesis
+---------------
+
+The partition synthesized to about 15,200 cells, of which 2,084 are flops and 16 are clock gates, with
+30% SLVT. Every flop but the reset register sits behind a gate. This is the cell count that the size
+decision below uses.
+
+Runs 1 to 3: placement met, the clock tree did not
+--------------------------------------------------
+
+Placement met setup (WNS +48.8 ps in run 3, worst path from ``gnt_idx`` through the payload select to
+the grant stage). After the tree setup fell to -69.2 ps and hold repair inserted about 4,900 BUFx2,
+because every partition input had a minimum input delay of 0 and the SRAMs were clocked 40 to 70 ps
+after the registers. Legalization moved cells up to 90 um and utilization reached 60.6%. The second
+worst path was ``wake`` into the root clock gate, whose clock pin sits at the root about 390 ps ahead
+of the registers.
+
+Fix: the partition inputs get a minimum delay of 10% of the cycle (111 ps), which the top guarantees,
+``wake`` gets a tighter budget (the top keeps 30% of the cycle), and the SRAM clock pins are hung on
+the register tree after the tree is built.
+
+Run 4: the tree met, global routing overflowed
+-----------------------------------------------
+
+::
+
+    [INFO RSZ-0046] Found 1093 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1230 hold buffers.
+
+All 1,093 hold endpoints were scan inputs, because the chains were stitched by location and 1,252 of
+2,080 hops crossed between leaf clock gates. After the tree setup was +21.9 ps and hold +6.1 ps at FF.
+Global routing then overflowed by 32,444 after 3 iterations, all vertical. About 1,700 nets cross
+every horizontal cut in the SRAM region, where only M3 in the 30 um central column and M5 run
+vertically.
+
+Fix for run 5: the lower SRAMs are mirrored about x so that all four read windows meet at mid-height,
+scan chains are stitched by clock group (57 cross-gate hops), and per-layer routing adjustments.
+
+Run 5: 53% utilization does not route
+-------------------------------------
+
+After the tree: setup +20.7 ps, 80 hold buffers, 52.8% utilization. Global routing still left 8,841
+of overflow after 15 iterations. Probes on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan utilization
+     - core (um)
+     - central column (um)
+     - overflow after 10 iterations
+   * - 53%
+     - 97.5 x 108.8
+     - 29.0
+     - 9,435
+   * - 47%
+     - 102.6 x 108.8
+     - 34.1
+     - 2,762
+   * - 43%
+     - 106.8 x 108.8
+     - 38.3
+     - 218
+
+The word select needs every line bit in all eight lanes, and with the SRAM stacks on the side edges
+only M3 in the column and M5 over the macros carry that traffic vertically on M1 to M6.
+
+Run 6: 43.5%, to global route
+-----------------------------
+
+The floorplan was set to 43.5% so that the partition routes. After the tree: setup +11.3 ps, hold
++14.8 ps at the SRAM inputs at FF, 17,112 cells, 18.1% SLVT, register clock slew at most 18 ps at TT,
+port registers at most 37 ps from the mean. Global routing left about 125 single tracks of overflow,
+which were handed to detailed routing. This misses the specification's 53% partition utilization,
+which stays open.

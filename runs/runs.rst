@@ -1,0 +1,99 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) with 5% OCV, 33 ps of
+uncertainty and the SRAM's typical-only view derated by 10%, with estimated parasitics before routing,
+so every figure below is an estimate until extraction. Hold is at FF. Records of the runs are in the
+files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - trial 1
+     - lbank
+     - CTS
+     - placed +50.5, CTS -284.6
+     - CTS -30,088
+     - n/a
+     - not run
+     - not run
+     - 16,480
+     - n/a
+     - lbank_trial.rst
+   * - trial 3
+     - lbank
+     - CTS
+     - placed +48.8, CTS -69.2
+     - CTS -857
+     - -3.3
+     - not run
+     - not run
+     - 21,749 after CTS
+     - 60.6%
+     - lbank_trial.rst
+   * - trial 4
+     - lbank
+     - global route (stopped)
+     - CTS +21.9
+     - 0
+     - +6.1 (FF)
+     - 32,444 after 3 iterations
+     - not run
+     - 18,052
+     - 54.3%
+     - lbank_trial.rst
+   * - trial 5
+     - lbank
+     - global route (stopped)
+     - CTS +20.7
+     - 0
+     - +11.2 (FF, SRAM inputs)
+     - 8,841 after 15 iterations
+     - not run
+     - 17,161
+     - 52.8%
+     - lbank_trial.rst
+   * - trial 6
+     - lbank
+     - global route (125 tracks left)
+     - CTS +11.3
+     - 0
+     - +14.8 (FF, SRAM inputs)
+     - about 125
+     - not run
+     - 17,112
+     - 43.0%
+     - lbank_trial.rst
+   * - top 1
+     - gcu
+     - detailed placement
+     - -391.9
+     - -401,137
+     - not run
+     - not run
+     - not run
+     - see record
+     - see record
+     - gcu_trial.rst
+   * - bench 1
+     - both
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench.rst
