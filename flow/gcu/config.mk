@@ -26,7 +26,7 @@ export GCU_SDC = $(SDC_FILE)
 
 # Partition views
 # One LEF, and one Liberty per corner, each written in a session with that corner alone.
-export LBANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/lbank/results/asap7/lbank/base
+export LBANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/lbank/views
 export LBANK_LEF = $(LBANK_VIEWS)/lbank.lef
 export LBANK_SLOW_LIB = $(LBANK_VIEWS)/lbank_slow.lib
 export LBANK_FAST_LIB = $(LBANK_VIEWS)/lbank_fast.lib

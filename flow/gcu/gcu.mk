@@ -43,10 +43,11 @@ top-route: top-grt
 top-final: top-route
 	$(GCU) finish
 
-# Picture of the latest database, headless
+# Picture of the latest database: shapes from OpenROAD, drawn by KLayout
 top-image:
-	IMAGE_ODB=$$(ls -t $(GCU_RESULTS)/[2-6]_*.odb | head -1) IMAGE_PNG=$(GCU_REPORTS)/layout.png \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/gcu/image.tcl
+	IMAGE_ODB=$$(ls -t $(GCU_RESULTS)/[2-6]_*.odb | head -1) IMAGE_SHAPES=$(GCU_REPORTS)/layout.shapes \
+		openroad -no_init -no_splash -exit flow/gcu/image.tcl
+	$(PYTHON_EXE) flow/gcu/image.py $(GCU_REPORTS)/layout.shapes $(GCU_REPORTS)/layout.png
 
 top-clean:
 	rm -rf $(GCU_WORK)
