@@ -31,3 +31,36 @@ the completion and wake logic sat behind the whole grant decision.
 
 The core that followed moves completion into the next cycle from registers. The top has not been
 placed again with it in this record; that run, and the wake path, are the next work at the top.
+
+Top 2: the committed core, placement guides
+-------------------------------------------
+
+Top 2 placed the committed core (completion from registers) with the partitions' placed views. Without
+guides the worst path ran from the arbiter's ``oldest_gid`` through all eight queue mirrors back into
+its remaining counters: about 770 ps of logic and the rest wire, because the mirrors were spread over
+200 um (-163.8 ps, TNS -56.4 ns at the sign-off uncertainty). The fix holds the arbiter, the mirrors and
+the fill control in one box at the middle of the spine during global placement and releases it before
+repair, and keeps the return merge's per-column nets through synthesis so that the OR stays one stage
+per column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS / TNS at 33 ps uncertainty
+     - WNS / TNS with the 45 ps placement margin
+   * - no guides
+     - -163.8 ps / -56.4 ns
+     - -208.8 ps / -137.2 ns
+   * - guides (top 2)
+     - +11.0 ps / 0
+     - -34.0 ps / -2.12 ns
+
+The worst path is now the fill path, from the fill unit's ``p1_id`` register through the slot state
+back to the mirrors' filled bits, with about 180 ps of wire. The die is 456.5 x 306.5 um (1.49:1), with
+channels of 11.8 um between partitions and 11.2 um at the east and west edges; banks 0 to 3 are the
+south row (unturned) and banks 4 to 7 the north row (mirrored about x). Synthesis gave about 74,200
+cells at the top (81,554 placed with taps, 13,405 flops), 24.3% SLVT. An independent re-timing of the
+placed database gave -49.0 ps and -7.1 ns with the margin, against the flow's -34.0 ps; the difference
+is not explained yet. This run used the partition views from an earlier partition run and the pin
+spans now committed; the top's own scan chains are swapped but not stitched.

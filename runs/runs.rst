@@ -86,6 +86,17 @@ files named in the last column.
      - see record
      - see record
      - gcu_trial.rst
+   * - top 2
+     - gcu
+     - detailed placement
+     - +11.0 (-34.0 with margin)
+     - 0 (-2,120 with margin)
+     - not run
+     - not run
+     - not run
+     - 81,554 placed
+     - 24.0% outside partitions
+     - gcu_trial.rst
    * - bench 1
      - both
      - RTL simulation

@@ -12,7 +12,7 @@ four `fakeram7_64x256` SRAMs (32 in all).
 
 **Status: not signed off.** The RTL, its testbenches and both levels' placement exist at full size;
 routing, GDS and the full sign-off run are the next step. Figures below come from the runs named in
-the last column (records in `runs/`), at commit of this README unless a record says otherwise.
+the last column (records in `runs/`); the run records say which RTL each run used.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,18 +21,20 @@ the last column (records in `runs/`), at commit of this README unless a record s
 | unaligned base (fill-port bound) | 33 or 34 cycles | 33 to 34; base 0x308 with a 60-cycle L2: 33 | same run |
 | DAQ head to register-file port | at most 8 cycles | 8 | same run |
 | partition setup at SS, placed | WNS no worse than about -55 ps | +48.8 ps (after CTS +11.3 ps) | lbank trial 3 and 6 |
-| top setup at SS, placed | WNS no worse than about -55 ps | -391.9 ps, open | gcu top 1 |
+| top setup at SS, placed | WNS no worse than about -55 ps | +11.0 ps (-34.0 ps with the 45 ps placement margin) | gcu top 2 |
 | partition utilization | 53% | 43.5% floorplan (53% does not route), open | lbank trial 5 and 6 |
-| SLVT share | at most 32% per level | lbank 18.1% after CTS; top not measured | lbank trial 6 |
+| SLVT share | at most 32% per level | lbank 18.1% after CTS, top 24.3% placed | lbank trial 6, gcu top 2 |
 | clock-gated flops | at least 90% | lbank 99.95%, top front 99.7%, core 99.9% (RTL counts) | synthesis counts |
-| top channels | at most 12 um | 11.2 um edge channel (floorplan) | gcu top 1 |
+| top channels | at most 12 um | 11.8 um between partitions, 11.2 um at the edges | gcu top 2 |
 | idle power, IR drop, layer RC, stage margins, hold, DRC, LVS | see specification | not measured yet | |
 
 Cell counts at the first synthesis: `lbank` about 15,200 cells (2,084 flops), about 17,100 after the
-clock tree; the top about 77,000 synthesized cells with the partitions as black boxes, against the
+clock tree; the top about 74,200 synthesized cells with the partitions as black boxes, against the
 customer's 18,000 and the locked ceiling of 36,000. The plan keeps the queue control, the return
 buffer and the coalescer at the top, which is where the difference lies (see `doc/spec.rst`, Main
-sizes and margins). All levels come to about 214,000 cells against the customer's 186,000.
+sizes and margins). These counts are at a request-queue depth of 12. All levels come to about 214,000 cells against the
+customer's 186,000; depth 9, the smallest that the base 0x308 case allows, comes nearest, at about
+205,000 by the unit counts (not yet synthesized at that depth).
 
 ## Layout of the repository
 
