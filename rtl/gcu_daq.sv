@@ -219,7 +219,7 @@ module gcu_daq (
       entry_t head_entry;
       head_entry = '0;
       for (int c = 0; c < 8; c++) begin
-        head_entry = head_entry | ({$bits(entry_t){head_column[3'(c - i)]}} & column_read[c]);
+        head_entry = head_entry | ({$bits(entry_t){head_column[(c + 8 - i) % 8]}} & column_read[c]);
       end
       daq_index[i] = head_entry.index;
       daq_elem[i] = head_entry.elem;
