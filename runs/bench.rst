@@ -27,8 +27,25 @@ The first top mutant and coverage run failed before drawing mutants::
     error run: run test=reset,seed=1 of gcu_tb does not pass: ERROR cycle 5729: read of 00 dropped
     outside a control reset
 
-Both builds pass the same runs with another evaluation order, and a small experiment showed the
-cause: Verilator 5.046 with ``--timing`` can let a bench assignment made at a rising clock edge reach
-the design's flops at that same edge. The bench drove its agents' outputs at the rising edge, so its
-result depended on the build. The bench now delays the design's clocks by 100 ps and its inputs by
-200 ps, which gives every build the intended order.
+Two causes lay behind these. First, Verilator 5.046 with ``--timing`` can let a bench assignment made
+at a rising clock edge reach the design's flops at that same edge, and the bench drove its agents'
+outputs at the rising edge, so the coverage build's different evaluation order failed a reset run. The
+bench now delays the design's clocks by 100 ps and its inputs by 200 ps, and the coverage check then
+passed (3 of 3 items).
+
+Second, the Yosys failure was deterministic (the same wrong line address in two builds). Simulating the
+flat Yosys design beside the RTL and comparing every cycle found the first difference in the dense
+address queue's head: ``head_column[3'(c - i)]`` in ``gcu_daq`` casts a signed ``int`` difference to a
+signed 3-bit value. Yosys, following the standard, read columns 4 to 7 as negative indices, out of
+range, and gave zeros; Verilator rotated as meant. Synthesis reads the RTL as Yosys does, so every
+netlist built before the fix lost half of the DAQ head. The index is now ``(c + 8 - i) % 8``. After the
+fix::
+
+    signoff run signoff/gcu.toml --only mutants -j 4
+    bench0, no mutant on: 12 of 12 runs pass on the RTL as Yosys reads it
+    all: 28 of 30 caught (93.3%, bar 85%); control: 19 of 20 caught (95%, bar 70%)
+
+Three mutants survive and are listed for better tests: bit 5 of the arbiter's lane priority mask
+(``gcu_arbiter.sv:86``), ``coalesce_active`` stuck at 1 in the coalescer's root gate enable
+(``gcu_core.sv:83``, a power-only change), and ``older_upper[64]`` in a mirror's age matrix
+(``gcu_mirror.sv:172``).

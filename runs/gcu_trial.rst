@@ -64,3 +64,8 @@ cells at the top (81,554 placed with taps, 13,405 flops), 24.3% SLVT. An indepen
 placed database gave -49.0 ps and -7.1 ns with the margin, against the flow's -34.0 ps; the difference
 is not explained yet. This run used the partition views from an earlier partition run and the pin
 spans now committed; the top's own scan chains are swapped but not stitched.
+
+Both top runs synthesized the DAQ before the fix of its head read (see the bench record): Yosys dropped
+the half of the head select that it read as out of range, so the top's cell count and its DAQ paths in
+these runs are low. The top must be synthesized and placed again with the fixed RTL and
+``RQ_DEPTH`` = 9.
