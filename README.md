@@ -26,13 +26,16 @@ the last column (records in `runs/`); the run records say which RTL each run use
 | SLVT share | at most 32% per level | lbank 18.1% after CTS, top 24.3% placed | lbank trial 6, gcu top 2 |
 | clock-gated flops | at least 90% | lbank 99.95%, top front 99.7%, core 99.9% (RTL counts) | synthesis counts |
 | top channels | at most 12 um | 11.8 um between partitions, 11.2 um at the edges | gcu top 2 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 93.3%, 95% | signoff mutants, gcu (bench record) |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | passed (2 of 2 items) | signoff mutants, lbank (bench record) |
 | idle power, IR drop, layer RC, stage margins, hold, DRC, LVS | see specification | not measured yet | |
 
 Cell counts at the first synthesis: `lbank` about 15,200 cells (2,084 flops), about 17,100 after the
 clock tree; the top about 74,200 synthesized cells with the partitions as black boxes, against the
 customer's 18,000 and the locked ceiling of 36,000. The plan keeps the queue control, the return
 buffer and the coalescer at the top, which is where the difference lies (see `doc/spec.rst`, Main
-sizes and margins). These counts are at a request-queue depth of 12. All levels come to about 214,000 cells against the
+sizes and margins). These counts are at a request-queue depth of 12, and the top's predate a fix of the DAQ head read
+that Yosys had read as half out of range (see `runs/bench.rst`), so they are low. All levels come to about 214,000 cells against the
 customer's 186,000; depth 9, the smallest that the base 0x308 case allows, comes nearest, at about
 205,000 by the unit counts (not yet synthesized at that depth).
 
