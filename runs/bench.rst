@@ -45,7 +45,10 @@ fix::
     bench0, no mutant on: 12 of 12 runs pass on the RTL as Yosys reads it
     all: 28 of 30 caught (93.3%, bar 85%); control: 19 of 20 caught (95%, bar 70%)
 
-Three mutants survive and are listed for better tests: bit 5 of the arbiter's lane priority mask
+The final bench adds the protocol models' scenarios (PM1 to PM8) to its ``test=directed`` run and a
+check that the unit never takes a second AXI write or read before the first is answered. With it,
+``signoff run signoff/gcu.toml --only design,bench,mutants`` passes both mutation bars. Four mutants
+survive and are listed for better tests: bit 5 of the arbiter's lane priority mask
 (``gcu_arbiter.sv:86``), ``coalesce_active`` stuck at 1 in the coalescer's root gate enable
-(``gcu_core.sv:83``, a power-only change), and ``older_upper[64]`` in a mirror's age matrix
-(``gcu_mirror.sv:172``).
+(``gcu_core.sv:83``, a power-only change that no port shows), the table write select stuck at 1 for
+entry 6 (``gcu_coalesce.sv:506``), and ``older_upper[64]`` of bank 7's age matrix (``gcu_mirror.sv:172``).

@@ -20,6 +20,7 @@ module gcu_index_agent
   bit ready_toggle  = 0;
   int gap_percent   = 0;
   int hold_beat     = -1;
+  int hold_tag      = -1;
   int hold_cycles   = 0;
 
   typedef struct packed {
@@ -57,7 +58,7 @@ module gcu_index_agent
         pending_t entry;
         int latency;
         latency = latency_min + ((latency_max > latency_min) ? int'($urandom % (latency_max - latency_min + 1)) : 0);
-        if (int'(idx_req_beat) == hold_beat) latency += hold_cycles;
+        if (int'(idx_req_beat) == hold_beat && (hold_tag < 0 || int'(idx_req_tag) == hold_tag)) latency += hold_cycles;
         entry.data = tag_table[idx_req_tag].index[8*idx_req_beat +: 8];
         entry.due  = cycle + latency;
         pending.push_back(entry);

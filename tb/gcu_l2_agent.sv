@@ -17,15 +17,16 @@ module gcu_l2_agent
   output logic [511:0] l2fill_data
 );
 
-  int latency_min    = 10;
-  int latency_max    = 10;
-  int ready_percent  = 100;
-  bit ready_toggle   = 0;
-  int gap_percent    = 0;
-  bit shuffle        = 0;
-  int swap_percent   = 0;
-  int repeat_percent = 0;
-  int stale_pending  = 0;
+  int latency_min     = 10;
+  int latency_max     = 10;
+  int ready_percent   = 100;
+  bit ready_toggle    = 0;
+  int gap_percent     = 0;
+  bit shuffle         = 0;
+  int swap_percent    = 0;
+  int repeat_percent  = 0;
+  int stale_pending   = 0;
+  int target_requests = 0;
 
   typedef struct packed {
     logic [40:0] line;
@@ -33,6 +34,7 @@ module gcu_l2_agent
     int          due;
     logic [1:0]  left;
     logic        swap;
+    int unsigned version;
   } request_t;
 
   request_t requests [$];
@@ -109,7 +111,7 @@ module gcu_l2_agent
           l2fill_id   <= request.id;
           l2fill_beat <= beat;
           l2fill_err  <= fill_err(request.line, beat);
-          l2fill_data <= fill_data(request.line, beat);
+          l2fill_data <= fill_data(request.line, beat, request.version);
           request.left[beat] = 1'b0;
           if (request.left != 2'b00 && chance(repeat_percent)) begin
             repeat_valid = 1'b1;
@@ -138,6 +140,8 @@ module gcu_l2_agent
     request.due  = cycle + latency;
     request.left = 2'b11;
     request.swap = chance(swap_percent);
+    if (l2req_addr == store_target) target_requests++;
+    request.version = request_version(l2req_addr, target_requests);
     requests.push_back(request);
   endtask
 

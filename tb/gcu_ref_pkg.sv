@@ -119,20 +119,30 @@ package gcu_ref_pkg;
     return x ^ (x >> 31);
   endfunction
 
-  function automatic logic [63:0] memory_word(logic [40:0] line, logic [3:0] word);
+  function automatic logic [63:0] memory_word(logic [40:0] line, logic [3:0] word, int unsigned version);
     logic [63:0] hash;
     logic [63:0] kind;
-    hash = mix64({line, word, 19'd0} + 64'(version_of(line)) * 64'h9e37_79b9_7f4a_7c15 + memory_seed);
+    hash = mix64({line, word, 19'd0} + 64'(version) * 64'h9e37_79b9_7f4a_7c15 + memory_seed);
     kind = mix64(hash ^ 64'h1);
     if (kind[4:0] == 5'd0) return '0;
     if (kind[4:0] == 5'd1) return '1;
     return hash;
   endfunction
 
-  function automatic logic [511:0] fill_data(logic [40:0] line, logic beat);
+  function automatic logic [511:0] fill_data(logic [40:0] line, logic beat, int unsigned version);
     logic [511:0] data;
-    for (int w = 0; w < 8; w++) data[64*w +: 64] = memory_word(line, {beat, 3'(w)});
+    for (int w = 0; w < 8; w++) data[64*w +: 64] = memory_word(line, {beat, 3'(w)}, version);
     return data;
+  endfunction
+
+  // A store to one line that L2 shows from the line's n-th request on, while earlier requests
+  // still return the old data. The L2 model and the scoreboard count the requests each on its own.
+  logic [40:0] store_target = '0;
+  int          store_from   = 0;
+
+  function automatic int unsigned request_version(logic [40:0] line, int count);
+    if (store_from != 0 && line == store_target && count >= store_from) return version_of(line) + 1;
+    return version_of(line);
   endfunction
 
   // fill errors: a fixed function of line and beat while a rate is set
@@ -182,10 +192,10 @@ package gcu_ref_pkg;
     return {check, data};
   endfunction
 
-  function automatic logic [71:0] expected_element(logic [44:0] base, logic [31:0] index);
+  function automatic logic [71:0] expected_element(logic [44:0] base, logic [31:0] index, int unsigned version);
     logic [44:0] address;
     address = element_address(base, index);
-    return lane_value(memory_word(address[44:4], address[3:0]), line_poisoned(address[44:4]));
+    return lane_value(memory_word(address[44:4], address[3:0], version), line_poisoned(address[44:4]));
   endfunction
 
   // Line requests of one gather, or -1 where the coalescing order leaves the count open.

@@ -12,16 +12,31 @@ module gcu_rf_agent
   bit ready_toggle  = 0;
   int stall_from    = -1;
   int stall_until   = -1;
+  int burst_percent = 0;
+  int burst_max     = 10;
+  int burst_left    = 0;
 
   function automatic bit chance(int percent);
     return ($urandom % 100) < percent;
   endfunction
 
+  // bursts hold rf_ready low for 1 to burst_max cycles
   always @(posedge clk) begin
-    if (!rst_n)                                       rf_ready <= chance(50);
-    else if (cycle + 1 >= stall_from && cycle + 1 < stall_until) rf_ready <= 1'b0;
-    else if (ready_toggle)                            rf_ready <= !rf_ready;
-    else                                              rf_ready <= chance(ready_percent);
+    if (!rst_n) begin
+      rf_ready <= chance(50);
+    end else if (cycle + 1 >= stall_from && cycle + 1 < stall_until) begin
+      rf_ready <= 1'b0;
+    end else if (burst_left > 0) begin
+      burst_left--;
+      rf_ready <= 1'b0;
+    end else if (chance(burst_percent)) begin
+      burst_left = int'($urandom % burst_max);
+      rf_ready <= 1'b0;
+    end else if (ready_toggle) begin
+      rf_ready <= !rf_ready;
+    end else begin
+      rf_ready <= chance(ready_percent);
+    end
   end
 
 endmodule

@@ -67,6 +67,11 @@ module gcu_scoreboard
   int           held_writes [SLOTS];
   int           held_requests [SLOTS];
   bit           held_requests_known [SLOTS];
+  int           held_sequence [SLOTS];
+
+  // line data version each gather's request returned, by {gather sequence, line}
+  int unsigned seen_version [logic [72:0]];
+  int          target_requests = 0;
 
   beat_t expected_requests_q [$];
   beat_t index_outstanding [$];
@@ -165,6 +170,7 @@ module gcu_scoreboard
       held_writes[slot]         = 0;
       held_requests[slot]       = 0;
       held_requests_known[slot] = 1;
+      held_sequence[slot]       = accepted_total;
       held_count++;
       for (int b = 0; b < 32; b++) begin
         beat_t request;
@@ -232,6 +238,17 @@ module gcu_scoreboard
         if (uses) owners.push_back(g);
       end
       if (owners.size() == 0) fail($sformatf("line request %h that no held gather has an index for", l2req_addr));
+
+      // The oldest owner still without this line takes the request's data, else the newest.
+      if (l2req_addr == store_target) target_requests++;
+      if (owners.size() > 0) begin
+        int taker;
+        taker = owners[$];
+        for (int i = owners.size() - 1; i >= 0; i--) begin
+          if (!seen_version.exists({held_sequence[owners[i]], l2req_addr})) taker = owners[i];
+        end
+        seen_version[{held_sequence[taker], l2req_addr}] = request_version(l2req_addr, target_requests);
+      end
       foreach (owners[i]) begin
         held_requests[owners[i]]++;
         if (owners.size() > 1) held_requests_known[owners[i]] = 0;
@@ -316,8 +333,11 @@ module gcu_scoreboard
         end else begin
           logic [71:0] expected;
           logic [44:0] address;
+          int unsigned version;
           address  = element_address(held_base[g], held_index[g][e]);
-          expected = expected_element(held_base[g], held_index[g][e]);
+          version  = version_of(address[44:4]);
+          if (seen_version.exists({held_sequence[g], address[44:4]})) version = seen_version[{held_sequence[g], address[44:4]}];
+          expected = expected_element(held_base[g], held_index[g][e], version);
           if (lane != expected)
             fail($sformatf("tag %0d element %0d lane %0d: address %h (line %h word %0d) expected %h got %h",
                            held_tag[g], e, k, {address, 3'b000}, address[44:4], address[3:0], expected, lane));

@@ -363,6 +363,7 @@ module gcu_tb;
     u_index.ready_toggle  = 0;
     u_index.gap_percent   = 0;
     u_index.hold_beat     = -1;
+    u_index.hold_tag      = -1;
     u_l2.latency_min      = l2_latency;
     u_l2.latency_max      = l2_latency;
     u_l2.ready_percent    = 100;
@@ -375,6 +376,7 @@ module gcu_tb;
     u_rf.ready_toggle     = 0;
     u_rf.stall_from       = -1;
     u_rf.stall_until      = -1;
+    u_rf.burst_percent    = 0;
     u_axi.ready_percent   = 100;
     u_issue.gap_min       = 0;
     u_issue.gap_max       = 0;
@@ -947,6 +949,152 @@ module gcu_tb;
     // a dense gather over a small region
     g = scattered(random_base(), 16 * 16, '1);
     run_alone(g, span, writes, requests);
+
+    model_scenarios();
+  endtask
+
+  // The protocol models' scenarios, at base 0 so that line = index / 16. Line 15 gets a store that
+  // L2 shows from its second request on.
+  task automatic arm_store(logic [40:0] line, int from);
+    wait_quiet();
+    store_target          = line;
+    store_from            = from;
+    u_l2.target_requests  = 0;
+    u_sb.target_requests  = 0;
+  endtask
+
+  task automatic commit_store();
+    wait_quiet();
+    store_line(store_target);
+    store_from = 0;
+  endtask
+
+  function automatic gather_t at_zero(logic [255:0] mask);
+    gather_t g;
+    g = blank_gather('0, mask);
+    return g;
+  endfunction
+
+  task automatic expect_requests(int first_request, int count, string name);
+    if (u_sb.l2req_total - first_request != count)
+      fail($sformatf("%s: %0d line requests, expected %0d", name, u_sb.l2req_total - first_request, count));
+  endtask
+
+  task automatic model_scenarios();
+    gather_t a;
+    gather_t b;
+    gather_t c;
+    int      first_request;
+    int      latencies [6];
+    latencies = '{1, 2, 3, 5, 8, 12};
+
+    agents_ideal(4);
+
+    // PM1: two gathers on line 15 back to back, the second index beat 0 to 3 cycles later
+    for (int gap = 0; gap < 4; gap++) begin
+      arm_store(41'd15, 2);
+      first_request = u_sb.l2req_total;
+      a = at_zero(256'h1);
+      a.index[0] = 240;
+      b = a;
+      submit(a);
+      submit(b);
+      u_index.hold_beat   = 0;
+      u_index.hold_tag    = b.tag;
+      u_index.hold_cycles = gap;
+      commit_store();
+      u_index.hold_beat   = -1;
+      expect_requests(first_request, 2, "PM1");
+    end
+
+    // PM2 and PM3: a gather that reads line 15, an empty one, and one that reads line 15 after a store
+    for (int k = 0; k < 2; k++) begin
+      arm_store(41'd15, 2);
+      first_request = u_sb.l2req_total;
+      a = at_zero(k == 0 ? 256'h7 : 256'h1);
+      a.index[0] = (k == 0) ? 0 : 240;
+      a.index[1] = 240;
+      a.index[2] = 16;
+      b = at_zero('0);
+      c = at_zero(256'h1);
+      c.index[0] = 240;
+      submit(a);
+      submit(b);
+      submit(c);
+      commit_store();
+      expect_requests(first_request, k == 0 ? 4 : 2, k == 0 ? "PM2" : "PM3");
+    end
+
+    // PM4: the second element's group formed while the beat completing its line is in P1
+    for (int delay = 0; delay <= 12; delay++) begin
+      foreach (latencies[i]) begin
+        for (int swap = 0; swap < 2; swap++) begin
+          u_l2.latency_min    = latencies[i];
+          u_l2.latency_max    = latencies[i];
+          u_l2.swap_percent   = 100 * swap;
+          u_index.hold_beat   = 1;
+          u_index.hold_cycles = delay;
+          a = at_zero(256'h201);
+          a.index[0] = 0;
+          a.index[9] = 15;
+          submit(a);
+          wait_quiet();
+        end
+      end
+    end
+    agents_ideal(4);
+
+    // PM5: the first gather after a reset, then gathers accepted as the one before finishes
+    u_issue.flush_request = 1;
+    rst_n <= #DRIVE 1'b0;
+    clocks(2);
+    a = at_zero(256'h1);
+    a.index[0] = 32'(pick(0, 4095));
+    submit(a);
+    clocks(2);
+    rst_n <= #DRIVE 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      logic [255:0] mask;
+      mask = '0;
+      mask[pick(0, 255)] = 1'b1;
+      a = scattered('0, 4096, mask);
+      submit(a);
+    end
+    wait_quiet();
+
+    // PM6: element 17 hits line 0 and waits while element 16's line evicts it from the table
+    agents_ideal(1);
+    a = at_zero(256'h3FFFF);
+    for (int e = 0; e < 16; e++) a.index[e] = 32'(16 * e);
+    a.index[16] = 352;
+    a.index[17] = 0;
+    submit(a);
+    wait_quiet();
+
+    // PM7: line 0 and line 15 of one bank, with beat 1 of line 15 landing around the read of line 0
+    u_l2.shuffle     = 1;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 8;
+    for (int i = 0; i < 24; i++) begin
+      u_l2.swap_percent = pick(0, 100);
+      a = at_zero(256'h1);
+      a.index[0] = 8;
+      b = at_zero(256'h1);
+      b.index[0] = 248;
+      submit(a);
+      submit(b);
+      wait_quiet();
+    end
+
+    // PM8: unit stride with rf_ready low for 1 to 10 cycles at random
+    agents_ideal(8);
+    u_rf.burst_percent = 15;
+    for (int i = 0; i < 3; i++) begin
+      a = strided(random_base(), 1, '1);
+      submit(a);
+    end
+    wait_quiet();
+    u_rf.burst_percent = 0;
   endtask
 
   task automatic test_fills();
