@@ -157,13 +157,21 @@ address ``A = (base + 8 x index) mod 2^48`` of the interface specification. From
 
 * line ``A[47:7]`` (41 bits, ``a8[44:4]``), sent as ``l2req_addr``,
 * word ``A[6:3]`` (``a8[3:0]``), the 64-bit word within the line,
-* bank = (line[2:0] + line[5:3] + line[8:6] + line[11:9] + line[14:12] + line[17:15] + line[20:18]) mod 8.
+* the line offset ``o`` = line - base line, where the base line is ``issue_base[47:7]``; within a gather
+  it lies within +-2^27 and 29 bits of it identify the line,
+* bank = (o[2:0] + o[5:3] + o[8:6] + o[11:9] + o[14:12] + o[17:15] + o[20:18]) mod 8.
+
+The coalescer keys every compare on the offset and forms the 41-bit line only as the request leaves,
+which keeps a 41-bit add off the compare path. The bank is therefore a hash of the line's distance from
+the base line, not of the line itself. Lines are never shared between gathers, so this is invisible at
+the ports except in the bank field of ``l2req_id``. The properties below hold for offsets as they do for
+lines.
 
 Element e takes lane ``e[2:0]`` and row ``e[7:3]``. Index beat b holds elements 8b to 8b+7.
 
-For example, with ``issue_base`` = 0x20000 (byte base 0x100000) and index 1000, A = 0x101F40. The line is
-0x203E, and the 3-bit groups of its bits 20:0 are 6, 7, 0, 0, 2, 0 and 0, which sum to 15. The line is in
-bank 7. The word is 8, which lives in SRAM 2 at bits 63:0. With the same base, index 0xFFFFFFFF (-1)
+For example, with ``issue_base`` = 0x20000 (byte base 0x100000, base line 0x2000) and index 1000,
+A = 0x101F40. The line is 0x203E and its offset 0x3E, whose 3-bit groups 6 and 7 sum to 13. The line
+is in bank 5. The word is 8, which lives in SRAM 2 at bits 63:0. With the same base, index 0xFFFFFFFF (-1)
 gives A = 0xFFFF8, the word just below the base, and index 0x80000000 gives 0xFFFC00100000 after the wrap
 at 2^48.
 
@@ -213,8 +221,13 @@ Base 0x308 with unit stride covers lines 6 to 22:
      - 7
      - 0
 
-Lines 7, 14 and 21 share bank 7. At this base each line but the first and last straddles three batches of
-eight elements and needs three request-queue entries, nine in all for bank 7.
+The table gives the banks of a hash taken on the line itself, as first planned: lines 7, 14 and 21
+share bank 7, and with each line but the first and last straddling three batches of eight elements,
+bank 7 needs nine request-queue entries. The offset hash that the design uses maps offsets 0 to 16 of any
+17-line gather the same way, so offsets 2, 9 and 16 share bank 2; at base 0x308 that is at most seven
+entries. We set the depth from the first figure. Whether another word offset of the base needs nine
+entries under the offset hash has not been worked through; the bench measures bases at word offsets 1, 8
+and 15 and base 0x308 (33 to 34 cycles).
 
 
 Coalescer
@@ -224,34 +237,36 @@ The coalescer has three stages. Stage 1 takes up to eight entries from the DAQ h
 (it stops after the entry marked last), reads the base from the context of that gather and computes
 address, line, word and bank.
 
-Stage 2 compares each element with the coalescing table and builds the 8 x 8 same-line and same-lane
-matrices of the batch. The table has 16 entries (valid, line, bank, slot, gid) and holds the lines most
-recently requested by the gathers in the coalescer, replaced first in, first out. A hit needs the same
+A two-entry batch buffer sits ahead of stage 2, so that the DAQ pop depends on registered state only.
+Stage 2 looks up the first two distinct lines of the buffered batch, each with all of the batch's
+elements of that line, in the coalescing table; looking up all eight elements would cost about 5,000
+cells. The rest of the batch waits in the buffer for the next lookup.
+
+The table has 16 entries (valid, line offset, bank, slot, gid) and holds the lines most recently requested by the gathers in the coalescer, replaced first in, first out. A hit needs the same
 line and the same gid, because the line buffer is not coherent and a store may have changed the line
 since an earlier gather read it. When the stage 3 window that held the last element of a gather
 empties, all table entries of that gid are invalidated, including one written in that same cycle, and a
 later gather with the same gid cannot hit them. Waiting for the whole window matters because the last
 element can leave first, in group B, while an earlier element of the batch still allocates a line.
 
-Stage 3 holds a window of up to eight elements. A line allocated by stage 3 in one cycle is written to
-the table at the end of that cycle, too late for the stage 2 lookup of the next batch. Stage 3 therefore
-compares each waiting element, in every cycle, with the (up to two) lines that it allocated in the
-previous cycle and takes a match of line and gid as a hit. The gid matters here as in the table: the
-first element of the next gather must not hit a line that the previous gather allocated a cycle
-earlier. Without this bypass a unit-stride gather would fetch each line
-twice.
+Stage 3 holds the two lines of the last lookup with their elements. A line that stage 3 allocates in
+one cycle is written to the table at the end of that cycle, too late for a lookup made in the same
+cycle. Stage 2 therefore also compares its two lines with the (up to two) lines that stage 3 allocates
+in that cycle, and takes a match of line offset and gid as a hit. The gid matters here as in the table:
+the first element of the next gather must not hit a line that the previous gather allocated a cycle
+earlier. Without this bypass a unit-stride gather would fetch each line twice.
 
-Each cycle stage 3 forms up to two groups for two different banks. Group A is the line of the first
-waiting element, with all window elements of that line, taking the first element of each lane. Group B is
-formed the same way from the first element whose line differs from A's and whose bank differs from A's. A
-group whose line misses gets the next slot of its bank, an entry in the 4-entry L2 request queue and a
-table entry. A hit uses the slot from the table or the bypass. Elements left out stay in the window, and
-new elements enter only when the window empties in the current cycle. Two elements of one line in the
-same lane go into separate groups. Two active elements at the same address are therefore both written.
+Each cycle stage 3 forms up to two groups, one per line, for two different banks. A group takes the
+first element of each lane among its line's elements. A group whose line misses gets the next slot of its
+bank, an entry in the 4-entry L2 request queue and a table entry. A hit uses the slot from the table or
+the bypass. The second line goes only if its bank differs from the first's and it cannot overtake the
+first line's allocation. Elements left out of a group form a later group of the same line, which then
+hits. Two elements of one line in the same lane therefore go into separate groups, and two active
+elements at the same address are both written.
 
-A group is not formed when its bank has no free slot (for a miss), or no free request-queue entry, or
-when the L2 request queue has room for fewer than two lines. Group B can be dropped for a cycle while
-group A goes ahead. The L2 request queue takes up to two lines per cycle and sends one per cycle into the
+A group is not formed when its bank has no free request-queue entry, or, for a miss, when its bank has
+no free slot or the L2 request queue has room for fewer than two lines. The second group can be dropped
+for a cycle while the first goes ahead. The L2 request queue takes up to two lines per cycle and sends one per cycle into the
 ``l2req_`` port register.
 
 
