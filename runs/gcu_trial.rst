@@ -69,3 +69,21 @@ Both top runs synthesized the DAQ before the fix of its head read (see the bench
 the half of the head select that it read as out of range, so the top's cell count and its DAQ paths in
 these runs are low. The top must be synthesized and placed again with the fixed RTL and
 ``RQ_DEPTH`` = 9.
+
+Top 3: the fixed RTL at request-queue depth 9
+---------------------------------------------
+
+Top 3 synthesized the committed RTL after the DAQ fix, at ``RQ_DEPTH`` = 9, with the partition views
+written from the partition's clock-tree database: 69,763 cells at the top. Its placement report, with the
+45 ps placement margin, reads::
+
+    detailed place report_wns
+    wns max -170.14
+    detailed place report_tns
+    tns max -109605.24
+
+The worst path is the fill path that top 2 already named, from the fill unit's ``p1_id[1]`` through the
+slot state to bank 3's mirror poison bit (arrival 1,173 ps against 1,003 ps required). The fixed DAQ head
+is larger than the one Yosys had cut, and the slot state still lies outside the middle placement box.
+Putting the slot state in that box is the next step. This run misses the goal of about -55 ps, which
+stays open.

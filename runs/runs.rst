@@ -97,6 +97,17 @@ files named in the last column.
      - 81,554 placed
      - 24.0% outside partitions
      - gcu_trial.rst
+   * - top 3
+     - gcu
+     - detailed placement
+     - -170.1 with margin
+     - -109,605 with margin
+     - not run
+     - not run
+     - not run
+     - 69,763 synthesized
+     - see record
+     - gcu_trial.rst
    * - bench 1
      - both
      - RTL simulation
