@@ -1,10 +1,9 @@
 Design review
 =============
 
-Before any design work the architecture was reviewed by engineers who had no part in it and were given
-only the requirements and the architecture. Each fault was accepted only when it could be shown by a
-concrete case worked through step by step, and each was fixed in the specification. R14 to R16 were found
-in the same way in the specification itself and fixed there.
+R1 to R13 are the faults found in the architecture before design work began, R14 to R16 faults found
+in the specification itself, and R17 on are faults that runs found in the design. Each fault is stated
+as a concrete case worked through step by step, and each was fixed in the specification and the RTL.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run

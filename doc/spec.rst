@@ -363,7 +363,7 @@ lost lane counts once in ``REPLAYS``.
 
 Per bank the grant register carries ``gnt_valid``, ``gnt_idx``, ``gnt_slot``, ``gnt_lanes``, ``gnt_ram``
 (the ram mask of the entry) and ``gnt_poison``. Because the ram mask travels with the grant, each SRAM
-enable in the partition is one gate from its port.
+enable in the partition is an OR of two mask bits and the valid, at most two gates from its ports.
 
 All grants of a cycle belong to the oldest gather, and a write does not mix gathers. The arbiter keeps
 the remaining element count of each gid, loaded from the popcount of its mask when the count arrives a
@@ -390,32 +390,35 @@ Line-buffer bank
 ----------------
 
 The partition stores 64 lines of 128 bytes in four ``fakeram7_64x256`` SRAMs (``u_ram0`` to ``u_ram3``)
-behind one SRAM wrapper. SRAM q holds bytes 32q to 32q+31 of every line at the row given by the slot.
-Word w of a line is in SRAM w[3:2] at bits 64(w mod 4)+63 to 64(w mod 4).
+behind one SRAM wrapper. Beat b of a line (words 8b to 8b+7) is held by SRAMs 2b and 2b+1 at the row
+given by the slot: the even SRAM keeps the low 32 bits of each of the eight words and the odd SRAM the
+high 32 bits, word 8b+i at bits 32i+31 to 32i. The even SRAMs stand in the west stack and the odd ones in
+the east stack, so each half of the word select reads only the SRAMs beside it and no line bit crosses
+the partition (see Floorplan).
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
-     - line bytes
      - words
+     - bits of each word
      - written by
    * - ``u_ram0``
-     - 0 to 31
-     - 0 to 3
-     - beat 0, ``fill_data[255:0]``
+     - 0 to 7
+     - 31 to 0
+     - beat 0
    * - ``u_ram1``
-     - 32 to 63
-     - 4 to 7
-     - beat 0, ``fill_data[511:256]``
+     - 0 to 7
+     - 63 to 32
+     - beat 0
    * - ``u_ram2``
-     - 64 to 95
-     - 8 to 11
-     - beat 1, ``fill_data[255:0]``
+     - 8 to 15
+     - 31 to 0
+     - beat 1
    * - ``u_ram3``
-     - 96 to 127
-     - 12 to 15
-     - beat 1, ``fill_data[511:256]``
+     - 8 to 15
+     - 63 to 32
+     - beat 1
 
 The kit ships only a black box for this SRAM, and the project provides a model that matches its Liberty
 (synchronous read with one cycle of latency). Because the Liberty is typical-only, SRAM timing carries a
@@ -424,8 +427,8 @@ shift mode.
 
 The fill register samples ``fill_*`` and writes the beat's SRAM pair at the next edge. The payload store
 holds ``RQ_DEPTH`` entries of 72 bits (8 lanes of a 4-bit word and a 5-bit row), written at entry
-``rq_idx`` when ``rq_valid`` is sampled. A grant enables SRAM q when ``gnt_valid`` and ``gnt_ram[q]`` are
-both high, with ``gnt_slot`` as the address, and registers the payload entry ``gnt_idx`` together with
+``rq_idx`` when ``rq_valid`` is sampled. ``gnt_ram[q]`` names a quarter of the line (words 4q to 4q+3),
+and a grant enables both SRAMs of the beat that holds each named quarter, with ``gnt_slot`` as the address, and registers the payload entry ``gnt_idx`` together with
 the lanes and poison. In the next cycle the word select takes the 64-bit word of each granted lane from
 the 1,024-bit line (a 16 to 1 choice per lane), and the SECDED encoder of the interface specification
 adds the check byte, with c(0) and c(1) inverted for a poisoned line. Lanes not granted are zero in both
@@ -752,8 +755,8 @@ At a partition boundary the top gets 60% of the cycle and the partition 40%.
      - 667 ps
      - 444 ps, 411 ps after uncertainty, from the clock pin to the port
 
-The SRAM enables are the tightest inputs, which is why ``gnt_ram`` reaches each one through a single
-gate.
+The SRAM enables are the tightest inputs, which is why ``gnt_ram`` reaches each one through at most two
+gates.
 
 
 Technology set-up
@@ -838,8 +841,9 @@ synthesis gave about 15,200 cells for the partition (about 17,100 after the cloc
 77,000 for the top with the partitions as black boxes, because the split queue keeps its control, the
 coalescer and the return buffer at the top. At a depth of 12 all levels come to about 214,000 cells.
 Every entry costs 72 payload flops in each partition and a mirror entry at the top, so the smallest
-depth that the base 0x308 case allows, 9, comes nearest, at about 205,000 (estimated from the unit
-counts; the run records give the measured figures). The top stays far over the customer's 18,000 and
+depth that the base 0x308 case allows, 9, comes nearest. Synthesized at depth 9, the partition has
+14,272 cells and the top 69,763, about 184,000 over all levels before clock trees and repair (partition
+run 9 and top 3 in the run records). The top stays far over the customer's 18,000 and
 the locked ceiling of 36,000, which is listed as open: cutting it would mean moving the queue control
 into the partitions, which the one-cycle arbiter rules out.
 

@@ -1,4 +1,7 @@
-// Line buffer of one bank: four 64x256 SRAMs, SRAM q holding bytes 32q to 32q+31 of each line
+// Line buffer of one bank: four 64x256 SRAMs. Beat b of a line goes to SRAMs 2b and 2b+1, the even SRAM
+// taking the low 32 bits and the odd one the high 32 bits of each of its eight words. The even SRAMs
+// stand in the west stack and the odd ones in the east stack, so each half of the word select reads
+// only the stack beside it.
 module lbank_sram (
   input  logic          clk,
   input  logic          scan_en,
@@ -16,6 +19,7 @@ module lbank_sram (
 );
 
   logic [3:0]   write_ram;
+  logic [1:0]   read_pair;
   logic [3:0]   enable;
   logic [5:0]   address     [4];
   logic [255:0] write_half  [4];
@@ -24,13 +28,26 @@ module lbank_sram (
   // beat 0 fills SRAMs 0 and 1, beat 1 fills SRAMs 2 and 3
   assign write_ram = write_valid ? (write_beat ? 4'b1100 : 4'b0011) : 4'b0000;
 
+  // gnt_ram names the quarter of the line (words 4q to 4q+3); both SRAMs of that beat hold it
+  assign read_pair[0] = read_valid & (read_ram[0] | read_ram[1]);
+  assign read_pair[1] = read_valid & (read_ram[2] | read_ram[3]);
+
   for (genvar q = 0; q < 4; q++) begin : g_ram
-    // The read term stays one gate from the grant pins. The enable is forced off in shift mode, which
-    // also blocks the write because the macro ignores we_in while ce_in is low.
-    assign enable[q]     = ~scan_en & (write_ram[q] | (read_valid & read_ram[q]));
-    assign address[q]    = write_ram[q] ? write_slot : read_slot;
-    assign write_half[q] = write_data[256*(q%2) +: 256];
-    assign line[256*q +: 256] = read_data[q];
+    // The enable is forced off in shift mode, which also blocks the write because the macro ignores
+    // we_in while ce_in is low.
+    assign enable[q]  = ~scan_en & (write_ram[q] | read_pair[q/2]);
+    assign address[q] = write_ram[q] ? write_slot : read_slot;
+  end
+
+  // word halves
+  for (genvar i = 0; i < 8; i++) begin : g_word
+    assign write_half[0][32*i +: 32] = write_data[64*i +: 32];
+    assign write_half[1][32*i +: 32] = write_data[64*i+32 +: 32];
+    assign write_half[2][32*i +: 32] = write_data[64*i +: 32];
+    assign write_half[3][32*i +: 32] = write_data[64*i+32 +: 32];
+
+    assign line[64*i +: 64]     = {read_data[1][32*i +: 32], read_data[0][32*i +: 32]};
+    assign line[512+64*i +: 64] = {read_data[3][32*i +: 32], read_data[2][32*i +: 32]};
   end
 
   fakeram7_64x256 u_ram0 (
@@ -72,7 +89,7 @@ module lbank_sram (
   // The arbiter keeps reads off an SRAM while a fill writes it.
   for (genvar q = 0; q < 4; q++) begin : g_check
     read_while_written: assert property (@(posedge clk) disable iff (scan_en)
-      !(write_ram[q] && read_valid && read_ram[q]));
+      !(write_ram[q] && read_pair[q/2]));
   end
 
 endmodule

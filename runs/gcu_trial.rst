@@ -74,16 +74,39 @@ Top 3: the fixed RTL at request-queue depth 9
 ---------------------------------------------
 
 Top 3 synthesized the committed RTL after the DAQ fix, at ``RQ_DEPTH`` = 9, with the partition views
-written from the partition's clock-tree database: 69,763 cells at the top. Its placement report, with the
-45 ps placement margin, reads::
+written from the partition's clock-tree database: 69,763 cells at the top.
 
-    detailed place report_wns
-    wns max -170.14
-    detailed place report_tns
-    tns max -109605.24
+The first reading of this run took the wrong report. ORFS writes ``3_detailed_place.rpt`` (and the
+``detailedplace__timing__setup__ws`` metric) straight after legalization, before our
+``POST_DETAIL_PLACE_TCL`` hook (``flow/gcu/place_repair.tcl``) repairs setup and legalizes again. That
+report reads -170.1 ps with the 45 ps placement margin, on the fill path from ``u_core/u_fill/p1_id[1]``
+through bank 0's slot state to bank 3's mirror poison bit. The hook's own report at the end of
+``3_5_place_dp.log``, on the database that the stage saves, reads::
 
-The worst path is the fill path that top 2 already named, from the fill unit's ``p1_id[1]`` through the
-slot state to bank 3's mirror poison bit (arrival 1,173 ps against 1,003 ps required). The fixed DAQ head
-is larger than the one Yosys had cut, and the slot state still lies outside the middle placement box.
-Putting the slot state in that box is the next step. This run misses the goal of about -55 ps, which
-stays open.
+    [INFO RSZ-0051] Resized 321 instances: 88 up, 0 up match, 0 down, 233 VT
+    [INFO RSZ-0049] Cloned 7 instances.
+    tns max -27.58
+    wns max -3.50
+
+A separate timing session on ``3_place.odb`` (SS libraries, the partition's SS view, placement
+parasitics from the project's layer RC) agrees: -3.5 ps and -26 ps of TNS with the 45 ps margin, and
+no violation at the sign-off uncertainty of 33 ps. The worst endpoints are spread over the slot state
+(``release_slot``, ``count``), the queue mirrors' lane bits, the coalescer's window flags and the wake
+register, each within 4 ps of the others, so no single path stands out any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading of top 3
+     - WNS / TNS with the 45 ps placement margin
+     - WNS at 33 ps uncertainty
+   * - ``3_detailed_place.rpt``, before the repair hook
+     - -170.1 ps / -109.6 ns
+     - not read
+   * - hook report and a separate session on ``3_place.odb``
+     - -3.5 ps / -27.6 ps
+     - 0 (met)
+
+Top 3 therefore meets the placed goal of about -55 ps. The run records in this folder now take the
+stage's figure from the end of the hook, never from ``3_detailed_place.rpt``. Placing the slot state
+inside the middle box was not needed and was not tried.

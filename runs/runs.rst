@@ -100,8 +100,8 @@ files named in the last column.
    * - top 3
      - gcu
      - detailed placement
-     - -170.1 with margin
-     - -109,605 with margin
+     - -3.5 with margin, met at 33 ps
+     - -27.6 with margin
      - not run
      - not run
      - not run

@@ -21,7 +21,7 @@ the last column (records in `runs/`); the run records say which RTL each run use
 | unaligned base (fill-port bound) | 33 or 34 cycles | 33 to 34; base 0x308 with a 60-cycle L2: 33 | same run |
 | DAQ head to register-file port | at most 8 cycles | 8 | same run |
 | partition setup at SS, placed | WNS no worse than about -55 ps | +48.8 ps (after CTS +11.3 ps) | lbank trial 3 and 6 |
-| top setup at SS, placed | WNS no worse than about -55 ps | -170.1 ps with the 45 ps placement margin on the fixed RTL, open (+11.0 ps on the earlier netlist) | gcu top 3 (top 2) |
+| top setup at SS, placed | WNS no worse than about -55 ps | -3.5 ps with the 45 ps placement margin, met at the 33 ps sign-off uncertainty | gcu top 3 (end of the placement repair hook) |
 | partition utilization | 53% | 43.5% floorplan (53% does not route), open | lbank trial 5 and 6 |
 | SLVT share | at most 32% per level | lbank 18.1% after CTS, top 24.3% placed | lbank trial 6, gcu top 2 |
 | clock-gated flops | at least 90% | lbank 99.95%, top front 99.7%, core 99.9% (RTL counts) | synthesis counts |
@@ -30,14 +30,12 @@ the last column (records in `runs/`); the run records say which RTL each run use
 | mutants caught, partition | 85% of 30, 70% of 20 in control | passed (2 of 2 items) | signoff mutants, lbank (bench record) |
 | idle power, IR drop, layer RC, stage margins, hold, DRC, LVS | see specification | not measured yet | |
 
-Cell counts at the first synthesis: `lbank` about 15,200 cells (2,084 flops), about 17,100 after the
-clock tree; the top about 74,200 synthesized cells (69,763 in top 3 with the fixed RTL at depth 9) with the partitions as black boxes, against the
-customer's 18,000 and the locked ceiling of 36,000. The plan keeps the queue control, the return
-buffer and the coalescer at the top, which is where the difference lies (see `doc/spec.rst`, Main
-sizes and margins). These counts are at a request-queue depth of 12, and the top's predate a fix of the DAQ head read
-that Yosys had read as half out of range (see `runs/bench.rst`), so they are low. All levels come to about 214,000 cells against the
-customer's 186,000; depth 9, the smallest that the base 0x308 case allows, comes nearest, at about
-205,000 by the unit counts (not yet synthesized at that depth).
+Cell counts at synthesis with `RQ_DEPTH` = 9: `lbank` 14,272 cells (partition run 9), the top 69,763
+with the partitions as black boxes (top 3), about 184,000 over all levels against the customer's
+186,000, before clock trees and repair. The top is far over the
+customer's 18,000 and the locked ceiling of 36,000, and the partition under its 21,000, because the
+plan keeps the queue control, the return buffer and the coalescer at the top (see `doc/spec.rst`,
+Main sizes and margins). The top's size check is an open item.
 
 ## Layout of the repository
 
