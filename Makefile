@@ -8,7 +8,12 @@ SIGNOFF = signoff run -j $(JOBS)
 
 include flow/flow.mk
 include flow/gcu/gcu.mk
+include scripts/checks/checks.mk
+include scripts/checks/reports.mk
+include scripts/sim/sim.mk
 
+
+.PHONY: signoff signoff-build signoff-lbank signoff-gcu flat-timing handoff
 .PHONY: all test ci ci-function ci-lbank-function ci-gcu-function ci-physical ci-lbank-early \
 	ci-gcu-early bench model
 
@@ -50,4 +55,48 @@ ci test:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
+
+# Sign-off from a clean checkout: both levels to GDS, the partition's views one corner to a session,
+# the sign-off command at both levels, flat timing and the project's own checks. Every step runs and
+# the target fails at the end if any of them failed.
+SIGNOFF_STEPS = signoff-lbank signoff-gcu flat-timing checks-physical checks-reports scan-sim xprop-sim
+
+signoff-build:
+	$(MAKE) --no-print-directory lbank-final
+	$(MAKE) --no-print-directory lbank-views
+	$(MAKE) --no-print-directory top-final
+
+signoff-lbank: signoff-build
+	$(SIGNOFF) signoff/lbank.toml --out build/signoff/lbank
+
+signoff-gcu: signoff-build
+	$(SIGNOFF) signoff/gcu.toml --out build/signoff/gcu
+
+# Flat timing: both levels' final netlists and sign-off's extracted parasitics, per corner and mode
+FLAT_OUT := build/flat
+flat-timing: signoff-lbank signoff-gcu
+	for mode in func shift; do for pair in slow:SS fast:FF; do corner=$${pair%:*}; kit=$${pair#*:}; \
+		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_OUT)/$$mode-$$corner SETUP_DIR=$(SETUP_DIR) \
+		FLAT_TOP_NETLIST=$(GCU_RESULTS)/6_final.v FLAT_TOP_SPEF=build/signoff/gcu/parasitics/$$kit.spef \
+		FLAT_PART_NETLIST=$(LBANK_RESULTS)/6_final.v FLAT_PART_SPEF=build/signoff/lbank/parasitics/$$kit.spef \
+		$(OPENROAD_CHECK) scripts/flow/flat_timing.tcl | tee $(FLAT_OUT)-$$mode-$$corner.log | grep "^FLAT"; \
+	done; done
+
+signoff:
+	failed=""
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; done
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	echo "signoff: every step passed"
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+handoff:
+	mkdir -p $(HANDOFF)/lbank $(HANDOFF)/gcu
+	cp $(LBANK_RESULTS)/6_final.gds $(LBANK_RESULTS)/6_final.v $(LBANK_RESULTS)/6_final.sdc $(HANDOFF)/lbank/
+	cp $(LBANK_WORK)/views/lbank.lef $(LBANK_WORK)/views/lbank_*.lib $(HANDOFF)/lbank/
+	cp build/signoff/lbank/parasitics/*.spef $(HANDOFF)/lbank/
+	cp $(GCU_RESULTS)/6_final.gds $(GCU_RESULTS)/6_final.v $(GCU_RESULTS)/6_final.sdc $(HANDOFF)/gcu/
+	cp build/signoff/gcu/parasitics/*.spef $(HANDOFF)/gcu/
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)/*
 

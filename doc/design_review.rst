@@ -137,3 +137,13 @@ records.
      - ``RQ_DEPTH`` = 9, inside the accepted 4 to 12, the smallest depth that holds the case, and the
        nearest to the customer's total size.
      - top bench ``test=ustride``, base 0x308 with a 60-cycle L2: 33 cycles
+   * - R17
+     - Partition route 1: the upper SRAM of each stack stood half an M4 track off the grid (y = 47.88 um),
+       so its 256-pin windows could only be left by vias on the pins, side by side, and the word select
+       took each lane's bits from both stacks across the column. Detailed routing kept 31,965
+       violations, about 16,000 of them within 0.5 um of the upper SRAMs' pin edges.
+     - high
+     - The SRAM placement moves each SRAM onto the M4 tracks and fails if a pin is off them. Each beat's
+       low word halves sit in the west stack and the high halves in the east, so each half of the word
+       select reads only the stack beside it.
+     - partition route 2 (run records), ``flow/lbank/macros.tcl`` check, partition and top benches

@@ -659,6 +659,13 @@ m = 2.5 um the die is 4 x 101 + 5 x 9.5 = 451.5, about 452 um wide and 2 x 108 +
 with channels of 9.5 um. These figures are estimates, and the first synthesis replaces the cell area and
 with it the outline.
 
+The SRAM's pins sit on every M4 track of its read and write windows, so each SRAM is placed with its pins
+on the partition's M4 tracks (its origin a whole number of 48 nm tracks from the track origin, after its
+orientation). A pin between two tracks can only be left by a via on the pin, and a window of 256 such
+vias cannot meet the V4 spacing and the M5 end-of-line rules. The M4 end-of-line keep-out also forbids a
+wire from ending beside a neighbour that runs on, so the wires of a window leave side by side and change
+layer beyond the SRAM's keep-out.
+
 The units follow the data along the spine. The mask scan and the coalescer are near the east end, the
 arbiter and the queue mirrors at the middle, and the fill input register at the west end. The issue,
 index and register-file ports sit at the east end of the spine on M4 and M6, and the L2 ports at its west

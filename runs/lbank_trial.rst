@@ -80,3 +80,29 @@ The floorplan was set to 43.5% so that the partition routes. After the tree: set
 port registers at most 37 ps from the mean. Global routing left about 125 single tracks of overflow,
 which were handed to detailed routing. This misses the specification's 53% partition utilization,
 which stays open.
+
+Route 1: detailed routing does not converge
+-------------------------------------------
+
+Route 1 took the partition to GDS with a 20 um spine band, a 40 um column between the SRAM pin edges
+and rows stopping 4 um short of those edges: die 108.70 x 116.91 um, 37.2% utilization. Global
+routing ended with no overflow, but it held back only 5% of M5 and M6 and 20 to 25% below. Detailed
+routing did not converge::
+
+    [INFO DRT-0199]   Number of violations = 31965.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 50% with 31925 violations.
+
+The run was stopped in its second iteration and its first iteration's wiring written out. The
+violations lie in two places. About 17,000 (M4, M5 and V4) sit in the 4 um strips beside the SRAM pin
+edges, where each read and write window puts a pin on every M4 track for 12.3 um: 256 wires leave each
+window side by side on M4 and must step up or down in turn, which needs about 12 um of free M3 and M5
+tracks, not 4. Most of the rest (M2 and M3) is in the column, whose cells read line bits from both
+stacks. Sign-off of that layout (flow2-lbank) failed routing, DRC, LVS, parasitics, slack (-154 ps)
+and electrical (586 slew pins) and passed the rest, among them power (26.3 mW), IR drop (0.32%),
+equivalence, gate-level simulation and mutants. The figures of the failing checks are those of a
+layout with open and shorted nets and are not kept.
+
+Two fixes followed. The word select no longer needs both stacks for one bit (each beat's low word
+halves sit in the west stack and the high halves in the east stack), and the strips beside the pin
+edges widen.

@@ -177,6 +177,7 @@ package lbank_stimulus_pkg;
           add(TRAFFIC, 1500, EARLY_MIXED);
         end
 
+        // ends with the load and idle windows of the power runs
         "idle": begin
           repeat (60) begin
             add(TRAFFIC, 20 + rng.below(120), SHUFFLE);
@@ -186,6 +187,8 @@ package lbank_stimulus_pkg;
               add(IDLE, rng.below(10));
             end
           end
+          add(TRAFFIC, 500, SHUFFLE);
+          add(IDLE, 500);
         end
 
         "reset": begin

@@ -97,6 +97,8 @@ module lbank_tb;
     end
   endtask
 
+  int tail_phases;
+
   initial begin
     test_name = "traffic";
     seed = 1;
@@ -116,7 +118,18 @@ module lbank_tb;
     end
 
     // drive an edge, step the model, judge the outputs half a cycle later
+    tail_phases = -1;
     while (stimulus.plan()) begin
+      // The idle test's last three phases are the load window, the idle window and the closing idle.
+      if (test_name == "idle" && stimulus.phases.size() != tail_phases) begin
+        tail_phases = stimulus.phases.size();
+        if (tail_phases == 3) $display("FIGURE load_start_ns %0d", longint'($realtime));
+        if (tail_phases == 2) begin
+          $display("FIGURE load_end_ns %0d", longint'($realtime));
+          $display("FIGURE idle_start_ns %0d", longint'($realtime));
+        end
+        if (tail_phases == 1) $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      end
       clock_half_ns = (stimulus.shift_clock ? SHIFT_PERIOD_NS : period_ns) / 2.0;
       rst_n = stimulus.drive.rst_n;
       scan_en = stimulus.drive.scan_en;

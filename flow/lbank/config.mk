@@ -48,14 +48,18 @@ LBANK_PERIOD_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' 
 export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(LBANK_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_SYNTH_PS)" | bc)
 
 # Floorplan
-# The core is sized from the synthesized netlist in floorplan.tcl. At the specification's 53% the central
-# column between the SRAM stacks is 29 um wide, and about 1,900 nets cross the middle of the partition on
-# M3 in the column and M5 over the SRAMs: global routing kept 9,000 of vertical overflow. At 43.5% the
-# column is 38 um and the overflow fell to about 200 within 10 iterations. Growth is the clock-tree run's
-# cell area over the scan netlist's (1.117) and 1% for routing repair.
-export LBANK_UTILIZATION = 0.435
+# The core is sized from the synthesized netlist in floorplan.tcl, for the specification's utilization,
+# but never narrower than two SRAMs and a 40 um column between their pin edges. With a 29 um column
+# (the 53% core) about 1,900 nets cross the middle of the partition on M3 in the column and M5 over the
+# SRAMs, and global routing kept 9,000 of vertical overflow; with 40 um it converged. Growth is the
+# clock-tree run's cell area over the scan netlist's (1.117) and 1% for routing repair.
+export LBANK_UTILIZATION = 0.53
+export LBANK_COLUMN_UM = 40.0
 export LBANK_AREA_GROWTH = 1.13
-export LBANK_BAND_UM = 14.0
+# The band along the spine edge holds every flop, the fill, payload and output logic and the 1,249 pin
+# escapes. At 14 um it was placed at 80 to 88% and detailed routing kept 32,000 violations in its second
+# iteration, so it is 20 um.
+export LBANK_BAND_UM = 20.0
 export LBANK_CORE_MARGIN_UM = 1.08
 export LBANK_MACRO_HALO_UM = 1.0
 # Rows stop 4 um short of the SRAM pin edges. Every M4 track in the read and write windows is a pin, and
@@ -73,7 +77,11 @@ export TAPCELL_TCL = $(FLOW_LBANK)/tapcell.tcl
 export PDN_TCL = $(FLOW_LBANK)/pdn.tcl
 
 # Placement
+# Padding spreads the band, where the pins pull every flop, and the word select beside the read
+# windows, where detailed routing otherwise kept about 16,000 M2 and M3 violations among the cells.
 export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_LBANK)/place.tcl
@@ -91,8 +99,9 @@ export POST_CTS_TCL = $(FLOW_LBANK)/cts_post.tcl
 # Routing
 # The partition routes on M1 to M6; M7 and above stay free for the top.
 export FASTROUTE_TCL = $(FLOW_LBANK)/fastroute.tcl
-# The overflow falls to about 125 within 15 iterations and stays there, one track here and there between
-# the SRAM read windows, which detailed routing absorbs.
+# With a 14 um band the overflow stalled at about 125 single tracks between the SRAM read windows, which
+# are left to detailed routing; the 20 um band ends global routing with none. Read the final congestion
+# report of the log, since this option lets an overflow through.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -54,7 +54,14 @@ set core_height [expr {ceil((2 * $macro_height + $halo + $::env(LBANK_BAND_UM)) 
 set die_height [expr {$core_height + 2 * $margin}]
 # The die's 1.5:1 shape, channels of at most 12 um and an 80 um spine need width >= 0.75 height + 15.
 set min_core_width [expr {max(0.75 * $die_height + 15 - 2 * $margin, 2 * ($macro_width + $halo_x) + 14)}]
-set core_width [expr {max($core_area / $core_height, $min_core_width)}]
+
+# The column between the SRAM pin edges carries every vertical wire between the spine band and the
+# lower SRAMs on M3, so its width, not the cell area, can set the core width.
+set column_width [expr {2 * $macro_width + $::env(LBANK_COLUMN_UM)}]
+if {$column_width > max($core_area / $core_height, $min_core_width)} {
+    puts [format "floorplan: the %.0f um column sets the width, not the %.0f%% utilization" $::env(LBANK_COLUMN_UM) [expr {100 * $utilization}]]
+}
+set core_width [expr {max($core_area / $core_height, $min_core_width, $column_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 

@@ -22,6 +22,21 @@ proc sram_by_index {srams index} {
     error "macros: no SRAM instance ending in u_ram$index"
 }
 
+# Centre of an SRAM's first signal pin, in y
+proc sram_pin_center {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    error "macros: [$inst getName] has no signal pin"
+}
+
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+
 set width [[[lindex $srams 0] getMaster] getWidth]
 set height [[[lindex $srams 0] getMaster] getHeight]
 set placements [list \
@@ -33,6 +48,17 @@ foreach {index placement} $placements {
     lassign $placement x y orient
     set inst [sram_by_index $srams $index]
     place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation $orient -exact
+
+    # Every M4 track of a read or write window is a pin, so a pin between two tracks can only be left by a
+    # via, and a window of such vias breaks the V4 and M5 spacing rules. The SRAM moves up onto the grid.
+    set offset [expr {([sram_pin_center $inst] - $m4_origin) % $m4_pitch}]
+    if {$offset} {
+        set y [expr {$y + $m4_pitch - $offset}]
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] origin_x origin_y
+        $inst setLocation $origin_x [expr {$origin_y + $m4_pitch - $offset}]
+    }
+    if {([sram_pin_center $inst] - $m4_origin) % $m4_pitch} { error "macros: [$inst getName] pins are off the M4 tracks" }
     $inst setPlacementStatus FIRM
     puts "macros: [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"
 }

@@ -58,12 +58,12 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $top} { incr high }
+    set lengths [drt::route_layer_lengths $wire]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getRoutingLevel] > $top && [lindex $lengths [$layer getNumber]] > 0} { incr high }
     }
 }
-if {$high} { fail "$high signal wire shapes above $top_layer" }
+if {$high} { fail "signal wires above $top_layer ($high net and layer pairs)" }
 set supply_pins 0
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue

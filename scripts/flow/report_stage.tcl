@@ -48,7 +48,8 @@ array set count {LVT 0 RVT 0 SLVT 0 other 0}
 set total 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL* $master]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
     incr total
     incr count([expr {[info exists flavour_of($master)] ? $flavour_of($master) : "other"}])
 }

@@ -139,3 +139,39 @@ proc scan::stitch {in_port out_port {row_um 10.0} {bits {}}} {
         puts "scan: chain $bit has [llength $column] flops in [dict size $order] clock groups"
     }
 }
+
+# A buffer between each scan port bit and its chain, placed at the pin
+# The ports are buffered in the floorplan, before the chains exist, so stitching leaves them bare.
+proc scan::buffer_ports {port master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "scan: no $master_name" }
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> name bit] || $name ne $port} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set label "scan_port_${port}_$bit"
+        set buffer [odb::dbInst_create $block $master $label]
+        set inner [odb::dbNet_create $block "${label}_net"]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    puts "scan: $count $port bits buffered"
+}
