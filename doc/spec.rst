@@ -864,3 +864,53 @@ counted, which must be at most 32. It reports the same span at an unaligned base
 against the fill-port bound of 33 or 34, and it measures the latency from index-beat acceptance to the
 register-file port, which the fixed two-cycle front end turns into the DAQ-head latency of at most 8
 cycles.
+
+Beyond the sign-off command, the project's own checks measure the physical targets. Each reads the
+final layout or the sign-off run, and each fails when its input is missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - how it is measured
+     - bound
+   * - partition utilization
+     - standard-cell area (taps and tie cells in, fill, decap and other physical-only cells out) over
+       the core area less the SRAM area, on the final partition
+     - 53%, judged from 51 to 55%
+   * - top channels
+     - the gaps between neighbouring partitions, and between a partition and the die edge, other than
+       the spine edge
+     - at most 12 um
+   * - SLVT share
+     - SLVT share of standard-cell area and of standard-cell count, per level
+     - at most 32% of each
+   * - gated flops
+     - flops (not clock gates or macros) whose clock comes from the root only through a clock gate's
+       output, through buffers and inverters
+     - at least 90% per level
+   * - idle power
+     - standard-cell power at TT over the bench's idle window against its load window (the
+       ``load_*_ns`` and ``idle_*_ns`` figures), per level, macros and partitions left out
+     - at most 15%
+   * - IR drop
+     - the top's drop at each partition's supply pins plus the partition's own worst drop, per rail
+     - at most 3% of 0.7 V (21 mV)
+   * - layer capacitance
+     - per layer from M2 up, the extracted ground and coupling capacitance of every routed signal
+       segment over the layer's routed length, against the flow's pre-route value; layers with at
+       least 1% of the routed length are judged
+     - within 5%
+   * - stage margins
+     - for the 500 worst endpoints at sign-off (func, SS), the stage's slack with its margin added back
+       less the sign-off slack; an endpoint missing from a stage's record fails that stage
+     - the stage margin covers the largest loss
+
+Gate-level simulations complete the checks. The scan shift simulation traces every chain in the final
+netlist (length and inversions), shifts a random pattern longer than the longest chain and a walking
+one through all of them and compares every bit. The four-state simulation runs each level's synthesized
+netlist in Icarus from reset at its minimum length with idle inputs and then one short transfer, and
+fails if a control output is ever unknown after reset. At the top, each partition's ``ret_*`` is checked
+from one cycle after the top's own outputs: in gate-level simulation the payload word register, which
+has no reset, leaves a few ``ret_data`` bits unknown until edge 6, while the reset table gives edge 4
+for the RTL. That difference is not proved harmless and is listed as open.

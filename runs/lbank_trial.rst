@@ -106,3 +106,58 @@ layout with open and shorted nets and are not kept.
 Two fixes followed. The word select no longer needs both stacks for one bit (each beat's low word
 halves sit in the west stack and the high halves in the east stack), and the strips beside the pin
 edges widen.
+
+Probes after route 1
+--------------------
+
+Each probe below ran from synthesis to global routing with the paired SRAMs, and some ran the first
+detailed-routing iterations. The first four widened the strips and the column with the upper SRAMs
+still half a track off the grid. Iteration 0 stayed in the tens of thousands, so they were stopped
+(e2 kept 30,184 violations after iteration 0). Blocking M3, V3, V4 and M5 in a 2 um strip in front
+of each window, to force the pins out on M4, made it worse: 128,982 violations at half of iteration 0.
+
+Reading the violation file of route 1 by position showed the cause. Of the violations within 0.5 um
+of an SRAM pin edge, all but about 150 lie in the windows of the two upper SRAMs, which stood at
+y = 47.880 um, half an M4 track (24 nm) off the grid, while the lower SRAMs at 1.080 um sat on it.
+An off-grid pin can only be left by a via on the pin, and 256 of them side by side break the V4
+spacing and the M5 end-of-line rules. With the SRAMs snapped onto the tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - band / column (um)
+     - utilization after CTS
+     - global-route overflow
+     - detailed routing
+   * - g1
+     - 14 / from 53%
+     - 51%
+     - about 5,500 gcells left after 15 iterations, stopped
+     - not run
+   * - g3
+     - 17 / from 53%
+     - 45%
+     - about 4,200 gcells left after 15 iterations, stopped
+     - not run
+   * - g4
+     - 18 / 34
+     - about 41%
+     - still overflowing after 25 iterations, stopped
+     - not run
+   * - g2
+     - 20 / 40
+     - 37%
+     - none
+     - 25,376 after iteration 0, 16,416 after iteration 1
+
+In g2 only about 300 violations lie at the SRAM pin edges. The rest are M2 and M3 end-of-line,
+spacing and short violations among the cells of the column (x from 40 to 68 um, y from 30 to 85 um),
+where the word select sits beside the read windows. The global-routing overflow of g1 and g3 is
+vertical, across the whole width at mid-height, where the read data goes up to the band and the lower
+SRAMs' write data comes down past the upper ones. At the specification's 53% the partition does not
+route on M1 to M6.
+
+Cell padding came next. Two sites in global placement and one in detailed placement left 464 of
+overflow at the 40 um column (mostly M5 at mid-height), and 5 at a 46 um column, where the incremental
+routing after repair stops on any overflow (GRT-0116).

@@ -32,6 +32,9 @@ export LBANK_SLOW_LIB = $(LBANK_VIEWS)/lbank_slow.lib
 export LBANK_FAST_LIB = $(LBANK_VIEWS)/lbank_fast.lib
 export ADDITIONAL_LEFS = $(LBANK_LEF)
 export ADDITIONAL_LIBS = $(LBANK_SLOW_LIB)
+# The final GDS takes the partition's layout from the partition run.
+export LBANK_GDS ?= $(PROJECT_ROOT)/build/flow/lbank/results/asap7/lbank/base/6_final.gds
+export ADDITIONAL_GDS = $(LBANK_GDS)
 
 # Corners
 # The flow repairs at the slow and the fast corner. Sign-off's SS and FF are these libraries.
@@ -74,6 +77,7 @@ export PDN_TCL = $(FLOW_GCU)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_GCU)/place_guides.tcl
+# The guides are released and the top's twelve scan chains stitched (scan_stitch.tcl) after global placement.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_GCU)/place_release.tcl
 export PRE_RESIZE_TCL = $(FLOW_GCU)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_GCU)/place.tcl
@@ -85,15 +89,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_GCU)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_GCU)/cts_post.tcl
+# clk_ctl reaches only the register block, so its tree is short: this buffer delays it to clk's mean.
+export GCU_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
 # Routing
 # The top routes on M1 to M7; M8 and M9 carry the supply mesh only.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# Read the final congestion report of the log, since this option lets an overflow through.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_GCU)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_GCU)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_GCU)/route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_GCU)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_GCU)/final_post.tcl
 
 export SKIP_REPORT_METRICS = 0

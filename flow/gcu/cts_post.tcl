@@ -1,16 +1,36 @@
-# Timing repair after the tree, with port budgets taken from the built tree
+# Partitions' clock tree, clk and clk_ctl balanced, then timing repair with port budgets from the tree
 # The SDC is read again so that at_mean_arrival measures the tree; scan_en stays free as before.
 source $::env(FLOW_COMMON)/margins.tcl
+source $::env(FLOW_GCU)/clock_balance.tcl
+
 set ::clock_tree_built 1
+source $::env(GCU_SDC)
+clock_balance::attach clk [lindex $::env(CTS_BUF_LIST) end]
+estimate_parasitics -placement
+clock_balance::report
+clock_balance::balance $::env(GCU_CLOCK_DELAY_BUFFER)
+detailed_placement
+
+# Port budgets again, from the balanced tree
 source $::env(GCU_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 margin::apply cts
 estimate_parasitics -placement
-repair_timing_helper
+clock_balance::report
+
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_tns
 report_wns
+report_worst_slack -max
+report_worst_slack -min
 margin::record cts
+
+# Supplies of the cells that the tree and repair added
+global_connect

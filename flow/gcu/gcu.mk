@@ -4,8 +4,9 @@
 GCU_WORK ?= $(FLOW_BUILD)/gcu
 GCU_SDC ?= constraints/gcu_func.sdc
 GCU_LBANK_VIEWS ?= $(LBANK_WORK)/views
+GCU_LBANK_GDS ?= $(LBANK_RESULTS)/6_final.gds
 GCU = $(ORFS) DESIGN_CONFIG=$(abspath flow/gcu/config.mk) WORK_HOME=$(abspath $(GCU_WORK)) \
-	LBANK_VIEWS=$(abspath $(GCU_LBANK_VIEWS)) SDC_FILE=$(abspath $(GCU_SDC))
+	LBANK_VIEWS=$(abspath $(GCU_LBANK_VIEWS)) LBANK_GDS=$(abspath $(GCU_LBANK_GDS)) SDC_FILE=$(abspath $(GCU_SDC))
 GCU_RESULTS = $(GCU_WORK)/results/asap7/gcu/base
 GCU_REPORTS = $(GCU_WORK)/reports/asap7/gcu/base
 GCU_VIEWS = $(addprefix $(GCU_LBANK_VIEWS)/,lbank.lef lbank_slow.lib lbank_fast.lib)

@@ -1,3 +1,16 @@
-# Global route margin
+# Global route margin, layers and capacity held back for detailed routing
+# The standard-cell pin layers keep the most in reserve. M5 to M7 carry the long spine and channel
+# wires, with no cell pins under them outside the rails' vias. Every east-west wire of the spine
+# crosses the west edge of the arbiter box, and with 0.20 on M4 and 0.15 on M6 global routing kept
+# about 3,700 of horizontal overflow there after 10 iterations, so the horizontal layers above M2
+# hold back less.
 source $::env(FLOW_COMMON)/margins.tcl
 margin::apply grt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05

@@ -7,3 +7,6 @@ foreach region [$block getRegions] {
     puts "guide: [$region getName] released"
     odb::dbRegion_destroy $region
 }
+
+# Top scan chains, now that the flops have places
+source $::env(FLOW_GCU)/scan_stitch.tcl

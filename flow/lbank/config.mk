@@ -49,12 +49,13 @@ export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(LBANK_PERIOD_PS) - $(SETUP_UNCE
 
 # Floorplan
 # The core is sized from the synthesized netlist in floorplan.tcl, for the specification's utilization,
-# but never narrower than two SRAMs and a 40 um column between their pin edges. With a 29 um column
-# (the 53% core) about 1,900 nets cross the middle of the partition on M3 in the column and M5 over the
-# SRAMs, and global routing kept 9,000 of vertical overflow; with 40 um it converged. Growth is the
-# clock-tree run's cell area over the scan netlist's (1.117) and 1% for routing repair.
+# but never narrower than two SRAMs and a 46 um column between their pin edges. The word select, the
+# read data going up to the band and the lower SRAMs' write data coming down all cross mid-height on M3
+# in the column and M5 over the SRAMs: at 53% (29 um column) global routing kept about 5,500 gcells of
+# vertical overflow, with padded cells a 40 um column kept 464, and 46 um routed (partition route 2).
+# Growth is the clock-tree run's cell area over the scan netlist's (1.117) and 1% for routing repair.
 export LBANK_UTILIZATION = 0.53
-export LBANK_COLUMN_UM = 40.0
+export LBANK_COLUMN_UM = 46.0
 export LBANK_AREA_GROWTH = 1.13
 # The band along the spine edge holds every flop, the fill, payload and output logic and the 1,249 pin
 # escapes. At 14 um it was placed at 80 to 88% and detailed routing kept 32,000 violations in its second
@@ -79,8 +80,9 @@ export PDN_TCL = $(FLOW_LBANK)/pdn.tcl
 # Placement
 # Padding spreads the band, where the pins pull every flop, and the word select beside the read
 # windows, where detailed routing otherwise kept about 16,000 M2 and M3 violations among the cells.
+# Two sites in global placement left 464 of global-routing overflow in the 40 um column.
 export PLACE_DENSITY = 0.55
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/scan_stitch.tcl
