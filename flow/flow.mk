@@ -1,7 +1,7 @@
 # Physical flow: technology set-up, pins, the lbank partition and the top
 # Included from the project's Makefile; runs from the project's root.
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 4
 SETUP_DIR := build/setup
 FLOW_BUILD := build/flow
