@@ -21,10 +21,10 @@ all: ci
 
 # Function checks of both levels: lock, design, bench and mutants
 ci-lbank-function:
-	$(SIGNOFF) signoff/lbank.toml --only lock,design,bench,mutants --out build/signoff/ci-lbank
+	$(SIGNOFF) signoff/lbank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lbank
 
 ci-gcu-function:
-	$(SIGNOFF) signoff/gcu.toml --only lock,design,bench,mutants --out build/signoff/ci-gcu
+	$(SIGNOFF) signoff/gcu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gcu
 
 ci-function: ci-lbank-function ci-gcu-function
 
@@ -42,7 +42,7 @@ ci-lbank-early: ci-flow
 	$(SIGNOFF) signoff/lbank.toml --early $(CI_LBANK_ODB) --out build/signoff/ci-lbank-early
 
 ci-gcu-early: ci-flow
-	$(MAKE) --no-print-directory lbank-views LBANK_WORK=$(CI_LBANK) LBANK_ABSTRACT_SOURCE=3_place
+	$(MAKE) --no-print-directory lbank-views LBANK_WORK=$(CI_LBANK) LBANK_ABSTRACT_SOURCE=3_place LBANK_VIEW_VARIANT=base
 	$(MAKE) --no-print-directory top-synth GCU_WORK=$(CI_GCU) GCU_LBANK_VIEWS=$(CI_LBANK)/views
 	$(SIGNOFF) signoff/gcu.toml --early $(CI_GCU)/results/asap7/gcu/base/1_2_yosys.v --out build/signoff/ci-gcu-early
 
@@ -78,7 +78,7 @@ flat-timing: signoff-lbank signoff-gcu
 	for mode in func shift; do for pair in slow:SS fast:FF; do corner=$${pair%:*}; kit=$${pair#*:}; \
 		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_OUT)/$$mode-$$corner SETUP_DIR=$(SETUP_DIR) \
 		FLAT_TOP_NETLIST=$(GCU_RESULTS)/6_final.v FLAT_TOP_SPEF=build/signoff/gcu/parasitics/$$kit.spef \
-		FLAT_PART_NETLIST=$(LBANK_RESULTS)/6_final.v FLAT_PART_SPEF=build/signoff/lbank/parasitics/$$kit.spef \
+		FLAT_PART_NETLIST=$(LBANK_FINAL_RESULTS)/6_final.v FLAT_PART_SPEF=build/signoff/lbank/parasitics/$$kit.spef \
 		$(OPENROAD_CHECK) scripts/flow/flat_timing.tcl | tee $(FLAT_OUT)-$$mode-$$corner.log | grep "^FLAT"; \
 	done; done
 
@@ -92,7 +92,7 @@ signoff:
 HANDOFF := build/handoff
 handoff:
 	mkdir -p $(HANDOFF)/lbank $(HANDOFF)/gcu
-	cp $(LBANK_RESULTS)/6_final.gds $(LBANK_RESULTS)/6_final.v $(LBANK_RESULTS)/6_final.sdc $(HANDOFF)/lbank/
+	cp $(LBANK_FINAL_RESULTS)/6_final.gds $(LBANK_FINAL_RESULTS)/6_final.v $(LBANK_FINAL_RESULTS)/6_final.sdc $(HANDOFF)/lbank/
 	cp $(LBANK_WORK)/views/lbank.lef $(LBANK_WORK)/views/lbank_*.lib $(HANDOFF)/lbank/
 	cp build/signoff/lbank/parasitics/*.spef $(HANDOFF)/lbank/
 	cp $(GCU_RESULTS)/6_final.gds $(GCU_RESULTS)/6_final.v $(GCU_RESULTS)/6_final.sdc $(HANDOFF)/gcu/

@@ -659,6 +659,23 @@ m = 2.5 um the die is 4 x 101 + 5 x 9.5 = 451.5, about 452 um wide and 2 x 108 +
 with channels of 9.5 um. These figures are estimates, and the first synthesis replaces the cell area and
 with it the outline.
 
+The outline as built is not the 53% one. The synthesized partition (14,199 cells, about 1,600 um2 before
+the clock tree, 2,242 um2 of cells in the final layout) would give a column of about 29 um between the
+two stacks' pin edges at 53%, and the first detailed routes showed that the word select, the read data
+going up to the band and the lower SRAMs' write data coming down all cross the column's middle on M3 and
+M5: at 29 um global routing kept about 5,500 gcells of overflow, at 40 um with padded cells 464, and a
+46 um column routed clean (partition route 2 in the run records). The partition is therefore sized from
+two SRAM widths (2 x 33.25 um), their 4 um keep-outs and a 46 um column, with a 20 um band: die 114.70 x
+116.91 um, core 112.54 x 114.75 um, and 33.5% utilization in the final layout of route 2, against 53%.
+The 53% target is open; it needs either a select that does not cross the column (the RTL change that
+the run records name) or more routing layers than M1 to M6.
+
+With the 114.70 um partition an 80 um spine gives a die of about 477 x 318 um at 1.5:1, which leaves
+channels of 3.6 um, and the top's global routing on the 80 um spine kept about 1,000 to 3,600 gcells of
+horizontal overflow where every east-west wire crosses the west edge of the arbiter box. The spine is
+therefore 100 um: die 509.11 x 338.31 um (1.505:1) with channels of 10.15 um between partitions and 9.94 um at the east and west edges, from the floorplan of
+the top's route 1 (run records).
+
 The SRAM's pins sit on every M4 track of its read and write windows, so each SRAM is placed with its pins
 on the partition's M4 tracks (its origin a whole number of 48 nm tracks from the track origin, after its
 orientation). A pin between two tracks can only be left by a via on the pin, and a window of 256 such
@@ -825,11 +842,12 @@ Main sizes and margins
      - 2 cycles
      - at most 8 allowed
    * - partition, die
-     - about 101 x 108 um, about 452 x 301 um
-     - estimates from 2,500 um2 of cells (see Floorplan)
+     - 114.70 x 116.91 um, 509.11 x 338.31 um
+     - a 46 um column between the SRAM stacks, the least that routed (see Floorplan); the 53% estimate
+       was about 101 x 108 um and 452 x 301 um
    * - spine
-     - 80 um
-     - 1,497 wires on about half of the M4 and M6 tracks
+     - 100 um
+     - 1,497 wires on about half of the M4 and M6 tracks of 80 um, and 1.5:1 with the wider partition
    * - IR drop
      - 2.5% top, 0.5% partition
      - 3% per rail in total

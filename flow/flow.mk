@@ -16,7 +16,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
 .PHONY: setup pins pins-check \
 	lbank-synth lbank-floorplan lbank-place lbank-cts lbank-grt lbank-route lbank-final lbank-clean \
-	lbank-check lbank-views gcu-synth gcu-floorplan gcu-place gcu-cts gcu-grt gcu-route gcu-final ci-flow
+	lbank-check lbank-eco lbank-views gcu-synth gcu-floorplan gcu-place gcu-cts gcu-grt gcu-route gcu-final ci-flow
 
 # Technology set-up
 setup: $(SETUP_DIR)/setup.mk
@@ -75,6 +75,24 @@ lbank-route: lbank-grt
 lbank-final: lbank-route
 	$(LBANK) finish
 
+# ECO on the routed partition (flow/lbank/eco.tcl) in the variant 'eco': slew, capacitance, setup and hold
+# repair against the flow's extraction of 6_final, an incremental route, then the final report and GDS.
+# If the incremental route fails, the same repair is routed again with every signal wire destroyed.
+# The margins are the specification's sign-off margin of zero plus what the detailed route of the
+# changed nets can cost: 10 ps of setup, 5 ps of hold, 10% of slew and capacitance.
+# The ECO is not yet part of the sign-off build: on partition route 2 it routed clean but left setup at
+# -485.6 ps against -251.8 ps before it (runs/lbank_trial.rst, partition ECO 1), so the final
+# results stay those of the base variant until LBANK_FINAL_VARIANT=eco is chosen.
+LBANK_FINAL_VARIANT ?= base
+LBANK_FINAL_RESULTS = $(LBANK_WORK)/results/asap7/lbank/$(LBANK_FINAL_VARIANT)
+LBANK_ECO = $(LBANK) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
+LBANK_ECO_RUN = run RUN_SCRIPT=$(abspath flow/lbank/eco.tcl)
+
+lbank-eco: lbank-final
+	$(LBANK_ECO) ECO_ROUTE=incremental $(LBANK_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+		|| $(LBANK_ECO) ECO_ROUTE=full $(LBANK_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null
+	$(LBANK_ECO) do-6_report do-gds
+
 lbank-clean:
 	rm -rf $(LBANK_WORK)
 
@@ -90,14 +108,15 @@ lbank-check:
 # so that the fast view does not take the slow clock-to-output. LBANK_ABSTRACT_SOURCE=3_place or 4_cts
 # gives early views.
 LBANK_ABSTRACT_SOURCE ?= 6_final
+LBANK_VIEW_VARIANT ?= $(LBANK_FINAL_VARIANT)
 LBANK_VIEWS_DIR = $(LBANK_WORK)/views
 
 lbank-views:
 	for corner in slow typical fast; do \
-		$(LBANK) run RUN_SCRIPT=$(abspath flow/lbank/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+		$(LBANK) FLOW_VARIANT=$(LBANK_VIEW_VARIANT) run RUN_SCRIPT=$(abspath flow/lbank/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEW_SOURCE=$(LBANK_ABSTRACT_SOURCE) VIEW_DIR=$(abspath $(LBANK_VIEWS_DIR)) \
 			> /dev/null || exit 1; \
-		grep "^views:" $(LBANK_WORK)/logs/asap7/lbank/base/views_$$corner.log; \
+		grep "^views:" $(LBANK_WORK)/logs/asap7/lbank/$(LBANK_VIEW_VARIANT)/views_$$corner.log; \
 	done
 
 # Top level

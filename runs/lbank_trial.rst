@@ -161,3 +161,69 @@ route on M1 to M6.
 Cell padding came next. Two sites in global placement and one in detailed placement left 464 of
 overflow at the 40 um column (mostly M5 at mid-height), and 5 at a 46 um column, where the incremental
 routing after repair stops on any overflow (GRT-0116).
+
+Route 2: clean routing, sign-off fails on slack and slew
+--------------------------------------------------------
+
+Route 2 is the committed flow: SRAMs on the M4 tracks, a 46 um column (die 114.70 x 116.91 um), a
+20 um band, one site of padding in global and detailed placement, and the routing margins above.
+Global routing ended with no overflow and detailed routing converged::
+
+    [INFO DRT-0199]   Number of violations = 12420.
+    [INFO DRT-0199]   Number of violations = 4250.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Elapsed time: 35:41.48[h:]min:sec.
+
+Sign-off of route 2 (``signoff run signoff/lbank.toml``, build/signoff/lbank) passed 25 checks,
+among them routing (0 router violations, 0 opens, 0 shorts), DRC (258 rules), LVS, equivalence, gate
+simulation, IR drop (0.34%), power (26.7 mW at TT on the traffic run), clocks (port skew 22 ps at SS,
+clock slew 25 ps at TT) and mutants. It failed three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -251.8 ps at func/SS, 125 of 4,805 endpoints, from the grant's ``word`` register through the
+       word select and SECDED to the output register; hold +6.7 ps
+   * - electrical
+     - 995 pins over the 320 ps slew limit at SS (worst 696 ps), one net over its capacitance limit
+   * - record
+     - no row in runs/signoff.csv yet
+
+The flow's own repair had seen these nets as met. Its pre-route layer capacitance is 10 to 21% below
+the extraction on every layer (M2 -20.7%, M3 -13.2%, M4 -14.7%, M5 -9.8%, M6 -10.6%, the project's
+layer RC check on this layout), so the high-fanout select nets of the word select came out slower
+and with more slew than the flow estimated. Partition utilization is 33.5% against the
+specification's 53%.
+
+Partition ECO 1: clean routing, worse setup
+-------------------------------------------
+
+``flow/lbank/eco.tcl`` (make target ``lbank-eco``, variant ``eco``) read route 2's final database with
+the flow's own extraction of it, at the slow and fast corners together. It measured setup at -266.8 ps
+and hold at +6.7 ps before repair. ``repair_design`` with 10% of slew and capacitance margin buffered
+156 nets (174 buffers), ``repair_timing`` with a 10 ps setup margin resized 96 cells and reached
++10.3 ps on its own estimate, and hold repair found nothing to do. Legalization moved only the 258 new
+and resized cells (the rest were locked), at most 5.1 um. The wires of the 374 changed nets and of every
+net on a cell beside a changed cell (2,513 nets) were destroyed and routed again::
+
+    [INFO DRT-0199]   Number of violations = 23500.
+    [INFO DRT-0199]   Number of violations = 3449.
+    [INFO DRT-0199]   Number of violations = 2257.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routing is clean (about 45 minutes on six threads), but the final report's extraction gave setup
+-485.6 ps (TNS -18,937 ps), 701 slew violations and hold +0.9 ps: worse than before the ECO. The worst
+path runs from ``u_grant.word[18]`` through a new ``load_slew`` buffer (BUFx3) that drives 80 fF to ten
+select gates spread over the whole height of the column, with 359 ps of wire delay on that one net.
+The repair judged the new nets by estimated parasitics, which on this layout are 10 to 21% below the
+extraction per layer (the layer RC check) and much further off in resistance on long M2 and M3 runs,
+so the buffers that it chose were too weak for the wires that routing gave them. The ECO is therefore
+not part of the sign-off build (``LBANK_FINAL_VARIANT`` stays ``base``). The cause that it shows, and
+that route 2 shows too, is the word select's decode fanning out from the grant register at the band
+to gates over the full column height; the next step is the layer RC calibration and a select decode
+placed per SRAM stack.

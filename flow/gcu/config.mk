@@ -58,7 +58,7 @@ export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(GCU_PERIOD_PS) - $(SETUP_UNCERT
 
 # Floorplan
 # The die is derived from the partition outline in floorplan.tcl.
-export GCU_SPINE_UM = 80.0
+export GCU_SPINE_UM = 100.0
 export GCU_CHANNEL_MAX_UM = 12.0
 export GCU_EDGE_UM = 2.16
 export GCU_ASPECT = 1.5

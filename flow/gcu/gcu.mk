@@ -4,14 +4,14 @@
 GCU_WORK ?= $(FLOW_BUILD)/gcu
 GCU_SDC ?= constraints/gcu_func.sdc
 GCU_LBANK_VIEWS ?= $(LBANK_WORK)/views
-GCU_LBANK_GDS ?= $(LBANK_RESULTS)/6_final.gds
+GCU_LBANK_GDS ?= $(LBANK_FINAL_RESULTS)/6_final.gds
 GCU = $(ORFS) DESIGN_CONFIG=$(abspath flow/gcu/config.mk) WORK_HOME=$(abspath $(GCU_WORK)) \
 	LBANK_VIEWS=$(abspath $(GCU_LBANK_VIEWS)) LBANK_GDS=$(abspath $(GCU_LBANK_GDS)) SDC_FILE=$(abspath $(GCU_SDC))
 GCU_RESULTS = $(GCU_WORK)/results/asap7/gcu/base
 GCU_REPORTS = $(GCU_WORK)/reports/asap7/gcu/base
 GCU_VIEWS = $(addprefix $(GCU_LBANK_VIEWS)/,lbank.lef lbank_slow.lib lbank_fast.lib)
 
-.PHONY: top-abstract-deps top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: top-bumps top-abstract-deps top-synth top-floorplan top-place top-cts top-grt top-route top-final \
 	top-image top-clean
 
 # Partition views
@@ -52,3 +52,11 @@ top-image:
 
 top-clean:
 	rm -rf $(GCU_WORK)
+
+# Bump feed points for the IR-drop sources of sign-off, from the floorplan's M9 straps. signoff/gcu.toml
+# ends with these lines; the target fails if they differ from the committed ones.
+top-bumps: top-floorplan
+	BUMPS_ODB=$(GCU_RESULTS)/2_floorplan.odb BUMPS_OUT=$(GCU_WORK)/bumps.txt \
+		openroad -no_init -no_splash -exit flow/gcu/bumps.tcl
+	n=$$(wc -l < $(GCU_WORK)/bumps.txt); tail -n $$n signoff/gcu.toml | cmp - $(GCU_WORK)/bumps.txt \
+		|| { echo "signoff/gcu.toml: bump sources differ from $(GCU_WORK)/bumps.txt" >&2; exit 1; }

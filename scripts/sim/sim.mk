@@ -13,7 +13,7 @@ SIM_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 # Netlists: the stitched final netlist for the shift, the synthesized one for the reset
 SIM_LBANK_RESULTS ?= build/flow/lbank/results/asap7/lbank/base
 SIM_GCU_RESULTS ?= build/flow/gcu/results/asap7/gcu/base
-SCAN_LBANK_NETLIST ?= $(SIM_LBANK_RESULTS)/6_final.v
+SCAN_LBANK_NETLIST ?= build/flow/lbank/results/asap7/lbank/base/6_final.v
 SCAN_GCU_NETLIST ?= $(SIM_GCU_RESULTS)/6_final.v
 XPROP_LBANK_NETLIST ?= $(SIM_LBANK_RESULTS)/1_2_yosys.v
 XPROP_GCU_NETLIST ?= $(SIM_GCU_RESULTS)/1_2_yosys.v

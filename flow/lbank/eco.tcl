@@ -1,0 +1,153 @@
+# ECO on the routed partition: slew, capacitance, setup and hold repair against the flow's own extraction
+# of the final layout, then an incremental route of the nets that changed.
+#
+# Runs through ORFS's 'run' target in the variant 'eco', so that the corners, libraries and layer RC are
+# the flow's own. It reads the base variant's 6_final.odb, .sdc and .spef and writes 6_1_fill.odb and
+# 6_1_fill.sdc of the eco variant, from which 'do-6_report do-gds' make the final layout.
+#
+# ECO_ROUTE=incremental keeps every wire but those of the nets whose pins changed and of the cells beside
+# a changed cell (the pin access of a cell depends on its neighbours: an ECO route that kept those wires
+# stopped with DRT-1231 on an untouched flop's scan input). ECO_ROUTE=full destroys every signal wire and
+# keeps the placement; the Makefile runs it when the incremental route fails.
+foreach name {ECO_BASE ECO_ROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN} {
+    if {![info exists ::env($name)]} { error "eco: $name is not set" }
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+set base $::env(ECO_BASE)
+load_design $base/6_final.odb $base/6_final.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$base/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+namespace eval eco {}
+proc eco::pins_of {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators -format end
+
+# State before the repair: each cell's master and place, each signal net's pins
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    dict set before_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [eco::pins_of $net]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and resized cells move: the rest are locked around legalization and given back their status
+set locked {}
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed_cells $inst
+    }
+}
+detailed_placement
+foreach pair $locked { [lindex $pair 0] setPlacementStatus [lindex $pair 1] }
+check_placement
+puts "eco: [llength $changed_cells] cells new or resized, [expr {[dict size $before_cells] - [llength $locked]}] changed or removed"
+
+# Nets to route again
+set reroute [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [eco::pins_of $net]} {
+        dict set reroute $name $net
+    }
+}
+set changed_nets [dict size $reroute]
+if {$::env(ECO_ROUTE) eq "full"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set reroute [$net getName] $net
+    }
+} elseif {$::env(ECO_ROUTE) eq "incremental"} {
+    # Cells within two sites across and one row up or down of a changed cell
+    set site [[lindex [$block getRows] 0] getSite]
+    set reach_x [expr {2 * [$site getWidth]}]
+    set reach_y [$site getHeight]
+    set boxes {}
+    foreach inst $changed_cells {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    }
+    set rows [dict create]
+    foreach box $boxes {
+        for {set y [lindex $box 1]} {$y <= [lindex $box 3] + $reach_y} {incr y $reach_y} {
+            dict lappend rows [expr {$y / $reach_y}] $box
+        }
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $reach_y}]
+        if {![dict exists $rows $row]} continue
+        foreach near [dict get $rows $row] {
+            lassign $near x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                incr neighbours
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    dict set reroute [$net getName] $net
+                }
+                break
+            }
+        }
+    }
+    puts "eco: $neighbours cells beside a changed cell"
+} else {
+    error "eco: ECO_ROUTE is '$::env(ECO_ROUTE)', not incremental or full"
+}
+set destroyed 0
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: $changed_nets nets changed, wires of $destroyed nets destroyed ($::env(ECO_ROUTE))"
+
+global_route -end_incremental -allow_congestion
+detailed_route -droute_end_iter 30 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+set violations [detailed_route_num_drvs]
+puts "eco: detailed routing ends with $violations violations"
+if {$violations > 0} { error "eco: detailed routing left $violations violations" }
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/$base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+estimate_parasitics -global_routing
+puts "eco: after repair (global-route estimate; the final report extracts the layout)"
+report_worst_slack -max
+report_worst_slack -min
