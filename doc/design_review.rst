@@ -3,7 +3,8 @@ Design review
 
 R1 to R13 are the faults found in the architecture before design work began, R14 to R16 faults found
 in the specification itself, and R17 on are faults that runs found in the design. Each fault is stated
-as a concrete case worked through step by step, and each was fixed in the specification and the RTL.
+as a concrete case worked through step by step. R1 to R17 were fixed in the specification, the RTL or
+the flow; R18 and R19 come from the first full pass, and R18 is still open.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -105,7 +106,9 @@ records.
      - medium
      - Core area is cell area / 0.53 + 6,224 um2, with width at least 0.75 x height + 15 um (about 101 x
        108 um, die about 452 x 301 um).
-     - partition trials 5 and 6: 53% does not route, floorplan at 43.5%, open
+     - partition trials 5 and 6, the probes after route 1 and partition route 2 (run records): 53% does
+       not route on M1 to M6; route 2 routed clean at 33.5% with a 46 um column, and the project's
+       utilization check fails on it. Open.
    * - R13
      - The queue mirrors, slot state and return buffer at the top (about 8,800 flops, about 30,000 cells)
        left the partition at 13,000 to 15,000 cells, not the customer's split.
@@ -147,3 +150,22 @@ records.
        low word halves sit in the west stack and the high halves in the east, so each half of the word
        select reads only the stack beside it.
      - partition route 2 (run records), ``flow/lbank/macros.tcl`` check, partition and top benches
+   * - R18
+     - Partition route 2 at SS: from ``u_grant.word`` each lane's one-hot word decode drives the select
+       gates of both SRAM stacks over the whole column height, and the routes across the column's
+       middle detour to about three times their Manhattan length (one 79 um net extracted at 50.4 fF and
+       5.76 kOhm). Setup misses by 251.8 ps on 125 endpoints and 995 pins exceed the slew limit; the
+       flow's wire model saw these paths as met, and an ECO on the routed layout made them worse.
+     - high
+     - Open. Fewer wires across the column's middle: a select decode per stack or the word register
+       duplicated per stack, then the partition's layer RC calibrated from its routed layout.
+     - partition route 2 sign-off (``signoff/pending``), the timing session and ECO 1 in the run records
+   * - R19
+     - The top at an 80 um spine with the 114.70 um partition: at 1.5:1 the channels came to 3.6 um, and
+       global routing on the earlier 108.70 um partition already kept about 1,000 to 3,600 gcells of
+       horizontal overflow at the west edge of the arbiter box, where every east-west wire of the spine
+       crosses.
+     - medium
+     - A 100 um spine: die 509.11 x 338.31 um at 1.505:1, channels of 10.15 um between partitions and
+       9.94 um at the edges, 25% more horizontal tracks along the spine.
+     - top route 1 (run records): floorplan, global routing overflow and the channel check

@@ -110,3 +110,55 @@ register, each within 4 ps of the others, so no single path stands out any more.
 Top 3 therefore meets the placed goal of about -55 ps. The run records in this folder now take the
 stage's figure from the end of the hook, never from ``3_detailed_place.rpt``. Placing the slot state
 inside the middle box was not needed and was not tried.
+
+Top route 1: the 100 um spine, through global routing
+-----------------------------------------------------
+
+Top route 1 is the committed top flow on partition route 2's views (LEF 114.70 x 116.91 um, Liberty per
+corner from the routed partition), run from synthesis with eight threads and detailed routing with
+twelve. Synthesis gave 69,763 cells at the top, the same as top 3.
+
+The floorplan log reads::
+
+    floorplan: partition 114.696 x 116.910 um, die 509.112 x 338.310 um (1.505:1)
+    floorplan: channels 10.152 um between partitions, 9.936 um at the east and west edges, 2.160 um at the north and south edges
+    floorplan: spine from y = 119.070 to 219.240 um (100.170 um)
+
+With the wider partition an 80 um spine would have left 3.6 um channels at 1.5:1 (the geometry stops
+below 4 um), and an earlier top run with the 108.70 um partition and the 80 um spine kept 964 to 3,606
+gcells of horizontal overflow at the west edge of the arbiter box after ten extra iterations. With
+100 um the arbiter box holds 14,458 instances in 58.0 x 87.8 um at 45%.
+
+Each stage's setup, at SS with the stage margin and (in brackets) at the sign-off uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - WNS with margin (ps)
+     - WNS at 33 ps (ps)
+     - hold (ps)
+   * - placement, end of the repair hook
+     - 84,822
+     - -6.1 (45 ps margin), TNS -27.5
+     - met
+     - n/a
+   * - clock tree, after repair
+     - 88,127, 4,900 hold buffers
+     - -86.3 (30 ps margin), TNS -1,199
+     - -56.3 at ``u_core/u_fill_gate/u_icg/ENA``, the next -4.5
+     - +9.95
+   * - global route, after repair
+     - 93,335
+     - -80.0 (15 ps margin), two endpoints
+     - about -65 at the same enable
+     - +10.0
+
+Global routing ended with no overflow after eleven extra iterations (29.9% of the derated resources
+used; M7 only 4%). One path decides the top's timing: ``l2fill_valid`` with its 560 ps input budget,
+counted from the port registers' mean clock arrival (694 ps), passes one OR3 into the fill clock gate,
+whose clock pin the tree reaches at 354 ps, 340 ps ahead of the registers behind it. The enable of a
+gate at the head of a deep gated branch loses that branch's insertion delay from the port budget. The
+fix is in the design (a registered enable for the fill input register, or a gate per region near its
+flops), and it is listed as open.

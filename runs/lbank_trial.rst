@@ -227,3 +227,18 @@ not part of the sign-off build (``LBANK_FINAL_VARIANT`` stays ``base``). The cau
 that route 2 shows too, is the word select's decode fanning out from the grant register at the band
 to gates over the full column height; the next step is the layer RC calibration and a select decode
 placed per SRAM stack.
+
+Why the flow's repair misses these paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One timing session on route 2's final database (SS libraries, the final SDC) gave setup -266.8 ps with
+the flow's extraction, but +12.5 ps with the set-up's placement-stage wire model; scaling that model's
+capacitance by 1.3 and its resistance by 1.5 still gave only -93.4 ps. The per-layer capacitance error
+(10 to 21%) is therefore the smaller part. The larger part is detours: the net from the OR4x1
+``_20017_`` at (46.4, 22.7) um to its buffer ``place4145`` at (75.7, 72.9) um spans 79 um Manhattan,
+but its extracted wire has 50.4 fF and 5.76 kOhm, about three times that length at the layers' figures.
+The column between the stacks is where the word select, the read data going up and the lower SRAMs'
+write data coming down all cross, and routing there detours far beyond what placement and global
+routing estimate. Closing the partition needs fewer wires across the column's middle (a select decode
+per stack, or the payload word register duplicated per stack) rather than a finer wire model; that is
+an RTL and floorplan change for the next pass.

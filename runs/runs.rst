@@ -108,6 +108,50 @@ files named in the last column.
      - 69,763 synthesized
      - see record
      - gcu_trial.rst
+   * - route 1
+     - lbank
+     - GDS after one detailed-routing iteration
+     - -154 (extracted)
+     - see record
+     - see record
+     - 0
+     - 31,965 router violations
+     - see record
+     - 37.2%
+     - lbank_trial.rst
+   * - probes g1 to g4, padding
+     - lbank
+     - global route, some detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 5,500 (53%) to 0 (46 um column)
+     - g2: 16,416 after iteration 1
+     - n/a
+     - 37 to 51%
+     - lbank_trial.rst
+   * - route 2
+     - lbank
+     - GDS, full sign-off (build/signoff/lbank, recorded in signoff.csv)
+     - -251.8 (sign-off, SS)
+     - -7,895
+     - +6.7 (FF)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 14,199 synthesized, 17,739 final
+     - 33.5%
+     - lbank_trial.rst
+   * - ECO 1
+     - lbank
+     - ECO on route 2, GDS (not adopted)
+     - -485.6 (flow extraction)
+     - -18,937
+     - +0.9
+     - n/a
+     - 0 router violations
+     - about 18,000
+     - n/a
+     - lbank_trial.rst
    * - bench 1
      - both
      - RTL simulation
