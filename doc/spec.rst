@@ -659,12 +659,17 @@ m = 2.5 um the die is 4 x 101 + 5 x 9.5 = 451.5, about 452 um wide and 2 x 108 +
 with channels of 9.5 um. These figures are estimates, and the first synthesis replaces the cell area and
 with it the outline.
 
-The outline as built is not the 53% one. The synthesized partition (14,199 cells, about 1,600 um2 before
-the clock tree, 2,242 um2 of cells in the final layout) would give a column of about 29 um between the
-two stacks' pin edges at 53%, and the first detailed routes showed that the word select, the read data
-going up to the band and the lower SRAMs' write data coming down all cross the column's middle on M3 and
-M5: at 29 um global routing kept about 5,500 gcells of overflow, at 40 um with padded cells 464, and a
-46 um column routed clean (partition route 2 in the run records). The partition is therefore sized from
+The outline as built is not the 53% one. The final layout of partition route 2 has 2,242 um2 of cells
+(taps, tree and repair included). At 53% that needs a core of 2,242 / 0.53 + 6,224 = 10,454 um2; at the
+core height of 114.75 um (the stacks, their keep-outs and the 20 um band) the core is 91.1 um wide,
+which leaves 91.1 - 2 x 33.25 - 2 x 4 = 16.6 um for the column between the stacks' pin edges, and a
+partition of about 93.3 x 116.9 um with its 1.08 um margins. The top would then be 4 x 93.3 + 5 x 12 =
+433 um wide at most with 12 um channels, against 338 um of height with the 100 um spine (or 318 um with
+80 um): 1.28:1 to 1.36:1, short of 1.5:1, because the channels may not grow past 12 um. The first
+detailed routes showed that the word select, the read data going up to the band and the lower SRAMs'
+write data coming down all cross the column's middle on M3 and M5: with a column sized from the
+synthesized area at 53% (probe g1) global routing kept about 5,500 gcells of overflow, at 40 um with
+padded cells 464, and a 46 um column routed clean (partition route 2 in the run records). The partition is therefore sized from
 two SRAM widths (2 x 33.25 um), their 4 um keep-outs and a 46 um column, with a 20 um band: die 114.70 x
 116.91 um, core 112.54 x 114.75 um, and 33.5% utilization in the final layout of route 2, against 53%.
 The 53% target is open; it needs either a select that does not cross the column (the RTL change that

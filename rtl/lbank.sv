@@ -88,6 +88,7 @@ module lbank
 
   lbank_sram u_sram (
     .clk         (bank_clk),
+    .reset       (reset),
     .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_beat  (write_beat),

@@ -4,6 +4,7 @@
 // only the stack beside it.
 module lbank_sram (
   input  logic          clk,
+  input  logic          reset,
   input  logic          scan_en,
 
   input  logic          write_valid,
@@ -86,9 +87,15 @@ module lbank_sram (
     .rd_out  (read_data[3])
   );
 
-  // The arbiter keeps reads off an SRAM while a fill writes it.
+  // The arbiter keeps reads off an SRAM while a fill writes it. The check starts once the bank has been
+  // through a reset: before it, the registers that drive these inputs hold their power-up values (the
+  // top's gate-level simulation from random starts tripped it at the first edge). The flag has no reader
+  // outside the check, so synthesis drops it.
+  logic checked = 1'b0;
+  always_ff @(posedge clk) if (reset) checked <= 1'b1;
+
   for (genvar q = 0; q < 4; q++) begin : g_check
-    read_while_written: assert property (@(posedge clk) disable iff (scan_en)
+    read_while_written: assert property (@(posedge clk) disable iff (scan_en || reset || !checked)
       !(write_ram[q] && read_pair[q/2]));
   end
 

@@ -102,6 +102,7 @@ module gcu_scoreboard
   window_t         bases [$];
 
   logic rf_offer_q = 1'b0;
+  bit   armed = 0;
   bit   trace = 0;
 
   initial trace = $test$plusargs("trace");
@@ -146,138 +147,143 @@ module gcu_scoreboard
     longint unsigned step [NCOUNT];
     foreach (step[k]) step[k] = 0;
 
-    // gather accepted
-    if (issue_valid && issue_ready) begin
-      int slot;
-      if (held_count >= MAX_HELD)
-        fail($sformatf("gather tag %0d accepted while %0d gathers are held", issue_tag, held_count));
-      if (held_with_tag(issue_tag) >= 0)
-        fail($sformatf("bench error: tag %0d offered while held", issue_tag));
-      if (held_count == SLOTS) begin
-        fail("more gathers held than the scoreboard tracks");
-        held_head = slot_of(1);
-        held_count--;
+    // Nothing is checked before the first edge that samples rst_n low: the core domain enters reset
+    // only in the cycle after it (interface, Resets), and until then its outputs hold whatever its
+    // registers powered up with, as in gate-level simulation from random starts.
+    if (armed) begin
+      // gather accepted
+      if (issue_valid && issue_ready) begin
+        int slot;
+        if (held_count >= MAX_HELD)
+          fail($sformatf("gather tag %0d accepted while %0d gathers are held", issue_tag, held_count));
+        if (held_with_tag(issue_tag) >= 0)
+          fail($sformatf("bench error: tag %0d offered while held", issue_tag));
+        if (held_count == SLOTS) begin
+          fail("more gathers held than the scoreboard tracks");
+          held_head = slot_of(1);
+          held_count--;
+        end
+        slot = slot_of(held_count);
+        held_base[slot]           = issue_base;
+        held_mask[slot]           = issue_mask;
+        held_tag[slot]            = issue_tag;
+        held_beats[slot]          = '0;
+        held_written[slot]        = '0;
+        held_remaining[slot]      = $countones(issue_mask);
+        held_first_write[slot]    = -1;
+        held_last_write[slot]     = -1;
+        held_writes[slot]         = 0;
+        held_requests[slot]       = 0;
+        held_requests_known[slot] = 1;
+        held_sequence[slot]       = accepted_total;
+        held_count++;
+        for (int b = 0; b < 32; b++) begin
+          beat_t request;
+          request.tag  = issue_tag;
+          request.beat = 5'(b);
+          if (issue_mask[8*b +: 8] != 8'h00) expected_requests_q.push_back(request);
+        end
+        accepted_total++;
+      end else if (issue_ready && held_count >= MAX_HELD) begin
+        fail($sformatf("issue_ready high while %0d gathers are held", held_count));
       end
-      slot = slot_of(held_count);
-      held_base[slot]           = issue_base;
-      held_mask[slot]           = issue_mask;
-      held_tag[slot]            = issue_tag;
-      held_beats[slot]          = '0;
-      held_written[slot]        = '0;
-      held_remaining[slot]      = $countones(issue_mask);
-      held_first_write[slot]    = -1;
-      held_last_write[slot]     = -1;
-      held_writes[slot]         = 0;
-      held_requests[slot]       = 0;
-      held_requests_known[slot] = 1;
-      held_sequence[slot]       = accepted_total;
-      held_count++;
-      for (int b = 0; b < 32; b++) begin
+      if (issue_ready && issue_blocked) fail("issue_ready high while CTRL.enable is 0");
+
+      // index request taken
+      if (idx_req_valid && idx_req_ready) begin
         beat_t request;
-        request.tag  = issue_tag;
-        request.beat = 5'(b);
-        if (issue_mask[8*b +: 8] != 8'h00) expected_requests_q.push_back(request);
-      end
-      accepted_total++;
-    end else if (issue_ready && held_count >= MAX_HELD) begin
-      fail($sformatf("issue_ready high while %0d gathers are held", held_count));
-    end
-    if (issue_ready && issue_blocked) fail("issue_ready high while CTRL.enable is 0");
-
-    // index request taken
-    if (idx_req_valid && idx_req_ready) begin
-      beat_t request;
-      request.tag  = idx_req_tag;
-      request.beat = idx_req_beat;
-      if (expected_requests_q.size() == 0) begin
-        fail($sformatf("index request tag %0d beat %0d with none expected", idx_req_tag, idx_req_beat));
-      end else begin
-        if (expected_requests_q[0] != request)
-          fail($sformatf("index request tag %0d beat %0d, expected tag %0d beat %0d",
-                         idx_req_tag, idx_req_beat, expected_requests_q[0].tag, expected_requests_q[0].beat));
-        void'(expected_requests_q.pop_front());
-      end
-      index_outstanding.push_back(request);
-      if (index_outstanding.size() > MAX_INDEX_OUTSTANDING)
-        fail($sformatf("%0d index requests outstanding", index_outstanding.size()));
-    end
-
-    // index beat taken
-    if (idx_valid && idx_ready) begin
-      if (index_outstanding.size() == 0) begin
-        fail("bench error: index beat without a request");
-      end else begin
-        beat_t request;
-        int g;
-        request = index_outstanding.pop_front();
-        g = held_with_tag(request.tag);
-        if (g >= 0) begin
-          for (int i = 0; i < 8; i++) held_index[g][8*request.beat + i] = idx_data[32*i +: 32];
-          held_beats[g][request.beat] = 1'b1;
+        request.tag  = idx_req_tag;
+        request.beat = idx_req_beat;
+        if (expected_requests_q.size() == 0) begin
+          fail($sformatf("index request tag %0d beat %0d with none expected", idx_req_tag, idx_req_beat));
+        end else begin
+          if (expected_requests_q[0] != request)
+            fail($sformatf("index request tag %0d beat %0d, expected tag %0d beat %0d",
+                           idx_req_tag, idx_req_beat, expected_requests_q[0].tag, expected_requests_q[0].beat));
+          void'(expected_requests_q.pop_front());
         end
-        index_cycle[request.tag][request.beat] = cycle;
+        index_outstanding.push_back(request);
+        if (index_outstanding.size() > MAX_INDEX_OUTSTANDING)
+          fail($sformatf("%0d index requests outstanding", index_outstanding.size()));
       end
-    end
 
-    // line request taken
-    if (l2req_valid && l2req_ready) begin
-      automatic int owners [$];
-      if (id_waiting[l2req_id] != 2'b00)
-        fail($sformatf("line request id %h reused before both beats of line %h were filled", l2req_id, id_line[l2req_id]));
-      id_waiting[l2req_id] = 2'b11;
-      id_line[l2req_id]    = l2req_addr;
-      for (int i = 0; i < held_count; i++) begin
-        int  g;
-        bit  uses;
-        g    = slot_of(i);
-        uses = 0;
-        for (int e = 0; e < 256; e++) begin
-          if (held_mask[g][e] && held_beats[g][e/8] &&
-              element_line(held_base[g], held_index[g][e]) == l2req_addr) uses = 1;
+      // index beat taken
+      if (idx_valid && idx_ready) begin
+        if (index_outstanding.size() == 0) begin
+          fail("bench error: index beat without a request");
+        end else begin
+          beat_t request;
+          int g;
+          request = index_outstanding.pop_front();
+          g = held_with_tag(request.tag);
+          if (g >= 0) begin
+            for (int i = 0; i < 8; i++) held_index[g][8*request.beat + i] = idx_data[32*i +: 32];
+            held_beats[g][request.beat] = 1'b1;
+          end
+          index_cycle[request.tag][request.beat] = cycle;
         end
-        if (uses) owners.push_back(g);
       end
-      if (owners.size() == 0) fail($sformatf("line request %h that no held gather has an index for", l2req_addr));
 
-      // The oldest owner still without this line takes the request's data, else the newest.
-      if (l2req_addr == store_target) target_requests++;
-      if (owners.size() > 0) begin
-        int taker;
-        taker = owners[$];
-        for (int i = owners.size() - 1; i >= 0; i--) begin
-          if (!seen_version.exists({held_sequence[owners[i]], l2req_addr})) taker = owners[i];
+      // line request taken
+      if (l2req_valid && l2req_ready) begin
+        automatic int owners [$];
+        if (id_waiting[l2req_id] != 2'b00)
+          fail($sformatf("line request id %h reused before both beats of line %h were filled", l2req_id, id_line[l2req_id]));
+        id_waiting[l2req_id] = 2'b11;
+        id_line[l2req_id]    = l2req_addr;
+        for (int i = 0; i < held_count; i++) begin
+          int  g;
+          bit  uses;
+          g    = slot_of(i);
+          uses = 0;
+          for (int e = 0; e < 256; e++) begin
+            if (held_mask[g][e] && held_beats[g][e/8] &&
+                element_line(held_base[g], held_index[g][e]) == l2req_addr) uses = 1;
+          end
+          if (uses) owners.push_back(g);
         end
-        seen_version[{held_sequence[taker], l2req_addr}] = request_version(l2req_addr, target_requests);
-      end
-      foreach (owners[i]) begin
-        held_requests[owners[i]]++;
-        if (owners.size() > 1) held_requests_known[owners[i]] = 0;
-      end
-      l2req_total++;
-      step[CNT_L2REQ]++;
-    end
+        if (owners.size() == 0) fail($sformatf("line request %h that no held gather has an index for", l2req_addr));
 
-    // fill beat taken
-    if (l2fill_valid && l2fill_ready) begin
-      if (id_waiting[l2fill_id][l2fill_beat]) begin
-        id_waiting[l2fill_id][l2fill_beat] = 1'b0;
-        if (l2fill_err) step[CNT_FILL_ERR]++;
-      end else begin
-        step[CNT_FILL_DROP]++;
-        if (trace) $display("%0d fill id %h beat %0d dropped", cycle, l2fill_id, l2fill_beat);
+        // The oldest owner still without this line takes the request's data, else the newest.
+        if (l2req_addr == store_target) target_requests++;
+        if (owners.size() > 0) begin
+          int taker;
+          taker = owners[$];
+          for (int i = owners.size() - 1; i >= 0; i--) begin
+            if (!seen_version.exists({held_sequence[owners[i]], l2req_addr})) taker = owners[i];
+          end
+          seen_version[{held_sequence[taker], l2req_addr}] = request_version(l2req_addr, target_requests);
+        end
+        foreach (owners[i]) begin
+          held_requests[owners[i]]++;
+          if (owners.size() > 1) held_requests_known[owners[i]] = 0;
+        end
+        l2req_total++;
+        step[CNT_L2REQ]++;
       end
-    end
 
-    // register-file write
-    if (rf_valid && !rf_offer_q) begin
-      for (int k = 0; k < 8; k++) if (rf_en[k]) offer_cycle[rf_tag][{rf_row[5*k +: 5], 3'(k)}] = cycle;
-    end
-    if (rf_valid && rf_ready) begin
-      check_write();
-      writes_total++;
-      last_write = cycle;
-      step[CNT_ELEMENTS] += $countones(rf_en);
-      if (rf_last) step[CNT_GATHERS]++;
+      // fill beat taken
+      if (l2fill_valid && l2fill_ready) begin
+        if (id_waiting[l2fill_id][l2fill_beat]) begin
+          id_waiting[l2fill_id][l2fill_beat] = 1'b0;
+          if (l2fill_err) step[CNT_FILL_ERR]++;
+        end else begin
+          step[CNT_FILL_DROP]++;
+          if (trace) $display("%0d fill id %h beat %0d dropped", cycle, l2fill_id, l2fill_beat);
+        end
+      end
+
+      // register-file write
+      if (rf_valid && !rf_offer_q) begin
+        for (int k = 0; k < 8; k++) if (rf_en[k]) offer_cycle[rf_tag][{rf_row[5*k +: 5], 3'(k)}] = cycle;
+      end
+      if (rf_valid && rf_ready) begin
+        check_write();
+        writes_total++;
+        last_write = cycle;
+        step[CNT_ELEMENTS] += $countones(rf_en);
+        if (rf_last) step[CNT_GATHERS]++;
+      end
     end
     rf_offer_q <= rf_valid && !rf_ready;
 
@@ -288,6 +294,7 @@ module gcu_scoreboard
 
     // a core reset drops every gather, request and fill in flight
     if (!rst_n) begin
+      armed = 1;
       held_count = 0;
       expected_requests_q.delete();
       index_outstanding.delete();
