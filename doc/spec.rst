@@ -937,3 +937,19 @@ fails if a control output is ever unknown after reset. At the top, each partitio
 from one cycle after the top's own outputs: in gate-level simulation the payload word register, which
 has no reset, leaves a few ``ret_data`` bits unknown until edge 6, while the reset table gives edge 4
 for the RTL. That difference is not proved harmless and is listed as open.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit caee84d, after the first full pass (partition route 2, top route 1). Its
+logic last changed in e53681a; caee84d only delays the partition's SRAM read-while-written simulation
+check until the bank's first reset. From here on each RTL change needs a reason from a report, a review
+finding or a failing test, and CI runs line and branch coverage at both levels with the benches and
+mutants.
+
+Cell counts at the freeze, with ``RQ_DEPTH`` = 9: the partition has 14,199 synthesized cells and 17,739
+in its final layout (partition route 2); the top has 69,763 synthesized cells with the partitions as
+black boxes and 93,335 after global routing (top route 1). Over all levels that is about 183,000
+synthesized and about 235,000 placed cells, against the customer's 186,000 placed. Two changes are
+already asked for and not made: the word select's wires across the partition's column (review finding
+R18) and the fill clock gate's enable from ``l2fill_valid`` at the top (run records, top route 1).

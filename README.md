@@ -8,11 +8,22 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after placement: eight partitions around the spine of top logic](runs/gcu_placed.png)
+![Top level after global routing: eight partitions around the spine of top logic, units coloured](runs/gcu_route1_grt.png)
 
-**Status: not signed off.** The RTL, its testbenches and both levels' placement exist at full size;
-routing, GDS and the full sign-off run are the next step. Figures below come from the runs named in
-the last column (records in `runs/`); the run records say which RTL each run used.
+The partition after routing (partition route 2): SRAM stacks at the sides, the word-select column
+between them, the band of flops and pins along the top edge.
+
+![Partition lbank after detailed routing](runs/lbank_route2.png)
+
+**Status: not signed off.** This is the first full pass. The partition has been taken to GDS
+and through a full `signoff run` in both modes and at every corner: 25 checks pass, among them
+routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, clocks and mutants; setup at
+SS and the slew limits fail. The top has been taken through placement, the clock tree and global routing with no overflow; its detailed routing was still in its early iterations when this landed, so the top has no GDS and no full sign-off run yet. Flat timing has not been run: it needs the top's extracted final layout.
+
+Figures come from the runs named in the last column; `runs/runs.rst` is the table of runs and the
+`.rst` files beside it are their records. "Partition route 2" is the committed partition flow at
+commit 8568295 (its sign-off run is recorded in `runs/signoff.csv`); "top route 1" is the committed top
+flow at commit 8568295 (the RTL change after it, caee84d, touches only a simulation check).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -20,22 +31,49 @@ the last column (records in `runs/`); the run records say which RTL each run use
 | same at base lines 20, 24 and 31 mod 64 | at most 32 cycles | 32, 32, 32 | same run |
 | unaligned base (fill-port bound) | 33 or 34 cycles | 33 to 34; base 0x308 with a 60-cycle L2: 33 | same run |
 | DAQ head to register-file port | at most 8 cycles | 8 | same run |
-| partition setup at SS, placed | WNS no worse than about -55 ps | +48.8 ps (after CTS +11.3 ps) | lbank trial 3 and 6 |
-| top setup at SS, placed | WNS no worse than about -55 ps | -3.5 ps with the 45 ps placement margin, met at the 33 ps sign-off uncertainty | gcu top 3 (end of the placement repair hook) |
-| partition utilization | 53% | 43.5% floorplan (53% does not route), open | lbank trial 5 and 6 |
-| SLVT share | at most 32% per level | lbank 18.1% after CTS, top 24.3% placed | lbank trial 6, gcu top 2 |
-| clock-gated flops | at least 90% | lbank 99.95%, top front 99.7%, core 99.9% (RTL counts) | synthesis counts |
-| top channels | at most 12 um | 11.8 um between partitions, 11.2 um at the edges | gcu top 2 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 93.3%, 95% | signoff mutants, gcu (bench record) |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | passed (2 of 2 items) | signoff mutants, lbank (bench record) |
-| idle power, IR drop, layer RC, stage margins, hold, DRC, LVS | see specification | not measured yet | |
+| partition setup at SS, placed | WNS no worse than about -55 ps | +48.8 ps | lbank trial 3 |
+| top setup at SS, placed | WNS no worse than about -55 ps | -6.1 ps with the 45 ps placement margin, met at the 33 ps sign-off uncertainty | top route 1, placement |
+| partition setup at SS, signed off | 0 | **-251.8 ps**, 125 of 4,805 endpoints (TT +10.0 ps, FF +52.7 ps) | partition route 2, signoff |
+| partition hold, signed off | 0 | +6.7 ps (FF) | partition route 2, signoff |
+| partition slew and capacitance at SS | 320 ps, Liberty caps | **995 pins over**, worst 696 ps; one pin 51 fF over 46.08 fF | partition route 2, signoff |
+| partition routing, DRC, LVS | clean | 0 violations, 258 DRC rules clean, LVS clean | partition route 2, signoff |
+| partition IR drop | at most 0.5% (3% with the top) | 0.34% | partition route 2, signoff |
+| partition power, full load at TT | (recorded) | 26.7 mW | partition route 2, signoff |
+| top setup at SS, after the clock tree | 0 at sign-off | **-56.3 ps** at the 33 ps uncertainty on one endpoint (fill clock gate enable; next -4.5 ps); -86.3 ps with the 30 ps stage margin; hold +9.95 ps | top route 1, clock tree |
+| top setup at SS, global route | 0 at sign-off | **about -65 ps** at the same enable (-80.0 ps with the 15 ps margin), 2 endpoints | top route 1, global route |
+| top global routing | no overflow | 0 overflow, 29.9% of the derated tracks | top route 1, global route |
+| top detailed routing, GDS, sign-off | clean, SIGNOFF PASS | **not finished**: 53,028 router violations after iteration 0 and 17,996 after iteration 1 (31 and 46 minutes on twelve threads), still iterating when this landed | top route 1, detailed route |
+| top channels | at most 12 um | 10.15 um between partitions, 9.94 um at the edges | top route 1, own check on the global-routed top |
+| top gate-level simulation | every test from random starts | 12 of 12 runs pass on the synthesized netlist | signoff gatesim, gcu (build/signoff/fix-gcu-gatesim) |
+| partition utilization | 53% (51 to 55%) | **33.5%** (46 um column; 53% does not route on M1 to M6) | partition route 2, own check |
+| SLVT share | at most 32% per level | partition 20.1% of area, 20.8% of cells; top 15.6% of area, 20.8% of cells (global-routed) | partition route 2, own check |
+| clock-gated flops | at least 90% | partition 99.9% (1,867 of 1,868); top 99.8% (12,612 of 12,639, global-routed) | partition route 2, own check |
+| idle power against full load | at most 15% | partition **17.7%** (1.38 of 7.82 mW, bench windows) | partition route 2, own check on the sign-off run |
+| pre-route layer capacitance | within 5% of extraction, M2 up | partition **-9.8 to -20.7%** (M2 worst) | partition route 2, own check |
+| stage margins | each covers the largest loss to sign-off | partition **fails at every stage** (synthesis to global route: 787, 436, 422, 175 ps) | partition route 2, own check |
+| scan shift, both levels | every chain shifts | partition 4 chains of 467 flops pass; top not run on route 1 (no final netlist yet) | own scan simulation |
+| no unknown control output after reset | four-state simulation | partition and top pass | own Icarus simulation (`make xprop-sim`, synthesized netlists) |
+| line and branch coverage | at least 90% | top 100% (830 lines) and 100% (188 branches), partition 100% and 100% | signoff coverage, CI dry run at caee84d |
+| mutants caught | 85% of 30, 70% of 20 in control | top 90% and 100%, partition 100% and 95% | signoff mutants, CI dry run at caee84d |
 
-Cell counts at synthesis with `RQ_DEPTH` = 9: `lbank` 14,272 cells (partition run 9), the top 69,763
-with the partitions as black boxes (top 3), about 184,000 over all levels against the customer's
-186,000, before clock trees and repair. The top is far over the
-customer's 18,000 and the locked ceiling of 36,000, and the partition under its 21,000, because the
-plan keeps the queue control, the return buffer and the coalescer at the top (see `doc/spec.rst`,
-Main sizes and margins). The top's size check is an open item.
+Bold figures miss their targets; each is a row of `signoff/pending` (the sign-off command's items), an
+own check that fails, or an item of the list at the end. Cell counts at RTL freeze, with `RQ_DEPTH` = 9: `lbank` 14,199 synthesized
+cells (17,739 in the final layout with taps, tree and repair), the top 69,763 synthesized with the partitions as black boxes (93,335 after global routing with taps, tree, about 5,000 hold buffers and repair), about
+183,000 synthesized (69,763 + 8 x 14,199) and about 235,000 placed (93,335 + 8 x 17,739) over all levels against the customer's 186,000. The top is far over the customer's
+18,000 and the locked ceiling of 36,000, and the partition under its 21,000, because the
+specification keeps the queue control, the return buffer and the coalescer at the top
+(`doc/spec.rst`, Main sizes and margins); the size check is listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit caee84d. The logic last changed in e53681a; caee84d only makes the
+partition's SRAM read-while-written simulation check wait for the bank's first reset, because the
+top's gate-level simulation from random starts tripped it at the first edge. From here on every RTL
+change needs a reason from a report, a review finding or a failing test, and CI runs coverage at both
+levels. Two changes are already asked for by the first full pass and are not made yet: the
+partition's word select crosses the column between the SRAM stacks and misses setup at SS (partition
+route 2), and the top's fill clock gate takes its enable straight from `l2fill_valid` (top route 1).
+Both are open items below.
 
 ## Layout of the repository
 
@@ -43,37 +81,76 @@ Main sizes and margins). The top's size check is an open item.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `gcu_pkg.sv` holds the sizes (`RQ_DEPTH` = 9) |
 | `models/` | simulation model of `fakeram7_64x256`, written from its Liberty |
-| `tb/` | top and partition testbenches with their reference models |
+| `tb/` | top and partition testbenches with their reference models; `tb/gate/` the gate-level benches |
 | `model/` | Murphi models of the slot protocol and the coalescer and arbiter pipeline (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`), budget files generated from `pins/` |
 | `pins/` | one pin table per level |
 | `flow/` | technology set-up, partition and top flows (OpenROAD-flow-scripts with the project's hooks) |
-| `scripts/flow/` | pin generator, flow gates, floorplan and scan check |
-| `signoff/` | sign-off configuration per level; `*.limits.toml` are the specification's locked limits |
+| `scripts/flow/` | pin generator, flow gates, floorplan and scan check, flat timing |
+| `scripts/checks/` | the project's own checks of the physical targets |
+| `scripts/sim/` | scan shift and four-state simulations of the final netlists |
+| `tests/cases/` | bad inputs on which each own check is seen to fail |
+| `signoff/` | sign-off configuration per level; `*.limits.toml` are the specification's locked limits; `pending` the open items |
 | `doc/` | specification, interface, review table, protocol models, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, sign-off record and the layout pictures |
 
 ## Tools
 
-The project needs the installed `signoff` command (its verdict is the sign-off), OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, KLayout and, outside CI, the Debian package `rumur` for the protocol models.
+The project needs the installed `signoff` command: its verdict is the sign-off, and only SIGNOFF PASS
+is signed off. It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and, outside CI, the
+Debian package `rumur` for the protocol models. The own checks in `scripts/checks/` measure the
+specification's physical targets that the sign-off command does not judge; they do not repeat its
+checks.
 
 ## Test
 
     make ci
 
-runs what CI runs: `signoff run --only lock,design,bench,mutants` on both levels, the partition
-through placement with the flow's gates (unconstrained endpoints, unmatched constraints, illegal
-macros, unconnected supplies) and the floorplan and scan check, and `signoff run --early` on the
-placed partition and on the synthesized top. `.ci/run` installs what is missing and calls it.
+runs what CI runs: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+partition through placement with the flow's gates (unconstrained endpoints, unmatched constraints,
+illegal macros, unconnected supplies) and the floorplan and scan check, and `signoff run --early` on
+the placed partition and on the synthesized top. `.ci/run` installs what is missing and calls it
+(18 min 19 s in a clean clone with an empty HOME on this machine, at caee84d).
 
-Other targets: `make model` (protocol models, about 5 minutes), `make lbank-synth` to `make lbank-final`
-and `make top-synth` to `make top-final` (the two flows, stage by stage), `make lbank-views` (the
-partition's LEF and per-corner Liberty for the top).
+## Build and sign-off
+
+- `make lbank-synth` to `make lbank-final`, `make top-synth` to `make top-final`: the two flows stage by
+  stage; each stage keeps its database. `make lbank-views` writes the partition's LEF and one Liberty
+  per corner, each corner in a session of its own. `make top-bumps` writes the bump feed points that
+  `signoff/gcu.toml` uses as IR-drop sources and fails if the committed ones differ.
+- `make lbank-eco`: an ECO round on the routed partition (not part of the build; see Open items).
+- `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing,
+  the own checks (`checks-physical`, `checks-reports`) and the gate-level simulations (`scan-sim`,
+  `xprop-sim`); it fails at the end if any step failed. `make handoff` collects GDS, LEF, Liberty,
+  netlists, SPEF and SDC in `build/handoff/`.
+- `make checks-selftest`, `make checks-reports-selftest`, `make sim-selftest`: each own check on its bad
+  inputs in `tests/cases/`, where it must fail.
 
 ## Open items
 
-The open items and their figures are listed in `signoff/pending`. The main ones are the top's placed
-timing and size, the partition's utilization, and everything after placement: routing, GDS, the full
-sign-off runs, flat timing and the project's own checks of power, IR drop, correlation and margins.
+`signoff/pending` lists the sign-off command's open items with their figures. In short:
+
+- Partition setup at SS (-251.8 ps) with 995 slew pins and one capacitance pin over: the word select's
+  nets detour across the column between the SRAM stacks (review finding R18; run records, partition
+  route 2 and ECO 1). TT and FF meet. The fix is an RTL and floorplan change, not yet made.
+- Partition utilization 33.5% against 53%: 53% does not route on M1 to M6 (R12).
+- The top's size: 62,858 cells, buffers and ties aside, against the size check's 54,000 (1.5 times the
+  planned 36,000; signoff size on top route 1's synthesis) (R13).
+- The top's fill clock gate takes its enable from `l2fill_valid` with the port budget counted from the
+  port registers, 340 ps after the gate's own clock: about -56 to -65 ps at SS after the tree and at
+  global routing (top route 1).
+- The top's detailed routing, GDS and full sign-off run in both modes, the top's own checks on its
+  final layout (SLVT, gating, idle power, IR drop summed with the partition's, layer RC, stage
+  margins), its scan shift simulation, and flat timing across the hierarchy. Detailed routing of top
+  route 1 converges slowly (53,028 then 17,996 violations, mostly end-of-line and shorts on M2 to M4
+  among the cells). A global route that held back much more of M2 to M6 overflowed (probe topg1, 656
+  gcells after ten iterations), so a smaller step or cell padding in the arbiter box comes next (run
+  records).
+- Own checks that fail on partition route 2: utilization (33.5%), idle power (17.7% against 15%),
+  pre-route layer capacitance (M2 -20.7%, the others -9.8 to -14.7%) and stage margins (every stage
+  short, up to 787 ps of loss from synthesis). The set-up's wire model is not recalibrated yet, since
+  the largest part of the loss is detours that a finer model would not show (R18).
+- The four-state simulation at the top finds `ret_data` bits of the partitions unknown until edge 6 at
+  gate level against edge 4 in the RTL (the payload word register has no reset); not proved harmless.
+- The partition ECO (`make lbank-eco`) routes clean but worsened setup, so it is not in the build.
