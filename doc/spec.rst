@@ -952,4 +952,5 @@ in its final layout (partition route 2); the top has 69,763 synthesized cells wi
 black boxes and 93,335 after global routing (top route 1). Over all levels that is about 183,000
 synthesized and about 235,000 placed cells, against the customer's 186,000 placed. Two changes are
 already asked for and not made: the word select's wires across the partition's column (review finding
-R18) and the fill clock gate's enable from ``l2fill_valid`` at the top (run records, top route 1).
+R18), and possibly the fill clock gate's enable from ``l2fill_valid`` at the top, if placing its
+branch's clock delay ahead of the gate does not close it (run records, top route 1).

@@ -158,10 +158,13 @@ Each stage's setup, at SS with the stage margin and (in brackets) at the sign-of
 Global routing ended with no overflow after eleven extra iterations (29.9% of the derated resources
 used; M7 only 4%). One path decides the top's timing: ``l2fill_valid`` with its 560 ps input budget,
 counted from the port registers' mean clock arrival (694 ps), passes one OR3 into the fill clock gate,
-whose clock pin the tree reaches at 354 ps, 340 ps ahead of the registers behind it. The enable of a
-gate at the head of a deep gated branch loses that branch's insertion delay from the port budget. The
-fix is in the design (a registered enable for the fill input register, or a gate per region near its
-flops), and it is listed as open.
+whose clock pin the tree reaches at 354 ps, 340 ps ahead of the registers behind it. The gate drives
+only 18 flops within 23 x 17 um at (228.7 to 251.3, 154.2 to 171.2) um, yet its branch holds 12 tree
+buffers: the tree builder balanced this small branch against the rest by putting the delay below the
+gate, so the gate's own clock pin is early and its enable loses that delay from the port budget. The
+next pass should put the branch's delay ahead of the gate (build the tree with the gate's flops as one
+short cluster and delay the gate's clock pin), which would give back up to about 300 ps; a registered
+enable in the RTL is the other way out. It is listed as open.
 
 Detailed routing of top route 1 started from the global route on twelve threads::
 

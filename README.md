@@ -70,10 +70,10 @@ The RTL is frozen at commit caee84d. The logic last changed in e53681a; caee84d 
 partition's SRAM read-while-written simulation check wait for the bank's first reset, because the
 top's gate-level simulation from random starts tripped it at the first edge. From here on every RTL
 change needs a reason from a report, a review finding or a failing test, and CI runs coverage at both
-levels. Two changes are already asked for by the first full pass and are not made yet: the
+levels. One RTL change is already asked for by the first full pass and is not made yet: the
 partition's word select crosses the column between the SRAM stacks and misses setup at SS (partition
-route 2), and the top's fill clock gate takes its enable straight from `l2fill_valid` (top route 1).
-Both are open items below.
+route 2). The top's fill clock gate enable (top route 1) may need one too, if moving its branch delay
+ahead of the gate in the clock tree is not enough. Both are open items below.
 
 ## Layout of the repository
 
@@ -139,7 +139,9 @@ the placed partition and on the synthesized top. `.ci/run` installs what is miss
   planned 36,000; signoff size on top route 1's synthesis) (R13).
 - The top's fill clock gate takes its enable from `l2fill_valid` with the port budget counted from the
   port registers, 340 ps after the gate's own clock: about -56 to -65 ps at SS after the tree and at
-  global routing (top route 1).
+  global routing (top route 1). The gate drives only 18 flops, but the tree put 12 buffers of
+  balancing delay below it instead of ahead of it; moving that delay ahead of the gate is the next
+  step.
 - The top's detailed routing, GDS and full sign-off run in both modes, the top's own checks on its
   final layout (SLVT, gating, idle power, IR drop summed with the partition's, layer RC, stage
   margins), its scan shift simulation, and flat timing across the hierarchy. Detailed routing of top
