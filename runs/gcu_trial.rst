@@ -170,15 +170,17 @@ Detailed routing of top route 1 started from the global route on twelve threads:
 
     [INFO DRT-0199]   Number of violations = 53028.
     [INFO DRT-0199]   Number of violations = 17996.
+    [INFO DRT-0199]   Number of violations = 16707.
 
-Iteration 0 took 31 minutes and iteration 1 46 minutes (peak 28 GB). After iteration 1 the violations
-are mostly M2 and M4 end-of-line keep-outs (3,594 and 2,199), M3 spacing (1,846) and shorts on M2 to
-M4 (3,008), among the standard cells rather than at the partition pins. At that rate the route needs
-several more hours; it was still running when this record was written, so the top has no GDS and no
-sign-off run yet.
+Iterations 0, 1 and 2 took 31, 46 and 33 minutes (peak 28 GB). After iteration 2 the violations are
+mostly M2 and M4 end-of-line keep-outs (3,171 and 2,235), M3 spacing (1,517) and shorts on M2 to M4
+(2,804), among the standard cells rather than at the partition pins. The third iteration removed only
+7% of them, so the run was stopped as not converging; the top has no GDS and no sign-off run yet.
 
 A global-route probe from the same clock-tree database (topg1) held back more capacity for detailed
 routing: 0.40 on M2, 0.30 on M3, 0.25 on M4 and 0.15 on M5 and M6, against 0.25, 0.20, 0.10, 0.10 and
-0.05. It kept 656 gcells of overflow after ten extra iterations (549 gcells), where the committed
-setting had one, so the spine cannot give up that much. A smaller step on M2 and M3 alone, or cell
+0.05. It kept 656 of overflow after ten extra iterations and 412 after 25 (342 gcells, all but seven
+horizontal: 271 at x = 200 to 240 um, the west edge of the arbiter box again, and 71 at the east end
+beside the issue and register-file ports), where the committed setting had one after ten, so the
+spine's horizontal layers cannot give up that much. A smaller step on M2 and M3 alone, or cell
 padding in the arbiter box where the hold buffers crowd the rows, is the next trial.

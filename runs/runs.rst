@@ -154,12 +154,12 @@ files named in the last column.
      - lbank_trial.rst
    * - top route 1
      - gcu
-     - global route; detailed routing not finished
+     - global route; detailed routing stopped
      - CTS -56.3 at 33 ps (-86.3 with margin), GRT about -65 (-80.0 with margin)
      - CTS -1,199 with margin
      - +9.95 (CTS), +10.0 (GRT)
      - 0
-     - 53,028 router violations after iteration 0, 17,996 after iteration 1; not finished
+     - 53,028, 17,996, 16,707 router violations after iterations 0 to 2; stopped, not converging
      - 69,763 synthesized, 93,335 at global route
      - 18.7% outside partitions
      - gcu_trial.rst

@@ -18,7 +18,7 @@ between them, the band of flops and pins along the top edge.
 **Status: not signed off.** This is the first full pass. The partition has been taken to GDS
 and through a full `signoff run` in both modes and at every corner: 25 checks pass, among them
 routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, clocks and mutants; setup at
-SS and the slew limits fail. The top has been taken through placement, the clock tree and global routing with no overflow; its detailed routing was still in its early iterations when this landed, so the top has no GDS and no full sign-off run yet. Flat timing has not been run: it needs the top's extracted final layout.
+SS and the slew limits fail. The top has been taken through placement, the clock tree and global routing with no overflow; its detailed routing did not converge (16,707 violations after three iterations) and was stopped, so the top has no GDS and no full sign-off run yet. Flat timing has not been run: it needs the top's extracted final layout.
 
 Figures come from the runs named in the last column; `runs/runs.rst` is the table of runs and the
 `.rst` files beside it are their records. "Partition route 2" is the committed partition flow at
@@ -42,7 +42,7 @@ flow at commit 8568295 (the RTL change after it, caee84d, touches only a simulat
 | top setup at SS, after the clock tree | 0 at sign-off | **-56.3 ps** at the 33 ps uncertainty on one endpoint (fill clock gate enable; next -4.5 ps); -86.3 ps with the 30 ps stage margin; hold +9.95 ps | top route 1, clock tree |
 | top setup at SS, global route | 0 at sign-off | **about -65 ps** at the same enable (-80.0 ps with the 15 ps margin), 2 endpoints | top route 1, global route |
 | top global routing | no overflow | 0 overflow, 29.9% of the derated tracks | top route 1, global route |
-| top detailed routing, GDS, sign-off | clean, SIGNOFF PASS | **not finished**: 53,028 router violations after iteration 0 and 17,996 after iteration 1 (31 and 46 minutes on twelve threads), still iterating when this landed | top route 1, detailed route |
+| top detailed routing, GDS, sign-off | clean, SIGNOFF PASS | **not finished**: 53,028, 17,996 and 16,707 router violations after iterations 0, 1 and 2 (31, 46 and 33 minutes on twelve threads); stopped as not converging | top route 1, detailed route |
 | top channels | at most 12 um | 10.15 um between partitions, 9.94 um at the edges | top route 1, own check on the global-routed top |
 | top gate-level simulation | every test from random starts | 12 of 12 runs pass on the synthesized netlist | signoff gatesim, gcu (build/signoff/fix-gcu-gatesim) |
 | partition utilization | 53% (51 to 55%) | **33.5%** (46 um column; 53% does not route on M1 to M6) | partition route 2, own check |
@@ -145,8 +145,8 @@ the placed partition and on the synthesized top. `.ci/run` installs what is miss
 - The top's detailed routing, GDS and full sign-off run in both modes, the top's own checks on its
   final layout (SLVT, gating, idle power, IR drop summed with the partition's, layer RC, stage
   margins), its scan shift simulation, and flat timing across the hierarchy. Detailed routing of top
-  route 1 converges slowly (53,028 then 17,996 violations, mostly end-of-line and shorts on M2 to M4
-  among the cells). A global route that held back much more of M2 to M6 overflowed (probe topg1, 656
+  route 1 did not converge (53,028, 17,996, then 16,707 violations, mostly end-of-line keep-outs,
+  spacing and shorts on M2 to M4 among the cells) and was stopped. A global route that held back much more of M2 to M6 overflowed (probe topg1, 656
   gcells after ten iterations), so a smaller step or cell padding in the arbiter box comes next (run
   records).
 - Own checks that fail on partition route 2: utilization (33.5%), idle power (17.7% against 15%),
