@@ -100,6 +100,10 @@ export MAX_ROUTING_LAYER = M7
 # Read the final congestion report of the log, since this option lets an overflow through.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_GCU)/grt_pre.tcl
+# A violation report after every detailed-routing iteration, so that a run that stalls shows where.
+# Detailed routing stops after four iterations: top route 1 removed only 7% of its violations in the
+# third, and this pass takes the layout to sign-off with what is left.
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -droute_end_iter 4 -verbose 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_GCU)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_GCU)/route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_GCU)/final_pre.tcl

@@ -3,13 +3,15 @@
 # wires, with no cell pins under them outside the rails' vias. Every east-west wire of the spine
 # crosses the west edge of the arbiter box, and with 0.20 on M4 and 0.15 on M6 global routing kept
 # about 3,700 of horizontal overflow there after 10 iterations, so the horizontal layers above M2
-# hold back less.
+# hold back less. Detailed routing of top route 1 on those settings stalled at about 16,700 violations,
+# mostly M2 to M4 end-of-line and shorts; M3, which crosses the spine, now keeps 0.30 back. M2 stays at
+# 0.25, since the spine is short of horizontal tracks.
 source $::env(FLOW_COMMON)/margins.tcl
 margin::apply grt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05

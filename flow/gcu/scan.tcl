@@ -1,3 +1,6 @@
-# Scan flops in before the partitions and the grid go down
+# Synthesis-stage endpoints, then scan flops in before the partitions and the grid go down
+# The endpoints are taken before the swap, as in the partition.
 source $::env(PROJECT_ROOT)/scripts/flow/scan.tcl
+source $::env(FLOW_COMMON)/margins.tcl
+margin::record synth
 scan::swap scan_en
