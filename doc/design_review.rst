@@ -4,7 +4,7 @@ Design review
 R1 to R13 are the faults found in the architecture before design work began, R14 to R16 faults found
 in the specification itself, and R17 on are faults that runs found in the design. Each fault is stated
 as a concrete case worked through step by step. R1 to R17 were fixed in the specification, the RTL or
-the flow; R18 and R19 come from the first full pass, and R18 is still open.
+the flow; R18 to R21 come from the first full pass, and R18 and R20 are still open.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -169,3 +169,22 @@ records.
      - A 100 um spine: die 509.11 x 338.31 um at 1.505:1, channels of 10.15 um between partitions and
        9.94 um at the edges, 25% more horizontal tracks along the spine.
      - top route 1 (run records): floorplan, global routing overflow and the channel check
+   * - R20
+     - Top route 1 at global routing: 5 x 5 um bins at the east end of the spine are 99% full. The
+       issue unit's registers sit behind two clock gates and are clocked 70 ps (FF) and 109 ps (SS) after
+       the mean arrival that the port budgets count from, and hold repair put 1,576 buffers beside the
+       issue and index ports. Detailed routing there and along the arbiter box's sides did not converge.
+     - high
+     - Open. Padding the full bins before global routing overflowed the south-east corner (top route 2
+       probes), so it is not in the flow. The next clock tree should bring the issue unit's gated
+       branches to the mean, which removes most of those buffers.
+     - top route 2 (run records): density map, probes ga and gb, hold paths at FF and SS
+   * - R21
+     - Top route 1: ``l2fill_valid`` reaches the fill clock gate's enable with its 560 ps budget, and the
+       tree builder put that gate's branch delay below it (five delay buffers), so the gate's own clock
+       pin was 340 ps early and the enable missed setup by 56 ps after the tree.
+     - high
+     - Two of the delay buffers go ahead of the gate and the fill register's data gate hangs on the gated
+       clock directly, so both branches keep their depth (``flow/gcu/fill_gate.tcl``, before detailed
+       routing): -67.6 to -22.2 ps at global route.
+     - top route 2 (run records), sign-off timing of the top

@@ -184,3 +184,74 @@ horizontal: 271 at x = 200 to 240 um, the west edge of the arbiter box again, an
 beside the issue and register-file ports), where the committed setting had one after ten, so the
 spine's horizontal layers cannot give up that much. A smaller step on M2 and M3 alone, or cell
 padding in the arbiter box where the hold buffers crowd the rows, is the next trial.
+
+Top route 2: local density, the fill clock gate and a capped detailed route
+--------------------------------------------------------------------------
+
+Top route 2 starts from top route 1's clock-tree database (the floorplan and synthesis of the
+committed flow were run again and gave the same floorplan database, bit for bit). Global routing ran
+on twelve threads and detailed routing on fourteen.
+
+Route 1's placement is uneven. A map of cell area over 5 x 5 um bins of row area on its global-routed
+database has 70 bins at 70% or more, 33 at 80% and 21 at 90%, the worst at 99%. The fullest bins are
+at the east end (x = 495 to 505 um, y = 125 to 160 um), which holds 1,576 hold buffers and 225 input
+buffers of the issue and index ports; the next ones line the two sides of the arbiter box (x = 225
+and 280 um) at 75 to 84%.
+
+The hold buffers at the east end follow from the clock tree. The input budgets count from the mean
+clock arrival of the registers, and the issue unit's registers sit behind two clock gates (the unit's
+and the gather context's) whose branches arrive late::
+
+    issue_mask[7] -> u_issue/gather_context[0].mask_q[7]    FF              SS
+    input reference (mean arrival)                         358.9 ps        605.3 ps
+    capture clock at the flop                              428.4 ps        714.7 ps
+    hold slack with 7 hold buffers and the input buffer    +41.9 ps        +141.8 ps
+
+This path is now well over its hold requirement at both corners, so the eight buffers in front of it
+were placed for some other endpoint of the same input or came from the repair's estimate. That was not
+traced further. The next clock tree should bring the issue unit's gated branches to the mean.
+
+A padding step ahead of global routing was tried and dropped. It gave every cell in a bin over 70% one
+site of padding each side and legalized the result. Its global-route probes, each from the same
+clock-tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - padding
+     - M3 reserve
+     - overflow after 5 extra iterations
+   * - first try
+     - 9,751 cells, 474 of them pushed into the east channel below the spine
+     - 0.30
+     - 2,768 gcells, then 3,200 after 15 (killed)
+   * - ga
+     - 9,751 cells, channels blocked while legalizing
+     - 0.20
+     - 2,457 gcells (killed)
+   * - gb
+     - none
+     - 0.30
+     - 30 gcells, none after 9
+   * - east end held
+     - 4,260 cells, the east 40 um held
+     - not routed
+     - 27 bins at 80% or more stayed (against 33), 3 um largest move
+
+The overflow of the padded probes lay at x = 460 to 505 um, y = 80 to 140 um, beside the south-east
+corner of the spine. With the east end held, the padding barely changed the map. So the committed
+flow has no padding step, and route 2 is probe gb's setting: 0.30 held back on M3, the rest as in
+route 1.
+
+Global routing kept no overflow after nine extra iterations (30.5% of the derated resources). After
+repair, setup was -82.6 ps with the 15 ps stage margin and hold +10.0 ps. Before detailed routing the
+fill clock gate's branch was reordered (``flow/gcu/fill_gate.tcl``). Two of the five delay buffers
+below the gate went ahead of it, and the data gate of the fill register now hangs on the gated clock
+in place of its two tree buffers, so both branches keep their buffer count::
+
+    fill_gate: before, setup -67.6 ps, hold 10.0 ps
+    fill_gate: after, setup -22.2 ps, hold 8.6 ps
+
+These are at the sign-off uncertainty on global-route parasitics. Detailed routing runs at most four
+iterations in this pass and reports its violations after each one.
