@@ -50,7 +50,8 @@ module lbank
   logic          grant_valid;
   logic [7:0]    lane_enable;
   logic          grant_poison;
-  logic [31:0]   grant_word;
+  logic [127:0]  pick_west;
+  logic [127:0]  pick_east;
   logic [39:0]   grant_row;
   logic [575:0]  lane_data;
   logic          output_busy;
@@ -127,7 +128,8 @@ module lbank
     .valid       (grant_valid),
     .lane_enable (lane_enable),
     .poison      (grant_poison),
-    .word        (grant_word),
+    .pick_west   (pick_west),
+    .pick_east   (pick_east),
     .row         (grant_row)
   );
 
@@ -135,7 +137,8 @@ module lbank
     .line        (line),
     .lane_enable (lane_enable),
     .poison      (grant_poison),
-    .word        (grant_word),
+    .pick_west   (pick_west),
+    .pick_east   (pick_east),
     .data        (lane_data)
   );
 

@@ -3,24 +3,23 @@ module lbank_select (
   input  logic [1023:0] line,
   input  logic [7:0]    lane_enable,
   input  logic          poison,
-  input  logic [31:0]   word,
+  input  logic [127:0]  pick_west,
+  input  logic [127:0]  pick_east,
   output logic [575:0]  data
 );
 
   for (genvar k = 0; k < 8; k++) begin : g_lane
-    logic [15:0] pick;
     logic [63:0] element;
 
-    // The lane enable is folded into the one-hot select, so a lane without a grant reads zero data,
-    // and zero encodes to a zero check byte. The decode runs in parallel with the SRAM access.
-    for (genvar w = 0; w < 16; w++) begin : g_pick
-      assign pick[w] = lane_enable[k] & (word[4*k +: 4] == 4'(w));
-    end
-
+    // The low half of each word comes from the west stack and the high half from the east stack, and
+    // each half takes the pick copy registered beside its stack. A lane without a grant has no pick
+    // set, so it reads zero data, and zero encodes to a zero check byte.
     always_comb begin
       element = '0;
-      for (int w = 0; w < 16; w++)
-        element |= line[64*w +: 64] & {64{pick[w]}};
+      for (int w = 0; w < 16; w++) begin
+        element[31:0]  |= line[64*w +: 32]    & {32{pick_west[16*k + w]}};
+        element[63:32] |= line[64*w+32 +: 32] & {32{pick_east[16*k + w]}};
+      end
     end
 
     gcu_secded u_secded (
