@@ -4,7 +4,7 @@ Design review
 R1 to R13 are the faults found in the architecture before design work began, R14 to R16 faults found
 in the specification itself, and R17 on are faults that runs found in the design. Each fault is stated
 as a concrete case worked through step by step. R1 to R17 were fixed in the specification, the RTL or
-the flow; R18 to R21 come from the first full pass, and R18 and R20 are still open.
+the flow; R18 to R21 come from the first full pass, and R18 (fixed in RTL, not yet signed off) and R20 are still open.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -157,9 +157,13 @@ records.
        5.76 kOhm). Setup misses by 251.8 ps on 125 endpoints and 995 pins exceed the slew limit; the
        flow's wire model saw these paths as met, and an ECO on the routed layout made them worse.
      - high
-     - Open. Fewer wires across the column's middle: a select decode per stack or the word register
-       duplicated per stack, then the partition's layer RC calibrated from its routed layout.
-     - partition route 2 sign-off (``signoff/pending``), the timing session and ECO 1 in the run records
+     - The word is decoded to one-hot picks ahead of the grant register and the picks are held in two
+       copies, one per SRAM stack (RTL at 7f18294). Partition trial r18 on it: -185.8 to +15.2 ps at
+       global route with no slew or capacitance misses there, the longest pick net 175 um of guides
+       against 274 um. Open until a routed partition is signed off on it; the layer RC calibration is
+       still to do.
+     - partition route 2 sign-off (``signoff/pending``), the timing session and ECO 1, and partition
+       trial r18, in the run records
    * - R19
      - The top at an 80 um spine with the 114.70 um partition: at 1.5:1 the channels came to 3.6 um, and
        global routing on the earlier 108.70 um partition already kept about 1,000 to 3,600 gcells of

@@ -429,8 +429,11 @@ The fill register samples ``fill_*`` and writes the beat's SRAM pair at the next
 holds ``RQ_DEPTH`` entries of 72 bits (8 lanes of a 4-bit word and a 5-bit row), written at entry
 ``rq_idx`` when ``rq_valid`` is sampled. ``gnt_ram[q]`` names a quarter of the line (words 4q to 4q+3),
 and a grant enables both SRAMs of the beat that holds each named quarter, with ``gnt_slot`` as the address, and registers the payload entry ``gnt_idx`` together with
-the lanes and poison. In the next cycle the word select takes the 64-bit word of each granted lane from
-the 1,024-bit line (a 16 to 1 choice per lane), and the SECDED encoder of the interface specification
+the lanes and poison. Each granted lane's 4-bit word is decoded before that register into a one-hot
+pick of 16, so the select gates are driven straight from flops, and the 128 picks are held twice, one
+copy for the low word halves in the west SRAM stack and one for the high halves in the east stack. In
+the next cycle the word select takes the 64-bit word of each granted lane from the 1,024-bit line (a 16
+to 1 choice per lane), and the SECDED encoder of the interface specification
 adds the check byte, with c(0) and c(1) inverted for a poisoned line. Lanes not granted are zero in both
 data and row. The output register loads the result and is cleared at the following edge unless a new
 result arrives, and ``ret_*`` are zero in any cycle that carries no result. Zero is a codeword and only
@@ -950,7 +953,20 @@ mutants.
 Cell counts at the freeze, with ``RQ_DEPTH`` = 9: the partition has 14,199 synthesized cells and 17,739
 in its final layout (partition route 2); the top has 69,763 synthesized cells with the partitions as
 black boxes and 93,335 after global routing (top route 1). Over all levels that is about 183,000
-synthesized and about 235,000 placed cells, against the customer's 186,000 placed. Two changes are
-already asked for and not made: the word select's wires across the partition's column (review finding
-R18), and possibly the fill clock gate's enable from ``l2fill_valid`` at the top, if placing its
-branch's clock delay ahead of the gate does not close it (run records, top route 1).
+synthesized and about 235,000 placed cells, against the customer's 186,000 placed.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 7f18294
+     - The partition's word is decoded to one-hot picks ahead of the grant register, and the picks
+       are held in two copies, one for each SRAM stack (``lbank_grant``, ``lbank_select``).
+     - review finding R18, partition route 2 setup and slew at SS
+
+With it the partition has 12,652 synthesized cells (partition trial r18). The fill clock gate's enable
+at the top was closed in the flow without an RTL change (review finding R21).

@@ -242,3 +242,63 @@ write data coming down all cross, and routing there detours far beyond what plac
 routing estimate. Closing the partition needs fewer wires across the column's middle (a select decode
 per stack, or the payload word register duplicated per stack) rather than a finer wire model; that is
 an RTL and floorplan change for the next pass.
+
+Partition trial r18: the word select from registered picks
+----------------------------------------------------------
+
+Trial r18 is the committed partition flow on the RTL of 7f18294, run on two threads through global
+routing. The grant stage now registers each lane's one-hot pick of 16 words in place of the 4-bit word,
+in two copies (``pick_west`` for the low word halves in the west stack, ``pick_east`` for the high
+halves in the east), each behind its own clock gate and marked ``keep`` so that synthesis does not
+merge them. A lane that is not granted loads a zero pick, so its data and check byte are zero.
+
+Setup at SS with the stage margin taken back out, against partition route 2 at the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition route 2
+     - trial r18
+   * - synthesized cells, area
+     - 14,199, 1,812.6 um2
+     - 12,652, 1,760.4 um2
+   * - flops, clock gates
+     - 1,868, 13
+     - 2,092, 15
+   * - placement WNS
+     - +49.8
+     - +46.1
+   * - clock tree WNS, hold buffers
+     - +24.4, 112
+     - +30.0, 80
+   * - global route WNS, TNS
+     - -185.8, -2,496.9
+     - +15.2, 0
+   * - worst path into ``ret_data`` at global route
+     - -185.8
+     - +249.5
+   * - slew, capacitance, setup misses at global route
+     - 56, 1, 84
+     - 0, 0, 0
+   * - global-route wirelength
+     - 372,854 um
+     - 318,789 um
+   * - pick or decode nets from the grant register, guides
+     - 1,020 nets, 78,845 um, longest 274 um
+     - 807 nets, 50,758 um, longest 175 um
+
+The worst path of the trial now enters the partition: ``gnt_idx[0]`` drives 80 loads of the payload
+read multiplexer through one BUFx10 and reaches ``u_grant.row[0]`` at +15.2 ps. The grant registers are
+clocked about 38 ps ahead of the mean arrival that the port budget counts from, which is a clock-tree
+matter. The pick copies were placed together in the middle of the column (x = 46 to 64 um, y = 59 to
+86 um), not beside their stacks. Their nets are long because the select gates themselves span about
+88 um of the column's height, so a placement guide for the flops would not shorten them.
+
+The trial's testbench, coverage and mutants pass (100% overall, 95% in control; the one survivor,
+the root clock gate's enable held at 1, also survived before the change). Its early sign-off on the
+placed database and the floorplan and scan check (four chains of 523 flops) pass. Detailed routing
+was started and stopped in iteration 1 at 2,189 violations (partition route 2 had 4,250 at the end of
+that iteration) because the run was held to 8 GB next to the top's detailed routing. Extraction,
+routed timing, the slew at SS after routing and the sign-off run have not been done on this RTL, so
+R18 stays open until the next partition route.

@@ -163,6 +163,17 @@ files named in the last column.
      - 69,763 synthesized, 93,335 at global route
      - 18.7% outside partitions
      - gcu_trial.rst
+   * - trial r18
+     - lbank
+     - global route; detailed routing stopped in iteration 1 (memory cap)
+     - +15.2 (GRT)
+     - 0
+     - +10.0 (CTS)
+     - 0
+     - 2,189 router violations at 80% of iteration 1
+     - 12,652 synthesized, 16,096 at global route
+     - n/a
+     - lbank_trial.rst
    * - bench 1
      - both
      - RTL simulation

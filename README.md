@@ -70,10 +70,13 @@ The RTL is frozen at commit caee84d. The logic last changed in e53681a; caee84d 
 partition's SRAM read-while-written simulation check wait for the bank's first reset, because the
 top's gate-level simulation from random starts tripped it at the first edge. From here on every RTL
 change needs a reason from a report, a review finding or a failing test, and CI runs coverage at both
-levels. One RTL change is already asked for by the first full pass and is not made yet: the
-partition's word select crosses the column between the SRAM stacks and misses setup at SS (partition
-route 2). The top's fill clock gate enable (top route 1) may need one too, if moving its branch delay
-ahead of the gate in the clock tree is not enough. Both are open items below.
+levels.
+
+One change has been made since, in 7f18294 for review finding R18: the partition's word is decoded to
+one-hot picks ahead of the grant register, and the picks are held in one copy per SRAM stack. It took
+the partition from -185.8 to +15.2 ps at global route (partition trial r18) and is not yet routed and
+signed off. Partition route 2 and top route 2 were built on the RTL before it. The top's fill clock
+gate enable was closed in the flow instead (R21), so the top's RTL is unchanged since the freeze.
 
 ## Layout of the repository
 
