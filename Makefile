@@ -79,7 +79,7 @@ flat-timing: signoff-lbank signoff-gcu
 		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_OUT)/$$mode-$$corner SETUP_DIR=$(SETUP_DIR) \
 		FLAT_TOP_NETLIST=$(GCU_RESULTS)/6_final.v FLAT_TOP_SPEF=build/signoff/gcu/parasitics/$$kit.spef \
 		FLAT_PART_NETLIST=$(LBANK_FINAL_RESULTS)/6_final.v FLAT_PART_SPEF=build/signoff/lbank/parasitics/$$kit.spef \
-		$(OPENROAD_CHECK) scripts/flow/flat_timing.tcl | tee $(FLAT_OUT)-$$mode-$$corner.log | grep "^FLAT"; \
+		sta -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/flow/flat_timing.tcl | tee $(FLAT_OUT)-$$mode-$$corner.log | grep "^FLAT"; \
 	done; done
 
 signoff:

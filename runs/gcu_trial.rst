@@ -255,3 +255,118 @@ in place of its two tree buffers, so both branches keep their buffer count::
 
 These are at the sign-off uncertainty on global-route parasitics. Detailed routing runs at most four
 iterations in this pass and reports its violations after each one.
+
+Detailed routing on fourteen threads, with the violations counted from the router's report after each
+iteration by area of the spine (east end x > 470 um, arbiter box x = 200 to 300 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - east end
+     - arbiter box
+     - elsewhere
+     - minutes
+   * - 0
+     - 51,901
+     - not mapped
+     - not mapped
+     - not mapped
+     - 26
+   * - 1
+     - 16,955
+     - 7,736
+     - 4,666
+     - 4,553
+     - 37
+   * - 2
+     - 14,880
+     - not mapped
+     - not mapped
+     - not mapped
+     - 30
+   * - 3
+     - 6,423
+     - not mapped
+     - not mapped
+     - not mapped
+     - 21
+   * - 4 (last)
+     - 5,429
+     - 5,294
+     - 117
+     - 18
+     - 14
+
+The router was still converging when the cap stopped it: route 1 had been stopped one iteration
+before the drop from iteration 2 to 3. What is left is almost all at the east end, where the
+hold buffers of R20 fill the rows beside the issue and index ports. The other areas, the arbiter box
+included, came down to 135 violations. The final layout therefore carries 5,429 router violations
+(1,684 shorts), and its sign-off run below has routing, DRC and LVS failures from them.
+
+Top route 2 after detailed routing and its sign-off
+----------------------------------------------------
+
+The flow's final report on the extracted layout read -83.5 ps of setup and -30.5 ps of hold. The
+sign-off run of the top (``build/signoff/gcu``, from the checkout of commit 6dc884c, which built this
+layout) was split in two so that DRC could run beside the rest (``build/signoff/gcu-drc``). Its
+results in short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup at SS, func
+     - -83.5 ps, 1,746 of 30,456 endpoints, -35.9 ns in all; worst ``u_core/u_fill/p1_id[0]`` to
+       ``u_bank4/fill_valid``
+   * - output setup at SS
+     - -25.3 ps on 6 of 781 ports (partition scan outputs to ``scan_out``)
+   * - hold, both modes
+     - -24.0 ps at FF (340 endpoints), -19.7 ps at SS (38), top registers into partition inputs
+   * - slew at SS
+     - 1,125 pins over 320 ps, worst 501 ps on the queue mirrors' scan enable pins
+   * - LVS
+     - 171 shorted nets, from the router violations left at the east end
+   * - gate-level simulation, final netlist
+     - 22 of 24 runs pass; the reset test fails on seeds 1 and 2 (``idx_ready`` and
+       ``l2fill_ready`` high in a reset taken mid-run), which pass on the synthesized netlist
+   * - RTL comparison
+     - 5,294 of 12,194 registers' next states reported as differing, while equivalence passes
+   * - structure
+     - two constant outputs and 35 unread inputs of the register port not yet listed
+   * - size
+     - open as before, 62,858 cells
+   * - placement, macros, grid, equivalence, parasitics, corners, crossings, power, IR drop, bench,
+       coverage, mutants, design
+     - pass; IR drop 1.53% on VDD and 1.75% on VSS from the bump feed points
+
+The setup and slew misses come mostly from the wire model. The own layer check on this layout reads
+the set-up's capacitance per micron 16.2% low on M2, 15.0% on M4 and 24.6% on M6 (M3, M5 and M7
+within 1.5%), so repair before routing saw the long spine nets to the partitions as met. The scan
+enable tree is the worst slew. The hold misses into the partitions were +10.0 ps on estimated
+parasitics at global routing and have not been analysed. The two gate-level reset failures and the RTL
+comparison's register count were not analysed either.
+
+Flat timing
+-----------
+
+Flat timing reads both levels' final netlists, the top's and the partition's extracted parasitics
+(one SPEF per partition copy) and the top's SDC in one sta session per corner and mode
+(``build/flat``). The first attempt in OpenROAD stopped at the link (no technology LEF), and the
+second gave port budgets against an ideal clock. The script now runs in sta with the tree marked as
+built. Results::
+
+    FLAT slow func setup -251.8 ps hold -27.7 ps
+    FLAT fast func setup 123.4 ps hold -36.0 ps
+    FLAT slow shift setup 4641.7 ps hold -27.7 ps
+    FLAT fast shift setup 4809.1 ps hold -36.0 ps
+
+The SS setup figure is the partition's own word-select miss (the same -251.8 ps as partition route 2's
+sign-off). Across the boundary, the worst setup path is the fill path from ``u_core/u_fill/p1_id[0]``
+into ``u_bank4``'s beat clock gate at -137.0 ps, against -83.5 ps at the partition's ``fill_valid``
+pin in the top's sign-off on the partition's timing views. The worst hold path is ``u_core/g_bank[2].u_mirror/
+rq_row[30]`` into a payload register of ``u_bank2`` at -36.0 ps at FF, against -24.0 ps for the worst
+hold path with the views. So the views read about 12 ps of hold and about 50 ps of setup better than
+the flat netlist. The cause was not traced.

@@ -163,6 +163,17 @@ files named in the last column.
      - 69,763 synthesized, 93,335 at global route
      - 18.7% outside partitions
      - gcu_trial.rst
+   * - top route 2
+     - gcu
+     - GDS, sign-off in both modes (build/signoff/gcu, DRC in build/signoff/gcu-drc), flat timing
+     - -83.5 (sign-off, SS); -82.6 with 15 ps margin at global route
+     - -35,940
+     - -24.0 (FF)
+     - 0
+     - 5,429 router violations after five iterations (capped), 171 LVS shorts
+     - 69,755 synthesized, 80,149 counted by the SLVT check in the final layout
+     - n/a
+     - gcu_trial.rst
    * - trial r18
      - lbank
      - global route; detailed routing stopped in iteration 1 (memory cap)

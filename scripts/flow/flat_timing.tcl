@@ -1,7 +1,7 @@
 # Flat timing across the hierarchy: the top's and the partition's final netlists and extracted
 # parasitics in one session, for one corner and one mode
 # FLAT_CORNER=slow|fast FLAT_MODE=func|shift FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST
-# FLAT_PART_SPEF FLAT_OUT=dir openroad -no_init -exit scripts/flow/flat_timing.tcl
+# FLAT_PART_SPEF FLAT_OUT=dir sta -no_init -exit scripts/flow/flat_timing.tcl
 
 foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_OUT} {
     if {![info exists ::env($name)]} {
@@ -27,7 +27,10 @@ if {![info exists suffix($corner)]} {
     puts "FLAT FAIL unknown corner $corner"
     exit 1
 }
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+# Run in sta: OpenROAD's link wants a technology LEF, and its message filter is not in sta.
+if {[info commands suppress_message] ne ""} {
+    source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+}
 foreach vt {LVT RVT SLVT} {
     foreach lib [glob $kit/asap7sc7p5t_*_${vt}_$suffix($corner)_nldm_*.lib*] {
         if {[string match *FAKE* $lib]} continue
@@ -41,6 +44,8 @@ read_liberty $kit/fakeram7_64x256.lib
 read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design gcu
+# Port budgets count from the propagated tree's mean arrival, as in sign-off
+set ::clock_tree_built 1
 read_sdc constraints/gcu_$mode.sdc
 
 # Parasitics of the top and of each partition copy

@@ -8,22 +8,28 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after global routing: eight partitions around the spine of top logic, units coloured](runs/gcu_route1_grt.png)
+![Top level after detailed routing (top route 2): eight partitions around the spine of top logic, units coloured, fill cells grey](runs/gcu_route2.png)
 
 The partition after routing (partition route 2): SRAM stacks at the sides, the word-select column
 between them, the band of flops and pins along the top edge.
 
 ![Partition lbank after detailed routing](runs/lbank_route2.png)
 
-**Status: not signed off.** This is the first full pass. The partition has been taken to GDS
-and through a full `signoff run` in both modes and at every corner: 25 checks pass, among them
-routing, DRC, LVS, equivalence, gate-level simulation, IR drop, power, clocks and mutants; setup at
-SS and the slew limits fail. The top has been taken through placement, the clock tree and global routing with no overflow; its detailed routing did not converge (16,707 violations after three iterations) and was stopped, so the top has no GDS and no full sign-off run yet. Flat timing has not been run: it needs the top's extracted final layout.
+**Status: not signed off.** This is the first full pass. Both levels have been taken to GDS and
+through a full `signoff run` in both modes and at every corner, and flat timing has been run across
+the hierarchy. The partition (partition route 2) passes 25 checks, among them routing, DRC, LVS,
+equivalence, gate-level simulation, IR drop, power, clocks and mutants, and fails setup and slew at SS.
+The top (top route 2) carries 5,429 router violations left by a detailed route capped at five
+iterations, almost all at the east end of the spine; its sign-off fails setup, hold, slew, LVS and the
+gate-level reset test, among others, and passes placement, grid, equivalence, IR drop, power, bench,
+coverage and mutants. Every miss is a row of `signoff/pending` or an open item below.
 
 Figures come from the runs named in the last column; `runs/runs.rst` is the table of runs and the
 `.rst` files beside it are their records. "Partition route 2" is the committed partition flow at
 commit 8568295 (its sign-off run is recorded in `runs/signoff.csv`); "top route 1" is the committed top
-flow at commit 8568295 (the RTL change after it, caee84d, touches only a simulation check).
+flow at commit 8568295 (the RTL change after it, caee84d, touches only a simulation check); "top route
+2" is the committed top flow at commit fbe5897 on partition route 2's views, signed off from the
+checkout of 6dc884c (recorded in `runs/signoff.csv`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,18 +46,23 @@ flow at commit 8568295 (the RTL change after it, caee84d, touches only a simulat
 | partition IR drop | at most 0.5% (3% with the top) | 0.34% | partition route 2, signoff |
 | partition power, full load at TT | (recorded) | 26.7 mW | partition route 2, signoff |
 | top setup at SS, after the clock tree | 0 at sign-off | **-56.3 ps** at the 33 ps uncertainty on one endpoint (fill clock gate enable; next -4.5 ps); -86.3 ps with the 30 ps stage margin; hold +9.95 ps | top route 1, clock tree |
-| top setup at SS, global route | 0 at sign-off | **about -65 ps** at the same enable (-80.0 ps with the 15 ps margin), 2 endpoints | top route 1, global route |
-| top global routing | no overflow | 0 overflow, 29.9% of the derated tracks | top route 1, global route |
-| top detailed routing, GDS, sign-off | clean, SIGNOFF PASS | **not finished**: 53,028, 17,996 and 16,707 router violations after iterations 0, 1 and 2 (31, 46 and 33 minutes on twelve threads); stopped as not converging | top route 1, detailed route |
-| top channels | at most 12 um | 10.15 um between partitions, 9.94 um at the edges | top route 1, own check on the global-routed top |
+| top setup at SS, global route | 0 at sign-off | -82.6 ps with the 15 ps margin; the fill gate enable went from -67.6 to -22.2 ps at the 33 ps uncertainty when its branch delay was moved ahead of the gate | top route 2, global route and the step before detailed routing |
+| top global routing | no overflow | 0 overflow after 9 extra iterations, 30.5% of the derated tracks | top route 2, global route |
+| top detailed routing, GDS | clean | **5,429 router violations** after five iterations (51,901, 16,955, 14,880, 6,423, 5,429), 5,294 of them at the east end of the spine; GDS written | top route 2, detailed route |
+| top setup and hold, signed off | 0 | **setup -83.5 ps** at SS (1,746 of 30,456 endpoints), **output setup -25.3 ps**, **hold -24.0 ps** at FF (340 endpoints) | top route 2, signoff |
+| top slew at SS | 320 ps | **1,125 pins over**, worst 501 ps (scan enable of the queue mirrors) | top route 2, signoff |
+| top LVS, gate-level simulation | clean, every test | **171 shorts**; **reset test fails on 2 of 24 runs** of the final netlist (passes on the synthesized one) | top route 2, signoff |
+| top IR drop | at most 3% with the partition's | 1.53% (VDD), 1.75% (VSS) from the bump feed points | top route 2, signoff |
+| flat timing across the hierarchy | reported and compared | SS setup -251.8 ps (the partition's word select), boundary setup -137.0 ps against -83.5 ps on the views; FF hold -36.0 ps against -24.0 ps | flat timing on top route 2 and partition route 2 (`build/flat`) |
+| top channels | at most 12 um | 10.15 um between partitions, 9.94 um at the edges | top route 2, own check on the final layout |
 | top gate-level simulation | every test from random starts | 12 of 12 runs pass on the synthesized netlist | signoff gatesim, gcu (build/signoff/fix-gcu-gatesim) |
 | partition utilization | 53% (51 to 55%) | **33.5%** (46 um column; 53% does not route on M1 to M6) | partition route 2, own check |
-| SLVT share | at most 32% per level | partition 20.1% of area, 20.8% of cells; top 15.6% of area, 20.8% of cells (global-routed) | partition route 2, own check |
-| clock-gated flops | at least 90% | partition 99.9% (1,867 of 1,868); top 99.8% (12,612 of 12,639, global-routed) | partition route 2, own check |
+| SLVT share | at most 32% per level | partition 20.1% of area, 20.8% of cells; top 15.6% of area, 20.8% of cells | partition route 2 and top route 2, own check |
+| clock-gated flops | at least 90% | partition 99.9% (1,867 of 1,868); top 99.8% (12,612 of 12,639) | partition route 2 and top route 2, own check |
 | idle power against full load | at most 15% | partition **17.7%** (1.38 of 7.82 mW, bench windows) | partition route 2, own check on the sign-off run |
-| pre-route layer capacitance | within 5% of extraction, M2 up | partition **-9.8 to -20.7%** (M2 worst) | partition route 2, own check |
+| pre-route layer capacitance | within 5% of extraction, M2 up | partition **-9.8 to -20.7%** (M2 worst); top **-24.6% on M6**, -16.2% on M2, -15.0% on M4, M3, M5 and M7 within 1.5% | partition route 2 and top route 2, own check |
 | stage margins | each covers the largest loss to sign-off | partition **fails at every stage** (synthesis to global route: 787, 436, 422, 175 ps) | partition route 2, own check |
-| scan shift, both levels | every chain shifts | partition 4 chains of 467 flops pass; top not run on route 1 (no final netlist yet) | own scan simulation |
+| scan shift, both levels | every chain shifts | partition 4 chains of 467 flops pass; top **fails**: the script stops at the lockup latches of chains 34 and 35 and counts 2,106 flops on no chain; whether those are the rest of the two chains was not checked | own scan simulation on the final netlists |
 | no unknown control output after reset | four-state simulation | partition and top pass | own Icarus simulation (`make xprop-sim`, synthesized netlists) |
 | line and branch coverage | at least 90% | top 100% (830 lines) and 100% (188 branches), partition 100% and 100% | signoff coverage, CI dry run at caee84d |
 | mutants caught | 85% of 30, 70% of 20 in control | top 90% and 100%, partition 100% and 95% | signoff mutants, CI dry run at caee84d |
@@ -136,26 +147,33 @@ the placed partition and on the synthesized top. `.ci/run` installs what is miss
 
 - Partition setup at SS (-251.8 ps) with 995 slew pins and one capacitance pin over: the word select's
   nets detour across the column between the SRAM stacks (review finding R18; run records, partition
-  route 2 and ECO 1). TT and FF meet. The fix is an RTL and floorplan change, not yet made.
+  route 2 and ECO 1). TT and FF meet. The RTL fix is in (7f18294, +15.2 ps at global route in partition
+  trial r18) but the partition has not been routed and signed off on it, and the top has not been
+  rebuilt on its views.
 - Partition utilization 33.5% against 53%: 53% does not route on M1 to M6 (R12).
 - The top's size: 62,858 cells, buffers and ties aside, against the size check's 54,000 (1.5 times the
   planned 36,000; signoff size on top route 1's synthesis) (R13).
-- The top's fill clock gate takes its enable from `l2fill_valid` with the port budget counted from the
-  port registers, 340 ps after the gate's own clock: about -56 to -65 ps at SS after the tree and at
-  global routing (top route 1). The gate drives only 18 flops, but the tree put 12 buffers of
-  balancing delay below it instead of ahead of it; moving that delay ahead of the gate is the next
-  step.
-- The top's detailed routing, GDS and full sign-off run in both modes, the top's own checks on its
-  final layout (SLVT, gating, idle power, IR drop summed with the partition's, layer RC, stage
-  margins), its scan shift simulation, and flat timing across the hierarchy. Detailed routing of top
-  route 1 did not converge (53,028, 17,996, then 16,707 violations, mostly end-of-line keep-outs,
-  spacing and shorts on M2 to M4 among the cells) and was stopped. A global route that held back much more of M2 to M6 overflowed (probe topg1, 656
-  gcells after ten iterations), so a smaller step or cell padding in the arbiter box comes next (run
-  records).
-- Own checks that fail on partition route 2: utilization (33.5%), idle power (17.7% against 15%),
-  pre-route layer capacitance (M2 -20.7%, the others -9.8 to -14.7%) and stage margins (every stage
-  short, up to 787 ps of loss from synthesis). The set-up's wire model is not recalibrated yet, since
-  the largest part of the loss is detours that a finer model would not show (R18).
+- The top's detailed routing: 5,429 router violations after a capped run of five iterations, 5,294 of
+  them at the east end of the spine, where 1,576 hold buffers for the issue and index ports fill the
+  rows (R20). The issue unit's gated clock branches arrive 70 ps (FF) to 109 ps (SS) after the mean that
+  the port budgets count from; the next clock tree should bring them to the mean. The router was still
+  converging when it stopped (6,423 to 5,429 in the last iteration), so more iterations are the other
+  half of the fix. LVS (171 shorts) and DRC follow from these.
+- The top's timing at sign-off (top route 2): setup -83.5 ps at SS on 1,746 endpoints, output setup
+  -25.3 ps, hold -24.0 ps at FF into partition inputs, 1,125 slew pins. The top's wire model reads M6
+  25% and M2 and M4 15 to 16% below extraction, so the set-up's layer RC needs calibrating from this
+  layout before the next top run. The hold misses into the partitions are not analysed.
+- The top's gate-level reset test fails on 2 of 24 runs of the final netlist and passes on the
+  synthesized one; the sign-off's RTL comparison reports 5,294 registers as differing while
+  equivalence passes. Neither is analysed yet.
+- The top's structure check: two constant outputs (`axi_bresp[0]`, `axi_rresp[0]`, constant by
+  design) and 35 unread inputs of the register port are not yet listed with reasons.
+- Flat timing reads the boundary about 50 ps of setup and 12 ps of hold worse than the top's sign-off on
+  the partition's views; the cause is not traced.
+- The top's scan shift simulation stops at the lockup latches of two chains (own script).
+- Own checks that fail: partition utilization (33.5%), idle power (partition 17.7% against 15%),
+  pre-route layer capacitance at both levels and stage margins. The set-up's wire model is not
+  recalibrated yet.
 - The four-state simulation at the top finds `ret_data` bits of the partitions unknown until edge 6 at
   gate level against edge 4 in the RTL (the payload word register has no reset); not proved harmless.
 - The partition ECO (`make lbank-eco`) routes clean but worsened setup, so it is not in the build.
