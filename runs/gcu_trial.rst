@@ -336,11 +336,26 @@ results in short:
      - 5,294 of 12,194 registers' next states reported as differing, while equivalence passes
    * - structure
      - two constant outputs and 35 unread inputs of the register port not yet listed
+   * - routing, DRC
+     - 34 of 38 routing items and 10 of 13 DRC items fail (DRC on 347 drawn windows, 1,876 s),
+       cut shorts and spacing at the east end (x = 498 to 504 um)
+   * - clocks
+     - port skew 59.3 ps against 55.6 ps on 2 of 2,306 port registers, and 12 clock pins over the
+       60 ps slew at TT, all at ``u_core/wake[1]``
+   * - levels
+     - the partition's sign-off report predates caee84d and the R18 change
    * - size
      - open as before, 62,858 cells
    * - placement, macros, grid, equivalence, parasitics, corners, crossings, power, IR drop, bench,
-       coverage, mutants, design
-     - pass; IR drop 1.53% on VDD and 1.75% on VSS from the bump feed points
+       coverage, mutants, design, SDC, constraints, exceptions, goals
+     - pass (18 checks); IR drop 1.53% on VDD and 1.75% on VSS from the bump feed points; power
+       241.6 mW at TT with each partition at its own 26.68 mW
+
+The own checks on this run: IR drop summed with the partition's 2.094% on VSS at ``u_bank1`` (PASS,
+3%), stage margins FAIL (the largest loss to sign-off among the 500 worst endpoints is 293.0 ps from
+placement, at the fill gate enable before its reorder, 159.3 ps from the tree and 113.8 ps from global
+routing). The top's idle power check did not finish within the five minutes given to it and has no
+figure.
 
 The setup and slew misses come mostly from the wire model. The own layer check on this layout reads
 the set-up's capacitance per micron 16.2% low on M2, 15.0% on M4 and 24.6% on M6 (M3, M5 and M7

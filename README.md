@@ -52,16 +52,18 @@ checkout of 6dc884c (recorded in `runs/signoff.csv`).
 | top setup and hold, signed off | 0 | **setup -83.5 ps** at SS (1,746 of 30,456 endpoints), **output setup -25.3 ps**, **hold -24.0 ps** at FF (340 endpoints) | top route 2, signoff |
 | top slew at SS | 320 ps | **1,125 pins over**, worst 501 ps (scan enable of the queue mirrors) | top route 2, signoff |
 | top LVS, gate-level simulation | clean, every test | **171 shorts**; **reset test fails on 2 of 24 runs** of the final netlist (passes on the synthesized one) | top route 2, signoff |
-| top IR drop | at most 3% with the partition's | 1.53% (VDD), 1.75% (VSS) from the bump feed points | top route 2, signoff |
+| top IR drop | at most 3% with the partition's | 1.53% (VDD), 1.75% (VSS) from the bump feed points; 2.094% summed with the partition's at `u_bank1` | top route 2, signoff and own check |
+| top power, full load at TT | (recorded) | 241.6 mW | top route 2, signoff |
+| top routing, DRC, clocks | clean | **34 of 38 routing items and 10 of 13 DRC items fail** at the east end; clock port skew 59.3 ps against 55.6 ps and 12 clock pins over 60 ps at `u_core/wake[1]` | top route 2, signoff |
 | flat timing across the hierarchy | reported and compared | SS setup -251.8 ps (the partition's word select), boundary setup -137.0 ps against -83.5 ps on the views; FF hold -36.0 ps against -24.0 ps | flat timing on top route 2 and partition route 2 (`build/flat`) |
 | top channels | at most 12 um | 10.15 um between partitions, 9.94 um at the edges | top route 2, own check on the final layout |
 | top gate-level simulation | every test from random starts | 12 of 12 runs pass on the synthesized netlist | signoff gatesim, gcu (build/signoff/fix-gcu-gatesim) |
 | partition utilization | 53% (51 to 55%) | **33.5%** (46 um column; 53% does not route on M1 to M6) | partition route 2, own check |
 | SLVT share | at most 32% per level | partition 20.1% of area, 20.8% of cells; top 15.6% of area, 20.8% of cells | partition route 2 and top route 2, own check |
 | clock-gated flops | at least 90% | partition 99.9% (1,867 of 1,868); top 99.8% (12,612 of 12,639) | partition route 2 and top route 2, own check |
-| idle power against full load | at most 15% | partition **17.7%** (1.38 of 7.82 mW, bench windows) | partition route 2, own check on the sign-off run |
+| idle power against full load | at most 15% | partition **17.7%** (1.38 of 7.82 mW, bench windows); top not measured (the check did not finish in its five minutes) | partition route 2, own check on the sign-off run |
 | pre-route layer capacitance | within 5% of extraction, M2 up | partition **-9.8 to -20.7%** (M2 worst); top **-24.6% on M6**, -16.2% on M2, -15.0% on M4, M3, M5 and M7 within 1.5% | partition route 2 and top route 2, own check |
-| stage margins | each covers the largest loss to sign-off | partition **fails at every stage** (synthesis to global route: 787, 436, 422, 175 ps) | partition route 2, own check |
+| stage margins | each covers the largest loss to sign-off | partition **fails at every stage** (synthesis to global route: 787, 436, 422, 175 ps); top **fails** (placement 293.0, tree 159.3, global route 113.8 ps against 45, 30, 15) | partition route 2 and top route 2, own check |
 | scan shift, both levels | every chain shifts | partition 4 chains of 467 flops pass; top **fails**: the script stops at the lockup latches of chains 34 and 35 and counts 2,106 flops on no chain; whether those are the rest of the two chains was not checked | own scan simulation on the final netlists |
 | no unknown control output after reset | four-state simulation | partition and top pass | own Icarus simulation (`make xprop-sim`, synthesized netlists) |
 | line and branch coverage | at least 90% | top 100% (830 lines) and 100% (188 branches), partition 100% and 100% | signoff coverage, CI dry run at caee84d |
@@ -170,7 +172,8 @@ the placed partition and on the synthesized top. `.ci/run` installs what is miss
   design) and 35 unread inputs of the register port are not yet listed with reasons.
 - Flat timing reads the boundary about 50 ps of setup and 12 ps of hold worse than the top's sign-off on
   the partition's views; the cause is not traced.
-- The top's scan shift simulation stops at the lockup latches of two chains (own script).
+- The top's scan shift simulation stops at the lockup latches of two chains (own script), and the
+  top's idle power check did not finish in the five minutes it was given, so it has no figure.
 - Own checks that fail: partition utilization (33.5%), idle power (partition 17.7% against 15%),
   pre-route layer capacitance at both levels and stage margins. The set-up's wire model is not
   recalibrated yet.
