@@ -43,7 +43,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LBANK_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LBANK_FAST_LIB)
-export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc.tcl
+export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc_gcu.tcl
 
 # Synthesis
 # Units keep their hierarchy so that placement can find them by instance name (u_core/u_coalesce/...).

@@ -36,7 +36,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The typical corner serves the partition's views alone.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc.tcl
+export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc_lbank.tcl
 
 # Synthesis
 # The stock adder map and ABC's own pass in synth give slow logic at this size on ASAP7.

@@ -93,9 +93,12 @@ for {set i [expr {$size - 1}]} {$i >= 0} {incr i -1} {
 }
 
 # Compare with the set-up's record of each layer: width, space, occupancy, dense, isolated and used fF/um
+# The record holds one table per level; the design's own is read.
 set stream [open $::env(SETUP_DIR)/setup.rpt]
+set section ""
 foreach line [split [read $stream] \n] {
-    if {[regexp {^(M\d)\s+[0-9.]+\s+[0-9.]+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)} $line -> name occupancy dense isolated used]} {
+    regexp {^Level (\S+)} $line -> section
+    if {$section eq [$block getName] && [regexp {^(M\d)\s+[0-9.]+\s+[0-9.]+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)} $line -> name occupancy dense isolated used]} {
         set setup($name) [list $occupancy $dense $isolated $used]
     }
 }
@@ -116,12 +119,12 @@ foreach name $layers {
     set verdict [expr {!$judged ? "not judged" : (abs($error) <= 0.05 ? "ok" : "OFF")}]
     if {$verdict eq "OFF"} { incr failures }
     puts [format "%-5s  %5.1f%%  %.4f       %.4f        %+5.1f%%  %s" $name [expr {100 * $share}] $used $fitted [expr {100 * $error}] $verdict]
-    set calibrated [expr {$judged ? min(1.0, max(0.0, ($fitted - $isolated) / ($dense - $isolated))) : $occupancy}]
+    set calibrated [expr {$judged ? max(0.0, ($fitted - $isolated) / ($dense - $isolated)) : $occupancy}]
     lappend occupancies [format "%s %.2f" $name $calibrated]
     incr index
 }
-puts "CALIBRATE track_occupancy {[join $occupancies]}"
-puts "CALIBRATE signal_layer_share {[join [lmap name $layers { format "%s %.2f" $name [expr {$total_length($name) / $all_length}] }]]}"
+puts "CALIBRATE track_occupancy [$block getName] {[join $occupancies]}"
+puts "CALIBRATE signal_layer_share [$block getName] {[join [lmap name $layers { format "%s %.2f" $name [expr {$total_length($name) / $all_length}] }]]}"
 if {$failures} {
     puts "CALIBRATE FAIL $failures layers more than 5% from extraction"
     exit 1

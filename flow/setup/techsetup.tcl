@@ -149,47 +149,51 @@ proc rule_at {rows spacing} {
 }
 
 set tech [ord::get_db_tech]
-set rc_text [banner]
-append rc_text "# Vias keep the kit's values\nsource \$::env(PLATFORM_DIR)/setRC.tcl\n\n"
-append rc_text "# Metal: C = p (2 Cc(s) + Cf(s)) + (1 - p) Cf(isolated), layer below and above present, p = track occupancy\n"
-set report "layer  width  space  p     dense_fF/um  isolated_fF/um  C_fF/um  R_kohm/um\n"
-foreach metal {1 2 3 4 5 6 7} {
-    set layer [$tech findLayer M$metal]
-    set width [ord::dbu_to_microns [$layer getWidth]]
-    set space [ord::dbu_to_microns [$layer getSpacing]]
-    lassign [rule_rows $metal] key rows
-    lassign [rule_at $rows $space] coupling fringe
-    set isolated [lindex $rows end 2]
-    set occupancy [dict get $track_occupancy M$metal]
-    set dense [expr {(2.0 * $coupling + $fringe) * 1e3}]
-    set capacitance [expr {$occupancy * $dense + (1.0 - $occupancy) * $isolated * 1e3}]
-    set resistance [lindex [dict get $table [list $metal RESOVER 0 {}]] 0 3]
-    set layer_c(M$metal) $capacitance
-    set layer_r(M$metal) $resistance
-    append rc_text [format "set_layer_rc -layer M%d -resistance %.5e -capacitance %.5e\n" $metal $resistance $capacitance]
-    append report [format "M%-4d  %.3f  %.3f  %.2f  %.4f       %.4f          %.4f   %.5f\n" \
-        $metal $width $space $occupancy $dense [expr {$isolated * 1e3}] $capacitance $resistance]
-}
-
-# Placement-stage wire model: signal nets by their routed share of each direction, clock nets on one layer
-foreach direction {horizontal vertical} {
-    set sum_share 0.0
-    set sum_r 0.0
-    set sum_c 0.0
-    dict for {name share} $signal_layer_share {
-        if {[string tolower [[$tech findLayer $name] getDirection]] ne $direction} continue
-        set sum_share [expr {$sum_share + $share}]
-        set sum_r [expr {$sum_r + $share * $layer_r($name)}]
-        set sum_c [expr {$sum_c + $share * $layer_c($name)}]
+set report ""
+foreach level [dict keys $track_occupancy] {
+    set rc_text [banner]
+    append rc_text "# Level $level\n"
+    append rc_text "# Vias keep the kit's values\nsource \$::env(PLATFORM_DIR)/setRC.tcl\n\n"
+    append rc_text "# Metal: C = p (2 Cc(s) + Cf(s)) + (1 - p) Cf(isolated), layer below and above present, p = track occupancy\n"
+    append report "\nLevel $level\nlayer  width  space  p     dense_fF/um  isolated_fF/um  C_fF/um  R_kohm/um\n"
+    foreach metal {1 2 3 4 5 6 7} {
+        set layer [$tech findLayer M$metal]
+        set width [ord::dbu_to_microns [$layer getWidth]]
+        set space [ord::dbu_to_microns [$layer getSpacing]]
+        lassign [rule_rows $metal] key rows
+        lassign [rule_at $rows $space] coupling fringe
+        set isolated [lindex $rows end 2]
+        set occupancy [dict get $track_occupancy $level M$metal]
+        set dense [expr {(2.0 * $coupling + $fringe) * 1e3}]
+        set capacitance [expr {$occupancy * $dense + (1.0 - $occupancy) * $isolated * 1e3}]
+        set resistance [lindex [dict get $table [list $metal RESOVER 0 {}]] 0 3]
+        set layer_c(M$metal) $capacitance
+        set layer_r(M$metal) $resistance
+        append rc_text [format "set_layer_rc -layer M%d -resistance %.5e -capacitance %.5e\n" $metal $resistance $capacitance]
+        append report [format "M%-4d  %.3f  %.3f  %.2f  %.4f       %.4f          %.4f   %.5f\n" \
+            $metal $width $space $occupancy $dense [expr {$isolated * 1e3}] $capacitance $resistance]
     }
-    set wire_r($direction) [expr {$sum_r / $sum_share}]
-    set wire_c($direction) [expr {$sum_c / $sum_share}]
+
+    # Placement-stage wire model: signal nets by their routed share of each direction, clock nets on one layer
+    foreach direction {horizontal vertical} {
+        set sum_share 0.0
+        set sum_r 0.0
+        set sum_c 0.0
+        dict for {name share} [dict get $signal_layer_share $level] {
+            if {[string tolower [[$tech findLayer $name] getDirection]] ne $direction} continue
+            set sum_share [expr {$sum_share + $share}]
+            set sum_r [expr {$sum_r + $share * $layer_r($name)}]
+            set sum_c [expr {$sum_c + $share * $layer_c($name)}]
+        }
+        set wire_r($direction) [expr {$sum_r / $sum_share}]
+        set wire_c($direction) [expr {$sum_c / $sum_share}]
+    }
+    append rc_text "\n# Placement-stage estimates\n"
+    append rc_text [format "set_wire_rc -signal -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
+        $wire_r(horizontal) $wire_c(horizontal) $wire_r(vertical) $wire_c(vertical)]
+    append rc_text "set_wire_rc -clock -layer $clock_layer\n"
+    write_file $out/layer_rc_$level.tcl $rc_text
 }
-append rc_text "\n# Placement-stage estimates\n"
-append rc_text [format "set_wire_rc -signal -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
-    $wire_r(horizontal) $wire_c(horizontal) $wire_r(vertical) $wire_c(vertical)]
-append rc_text "set_wire_rc -clock -layer $clock_layer\n"
-write_file $out/layer_rc.tcl $rc_text
 
 # Stage margins
 # The sign-off setup uncertainty comes from the locked limits of every level, which must agree.

@@ -8,7 +8,9 @@ CHECKS_BUILD := build/checks-physical
 CHECKS_CASES := tests/cases/checks/physical
 CHECKS_SELFTEST := $(CHECKS_BUILD)/selftest
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
-CHECKS_ENV := CHECK_VT_GROUPS=$(CHECKS_SETUP)/vt_groups.tcl CHECK_LAYER_RC=$(CHECKS_SETUP)/layer_rc.tcl
+CHECKS_ENV := CHECK_VT_GROUPS=$(CHECKS_SETUP)/vt_groups.tcl
+# Each level's layer capacitance is judged against that level's own layer model
+CHECKS_RC_ENV = CHECK_LAYER_RC=$(CHECKS_SETUP)/layer_rc_$(1).tcl
 
 .PHONY: checks-physical checks-selftest
 
@@ -28,8 +30,8 @@ checks-physical:
 	$(call physical_pass,slvt_share,slvt_share-gcu,$(CHECKS_TOP_ODB),$(CHECKS_ENV)) \
 	$(call physical_pass,gated_share,gated_share-lbank,$(CHECKS_PARTITION_ODB)) \
 	$(call physical_pass,gated_share,gated_share-gcu,$(CHECKS_TOP_ODB)) \
-	$(call physical_pass,rc_correlation,rc_correlation-lbank,$(CHECKS_PARTITION_ODB),$(CHECKS_ENV)) \
-	$(call physical_pass,rc_correlation,rc_correlation-gcu,$(CHECKS_TOP_ODB),$(CHECKS_ENV)) \
+	$(call physical_pass,rc_correlation,rc_correlation-lbank,$(CHECKS_PARTITION_ODB),$(call CHECKS_RC_ENV,lbank)) \
+	$(call physical_pass,rc_correlation,rc_correlation-gcu,$(CHECKS_TOP_ODB),$(call CHECKS_RC_ENV,gcu)) \
 	if [ $$failures -ne 0 ]; then echo "checks-physical: $$failures of 8 runs failed"; exit 1; fi; \
 	echo "checks-physical: 8 runs passed"
 

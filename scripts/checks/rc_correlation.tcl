@@ -1,5 +1,5 @@
 # Pre-route layer capacitance of the set-up against extraction of a routed database
-# CHECK_ODB=... [CHECK_LAYER_RC=build/setup/layer_rc.tcl] openroad -no_init -no_splash -threads 2 -exit scripts/checks/rc_correlation.tcl
+# CHECK_ODB=... CHECK_LAYER_RC=build/setup/layer_rc_LEVEL.tcl openroad -no_init -no_splash -threads 2 -exit scripts/checks/rc_correlation.tcl
 
 set name rc_correlation
 proc fail {message} {
@@ -7,9 +7,8 @@ proc fail {message} {
     exit 1
 }
 
-set root [file normalize [file join [file dirname [info script]] ../..]]
-set layer_rc_file $root/build/setup/layer_rc.tcl
-if {[info exists ::env(CHECK_LAYER_RC)]} { set layer_rc_file $::env(CHECK_LAYER_RC) }
+if {![info exists ::env(CHECK_LAYER_RC)]} { fail "CHECK_LAYER_RC is not set (the level's layer model)" }
+set layer_rc_file $::env(CHECK_LAYER_RC)
 if {![info exists ::env(CHECK_ODB)]} { fail "CHECK_ODB is not set" }
 if {![file readable $::env(CHECK_ODB)]} { fail "$::env(CHECK_ODB) is not readable" }
 if {![file readable $layer_rc_file]} { fail "$layer_rc_file is not readable (make setup)" }

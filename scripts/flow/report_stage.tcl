@@ -25,7 +25,13 @@ set block [ord::get_db_block]
 set stage [lindex [split [file tail $::env(REPORT_ODB)] _] 0]
 if {$stage >= 4} { set ::clock_tree_built 1 }
 read_sdc $::env(REPORT_SDC)
-source $::env(SETUP_DIR)/layer_rc.tcl
+# Each level has its own layer model, named by the design
+set layer_rc $::env(SETUP_DIR)/layer_rc_[$block getName].tcl
+if {![file readable $layer_rc]} {
+    puts "REPORT FAIL $layer_rc is not readable"
+    exit 1
+}
+source $layer_rc
 if {$stage >= 5 && [info exists ::env(REPORT_SPEF)]} {
     read_spef $::env(REPORT_SPEF)
 } else {
