@@ -4,7 +4,8 @@ Design review
 R1 to R13 are the faults found in the architecture before design work began, R14 to R16 faults found
 in the specification itself, and R17 on are faults that runs found in the design. Each fault is stated
 as a concrete case worked through step by step. R1 to R17 were fixed in the specification, the RTL or
-the flow; R18 to R21 come from the first full pass, and R18 (fixed in RTL, not yet signed off) and R20 are still open.
+the flow; R18 to R24 come from the first full pass. R18 is fixed in the RTL and R20 and R22 to R24 in
+the flow; each stays open until a routed level is signed off on its fix.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -174,15 +175,21 @@ records.
        9.94 um at the edges, 25% more horizontal tracks along the spine.
      - top route 1 (run records): floorplan, global routing overflow and the channel check
    * - R20
-     - Top route 1 at global routing: 5 x 5 um bins at the east end of the spine are 99% full. The
-       issue unit's registers sit behind two clock gates and are clocked 70 ps (FF) and 109 ps (SS) after
-       the mean arrival that the port budgets count from, and hold repair put 1,576 buffers beside the
-       issue and index ports. Detailed routing there and along the arbiter box's sides did not converge.
+     - Top route 1 at global routing: 5 x 5 um bins at the east end of the spine are 99% full. Hold
+       repair put about 1,800 buffers (920 on ``issue_mask``, 768 on ``idx_data``, 81 on ``issue_base``)
+       between those ports and their input buffers at the east edge. The pin table gives every data
+       input a minimum delay of 0 against the registers' mean clock arrival, so at FF each bit misses
+       hold by the register's hold time, the uncertainty and the 10 ps repair margin, and the issue
+       unit's registers, clocked up to 39 ps after the mean behind two clock gates, miss by more.
+       Detailed routing there and along the arbiter box's sides did not converge.
      - high
-     - Open. Padding the full bins before global routing overflowed the south-east corner (top route 2
-       probes), so it is not in the flow. The next clock tree should bring the issue unit's gated
-       branches to the mean, which removes most of those buffers.
-     - top route 2 (run records): density map, probes ga and gb, hold paths at FF and SS
+     - One delay cell per data input that misses hold, sized against the margin and placed among the
+       bit's loads before hold repair (``flow/gcu/port_hold.tcl``). On top route 2's tree with its hold
+       buffers taken out, 573 delay cells and 1,158 repair buffers replaced 4,403 repair buffers.
+       Padding the full bins before global routing overflowed the south-east corner (top route 2
+       probes), so it is not in the flow. Open until a top is routed on it.
+     - top route 2 (run records): density map, probes ga and gb, hold buffers by port; the delay-cell
+       trial on its tree; top route 3
    * - R21
      - Top route 1: ``l2fill_valid`` reaches the fill clock gate's enable with its 560 ps budget, and the
        tree builder put that gate's branch delay below it (five delay buffers), so the gate's own clock
@@ -192,3 +199,37 @@ records.
        clock directly, so both branches keep their depth (``flow/gcu/fill_gate.tcl``, before detailed
        routing): -67.6 to -22.2 ps at global route.
      - top route 2 (run records), sign-off timing of the top
+   * - R22
+     - Top route 2, final netlist, reset test: ``rst_n`` falls while ``scan_en`` is high. The reset entry
+       registers (``rst`` and ``axi_rst`` at the top, ``reset`` in the partition) were scan flops, so
+       they loaded the chain during shift and still held a shifted bit at the first capture edge.
+       ``idx_ready`` and ``l2fill_ready`` were high for that cycle although reset had been low for two
+       edges. The synthesized netlist, without scan, passed.
+     - high
+     - The reset entry registers stay out of the chains (``SCAN_EXCLUDE`` in both flows; the scan swap
+       stops if a listed register is not found). A copy of top route 2's final netlist with those flops'
+       scan enables tied low passed the reset test on seeds 1 and 2 and the ten other bench runs (own
+       Verilator run).
+     - gate-level reset test of the sign-off command on the next top; partition route 4
+   * - R23
+     - Top route 2, comparison of the final netlist with the RTL: 5,294 of 12,194 registers differ
+       (``u_core.u_coalesce.window_elem[1][0]`` first) while the netlist equals the synthesized one.
+       The RTL front end reads each unpacked register array as a memory, and synthesis merged a loop's
+       write ports into wide words named ``NAME[word][bit]``: RTL ``window_elem[1][k]`` became
+       ``window_elem[0][8+k]``, so names paired different registers and everything reading them,
+       among them the partitions' ``gnt_ram`` inputs, could not be compared.
+     - medium
+     - The top's synthesis hook maps the arrays to flops right after reading the RTL
+       (``flow/gcu/synth_merge.tcl``), so each element keeps its own flops under its RTL name
+       (``beat_offset[2][0]`` and so on); 69,967 synthesized cells against 69,763.
+     - sign-off RTL comparison on the next top
+   * - R24
+     - Top route 2 at FF: the partitions' clock pins arrived at 266.7 ps after routing against about
+       228 ps in the placement estimate that the balance used. The partitions' own tree ran 170 um from
+       the port to the hub and 125 um to each side without a repeater, and its buffers' delays rose
+       with the routed wires. Hold into the partitions missed by 24.0 ps at sign-off (340 endpoints) and
+       by 36.0 ps in flat timing.
+     - high
+     - Repeaters on the long runs of the partitions' tree: two between the port and the hub, one on each
+       side run (``flow/gcu/clock_balance.tcl``).
+     - top route 3 (clock tree and global route), sign-off hold on the next top

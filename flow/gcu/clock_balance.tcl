@@ -39,10 +39,11 @@ proc clock_balance::detach {} {
     puts "clock: [llength [clock_balance::partitions]] partition clock pins off the tree"
 }
 
-# The partitions' own tree: a buffer at the port drives a hub at the middle of the spine, which drives
-# a west and an east buffer halfway to the partition columns, each of which drives the buffers of its
-# two columns, and each column buffer the two partitions that face each other across the spine. The
-# branches are mirror images, so the eight pins are clocked alike. Places come from the pins.
+# The partitions' own tree: a buffer at the port drives, through two repeaters, a hub at the middle of
+# the spine, which drives through one repeater each a west and an east buffer halfway to the partition
+# columns, each of which drives the buffers of its two columns, and each column buffer the two
+# partitions that face each other across the spine. The branches are mirror images, so the eight pins
+# are clocked alike. Places come from the pins.
 proc clock_balance::attach {port_name master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -63,17 +64,35 @@ proc clock_balance::attach {port_name master_name} {
     set west [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
     set east [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]
 
-    set source [clock_balance::tree_buffer $master "${port_name}_partitions" [$port getNet] {*}[clock_balance::port_site $port $master]]
-    set hub [clock_balance::tree_buffer $master "${port_name}_partitions_hub" $source [expr {($west + $east) / 2}] $spine]
-    set sides [list \
-        [clock_balance::tree_buffer $master "${port_name}_partitions_west" $hub $west $spine] \
-        [clock_balance::tree_buffer $master "${port_name}_partitions_east" $hub $east $spine]]
+    lassign [clock_balance::port_site $port $master] port_x port_y
+    set source [clock_balance::tree_buffer $master "${port_name}_partitions" [$port getNet] $port_x $port_y]
+    set hub_x [expr {($west + $east) / 2}]
+    set hub [clock_balance::tree_run $master "${port_name}_partitions_trunk" $source $port_x $port_y $hub_x $spine 2]
+    set hub [clock_balance::tree_buffer $master "${port_name}_partitions_hub" $hub $hub_x $spine]
+    set sides {}
+    foreach side {west east} x [list $west $east] {
+        set run [clock_balance::tree_run $master "${port_name}_partitions_${side}_run" $hub $hub_x $spine $x $spine 1]
+        lappend sides [clock_balance::tree_buffer $master "${port_name}_partitions_$side" $run $x $spine]
+    }
     foreach x $xs index {0 1 2 3} {
         set column [clock_balance::tree_buffer $master "${port_name}_partitions_column$index" \
             [lindex $sides [expr {$index / 2}]] $x $spine]
         foreach pin [dict get $columns $x] { $pin connect $column }
     }
     set ::clock_balance::trunk "${port_name}_partitions"
+}
+
+# Repeaters evenly along a straight run of the trunk, short of its end
+# Unrepeated, the 170 um from the port to the hub and the 125 um runs to each side took 40 ps more after
+# routing than the placement estimate gave at FF, so the partitions were clocked late and their inputs
+# missed hold at sign-off.
+proc clock_balance::tree_run {master name net x0 y0 x1 y1 count} {
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}]
+        set y [expr {$y0 + ($y1 - $y0) * $index / ($count + 1)}]
+        set net [clock_balance::tree_buffer $master "${name}_$index" $net $x $y]
+    }
+    return $net
 }
 
 # A clock buffer centred on x y, fed from net, driving a new net that it returns

@@ -67,6 +67,10 @@ export GCU_MACRO_HALO_UM = 1.0
 export PRE_FLOORPLAN_TCL = $(FLOW_GCU)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_GCU)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_GCU)/scan.tcl
+# The reset entry registers stay out of the chains. As scan flops they would take the chain in shift
+# and still hold a shifted bit at the first capture edge, so a reset asserted during shift was missed
+# for a cycle (the final netlist's reset test).
+export SCAN_EXCLUDE = rst axi_rst
 export MACRO_PLACEMENT_TCL = $(FLOW_GCU)/macros.tcl
 export MACRO_PLACE_HALO = $(GCU_MACRO_HALO_UM) $(GCU_MACRO_HALO_UM)
 export MACRO_ROWS_HALO_X = $(GCU_MACRO_HALO_UM)
@@ -76,6 +80,10 @@ export PDN_TCL = $(FLOW_GCU)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Slew and capacitance repair keeps 20% in hand: top route 2 left 1,125 pins over the slew limit at SS,
+# on long scan-enable and spine nets that the pre-route model had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_GCU)/place_guides.tcl
 # The guides are released and the top's twelve scan chains stitched (scan_stitch.tcl) after global placement.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_GCU)/place_release.tcl
@@ -91,6 +99,9 @@ export PRE_CTS_TCL = $(FLOW_GCU)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_GCU)/cts_post.tcl
 # clk_ctl reaches only the register block, so its tree is short: this buffer delays it to clk's mean.
 export GCU_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# Delay cells for the data inputs' hold (port_hold.tcl), smallest first. They stay on the don't-use list,
+# so that repair never picks them elsewhere.
+export GCU_PORT_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing
 # The top routes on M1 to M7; M8 and M9 carry the supply mesh only.
@@ -101,9 +112,7 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_GCU)/grt_pre.tcl
 # A violation report after every detailed-routing iteration, so that a run that stalls shows where.
-# Detailed routing stops after four iterations: top route 1 removed only 7% of its violations in the
-# third, and this pass takes the layout to sign-off with what is left.
-export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -droute_end_iter 4 -verbose 1
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_GCU)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_GCU)/route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_GCU)/final_pre.tcl

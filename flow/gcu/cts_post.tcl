@@ -2,6 +2,7 @@
 # The SDC is read again so that at_mean_arrival measures the tree; scan_en stays free as before.
 source $::env(FLOW_COMMON)/margins.tcl
 source $::env(FLOW_GCU)/clock_balance.tcl
+source $::env(FLOW_GCU)/port_hold.tcl
 
 set ::clock_tree_built 1
 source $::env(GCU_SDC)
@@ -21,6 +22,8 @@ clock_balance::report
 
 repair_timing_helper -setup
 detailed_placement
+estimate_parasitics -placement
+port_hold::delay_inputs $::env(HOLD_SLACK_MARGIN) $::env(GCU_PORT_HOLD_CELLS) {clk clk_ctl scan_en}
 estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement

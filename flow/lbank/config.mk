@@ -70,6 +70,9 @@ export LBANK_MACRO_HALO_X_UM = 4.0
 export PRE_FLOORPLAN_TCL = $(FLOW_LBANK)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_LBANK)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LBANK)/scan.tcl
+# The reset entry register stays out of the chains, as at the top, so that a reset asserted during shift
+# holds from the first capture edge.
+export SCAN_EXCLUDE = reset
 export MACRO_PLACEMENT_TCL = $(FLOW_LBANK)/macros.tcl
 export MACRO_PLACE_HALO = $(LBANK_MACRO_HALO_X_UM) $(LBANK_MACRO_HALO_UM)
 export MACRO_ROWS_HALO_X = $(LBANK_MACRO_HALO_X_UM)
@@ -82,6 +85,10 @@ export PDN_TCL = $(FLOW_LBANK)/pdn.tcl
 # windows, where detailed routing otherwise kept about 16,000 M2 and M3 violations among the cells.
 # Two sites in global placement left 464 of global-routing overflow in the 40 um column.
 export PLACE_DENSITY = 0.55
+# Slew and capacitance repair keeps 20% in hand: partition route 3 left 29 pins over the slew limit at
+# SS, on the scan enable of the payload entries, that the pre-route model had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LBANK)/place.tcl

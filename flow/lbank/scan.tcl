@@ -3,4 +3,4 @@
 source $::env(PROJECT_ROOT)/scripts/flow/scan.tcl
 source $::env(FLOW_COMMON)/margins.tcl
 margin::record synth
-scan::swap scan_en
+scan::swap scan_en $::env(SCAN_EXCLUDE)

@@ -217,8 +217,9 @@ foreach inst $cells {
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
 }
 set plain 0
+set exclude [expr {[info exists setting(SCAN_EXCLUDE)] ? $setting(SCAN_EXCLUDE) : {}}]
 foreach inst $cells {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr plain }
+    if {[regexp {^DFF} [[$inst getMaster] getName]] && [regsub {\$_.*$} [$inst getName] {}] ni $exclude} { incr plain }
 }
 if {$plain} { fail "$plain flops without scan" }
 set stitched 0

@@ -4,17 +4,23 @@
 namespace eval scan {}
 
 # Swap every DFFHQN for the SDFH of the same drive and flavour. Until the chains are stitched, each
-# flop's SI takes its own QN, so that no scan input floats.
-proc scan::swap {enable_port} {
+# flop's SI takes its own QN, so that no scan input floats. The registers named in exclude (RTL names)
+# stay plain flops.
+proc scan::swap {enable_port {exclude {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set enable [[$block findBTerm $enable_port] getNet]
     set count 0
+    set kept {}
     foreach inst [$block getInsts] {
         if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavour]} continue
+        set name [$inst getName]
+        if {[scan::register $name] in $exclude} {
+            lappend kept $name
+            continue
+        }
         set twin [$db findMaster SDFHx${drive}_$flavour]
         if {$twin eq "NULL"} { error "scan: no SDFHx${drive}_$flavour" }
-        set name [$inst getName]
         foreach term {CLK D QN} {
             set net($term) [[$inst findITerm $term] getNet]
         }
@@ -27,8 +33,18 @@ proc scan::swap {enable_port} {
         [$flop findITerm SI] connect $net(QN)
         incr count
     }
-    puts "scan: swapped $count flops"
+    foreach register $exclude {
+        if {![llength [lsearch -all -exact [lmap name $kept { scan::register $name }] $register]]} {
+            error "scan: no flop of $register to keep out of the chains"
+        }
+    }
+    puts "scan: swapped $count flops, kept [llength $kept] out of the chains ([join $kept {, }])"
     return $count
+}
+
+# The RTL register of a flop, without the suffix that synthesis appends
+proc scan::register {name} {
+    return [regsub {\$_.*$} $name {}]
 }
 
 # Remove a net that nothing reads any more, with the cells that only drove it, back to the tie cell

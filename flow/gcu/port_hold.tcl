@@ -1,0 +1,78 @@
+# Hold at the data inputs
+# The pin table gives every data input a minimum delay of 0 against the registers' mean clock arrival,
+# so at FF a bit misses hold by the register's hold time, the uncertainty and the repair margin. Hold
+# repair mended that with three or four buffers a bit, about 1,800 for the issue and index ports, all
+# between the port and its input buffer at the east edge, where they filled the rows (review R20). One
+# delay cell a bit, sized here and placed among the bit's loads, does the same job.
+
+namespace eval port_hold {}
+
+# The worst slack of the paths through the port in ps, from the timing graph's required times
+proc port_hold::slack {port side} {
+    set slack [get_property $port [expr {$side eq "min" ? "slack_min" : "slack_max"}]]
+    if {$slack eq "" || abs($slack) > 1e20} { return "" }
+    return $slack
+}
+
+# The net that carries the port's value to its loads: past the input buffer, if there is one
+proc port_hold::load_net {bterm} {
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+        set inst [[lindex $iterms 0] getInst]
+        if {[string match input* [$inst getName]]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { return [$output getNet] }
+        }
+    }
+    return $net
+}
+
+proc port_hold::centroid {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+    }
+    set block [ord::get_db_block]
+    return [list [expr {[$block dbuToMicrons [tcl::mathop::+ {*}$xs]] / [llength $xs]}] \
+        [expr {[$block dbuToMicrons [tcl::mathop::+ {*}$ys]] / [llength $ys]}]]
+}
+
+# One delay cell after each data input that misses hold by more than the margin, the smallest of cells
+# that reaches the margin, or the largest that keeps setup at zero or better; repair takes the rest.
+proc port_hold::delay_inputs {margin cells skip} {
+    set block [ord::get_db_block]
+    set count 0
+    set sized {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set name [$bterm getName]
+        if {[lsearch -glob $skip $name] >= 0} continue
+        set port [get_ports $name]
+        set hold [port_hold::slack $port min]
+        if {$hold eq "" || $hold >= $margin} continue
+
+        set net [port_hold::load_net $bterm]
+        incr count
+        set inst [insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets [$net getName]] \
+            -location [port_hold::centroid $net] -buffer_name port_hold -net_name port_hold_net]
+        set chosen 0
+        for {set size 1} {$size < [llength $cells]} {incr size} {
+            if {[port_hold::slack $port min] >= $margin} break
+            replace_cell $inst [lindex $cells $size]
+            set setup [port_hold::slack $port max]
+            if {$setup ne "" && $setup < 0} {
+                replace_cell $inst [lindex $cells $chosen]
+                break
+            }
+            set chosen $size
+        }
+        dict incr sized [lindex $cells $chosen]
+    }
+    puts "port hold: $count inputs delayed, [join [lmap {cell number} $sized { string cat "$number $cell" }] {, }]"
+}
