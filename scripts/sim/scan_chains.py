@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
 # Length and inversions of each scan chain of a stitched netlist, traced from scan_out back to scan_in
 import argparse
+import re
 import sys
 
-from netlist import evaluate, port_bits, read_liberty, read_verilog
+from netlist import evaluate, port_bits, read_liberty, read_text, read_verilog
 
 
 class ChainError(Exception):
     pass
 
 
-def classify(cell):
-    """'buffer', 'inverter', 'tie', ('scan', invert, output_pin) or None, from the Liberty functions."""
+def classify(cell, latch=False):
+    """'buffer', 'inverter', 'tie', ('scan', invert, output_pin), ('latch', invert, output_pin, data_pin,
+    open_low) or None, from the Liberty functions."""
+    if latch:
+        return classify_latch(cell)
     if cell.state is None:
         if not cell.inputs and len(cell.outputs) == 1 and list(cell.outputs.values())[0] in ("0", "1"):
             return "tie"
@@ -47,8 +51,41 @@ def classify(cell):
     return ("scan", outputs[True][0] is False, pins[0])
 
 
+def classify_latch(cell):
+    pins = [pin for pin, f in cell.outputs.items() if f]
+    clocks = [pin for pin in cell.inputs if pin != cell.next_state]
+    if len(pins) != 1 or cell.next_state not in cell.inputs or len(clocks) != 1 or not cell.clocked_on:
+        return None
+    open_while = [evaluate(cell.clocked_on, {clocks[0]: value}) for value in (False, True)]
+    if open_while[0] == open_while[1]:
+        return None
+    outputs = []
+    for state in (False, True):
+        states = {cell.state[0]: state}
+        if len(cell.state) > 1:
+            states[cell.state[1]] = not state
+        outputs.append(evaluate(cell.outputs[pins[0]], states))
+    if outputs[0] == outputs[1]:
+        return None
+    return ("latch", outputs[1] is False, pins[0], cell.next_state, open_while[0])
+
+
+def latch_cells(paths, wanted):
+    """Names of the wanted cells that hold a latch group, which read_liberty does not tell from a flop."""
+    found = set()
+    heading = re.compile(r"^\s*(cell|latch)\s*\(\s*\"?([^\")]*)", flags=re.M)
+    for path in paths:
+        cell = None
+        for kind, name in heading.findall(read_text(path)):
+            if kind == "cell":
+                cell = name.strip()
+            elif cell in wanted:
+                found.add(cell)
+    return found
+
+
 class Design:
-    def __init__(self, module, cells, blocks):
+    def __init__(self, module, cells, blocks, latches=()):
         self.module = module
         self.blocks = blocks
         self.drivers = {}
@@ -64,7 +101,7 @@ class Design:
             cell = cells.get(instance.kind)
             if cell is None:
                 continue
-            kind = self.kinds.setdefault(instance.kind, classify(cell))
+            kind = self.kinds.setdefault(instance.kind, classify(cell, instance.kind in latches))
             for pin, bits in instance.pins.items():
                 if pin in cell.outputs:
                     for index, bit in enumerate(bits):
@@ -73,7 +110,8 @@ class Design:
             self.drivers[left] = ("assign", right)
         self.scan_in = port_bits(module, "scan_in")
         self.scan_out = port_bits(module, "scan_out")
-        self.scan_flops = [i for i in module.instances if isinstance(self.kinds.get(i.kind), tuple)]
+        self.scan_flops = [i for i in module.instances if isinstance(self.kinds.get(i.kind), tuple)
+                           and self.kinds[i.kind][0] == "scan"]
         self.chains = {}
 
     def trace(self, chain):
@@ -84,6 +122,7 @@ class Design:
         target = self.scan_in.get(chain)
         length = inversions = 0
         flops = []
+        lockups = []
         blocks_passed = set()
         visited = set()
         while bit != target:
@@ -105,6 +144,7 @@ class Design:
                     raise ChainError(f"chain {chain}: reaches {instance.name}/{pin}[{index}], not a traced chain")
                 length += sub["length"]
                 inversions += sub["inversions"]
+                lockups += sub["lockups"]
                 flops.append(f"{instance.name}:chain{index}")
                 blocks_passed.add(len(flops) - 1)
                 bit = instance.pins["scan_in"][index]
@@ -116,7 +156,16 @@ class Design:
                 bit = source[0]
             elif kind == "tie":
                 raise ChainError(f"chain {chain}: tied off by {instance.name} after {length} flops, not stitched")
-            elif isinstance(kind, tuple) and pin == kind[2]:
+            elif isinstance(kind, tuple) and kind[0] == "latch" and pin == kind[2]:
+                # A lockup latch holds the bit through the high phase and passes it on while the clock is
+                # low, so it retimes the bit by half a cycle and adds no stage to the chain.
+                if not kind[4]:
+                    raise ChainError(f"chain {chain}: latch {instance.name} ({instance.kind}) is open while its "
+                                     "clock is high, not a lockup latch")
+                inversions += kind[1]
+                lockups.append(instance.name)
+                bit = instance.pins[kind[3]][0]
+            elif isinstance(kind, tuple) and kind[0] == "scan" and pin == kind[2]:
                 length += 1
                 inversions += kind[1]
                 flops.append(instance.name)
@@ -124,7 +173,8 @@ class Design:
             else:
                 raise ChainError(f"chain {chain}: passes through {instance.name} ({instance.kind}) pin {pin}")
         own = [f for i, f in enumerate(flops) if i not in blocks_passed]
-        self.chains[chain] = {"length": length, "inversions": inversions, "flops": flops[::-1], "own": own}
+        self.chains[chain] = {"length": length, "inversions": inversions, "flops": flops[::-1], "own": own,
+                              "lockups": lockups[::-1]}
         return self.chains[chain]
 
 
@@ -156,21 +206,24 @@ def main():
     modules[args.top] = read_verilog(args.netlist)[args.top]
     wanted = {i.kind for m in modules.values() for i in m.instances}
     cells = read_liberty(args.liberty, wanted)
+    latches = latch_cells(args.liberty, wanted)
 
     failures = []
     blocks = {}
     designs = []
     for name in list(modules)[:-1]:
-        blocks[name] = Design(modules[name], cells, blocks)
+        blocks[name] = Design(modules[name], cells, blocks, latches)
         designs.append((name, blocks[name], "all"))
-    designs.append((args.top, Design(modules[args.top], cells, blocks), args.bits))
+    designs.append((args.top, Design(modules[args.top], cells, blocks, latches), args.bits))
 
     for name, design, bits in designs:
         chosen = parse_bits(bits, design.scan_out)
         for chain in chosen:
             try:
                 found = design.trace(chain)
-                print(f"{name} chain {chain}: {found['length']} flops, {found['inversions']} inversions")
+                through = found["lockups"]
+                lockups = f", lockup latch {' '.join(through)}" if through else ""
+                print(f"{name} chain {chain}: {found['length']} flops, {found['inversions']} inversions{lockups}")
             except ChainError as error:
                 failures.append(f"{name} {error}")
                 print(f"{name} {error}")

@@ -13,7 +13,7 @@ SIM_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 # Netlists: the stitched final netlist for the shift, the synthesized one for the reset
 SIM_LBANK_RESULTS ?= build/flow/lbank/results/asap7/lbank/base
 SIM_GCU_RESULTS ?= build/flow/gcu/results/asap7/gcu/base
-SCAN_LBANK_NETLIST ?= build/flow/lbank/results/asap7/lbank/base/6_final.v
+SCAN_LBANK_NETLIST ?= $(SIM_LBANK_RESULTS)/6_final.v
 SCAN_GCU_NETLIST ?= $(SIM_GCU_RESULTS)/6_final.v
 XPROP_LBANK_NETLIST ?= $(SIM_LBANK_RESULTS)/1_2_yosys.v
 XPROP_GCU_NETLIST ?= $(SIM_GCU_RESULTS)/1_2_yosys.v
@@ -93,6 +93,8 @@ SELFTEST_RUN = $(MAKE) --no-print-directory -f $(SIM_MK)
 SELFTEST_GATE ?= u_output.u_gate.u_icg
 SELFTEST_TOP_REGISTER ?= rf_valid_q$$_SDFFE_PP0P_
 SELFTEST_TOP_OUTPUT ?= rf_valid
+SELFTEST_LOCKUP_CHAIN ?= 35
+SELFTEST_LOCKUP ?= scan_lockup_$(SELFTEST_LOCKUP_CHAIN)
 
 define expect_failure
 	@$(2) > $(SELFTEST_DIR)/$(1).log 2>&1 \
@@ -114,6 +116,10 @@ sim-selftest: scan-sim-lbank xprop-sim-lbank xprop-sim-gcu
 		--instance '$(SELFTEST_TOP_REGISTER)' --pin D --reset rst --liberty $(SIM_LIBERTY)
 	@$(SELFTEST_BAD) hold_removed $(SCAN_GCU_NETLIST) $(SELFTEST_DIR)/hold_removed.v --port $(SELFTEST_TOP_OUTPUT) \
 		--liberty $(SIM_LIBERTY)
+	@for case in removed open_high; do \
+		$(SIM_PYTHON) tests/cases/sim/bad_lockup.py $$case $(SCAN_GCU_NETLIST) $(SELFTEST_DIR)/lockup_$$case.v \
+			--instance $(SELFTEST_LOCKUP) || exit 1; \
+	done
 	$(call expect_failure,falling_edge,$(SELFTEST_RUN) scan-sim-lbank SCAN_LBANK_NETLIST=$(SELFTEST_DIR)/falling_edge.v \
 		SCAN_LBANK_DIR=$(SELFTEST_DIR)/falling_edge,SCAN SHIFT FAIL,FAIL length)
 	$(call expect_failure,test_enable,$(SELFTEST_RUN) scan-sim-lbank SCAN_LBANK_NETLIST=$(SELFTEST_DIR)/test_enable.v \
@@ -136,4 +142,8 @@ sim-selftest: scan-sim-lbank xprop-sim-lbank xprop-sim-gcu
 		XPROP_GCU_DIR=$(SELFTEST_DIR)/top_reset_removed,XPROP FAIL,XPROP FAIL)
 	$(call expect_failure,hold_removed,$(SELFTEST_RUN) scan-sim-gcu SCAN_GCU_NETLIST=$(SELFTEST_DIR)/hold_removed.v \
 		SCAN_GCU_BITS=0 SCAN_GCU_DIR=$(SELFTEST_DIR)/hold_removed,output was not low,output was not low)
-	@echo "sim-selftest: 8 bad inputs caught, 1 legal inverter followed"
+	$(call expect_failure,lockup_open_high,$(SELFTEST_RUN) scan-sim-gcu SCAN_GCU_NETLIST=$(SELFTEST_DIR)/lockup_open_high.v \
+		SCAN_GCU_BITS=$(SELFTEST_LOCKUP_CHAIN) SCAN_GCU_DIR=$(SELFTEST_DIR)/lockup_open_high,not a lockup latch,not a lockup latch)
+	$(call expect_failure,lockup_removed,$(SELFTEST_RUN) scan-sim-gcu SCAN_GCU_NETLIST=$(SELFTEST_DIR)/lockup_removed.v \
+		SCAN_GCU_BITS=$(SELFTEST_LOCKUP_CHAIN) SCAN_GCU_DIR=$(SELFTEST_DIR)/lockup_removed,SCAN SHIFT FAIL,FAIL length)
+	@echo "sim-selftest: 10 bad inputs caught, 1 legal inverter followed"

@@ -22,9 +22,15 @@ module scan_shift_tb;
   // Valid and ready outputs, which shift mode holds low
   wire [10:0] handshake;
 
+  // The control clock runs a quarter period late, so that a chain passing from clk to clk_ctl without a
+  // lockup latch loses a bit, as it would with that much skew on silicon.
+  wire clk_ctl;
+
+  assign #(PERIOD / 4) clk_ctl = clk;
+
   gcu dut (
     .clk           (clk),
-    .clk_ctl       (clk),
+    .clk_ctl       (clk_ctl),
     .rst_n         (1'b1),
     .axi_aresetn   (1'b1),
     .scan_en       (scan_en),

@@ -90,7 +90,7 @@ def take_out(text, path, liberty, instance_name, pin, source):
     while grown:
         grown = False
         for instance in module.instances:
-            if kinds.get(instance.kind) not in ("buffer", "inverter") or instance.pins["Y"][0] in quiet:
+            if kinds.get(instance.kind) not in ("buffer", "inverter") or "Y" not in instance.pins or instance.pins["Y"][0] in quiet:
                 continue
             value = quiet.get(instance.pins["A"][0])
             if value is not None:
