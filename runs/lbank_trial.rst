@@ -302,3 +302,77 @@ was started and stopped in iteration 1 at 2,189 violations (partition route 2 ha
 that iteration) because the run was held to 8 GB next to the top's detailed routing. Extraction,
 routed timing, the slew at SS after routing and the sign-off run have not been done on this RTL, so
 R18 stays open until the next partition route.
+
+Partition routes 3 to 5: sign-off passes
+----------------------------------------
+
+Routes 3 to 5 run the committed partition flow on the RTL of 7f18294 (the registered word select of
+R18) with each level's own layer capacitance (``flow/setup/calibration.tcl``), on ten to twelve
+threads. Route 3 had only those two changes. Route 4 added the reset register's exclusion from the
+chains (review R22) and 20% slew and capacitance margins; it was stopped in detailed routing once its
+global route showed setup at -21.2 ps with the 15 ps margin. Route 5 added two delay buffers ahead of
+the pick registers' gates (``flow/lbank/grant_clock.tcl``) and is the committed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 2
+     - route 3
+     - route 4
+     - route 5
+   * - global route WNS with the 15 ps margin
+     - -185.8
+     - +0.2
+     - -21.2
+     - +1.0
+   * - detailed routing
+     - 0 violations
+     - 0 violations
+     - stopped
+     - 0 violations
+   * - sign-off setup at SS
+     - -251.8 ps, 125 endpoints
+     - -14.5 ps, 9 endpoints
+     - n/a
+     - +0.9 ps
+   * - slew at SS
+     - 995 pins over
+     - 29 pins over (scan enable of the payload entries)
+     - n/a
+     - none, worst 302.4 ps
+   * - hold at FF
+     - +6.7 ps
+     - +8.1 ps
+     - n/a
+     - +7.6 ps
+   * - wire length
+     - 330,485 um
+     - 283,870 um
+     - n/a
+     - 277,950 um
+
+Route 3's worst path ran from ``gnt_idx[1]`` through the one-hot decode into ``u_grant.row[6]``, and its
+slew misses sat on the payload entries' scan enable, which the flow's repair had passed at 320 ps with
+no margin. In route 4 at global routing, the pick registers were clocked at 343 ps against 418 ps at the
+register that the port budget counts from, although the placement estimate put them within 10 ps of
+the mean: the payload entries' leaf nets come out slower once routed. The picks' outputs only select
+read data (about 300 ps of slack), so route 5 delays their two gates by two BUFx4 each; the rows keep
+their clock because they drive the SRAM addresses, whose setup had 15 ps to spare.
+
+Sign-off of route 5 (``signoff run signoff/lbank.toml``, build/signoff/lbank, 7 min 20 s on five jobs):
+**SIGNOFF PASS**, 28 checks passed and six not applicable::
+
+    slack setup/func/SS | 0.000948 ns (at least 0), gnt_idx[0] to u_grant.row[36]$_DFF_P_/D
+    slack hold/func/FF | 0.007558 ns (at least 0), u_payload.g_entry[4].entry_row[5]$_DFF_P_/QN to ...
+    clocks port_skew/func/SS/clk | 0.048902 ns (at most 0.05555), u_grant.pick_west[63]$_DFF_P_/CLK ...
+    ir drop/VDD | 0.35629 % (at most 0.5)
+    power total | 25.81 mW on the run test=traffic,seed=1, mode func, corner TT
+
+The setup margin is under 1 ps and the port skew is 6.7 ps inside its limit, now set by the delayed
+picks. The project's own checks on route 5: SLVT 20.5% of cell area (pass), clock gating 100% (pass),
+scan shift through the four chains of 2,091 flops (pass), four-state reset simulation (pass),
+utilization 33.2% against 53% (fail, review R12), and layer capacitance within 3.6% on M2, 3.1% on
+M3 and 2.0% on M5 but 5.2% high on M4 and 5.1% on M6 against the 5% bound (fail). The calibrated model
+now errs on the high side; a second fit from this layout would give M4 0.85 and M6 0.78, but it changes
+the flow's inputs, so it waits for the next partition run.

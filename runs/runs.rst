@@ -185,6 +185,39 @@ files named in the last column.
      - 12,652 synthesized, 16,096 at global route
      - n/a
      - lbank_trial.rst
+   * - route 3
+     - lbank
+     - GDS, sign-off (build/signoff/lbank-route3)
+     - -14.5 (sign-off, SS)
+     - -73.7
+     - +8.1 (FF)
+     - 0
+     - 0 router violations
+     - 12,652 synthesized
+     - see record
+     - lbank_trial.rst
+   * - route 4
+     - lbank
+     - global route; detailed routing stopped
+     - -21.2 with the 15 ps margin (GRT)
+     - see record
+     - n/a
+     - 0
+     - n/a
+     - 12,652 synthesized
+     - n/a
+     - lbank_trial.rst
+   * - route 5
+     - lbank
+     - GDS, sign-off PASS (build/signoff/lbank, recorded in signoff.csv)
+     - +0.9 (sign-off, SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 12,652 synthesized, 16,597 final
+     - 33.2%
+     - lbank_trial.rst
    * - bench 1
      - both
      - RTL simulation

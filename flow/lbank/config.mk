@@ -100,6 +100,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LBANK)/place_repair.tcl
 # Clock tree
 export CTS_BUF_LIST = $(SETUP_CLOCK_BUFFERS)
 export LBANK_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+# The pick registers' gates, delayed after the tree by two buffers of about 28 ps at SS (grant_clock.tcl)
+export LBANK_PICK_GATES = u_grant.u_west_gate.u_icg u_grant.u_east_gate.u_icg
+export LBANK_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export LBANK_PICK_DELAY_BUFFERS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_LBANK)/cts_pre.tcl

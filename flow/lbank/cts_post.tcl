@@ -12,6 +12,11 @@ set_false_path -setup -from [get_ports scan_en]
 margin::apply cts
 estimate_parasitics -placement
 
+source $::env(FLOW_LBANK)/grant_clock.tcl
+grant_clock::delay $::env(LBANK_PICK_GATES) $::env(LBANK_CLOCK_DELAY_BUFFER) $::env(LBANK_PICK_DELAY_BUFFERS)
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
