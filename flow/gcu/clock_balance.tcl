@@ -174,9 +174,28 @@ proc clock_balance::insert {port_name master count keep} {
     estimate_parasitics -placement
 }
 
+# The last buffer that insert added, taken out again
+proc clock_balance::remove {port_name} {
+    set block [ord::get_db_block]
+    set name "${port_name}_delay_$::clock_balance::count"
+    set buffer [$block findInst $name]
+    set net [$block findNet "${name}_net"]
+    set root [[$buffer findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $root
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr ::clock_balance::count -1
+    estimate_parasitics -placement
+}
+
 # Delay the early side at the slow corner until it is within half a buffer of the late one. Each
 # measurement times the whole design, so the chain grows by the count that the delay of one added
 # buffer predicts, and then by single buffers. early and late are commands that return an arrival.
+# A gap smaller than the first buffer's overshoot is left as it is.
 proc clock_balance::chain {port_name master_name keep early late} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "clock_balance: no $master_name" }
@@ -186,12 +205,15 @@ proc clock_balance::chain {port_name master_name keep early late} {
     set arrival [{*}$early $corner]
     if {$target - $arrival <= 0} { return [list 0 0.0 [expr {$arrival - $target}]] }
 
+    set before $arrival
     clock_balance::insert $port_name $master 1 $keep
     set arrival [{*}$early $corner]
-    clock_balance::insert $port_name $master 1 $keep
-    set step [expr {[{*}$early $corner] - $arrival}]
-    set arrival [expr {$arrival + $step}]
+    set step [expr {$arrival - $before}]
     if {$step <= 0} { error "clock_balance: a $master_name adds no delay at $port_name" }
+    if {$arrival - $target > $target - $before} {
+        clock_balance::remove $port_name
+        return [list 0 $step [expr {$before - $target}]]
+    }
 
     set count [expr {int(round(($target - $arrival) / $step))}]
     if {$count > 0} {
