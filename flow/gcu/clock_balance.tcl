@@ -208,12 +208,20 @@ proc clock_balance::chain {port_name master_name keep early late} {
     set before $arrival
     clock_balance::insert $port_name $master 1 $keep
     set arrival [{*}$early $corner]
-    set step [expr {$arrival - $before}]
-    if {$step <= 0} { error "clock_balance: a $master_name adds no delay at $port_name" }
+    set first [expr {$arrival - $before}]
+    if {$first <= 0} { error "clock_balance: a $master_name adds no delay at $port_name" }
     if {$arrival - $target > $target - $before} {
         clock_balance::remove $port_name
-        return [list 0 $step [expr {$before - $target}]]
+        return [list 0 $first [expr {$before - $target}]]
     }
+    if {$target - $arrival <= $first / 2} { return [list 1 $first [expr {$arrival - $target}]] }
+
+    # The first buffer's delay is not the step (14.4 ps against 24.4 on clk_ctl), so the step is the second's
+    set before $arrival
+    clock_balance::insert $port_name $master 1 $keep
+    set arrival [{*}$early $corner]
+    set step [expr {$arrival - $before}]
+    if {$step <= 0} { error "clock_balance: a $master_name adds no delay at $port_name" }
 
     set count [expr {int(round(($target - $arrival) / $step))}]
     if {$count > 0} {
