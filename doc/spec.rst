@@ -891,6 +891,12 @@ against the fill-port bound of 33 or 34, and it measures the latency from index-
 register-file port, which the fixed two-cycle front end turns into the DAQ-head latency of at most 8
 cycles.
 
+The partition bench's ``idle`` test ends with a 500-cycle load window and a 500-cycle idle window for
+the idle power figure. Elsewhere that bench drives random values on every input field whose
+valid is low, to show that the partition ignores them. In the idle window those fields hold their last
+values instead, as the top's gated port registers do, so that the window measures the partition's own
+idle power.
+
 Beyond the sign-off command, the project's own checks measure the physical targets. Each reads the
 final layout or the sign-off run, and each fails when its input is missing or cannot be read.
 

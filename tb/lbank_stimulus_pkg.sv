@@ -9,7 +9,7 @@ package lbank_stimulus_pkg;
   typedef enum logic [2:0] {TRAFFIC, IDLE, RESET, SHIFT, FLUSH, SWEEP} phase_kind_t;
 
   // knob sets applied when a phase starts
-  typedef enum logic [2:0] {KEEP, SHUFFLE, EARLY_PAIR, EARLY_MIXED, STRESS} knob_set_t;
+  typedef enum logic [2:0] {KEEP, SHUFFLE, EARLY_PAIR, EARLY_MIXED, STRESS, QUIET} knob_set_t;
 
   // cycles is the reset length for RESET; entry allows a fill or payload at
   // the first reset edge; access adds two forced cycles after reset
@@ -50,6 +50,7 @@ package lbank_stimulus_pkg;
     int            max_pending;
     int            word_mode;
     bit            garbage;
+    bit            hold_fields;
     int            pool [$];
 
     // slot state
@@ -108,6 +109,7 @@ package lbank_stimulus_pkg;
       granted_last_edge = 0;
       grants_blocked = 0;
       garbage = test_name != "stress";
+      hold_fields = 0;
       wake_extra_percent = test_name == "traffic" ? 10 : 0;
       phase_step = 0;
       saved_alloc_percent = 0;
@@ -188,7 +190,7 @@ package lbank_stimulus_pkg;
             end
           end
           add(TRAFFIC, 500, SHUFFLE);
-          add(IDLE, 500);
+          add(IDLE, 500, QUIET);
         end
 
         "reset": begin
@@ -261,6 +263,7 @@ package lbank_stimulus_pkg;
           max_pending = 8;
           word_mode = 3;
         end
+        QUIET: hold_fields = 1;
         default: ;
       endcase
     endfunction
@@ -367,8 +370,16 @@ package lbank_stimulus_pkg;
     endfunction
 
     // idle port values; fields without a valid carry junk in most runs
+    // In the idle test's idle window they hold instead, as the top's gated port registers do, so that
+    // the window's power is the partition's own idle power.
     function void clear_drive();
       logic [63:0] junk;
+      if (hold_fields) begin
+        drive.fill_valid = 0;
+        drive.rq_valid = 0;
+        drive.gnt_valid = 0;
+        return;
+      end
       junk = garbage ? rng.next() : '0;
       drive.fill_valid = 0;
       drive.fill_slot = junk[5:0];
