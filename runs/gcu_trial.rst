@@ -385,3 +385,62 @@ pin in the top's sign-off on the partition's timing views. The worst hold path i
 rq_row[30]`` into a payload register of ``u_bank2`` at -36.0 ps at FF, against -24.0 ps for the worst
 hold path with the views. So the views read about 12 ps of hold and about 50 ps of setup better than
 the flat netlist. The cause was not traced.
+
+Top route 3: through global routing on partition route 5's views
+-----------------------------------------------------------------
+
+Top route 3 is the committed top flow on partition route 5's views, run from synthesis through global
+routing on ten to twelve threads. Against top route 2 it has the top's own fitted layer capacitance,
+register arrays mapped to flops at read (R23), the reset entry registers out of the chains (R22), one
+delay cell per data input that misses hold (R20), repeaters on the partitions' clock trunk (R24), the
+clock balance that measures its step on the second buffer, and 20% slew and capacitance margins.
+
+The first two tree runs were stopped after their balance step. In the first, the chain always put two
+buffers ahead of the partitions' tree and left them 37.1 ps late at SS; in the second, the step taken
+from the first buffer alone (14.4 ps against 24.4 ps) grew clk_ctl's chain to 24 buffers, 228 ps late.
+The committed balance gives::
+
+    clock: 1 buffers of 30.2 ps ahead of the partitions' clk tree, 12.7 ps from the top's registers
+    clock: 15 buffers of 24.4 ps on clk_ctl, 9.0 ps from clk's mean
+    port hold: 574 inputs delayed, 17 HB3xp67_ASAP7_75t_R, 541 HB4xp67_ASAP7_75t_R, 10 HB1xp67_ASAP7_75t_R, 6 HB2xp67_ASAP7_75t_R
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top route 2
+     - top route 3
+   * - synthesized cells
+     - 69,763
+     - 69,967
+   * - hold buffers after the tree (repair)
+     - 4,900
+     - 1,584, after 574 delay cells at the data inputs
+   * - cells east of x = 470 um at global route, hold buffers among them
+     - 10,252 (1,216 um2), 3,388
+     - 8,126 (1,068 um2), 723, and 516 delay cells
+   * - global routing overflow
+     - 0
+     - 0 (29.8% of the derated tracks)
+   * - setup at SS at global route, sign-off uncertainty
+     - -67.6 ps (fill clock gate enable)
+     - -83.4 ps (fill clock gate enable), next -21.5 ps; five endpoints below zero
+   * - the same after the fill gate step before detailed routing
+     - -22.2 ps
+     - -40.0 ps
+   * - hold at global route
+     - +10.0 ps
+     - +10.0 ps
+   * - worst partition input at global route
+     - +15.3 ps (``u_bank4/fill_valid``), -83.5 ps there at sign-off
+     - +7.6 ps (``u_bank4/fill_valid``)
+
+What is left at global route is clock gate enables: the fill gate (``u_core/u_fill_gate``), three
+entry gates of the return buffer (``u_return/entry[*].u_gate``, -21.5 to -7.0 ps) and the fill data
+gate (-20.1 ps). Each gate's clock pin sits high in the tree, so its enable loses the depth of the
+branch below it. Top route 2 read ``u_bank4/fill_valid`` at +15.3 ps at
+global route and -83.5 ps at sign-off, so the +7.6 ps here is no evidence yet; the fitted layer model
+and the trunk repeaters are meant to close that gap, and only the next sign-off will show whether they
+do. Detailed routing, GDS and sign-off of this run have not been done; a
+detailed route of a copy of the global-route database was started only to see where its first
+iterations leave violations.

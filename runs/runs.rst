@@ -218,6 +218,17 @@ files named in the last column.
      - 12,652 synthesized, 16,597 final
      - 33.2%
      - lbank_trial.rst
+   * - top route 3
+     - gcu
+     - global route (detailed routing not yet run)
+     - -83.4 at the sign-off uncertainty (fill gate enable), -40.0 after the fill gate step
+     - see record
+     - +10.0 (GRT)
+     - 0
+     - n/a
+     - 69,967 synthesized
+     - n/a
+     - gcu_trial.rst
    * - bench 1
      - both
      - RTL simulation
