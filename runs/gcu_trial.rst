@@ -442,5 +442,7 @@ branch below it. Top route 2 read ``u_bank4/fill_valid`` at +15.3 ps at
 global route and -83.5 ps at sign-off, so the +7.6 ps here is no evidence yet; the fitted layer model
 and the trunk repeaters are meant to close that gap, and only the next sign-off will show whether they
 do. Detailed routing, GDS and sign-off of this run have not been done; a
-detailed route of a copy of the global-route database was started only to see where its first
-iterations leave violations.
+detailed route of a copy of the global-route database (``build/exp/t3dr``, twelve threads, not capped)
+was started to see its first iterations: 44,204 violations after iteration 0 and 9,339 after
+iteration 1, against 51,901 and 16,955 on top route 2. It ends with the session, so where the rest
+lie was not read.
