@@ -446,3 +446,57 @@ detailed route of a copy of the global-route database (``build/exp/t3dr``, twelv
 was started to see its first iterations: 44,204 violations after iteration 0 and 9,339 after
 iteration 1, against 51,901 and 16,955 on top route 2. It ends with the session, so where the rest
 lie was not read.
+
+Top idle power on top route 2: what burns the idle window
+---------------------------------------------------------
+
+The own idle power check gave 17.1% on top route 2's sign-off run (6.527 of 38.273 mW at TT, windows
+of ``+test=ustride +seed=1``). We ran its power step again by hand on the same netlist simulation,
+window cut, database, TT parasitics and SDC, with one line per cell; the totals matched the check
+(6.5269 and 38.2727 mW). By kind of cell, in the idle window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - idle power
+   * - other logic (mostly the 942 BUFx3 repeaters of the placer)
+     - 57,747
+     - 2.190 mW
+   * - hold buffers
+     - 4,526
+     - 1.827 mW
+   * - input buffers
+     - 1,104
+     - 1.447 mW
+   * - clock buffers
+     - 3,291
+     - 0.624 mW
+   * - registers
+     - 12,639
+     - 0.434 mW
+   * - clock gates
+     - 165
+     - 0.005 mW
+
+Tracing each input port's fan-out to the first register puts about 5.5 mW on the inputs: the
+``l2fill_data`` cone 3.07 mW, ``issue_mask`` 1.17 mW, ``idx_data`` 0.92 mW and the other issue and fill
+fields about 0.34 mW. In the idle window the bench's issue, index and L2 agents draw new random values
+on every field whose valid is low, which shows that the top ignores them. The registers are gated and
+do not clock; their power is that of the toggling D pins. What the design burns by itself is about
+1.0 mW: the ungated clock trunk 0.62 mW (0.28 mW in the 110 delay buffers on ``clk``, 0.15 mW in the
+partitions' trunk), leakage 0.33 mW, and the event counters and the L2 request gate about 0.07 mW.
+
+With a copy of the bench whose three agents hold their fields in the idle window only (outside the
+repository), the same netlist gave 1.040 mW idle against 38.272 mW load, 2.7%, with the bench's
+figures unchanged. The committed bench was not changed: the specification says nothing of what the
+vector unit's issue and index sources or the L2 drive on a field while its valid is low, so holding
+them would be an assumption about the system, not a property of the top. The figure of the check
+stays 17.1% and is listed as a miss. Two points belong to the design: each ``l2fill_data`` bit runs
+about 225 um from its pin on the west edge to the fill input register at x = 227 um through an input
+buffer and a repeater (2.9 mW in both windows), and the 4,526 hold buffers on the issue and index
+inputs (review R20) burn 1.8 mW whenever those fields toggle. The check's power log also warns that
+SPEF names of gated clock nets containing ``/`` are not found (STA-1650, the first 1,000 shown); in a
+sample of 1,313 of the 65,699 such nets every net had its capacitance, so how many lose their
+parasitics was not settled.

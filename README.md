@@ -63,7 +63,7 @@ global routing in this pass.
 | partition utilization | 53% (51 to 55%) | **33.2%** (46 um column; 53% does not route on M1 to M6) | partition route 5, own check |
 | SLVT share | at most 32% per level | partition 20.5% of area, 23.9% of cells; top 15.6% of area, 20.8% of cells | partition route 5 and top route 2, own check |
 | clock-gated flops | at least 90% | partition 100.0% (2,091 of 2,092, the reset register ungated); top 99.8% (12,612 of 12,639) | partition route 5 and top route 2, own check |
-| idle power against full load | at most 15% | partition 2.6% (0.189 of 7.233 mW, bench windows with idle inputs held); top **17.1%** (6.527 of 38.273 mW, windows of `+test=ustride +seed=1`; cause not analysed) | partition route 5 on its sign-off run at 8a5fd14; top route 2 on its sign-off run (21 min) |
+| idle power against full load | at most 15% | partition 2.6% (0.189 of 7.233 mW, bench windows with idle inputs held); top **17.1%** (6.527 of 38.273 mW, windows of `+test=ustride +seed=1`; about 5.5 mW of the idle window is input logic following the bench's random values on fields without a valid, see the run records) | partition route 5 on its sign-off run at 8a5fd14; top route 2 on its sign-off run (21 min) |
 | pre-route layer capacitance | within 5% of extraction, M2 up | partition **+5.2% on M4** and **+5.1% on M6**, M2, M3 and M5 within 3.6%, on the model fitted from partition route 2; top not measured on a layout routed with its fitted model (top route 2 read -24.6% on M6 against the old model) | partition route 5, own check |
 | stage margins | each covers the largest loss to sign-off | partition **fails** (losses 307.2, 213.8, 74.7 and 27.7 ps from synthesis to global route against 60, 45, 30 and 15 ps, all on endpoints with 55 to 250 ps of slack at sign-off); top **fails** (placement 293.0, tree 159.3, global route 113.8 ps) | partition route 5 and top route 2, own check |
 | scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, pass; top 44 chains (12 top chains of 1,053 or 1,054 flops through the two lockup latches, 32 partition chains of 467) pass | own scan simulation on partition route 5 and top route 2 final netlists |
@@ -168,9 +168,12 @@ the placed partition and on the synthesized top. `.ci/run` installs what is miss
   planned 36,000; signoff size on top route 1's synthesis) (R13).
 - Own checks that fail: partition utilization, the partition's layer capacitance (+5.2% on M4, +5.1% on
   M6 on the fitted model; a second fit waits for the next partition run, since it changes the flow's
-  inputs), stage margins at both levels, and the top's idle power (17.1% on top route 2's sign-off run;
-  what burns it in the idle window is not analysed, and the partition's case, random values on input
-  fields without a valid, may apply to the top's bench as well).
+  inputs), stage margins at both levels, and the top's idle power (17.1% on top route 2's sign-off run).
+  About 5.5 of its 6.5 mW in the idle window is input logic following the bench's random values on
+  fields without a valid; with those fields held, a copy of the bench gave 2.7%. The bench is unchanged,
+  because the specification does not say that the sources hold their fields while valid is low. The
+  fill data inputs run about 225 um from their pins to the fill input register (2.9 mW in both
+  windows). Which way to go (a stated rule for the sources, or the register moved to the pins) is open.
 - The four-state simulation at the top finds `ret_data` bits of the partitions unknown until edge 6 at
   gate level against edge 4 in the RTL (the payload word register has no reset); not proved harmless.
 - The partition ECO (`make lbank-eco`) routed clean on partition route 2 but worsened setup; it is not
