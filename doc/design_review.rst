@@ -4,7 +4,7 @@ Design review
 R1 to R13 are the faults found in the architecture before design work began, R14 to R16 faults found
 in the specification itself, and R17 on are faults that runs found in the design. Each fault is stated
 as a concrete case worked through step by step. R1 to R17 were fixed in the specification, the RTL or
-the flow; R18 to R24 come from the first full pass. R18 is fixed in the RTL and R20 and R22 to R24 in
+the flow; R18 to R25 come from the first full pass. R18 is fixed in the RTL and R20 and R22 to R24 in
 the flow; each stays open until a routed level is signed off on its fix.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
@@ -189,7 +189,8 @@ records.
        Padding the full bins before global routing overflowed the south-east corner (top route 2
        probes), so it is not in the flow. Open until a top is routed on it.
      - top route 2 (run records): density map, probes ga and gb, hold buffers by port; the delay-cell
-       trial on its tree; top route 3
+       trial on its tree; top route 3, whose detailed route converged to no violations, 96 of 9,339
+       after the second iteration east of x = 500 um
    * - R21
      - Top route 1: ``l2fill_valid`` reaches the fill clock gate's enable with its 560 ps budget, and the
        tree builder put that gate's branch delay below it (five delay buffers), so the gate's own clock
@@ -197,8 +198,11 @@ records.
      - high
      - Two of the delay buffers go ahead of the gate and the fill register's data gate hangs on the gated
        clock directly, so both branches keep their depth (``flow/gcu/fill_gate.tcl``, before detailed
-       routing): -67.6 to -22.2 ps at global route.
-     - top route 2 (run records), sign-off timing of the top
+       routing): -67.6 to -22.2 ps at global route. On top route 3 the enable still missed by 74.5 ps
+       at sign-off, since the port's wire to the gate grew from 88.5 to 136 ps once extracted; the
+       top ECO stage moves the last three buffers ahead of the gate as well (open, its first run
+       stopped in routing).
+     - top route 2 (run records), sign-off timing of top route 3
    * - R22
      - Top route 2, final netlist, reset test: ``rst_n`` falls while ``scan_en`` is high. The reset entry
        registers (``rst`` and ``axi_rst`` at the top, ``reset`` in the partition) were scan flops, so
@@ -210,7 +214,7 @@ records.
        stops if a listed register is not found). A copy of top route 2's final netlist with those flops'
        scan enables tied low passed the reset test on seeds 1 and 2 and the ten other bench runs (own
        Verilator run).
-     - gate-level reset test of the sign-off command on the next top; partition route 4
+     - gate-level reset test of the sign-off command on top route 3 (passes); partition route 4
    * - R23
      - Top route 2, comparison of the final netlist with the RTL: 5,294 of 12,194 registers differ
        (``u_core.u_coalesce.window_elem[1][0]`` first) while the netlist equals the synthesized one.
@@ -222,7 +226,7 @@ records.
      - The top's synthesis hook maps the arrays to flops right after reading the RTL
        (``flow/gcu/synth_merge.tcl``), so each element keeps its own flops under its RTL name
        (``beat_offset[2][0]`` and so on); 69,967 synthesized cells against 69,763.
-     - sign-off RTL comparison on the next top
+     - sign-off RTL comparison on top route 3 (passes)
    * - R24
      - Top route 2 at FF: the partitions' clock pins arrived at 266.7 ps after routing against about
        228 ps in the placement estimate that the balance used. The partitions' own tree ran 170 um from
@@ -232,4 +236,16 @@ records.
      - high
      - Repeaters on the long runs of the partitions' tree: two between the port and the hub, one on each
        side run (``flow/gcu/clock_balance.tcl``).
-     - top route 3 (clock tree and global route), sign-off hold on the next top
+     - top route 3: hold into the partitions -10.9 ps at FF at sign-off (93 endpoints) against -24.0 ps
+       (340), and the partition input ``u_bank4/fill_valid`` at -21.3 ps in both the flow and sign-off
+   * - R25
+     - Top route 3 at sign-off: the free-running registers on ``clk`` (the eight ``u_core/wake``
+       registers, the event counters and ``rst``) sit on two leaves of their own, and one BUFx8 drives
+       ten of them up to 110 um apart (x = 192 to 269 um, y = 120 to 209 um). ``u_core/wake[0]`` gets a
+       248 ps clock edge at TT against 60 ps, and as a port register arrives 112.6 ps after the mean
+       at SS against the 55.6 ps allowed.
+     - medium
+     - The top ECO stage gives each clock leaf with a register over 75 ps at SS the next buffer
+       size (the wake leaf read 259.4 ps at SS in its view). Open: its first run stopped in routing,
+       and a larger driver may not be enough over that span.
+     - clocks items of the sign-off run of top route 3; the top ECO

@@ -75,7 +75,7 @@ lbank-route: lbank-grt
 lbank-final: lbank-route
 	$(LBANK) finish
 
-# ECO on the routed partition (flow/lbank/eco.tcl) in the variant 'eco': slew, capacitance, setup and hold
+# ECO on the routed partition (flow/common/eco.tcl) in the variant 'eco': slew, capacitance, setup and hold
 # repair against the flow's extraction of 6_final, an incremental route, then the final report and GDS.
 # If the incremental route fails, the same repair is routed again with every signal wire destroyed.
 # The margins are the specification's sign-off margin of zero plus what the detailed route of the
@@ -86,7 +86,7 @@ lbank-final: lbank-route
 LBANK_FINAL_VARIANT ?= base
 LBANK_FINAL_RESULTS = $(LBANK_WORK)/results/asap7/lbank/$(LBANK_FINAL_VARIANT)
 LBANK_ECO = $(LBANK) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
-LBANK_ECO_RUN = run RUN_SCRIPT=$(abspath flow/lbank/eco.tcl)
+LBANK_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
 
 lbank-eco: lbank-final
 	$(LBANK_ECO) ECO_ROUTE=incremental $(LBANK_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \

@@ -93,3 +93,43 @@ proc fill_gate::move_delay {} {
     foreach net [list $top_net $leaf_net] { odb::dbNet_destroy $net }
     puts "fill_gate: $first and $second now drive $gate's clock; $data_gate on the gated clock, $top_buffer and $leaf_buffer removed"
 }
+
+# One more delay buffer of the control flops' chain ahead of the gate
+# Used by the ECO on the routed top once the first move (move_delay) has run. The control flops keep
+# their buffer count, and the fill data gate, straight on the gated clock, comes one buffer later, so
+# its enable gains that time as well. With the chain's last buffer moved, the control flops hang on
+# the gated clock.
+proc fill_gate::move_one {} {
+    set block [ord::get_db_block]
+    set gate u_core/u_fill_gate/u_icg
+    set data_gate u_core/u_fill/u_data_gate/u_icg
+    set gate_clk [fill_gate::iterm $block $gate CLK]
+    set clock_in [fill_gate::net_of $gate_clk]
+    set gate_out [fill_gate::net_of [fill_gate::iterm $block $gate GCLK]]
+
+    set head {}
+    foreach name [fill_gate::loads $gate_out] {
+        if {$name eq $data_gate} continue
+        if {![string match delaybuf_* $name]} continue
+        lappend head $name
+    }
+    if {[llength $head] != 1} { error "fill_gate: the gated clock drives [fill_gate::loads $gate_out]" }
+    set head [lindex $head 0]
+    set head_net [fill_gate::net_of [fill_gate::iterm $block $head Y]]
+
+    set moved {}
+    foreach iterm [$head_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend moved $iterm
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $gate_out
+    }
+    set head_in [fill_gate::iterm $block $head A]
+    $head_in disconnect
+    $head_in connect $clock_in
+    $gate_clk disconnect
+    $gate_clk connect $head_net
+    puts "fill_gate: $head now ahead of $gate; its [llength $moved] loads on the gated clock"
+}

@@ -11,7 +11,7 @@ GCU_RESULTS = $(GCU_WORK)/results/asap7/gcu/base
 GCU_REPORTS = $(GCU_WORK)/reports/asap7/gcu/base
 GCU_VIEWS = $(addprefix $(GCU_LBANK_VIEWS)/,lbank.lef lbank_slow.lib lbank_fast.lib)
 
-.PHONY: top-bumps top-abstract-deps top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: top-bumps top-abstract-deps top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco \
 	top-image top-clean
 
 # Partition views
@@ -43,6 +43,19 @@ top-route: top-grt
 
 top-final: top-route
 	$(GCU) finish
+
+# ECO on the routed top (flow/common/eco.tcl) in the variant 'eco', as for the partition: repair against
+# the flow's extraction of 6_final, a route of the changed nets, then the final report and GDS. The
+# margins are those of the partition's ECO. Clock nets with a sink over 75 ps at the slow corner, about
+# sign-off's 60 ps at the typical one, get a larger driver.
+GCU_ECO = $(GCU) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 \
+	ECO_CLOCK_SLEW_PS=75 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
+GCU_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
+
+top-eco: top-final
+	$(GCU_ECO) ECO_ROUTE=incremental $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+		|| $(GCU_ECO) ECO_ROUTE=full $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null
+	$(GCU_ECO) do-6_report do-gds
 
 # Picture of the latest database: shapes from OpenROAD, drawn by KLayout
 top-image:

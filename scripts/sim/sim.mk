@@ -44,7 +44,7 @@ define scan_sim
 	@echo "scan-sim: $(1) chains of $(2)"
 	@$(if $(7),cp $(7) $(3)/chains.txt,$(SIM_PYTHON) scripts/sim/scan_chains.py --liberty $(SIM_LIBERTY) --top $(1) \
 		--netlist $(2) $(4) --table $(3)/chains.txt --order $(3)/chains.order > $(3)/chains.log; \
-		status=$$?; cat $(3)/chains.log; exit $$status)
+		status=$$?; cat $(3)/chains.log; test $$status -eq 0 || exit $$status)
 	@$(SIM_PYTHON) scripts/sim/cell_models.py --liberty $(SIM_LIBERTY) --models $(SIM_CELLS) --netlist $(2) $(5) \
 		--output $(3)/cells_extra.v > /dev/null
 	@echo "scan-sim: shift simulation in $(3)"

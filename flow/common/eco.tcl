@@ -1,4 +1,4 @@
-# ECO on the routed partition: slew, capacitance, setup and hold repair against the flow's own extraction
+# ECO on a routed level: slew, capacitance, setup and hold repair against the flow's own extraction
 # of the final layout, then an incremental route of the nets that changed.
 #
 # Runs through ORFS's 'run' target in the variant 'eco', so that the corners, libraries and layer RC are
@@ -50,6 +50,54 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock nets with slow sinks
+# repair_design leaves clock nets alone, and the tree builder drove some far-spread leaves with one
+# small buffer. The driver of a clock net with a register over ECO_CLOCK_SLEW_PS at the slow corner
+# takes the next size up; the whole leaf moves together, so its skew stays. Nets that drive only
+# buffers and gates are left alone, because a faster driver there would move a whole unit's clock.
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
+    set clock_sizes {
+        BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+        ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R
+    }
+    set resized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$driver eq "NULL" || $worst <= $::env(ECO_CLOCK_SLEW_PS)} continue
+        set master [[$driver getMaster] getName]
+        if {![dict exists $clock_sizes $master]} {
+            puts "eco: clock net [$net getName] at [format %.1f $worst] ps, driver [$driver getName] ($master) not resized"
+            continue
+        }
+        set bigger [dict get $clock_sizes $master]
+        replace_cell [$driver getName] $bigger
+        puts "eco: clock net [$net getName] at [format %.1f $worst] ps, [$driver getName] $master -> $bigger"
+        incr resized
+    }
+    puts "eco: $resized clock drivers resized"
+}
+# Level's own edits ahead of the repair
+if {[info exists ::env(ECO_EDIT_TCL)]} {
+    source $::env(ECO_EDIT_TCL)
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
