@@ -500,3 +500,113 @@ inputs (review R20) burn 1.8 mW whenever those fields toggle. The check's power 
 SPEF names of gated clock nets containing ``/`` are not found (STA-1650, the first 1,000 shown); in a
 sample of 1,313 of the 65,699 such nets every net had its capacitance, so how many lose their
 parasitics was not settled.
+
+Top route 3: detailed routing, GDS and sign-off
+-----------------------------------------------
+
+Detailed routing of top route 3 (committed flow, 13 threads, not capped) converged from the global
+route in twelve iterations and 2 h 02 min (peak 30.3 GB)::
+
+    [INFO DRT-0199]   Number of violations = 44204.
+    [INFO DRT-0199]   Number of violations = 9339.
+    [INFO DRT-0199]   Number of violations = 8112.
+    [INFO DRT-0199]   Number of violations = 473.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+After iteration 1 the violations lay along the spine from x = 150 to 500 um (96 east of x = 500 um),
+not at the east end, where 5,294 of top route 2's capped route stayed (R20). The flow's final report
+(its own extraction, sign-off uncertainty) read setup -82.5 ps and hold -15.4 ps. The full sign-off
+run (``build/signoff/gcu``, both modes, every corner, 71 min at eight cores) gave SIGNOFF FAIL with
+19 checks passed; its misses are rows of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top route 2
+     - top route 3
+   * - setup at SS
+     - -83.5 ps, 1,746 endpoints, -35.9 ns
+     - -74.5 ps, 107 endpoints, -1.0 ns
+   * - worst partition input (``u_bank4/fill_valid``)
+     - -83.5 ps
+     - -21.3 ps (flow's final report -21.3 ps)
+   * - hold, worst corner
+     - -24.0 ps at FF, 340 endpoints
+     - -12.3 ps at SS (10), -10.9 ps at FF (93)
+   * - slew over the limit at SS
+     - 1,125 pins, worst 501 ps
+     - 228 pins, worst 381 ps
+   * - clock pin slew at TT
+     - 155 ps, 12 pins
+     - 248 ps, 21 pins (``u_core/wake[0]``)
+   * - port skew at SS
+     - 59.3 ps
+     - 112.6 ps (``u_core/wake[0]``)
+   * - routing, LVS shorts, DRC (347 windows)
+     - fail (capped route, 171 shorts)
+     - pass
+   * - RTL comparison, gate-level reset test
+     - fail (R23, R22)
+     - pass
+   * - size (cells, buffers and ties aside)
+     - 62,858
+     - 62,845 (at most 54,000)
+
+The partition-input gap of top route 2 is closed: the flow's final report and sign-off agree at
+-21.3 ps on ``u_bank4/fill_valid``, and the worst setup is 8 ps apart (-82.5 and -74.5 ps). The worst
+setup endpoints are clock gate enables: the fill gate (-74.5 ps), the fill data gate (-66.4 ps) and
+the return buffer's entry gates (-29.6 ps at entry 4). On the fill gate the enable comes from
+``l2fill_valid`` with its 560 ps budget against the reference register at 652 ps, while the gate's
+clock pin sits at 365 ps; the port's wire to the gate takes 136 ps in one BUFx12f (88.5 ps at global
+route) and the OR3 ahead of the enable 93.5 ps. Sign-off removed the pending rows of the capped
+route's shorts, routing and DRC, of the reset test (R22) and of the RTL comparison (R23). The free
+running registers' leaf (``u_core/wake``, the event counters, 15 registers up to 110 um from one BUFx8)
+fails the clock slew and port skew items.
+
+Flat timing and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing (both final netlists, sign-off's parasitics of both levels, ``build/flat``) per corner
+and mode::
+
+    FLAT slow func setup -135.8 ps hold -14.6 ps
+    FLAT fast func setup 114.9 ps hold -20.1 ps
+    FLAT slow shift setup 4739.9 ps hold -14.6 ps
+    FLAT fast shift setup 4841.6 ps hold -20.1 ps
+
+The flat worst setup is the fill gate's enable again, 61 ps worse than at the top alone, and the return
+buffer's entry gates follow at -90.9 to -47.2 ps; every one of these starts at an input port, so the
+difference lies in the input budget's reference arrival, which flat timing takes with the partitions'
+registers included. Across the boundary, ``u_core/u_fill/p1_id[1]`` into ``u_bank4``'s fill beat gate
+reads -66.5 ps flat against -21.3 ps on the views, with 210.9 ps in the partition's input buffer and
+its wire. Hold at FF is -20.1 ps flat (the mirror's grant registers into ``u_bank2``'s pick registers)
+against -10.9 ps at the top; top route 2 read -36.0 ps there.
+
+The own checks on top route 3's final layout and sign-off run: channels 10.15 um (pass), SLVT 16.0%
+of area and 21.4% of cells (pass), gated flops 99.8% (pass), layer capacitance worst M7 +4.2% over six
+layers (pass; top route 2 read -24.6% on M6 on the old model), summed IR drop 2.026% on VSS at
+``u_bank1`` (pass), idle power 14.0% (5.388 of 38.500 mW, pass; 17.1% on top route 2, whose hold
+buffers on the issue and index inputs burned 1.8 mW with the bench's random fields; route 3 has about
+a third as many, and its idle window was not broken down), stage margins (fail:
+synthesis 496.5, placement 305.6, tree 132.8 and global route 94.0 ps of loss against 60, 45, 30 and
+15 ps). The scan shift simulation passed at both levels (top: 44 chains, 12,634 scan flops, 2,203
+shift cycles; partition: 4 chains, 1,143 cycles) and the top's four-state simulation passed. Until
+this pass, ``make scan-sim`` run through the project's Makefile ended after tracing the chains: under
+its one-shell recipes, the tracing step's ``exit`` ended the whole recipe before the shift
+simulation, and the target still passed. It now exits only when tracing fails, and both figures above
+come from the simulation.
+
+Top ECO 1, stopped in routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/common/eco.tcl``, now shared by both levels, with ``flow/gcu/eco_edit.tcl``) ran
+on this database with the flow's extraction on six threads. It gave the two free-running leaf buffers
+the next size (259.4 ps at SS on the wake leaf), moved the last three delay buffers of the fill gate's
+branch ahead of the gate (the worst setup in its view went from -97.5 ps to -34.0 ps on that enable), repaired 119 slew
+violations with 48 buffers, and left setup at -51.7 ps with its 10 ps margin (the return buffer's
+entry 4 gate) and hold at +5.0 ps after 238 hold buffers. Its route of 6,503 nets stopped after 41
+minutes in the first iteration with 17,597 violations on DRT-1231, a pin without an access point
+(``u_events/count_elements[15]/SE``). It is not in the build, and the sign-off figures above are those
+of the base variant.

@@ -220,13 +220,13 @@ files named in the last column.
      - lbank_trial.rst
    * - top route 3
      - gcu
-     - global route (detailed routing not yet run)
-     - -83.4 at the sign-off uncertainty (fill gate enable), -40.0 after the fill gate step
-     - see record
-     - +10.0 (GRT)
+     - GDS, sign-off in both modes (build/signoff/gcu), flat timing; ECO 1 stopped in routing
+     - -74.5 (sign-off, SS; fill gate enable); -83.4 at global route, -40.0 after the fill gate step
+     - -996
+     - -12.3 (SS), -10.9 (FF)
      - 0
-     - n/a
-     - 69,967 synthesized
+     - 0 router violations after twelve iterations; DRC (347 windows) and LVS clean
+     - 69,959 synthesized, 79,103 counted by the SLVT check in the final layout
      - n/a
      - gcu_trial.rst
    * - bench 1

@@ -27,11 +27,11 @@ gcu,excepted_endpoints,0
 gcu,exceptions,2
 gcu,hold_slack_ns,-0.024044
 gcu,period_ns,1.111
-gcu,power_mw,241.553
+gcu,power_mw,233.895
 gcu,setup_slack_ns,-0.083463
 gcu,synth_cells,69755
 gcu,timed_endpoints,62434
-gcu,wire_length_um,1.84402e+06
+gcu,wire_length_um,1.80143e+06
 lbank,bench_idle_end_ns,7651
 lbank,bench_idle_start_ns,7095
 lbank,bench_load_end_ns,7095
@@ -47,4 +47,4 @@ lbank,power_mw,25.807
 lbank,setup_slack_ns,0.000948
 lbank,synth_cells,12652
 lbank,timed_endpoints,11744
-lbank,wire_length_um,2.7795e+05
+lbank,wire_length_um,277950

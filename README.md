@@ -8,7 +8,7 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after detailed routing (top route 2): eight partitions around the spine of top logic, units coloured, fill cells grey](runs/gcu_route2.png)
+![Top level after detailed routing (top route 3): eight partitions around the spine of top logic, units coloured, fill cells grey](runs/gcu_route3.png)
 
 The partition after routing (partition route 5): SRAM stacks at the sides, the word-select column
 between them, the band of flops and pins along the top edge.
@@ -17,20 +17,22 @@ between them, the band of flops and pins along the top edge.
 
 **Status: the partition is signed off; the top is not.** The partition `lbank` (partition route 5)
 reaches **SIGNOFF PASS** at its own level: 28 checks pass in both modes at every corner, with setup
-+0.9 ps at SS and hold +7.6 ps at FF. The top has been taken to GDS and through a full sign-off once
-(top route 2, on the partition's earlier views); that run fails setup, hold, slew, routing, DRC, LVS,
-the gate-level reset test and the RTL comparison, among others. The causes of those misses have been
-traced and answered in the flow (review findings R20 and R22 to R24), and the top is being rebuilt
-on partition route 5's views (top route 3). Every miss is a row of `signoff/pending` or an open item
-below.
++0.9 ps at SS and hold +7.6 ps at FF. The top on partition route 5's views (top route 3) has been
+taken to GDS and through a full sign-off in both modes: routing, DRC, LVS, the RTL comparison and the
+gate-level tests pass, and it fails on setup (-74.5 ps at SS, clock gate enables first), hold
+(-12.3 ps), slew (228 pins), the clock slew and port skew of one free-running clock leaf, and the cell
+count. Every miss is a row of `signoff/pending` or an open item below.
 
 Figures come from the runs named in the last column; `runs/runs.rst` is the table of runs and the
 `.rst` files beside it are their records. "Partition route 5" is the committed partition flow at commit
 6a46e6a, signed off from the checkout of 8a5fd14 (the bench change of that commit only holds idle
 inputs in the power window; recorded in `runs/signoff.csv`). "Top route 2" is the top flow at commit
 fbe5897 on partition route 2's views, signed off from the checkout of 6dc884c (recorded in
-`runs/signoff.csv`). "Top route 3" is the committed top flow on partition route 5's views, run through
-global routing in this pass.
+`runs/signoff.csv`). "Top route 3" is the top flow at commit e3b2771 (later commits add only the
+ECO stage) on partition route 5's views, built to GDS and signed off in `build/signoff/gcu` from that
+checkout; the commits since then change no file that the run reads except `signoff/pending`, whose
+rows now carry that run's figures. `runs/signoff.csv` holds top route 2's figures, with power and wire length recorded again from
+top route 3 (a recording run of the power and routing checks).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,24 +52,24 @@ global routing in this pass.
 | top setup at SS, global route | 0 at sign-off | -82.6 ps with the 15 ps margin; the fill gate enable went from -67.6 to -22.2 ps at the 33 ps uncertainty when its branch delay was moved ahead of the gate | top route 2, global route and the step before detailed routing |
 | top global routing | no overflow | 0 overflow after 9 extra iterations, 30.5% of the derated tracks | top route 2, global route |
 | top at global route on the new views | 0 at sign-off | setup **-83.4 ps** at the 33 ps uncertainty (fill clock gate enable), **-40.0 ps** after the fill gate step, five endpoints below zero (clock gate enables); hold +10.0 ps; 0 overflow; 1,584 hold buffers and 574 input delay cells against 4,900 hold buffers | top route 3, clock tree and global route |
-| top detailed routing, GDS | clean | **5,429 router violations** after five iterations (51,901, 16,955, 14,880, 6,423, 5,429), 5,294 of them at the east end of the spine; GDS written | top route 2, detailed route |
-| top setup and hold, signed off | 0 | **setup -83.5 ps** at SS (1,746 of 30,456 endpoints), **output setup -25.3 ps**, **hold -24.0 ps** at FF (340 endpoints) | top route 2, signoff |
-| top slew at SS | 320 ps | **1,125 pins over**, worst 501 ps (scan enable of the queue mirrors) | top route 2, signoff |
-| top LVS, gate-level simulation | clean, every test | **171 shorts**; **reset test fails on 2 of 24 runs** of the final netlist (passes on the synthesized one) | top route 2, signoff |
-| top IR drop | at most 3% with the partition's | 1.53% (VDD), 1.75% (VSS) from the bump feed points; 2.094% summed with the partition's at `u_bank1` | top route 2, signoff and own check |
-| top power, full load at TT | (recorded) | 241.6 mW | top route 2, signoff |
-| top routing, DRC, clocks | clean | **34 of 38 routing items and 10 of 13 DRC items fail** at the east end; clock port skew 59.3 ps against 55.6 ps and 12 clock pins over 60 ps at `u_core/wake[1]` | top route 2, signoff |
-| flat timing across the hierarchy | reported and compared | SS setup -251.8 ps (the partition's word select), boundary setup -137.0 ps against -83.5 ps on the views; FF hold -36.0 ps against -24.0 ps | flat timing on top route 2 and partition route 2 (`build/flat`) |
-| top channels | at most 12 um | 10.15 um between partitions, 9.94 um at the edges | top route 2, own check on the final layout |
+| top detailed routing, GDS | clean | 0 router violations after twelve iterations (44,204, 9,339, 8,112, 473, ... 0), 2 h 02 min on 13 threads; GDS written | top route 3, detailed route |
+| top setup and hold, signed off | 0 | **setup -74.5 ps** at SS (107 of 30,451 endpoints, fill clock gate enable; next the fill data gate -66.4 ps, a return buffer entry gate -29.6 ps, the partition input `u_bank4/fill_valid` -21.3 ps), **output setup -34.7 ps** (`scan_out[0]`), **hold -12.3 ps** at SS (10 endpoints), -10.4 ps at TT, -10.9 ps at FF (93) | top route 3, signoff |
+| top slew at SS | 320 ps | **228 pins over**, worst 381 ps (`u_scan/u_daq`) | top route 3, signoff |
+| top LVS, gate-level simulation, RTL comparison | clean, every test | LVS clean; every gate-level item passes (24, the reset test on the final netlist among them); RTL comparison passes | top route 3, signoff |
+| top IR drop | at most 3% with the partition's | 1.47% (VDD), 1.69% (VSS) from the bump feed points; 2.026% summed with the partition's on VSS at `u_bank1` | top route 3, signoff and own check |
+| top power, full load at TT | (recorded) | 233.9 mW | top route 3, signoff |
+| top routing, DRC, clocks | clean | routing and DRC (347 windows drawn) clean; **clock port skew 112.6 ps** against 55.6 ps and **21 clock pins over 60 ps** at TT (248 ps at `u_core/wake[0]`, R25) | top route 3, signoff |
+| flat timing across the hierarchy | reported and compared | SS setup **-135.8 ps** (fill clock gate enable) against -74.5 ps at the top, boundary setup **-66.5 ps** (into `u_bank4`'s fill beat gate) against -21.3 ps on the views; FF hold **-20.1 ps** (mirror grant registers into `u_bank2`) against -10.9 ps; shift mode setup +4,739.9 ps, hold -20.1 ps | flat timing on top route 3 and partition route 5 (`build/flat`) |
+| top channels | at most 12 um | 10.15 um between partitions, narrowest 2.16 um | top route 3, own check on the final layout |
 | top gate-level simulation | every test from random starts | 12 of 12 runs pass on the synthesized netlist | signoff gatesim, gcu (build/signoff/fix-gcu-gatesim) |
 | partition utilization | 53% (51 to 55%) | **33.2%** (46 um column; 53% does not route on M1 to M6) | partition route 5, own check |
-| SLVT share | at most 32% per level | partition 20.5% of area, 23.9% of cells; top 15.6% of area, 20.8% of cells | partition route 5 and top route 2, own check |
-| clock-gated flops | at least 90% | partition 100.0% (2,091 of 2,092, the reset register ungated); top 99.8% (12,612 of 12,639) | partition route 5 and top route 2, own check |
-| idle power against full load | at most 15% | partition 2.6% (0.189 of 7.233 mW, bench windows with idle inputs held); top **17.1%** (6.527 of 38.273 mW, windows of `+test=ustride +seed=1`; about 5.5 mW of the idle window is input logic following the bench's random values on fields without a valid, see the run records) | partition route 5 on its sign-off run at 8a5fd14; top route 2 on its sign-off run (21 min) |
-| pre-route layer capacitance | within 5% of extraction, M2 up | partition **+5.2% on M4** and **+5.1% on M6**, M2, M3 and M5 within 3.6%, on the model fitted from partition route 2; top not measured on a layout routed with its fitted model (top route 2 read -24.6% on M6 against the old model) | partition route 5, own check |
-| stage margins | each covers the largest loss to sign-off | partition **fails** (losses 307.2, 213.8, 74.7 and 27.7 ps from synthesis to global route against 60, 45, 30 and 15 ps, all on endpoints with 55 to 250 ps of slack at sign-off); top **fails** (placement 293.0, tree 159.3, global route 113.8 ps) | partition route 5 and top route 2, own check |
-| scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, pass; top 44 chains (12 top chains of 1,053 or 1,054 flops through the two lockup latches, 32 partition chains of 467) pass | own scan simulation on partition route 5 and top route 2 final netlists |
-| no unknown control output after reset | four-state simulation | partition and top pass | own Icarus simulation (`make xprop-sim`, synthesized netlists of partition route 5 and top route 2) |
+| SLVT share | at most 32% per level | partition 20.5% of area, 23.9% of cells; top 16.0% of area, 21.4% of cells | partition route 5 and top route 3, own check |
+| clock-gated flops | at least 90% | partition 100.0% (2,091 of 2,092, the reset register ungated); top 99.8% (12,611 of 12,637) | partition route 5 and top route 3, own check |
+| idle power against full load | at most 15% | partition 2.6% (0.189 of 7.233 mW, bench windows with idle inputs held); top 14.0% (5.388 of 38.500 mW, windows of `+test=ustride +seed=1`; on top route 2 most of the idle window was input logic following the bench's random values on fields without a valid, see the run records) | partition route 5 on its sign-off run at 8a5fd14; top route 3 on its sign-off run (own check, 25 min) |
+| pre-route layer capacitance | within 5% of extraction, M2 up | partition **+5.2% on M4** and **+5.1% on M6**, M2, M3 and M5 within 3.6%, on the model fitted from partition route 2; top passes, worst M7 +4.2% over 6 layers on its fitted model | partition route 5 and top route 3, own check |
+| stage margins | each covers the largest loss to sign-off | partition **fails** (losses 307.2, 213.8, 74.7 and 27.7 ps from synthesis to global route against 60, 45, 30 and 15 ps, all on endpoints with 55 to 250 ps of slack at sign-off); top **fails** (synthesis 496.5, placement 305.6, tree 132.8, global route 94.0 ps) | partition route 5 and top route 3, own check |
+| scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, pass; top 44 chains (12,634 scan flops, through the two lockup latches) pass, 2,203 shift cycles | own scan simulation on partition route 5 and top route 3 final netlists |
+| no unknown control output after reset | four-state simulation | partition and top pass | own Icarus simulation (`make xprop-sim`, synthesized netlists of partition route 5 and top route 3) |
 | line and branch coverage | at least 90% | top 100% (834 lines) and 100% (188 branches), partition 100% and 100% | signoff coverage, CI dry run at 6a46e6a |
 | mutants caught | 85% of 30, 70% of 20 in control | top 93% and 100%, partition 100% and 95% | signoff mutants, CI dry run at 6a46e6a |
 
@@ -137,7 +139,7 @@ the placed partition and on the synthesized top. `.ci/run` installs what is miss
   stage; each stage keeps its database. `make lbank-views` writes the partition's LEF and one Liberty
   per corner, each corner in a session of its own. `make top-bumps` writes the bump feed points that
   `signoff/gcu.toml` uses as IR-drop sources and fails if the committed ones differ.
-- `make lbank-eco`: an ECO round on the routed partition (not part of the build; see Open items).
+- `make lbank-eco`, `make top-eco`: an ECO round on a routed level (not part of the build; see Open items).
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing,
   the own checks (`checks-physical`, `checks-reports`) and the gate-level simulations (`scan-sim`,
   `xprop-sim`); it fails at the end if any step failed. `make handoff` collects GDS, LEF, Liberty,
@@ -149,31 +151,36 @@ the placed partition and on the synthesized top. `.ci/run` installs what is miss
 
 `signoff/pending` lists the sign-off command's open items with their figures. In short:
 
-- The top is not signed off. Top route 3 on partition route 5's views has reached global routing with
-  no overflow; its detailed routing, GDS, sign-off in both modes and flat timing remain. Until then the
-  top's sign-off figures are top route 2's (on partition route 2): setup -83.5 ps, output setup
-  -25.3 ps, hold -24.0 ps, 1,125 slew pins, 5,429 router violations with DRC and LVS failing at the
-  east end, the reset test and the RTL comparison. Their causes are traced in review findings R20 and
-  R22 to R24, and the flow now answers each.
-- Top setup at global route (top route 3): clock gate enables at the fill gate (-40.0 ps after the fill
-  gate step), three return-buffer entry gates (down to -21.5 ps) and the fill data gate (-20.1 ps).
-  Each gate's clock pin sits high in the tree; the next step is to move branch delay above the gates,
-  as done for the fill gate (R21).
-- Top route 2 read the partitions' `fill_valid` input at +15.3 ps at global route and -83.5 ps at
-  sign-off; flat timing read the boundary about 50 ps worse than the views. Whether the fitted layer
-  model and the trunk repeaters close that gap is open until the next sign-off.
+- The top is not signed off. Top route 3's sign-off run fails setup (-74.5 ps at SS, 107 endpoints),
+  output setup (-34.7 ps on `scan_out[0]`), hold (-12.3 ps at SS, -10.9 ps at FF into the partitions),
+  slew (228 pins at SS) and the clock slew and port skew of the free-running registers' leaf (R25).
+  Routing, DRC on the drawn windows, LVS, the RTL comparison (R23) and the reset test (R22) now pass.
+- The worst setup endpoints are clock gate enables: the fill gate (-74.5 ps), the fill data gate
+  (-66.4 ps) and the return buffer's entry gates (to -29.6 ps). Each gate's clock pin sits high in the
+  tree, and the port's wire to the fill gate takes 136 ps once extracted (R21). The top ECO stage
+  (`make top-eco`) moves the rest of the fill gate's branch delay ahead of it and repairs against the
+  flow's extraction; its first run stopped in detailed routing on DRT-1231 (a pin without an access
+  point) and is not in the build. Moving branch delay above the return buffer's gates is not written.
+- The partition input gap of top route 2 is closed at the top's own level: `u_bank4/fill_valid` reads
+  -21.3 ps both in the flow's final report and at sign-off (top route 2: +15.3 ps at global route,
+  -83.5 ps at sign-off). Flat timing still reads the boundary worse than the views: -66.5 ps into
+  `u_bank4`'s fill beat gate against -21.3 ps, and hold -20.1 ps against -10.9 ps at FF.
+- `runs/signoff.csv` mixes top route 2's recorded figures with top route 3's power and wire length;
+  a full recording run of top route 3 was not made.
 - The partition's setup margin at SS is 0.9 ps and its port skew 48.9 ps against 55.6 ps.
 - Partition utilization 33.2% against 53%: 53% does not route on M1 to M6 (R12).
-- The top's size: 62,858 cells, buffers and ties aside, against the size check's 54,000 (1.5 times the
-  planned 36,000; signoff size on top route 1's synthesis) (R13).
+- The top's size: 62,845 cells, buffers and ties aside, against the size check's 54,000 (1.5 times the
+  planned 36,000; signoff size on top route 3) (R13).
 - Own checks that fail: partition utilization, the partition's layer capacitance (+5.2% on M4, +5.1% on
   M6 on the fitted model; a second fit waits for the next partition run, since it changes the flow's
-  inputs), stage margins at both levels, and the top's idle power (17.1% on top route 2's sign-off run).
-  About 5.5 of its 6.5 mW in the idle window is input logic following the bench's random values on
-  fields without a valid; with those fields held, a copy of the bench gave 2.7%. The bench is unchanged,
-  because the specification does not say that the sources hold their fields while valid is low. The
-  fill data inputs run about 225 um from their pins to the fill input register (2.9 mW in both
-  windows). Which way to go (a stated rule for the sources, or the register moved to the pins) is open.
+  inputs) and stage margins at both levels.
+- The top's idle power passes at 14.0% on top route 3 (17.1% on top route 2) with little to spare.
+  Most of the idle window is input logic following the bench's random values on fields without a valid
+  (on top route 2, 5.5 of 6.5 mW; a copy of the bench with those fields held gave 2.7%). The bench is
+  unchanged, because the specification does not say that the sources hold their fields while valid is
+  low. The fill data inputs run about 225 um from their pins to the fill input register (2.9 mW in both
+  windows on top route 2). Whether to state a rule for the sources or move the register to the pins is
+  open.
 - The four-state simulation at the top finds `ret_data` bits of the partitions unknown until edge 6 at
   gate level against edge 4 in the RTL (the payload word register has no reset); not proved harmless.
 - The partition ECO (`make lbank-eco`) routed clean on partition route 2 but worsened setup; it is not
