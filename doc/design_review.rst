@@ -241,7 +241,7 @@ records.
    * - R25
      - Top route 3 at sign-off: the free-running registers on ``clk`` (the eight ``u_core/wake``
        registers, the event counters and ``rst``) sit on two leaves of their own, and one BUFx8 drives
-       ten of them up to 110 um apart (x = 192 to 269 um, y = 120 to 209 um). ``u_core/wake[0]`` gets a
+       ten of them spread over 77 by 89 um (x = 192 to 269 um, y = 120 to 209 um). ``u_core/wake[0]`` gets a
        248 ps clock edge at TT against 60 ps, and as a port register arrives 112.6 ps after the mean
        at SS against the 55.6 ps allowed.
      - medium

@@ -562,8 +562,15 @@ the return buffer's entry gates (-29.6 ps at entry 4). On the fill gate the enab
 clock pin sits at 365 ps; the port's wire to the gate takes 136 ps in one BUFx12f (88.5 ps at global
 route) and the OR3 ahead of the enable 93.5 ps. Sign-off removed the pending rows of the capped
 route's shorts, routing and DRC, of the reset test (R22) and of the RTL comparison (R23). The free
-running registers' leaf (``u_core/wake``, the event counters, 15 registers up to 110 um from one BUFx8)
-fails the clock slew and port skew items.
+running registers' leaves (``u_core/wake``, the event counters and ``rst``: 10 and 15 registers, one
+BUFx8 each, the first spread over 77 by 89 um) fail the clock slew and port skew items (R25).
+
+The return buffer's entry gates miss for another reason. At entry 4 the enable comes from
+``rf_ready`` through three gates to an OAI21x1 that drives 20.4 fF of wire to the gate with a
+217 ps edge, so the gate's own setup time is 91.7 ps where a sharp edge gives about 50 ps. A buffer
+beside the gate would take most of the 29.6 ps back. Setup repair did not insert one, neither at
+global route nor in the ECO below (which left that enable worst, at -51.7 ps with its 10 ps margin);
+why it skipped the net was not found.
 
 Flat timing and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
