@@ -570,7 +570,10 @@ The return buffer's entry gates miss for another reason. At entry 4 the enable c
 217 ps edge, so the gate's own setup time is 91.7 ps where a sharp edge gives about 50 ps. A buffer
 beside the gate would take most of the 29.6 ps back. Setup repair did not insert one, neither at
 global route nor in the ECO below (which left that enable worst, at -51.7 ps with its 10 ps margin);
-why it skipped the net was not found.
+why it skipped the net was not found. A timing session on the final database with placement
+estimates (a session outside the flow) put a BUFx4f beside the driver, 56 um from the
+gate: entry 4 went from +15.1 to +49.9 ps and entry 3 from +6.9 to +14.2 ps in that model, which
+reads these paths about 50 ps better than the extraction.
 
 Flat timing and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
