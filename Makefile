@@ -11,9 +11,10 @@ include flow/gcu/gcu.mk
 include scripts/checks/checks.mk
 include scripts/checks/reports.mk
 include scripts/sim/sim.mk
+include scripts/handoff/handoff.mk
 
 
-.PHONY: signoff signoff-build signoff-lbank signoff-gcu flat-timing handoff
+.PHONY: signoff signoff-build signoff-lbank signoff-gcu flat-timing
 .PHONY: all test ci ci-function ci-lbank-function ci-gcu-function ci-physical ci-lbank-early \
 	ci-gcu-early bench model
 
@@ -51,6 +52,7 @@ ci-physical: ci-lbank-early ci-gcu-early
 # The test command: everything CI runs
 ci test:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-physical
+	$(MAKE) --no-print-directory checks-reports-selftest handoff-selftest
 
 # Protocol models, outside CI
 model:
@@ -87,16 +89,4 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; done
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	echo "signoff: every step passed"
-
-# Hand-off views of both levels
-HANDOFF := build/handoff
-handoff:
-	mkdir -p $(HANDOFF)/lbank $(HANDOFF)/gcu
-	cp $(LBANK_FINAL_RESULTS)/6_final.gds $(LBANK_FINAL_RESULTS)/6_final.v $(LBANK_FINAL_RESULTS)/6_final.sdc $(HANDOFF)/lbank/
-	cp $(LBANK_WORK)/views/lbank.lef $(LBANK_WORK)/views/lbank_*.lib $(HANDOFF)/lbank/
-	cp build/signoff/lbank/parasitics/*.spef $(HANDOFF)/lbank/
-	cp $(GCU_RESULTS)/6_final.gds $(GCU_RESULTS)/6_final.v $(GCU_RESULTS)/6_final.sdc $(HANDOFF)/gcu/
-	cp build/signoff/gcu/parasitics/*.spef $(HANDOFF)/gcu/
-	cp constraints/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)/*
 

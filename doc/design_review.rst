@@ -5,7 +5,9 @@ R1 to R13 are the faults found in the architecture before design work began, R14
 in the specification itself, and R17 on are faults that runs found in the design. Each fault is stated
 as a concrete case worked through step by step. R1 to R17 were fixed in the specification, the RTL or
 the flow; R18 to R25 come from the first full pass. R18 is fixed in the RTL and R20 and R22 to R24 in
-the flow; each stays open until a routed level is signed off on its fix.
+the flow; each stays open until a routed level is signed off on its fix. R26 to R30 come from a review
+of the budgets, limits and closure plan, and R31 from the independent review of the RTL change tried in
+the partition's 53% attempts.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -105,11 +107,12 @@ records.
      - A 105 x 115 um partition less 6,224 um2 of SRAM left 5,851 um2 for 2,500 um2 of cells, 43%
        utilization instead of 53%.
      - medium
-     - Core area is cell area / 0.53 + 6,224 um2, with width at least 0.75 x height + 15 um (about 101 x
-       108 um, die about 452 x 301 um).
-     - partition trials 5 and 6, the probes after route 1 and partition route 2 (run records): 53% does
-       not route on M1 to M6; route 2 routed clean at 33.5% with a 46 um column, and the project's
-       utilization check fails on it. Open.
+     - Core area is cell area / 0.53 + 6,224 um2, with width at least 0.75 x height + 24 um for the top's
+       1.5:1 shape with 12 um channels and the 100 um spine.
+     - partition trials 5 and 6, the probes after route 1, partition route 2 and the 53% attempts A1 to
+       A3 with two probes (run records): none routes; every vertical wire between the SRAM pins and
+       the band passes the column between the stacks, which is 17 to 35 um wide at 53% against the 46 um
+       that routes. Route 5 routes at 33.2% and the utilization check fails on it. Open.
    * - R13
      - The queue mirrors, slot state and return buffer at the top (about 8,800 flops, about 30,000 cells)
        left the partition at 13,000 to 15,000 cells, not the customer's split.
@@ -249,3 +252,55 @@ records.
        size (the wake leaf read 259.4 ps at SS in its view). Open: its first run stopped in routing,
        and a larger driver may not be enough over that span.
      - clocks items of the sign-off run of top route 3; the top ECO
+   * - R26
+     - The cell ceilings were twice the measured counts, and the size check allows 1.5 times the
+       ceiling, so it failed only above 210,000 cells at the top and 42,000 in the partition. The top
+       alone could have passed above the customer's 186,000 for the whole unit.
+     - high
+     - Planned cells of 93,000 and 19,000, so that the check fails at twice the synthesized counts
+       (139,500 and 28,500). The specification states the placed total of all levels against 186,000.
+     - ``signoff run --only size`` at both levels on partition route 5 and top route 3 (pass, the
+       top's size row removed)
+   * - R27
+     - New stage margins and a layer refit change every flow input. Partition attempts and top runs
+       judged at the 15 ps global-route margin, where the top lost 94 ps, would have had to be run again,
+       and boundary fixes made on views that flat timing reads 45 ps worse could have been wasted.
+     - high
+     - The margins, the layer refit and flat timing against the views are settled from the existing
+       layouts before any new run.
+     - the stage margin, layer capacitance and flat timing checks (correlation record); partition
+       route 6 is the first run on the refitted figures
+   * - R28
+     - At 11,000 um2 a correct 53% partition would fail its area goal once its cells grew past
+       2,292 um2, and the 51% end of the band already needs 11,030 um2.
+     - medium
+     - 11,300 um2, the 51% end with 5% more cells, and 156,000 um2 at the top for partition heights of
+       100 to 117 um.
+     - the ``die_area_um2`` goals at both levels: both fail on route 5's outline and are pending
+       (``signoff/pending``)
+   * - R29
+     - The 1.5:1 shape had been given up without a try: a 53% partition of about 104 x 105 um with an
+       8 um band meets w >= 0.75 h + 24 um and widens the column from 17 to 27 um.
+     - medium
+     - The shallow band is one of the three partition attempts; if it fails, the shape reached is
+       listed with its figure and cause.
+     - attempt A1 (runs/lbank_53.rst): 102.60 x 104.76 um, 18,387 gcells of vertical overflow, because
+       the port registers leave the 8 um band for the top of the column and their nets climb it
+   * - R30
+     - The work orders let any miss stand as a pending row at release, so a -74.5 ps setup miss could
+       have shipped after one try.
+     - medium
+     - A miss may stay at release only as a fault of the sign-off command or a target missed by three
+       recorded, well-founded attempts.
+     - the release record and ``signoff run --release``; not run yet
+   * - R31
+     - Review of the per-SRAM word select of attempt A2 (one ``lbank_word_select`` per SRAM, kept
+       whole through synthesis): the function is unchanged (SAT miter over all 1,289 inputs and a
+       four-state comparison of 20,000 vectors), but the file held two modules, the kept module is
+       renamed per instance and its cells carry ``/`` inside flat names, and the stack OR outside the
+       kept module is free to be placed anywhere, so the split alone does not hold the line at the
+       SRAMs. A lint width warning on the pick selection was found too.
+     - medium
+     - The change is not kept, since the partition of record does not use it. Taken up again, the kept
+       boundary would hold one stack (both SRAMs' halves and their OR) in a file of its own.
+     - the review's miter and simulation; attempt A2 (runs/lbank_53.rst)

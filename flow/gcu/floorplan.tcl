@@ -8,6 +8,10 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 margin::apply synth
 
+# The floorplan's repair sizes cells for the placement margin. The synthesis margin covers the repeaters
+# that only placement adds on long wires, and sizing for it upsized 500 cells without closing.
+margin::repair_at place
+
 # Die and core
 # Two rows of four partitions face an 80 um spine. The core keeps a margin of four rows inside the die.
 set geometry [gcu::geometry]

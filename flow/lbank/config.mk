@@ -45,7 +45,9 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 LBANK_PERIOD_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' $(SDC_FILE) | head -1)
-export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(LBANK_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_SYNTH_PS)" | bc)
+# ABC maps for the placement stage's margin. The synthesis margin also covers the repeaters that only
+# placement adds on long wires, which ABC cannot insert, and mapping for it would only upsize cells.
+export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(LBANK_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_PLACE_PS)" | bc)
 
 # Floorplan
 # The core is sized from the synthesized netlist in floorplan.tcl, for the specification's utilization,
@@ -61,6 +63,7 @@ export LBANK_AREA_GROWTH = 1.13
 # escapes. At 14 um it was placed at 80 to 88% and detailed routing kept 32,000 violations in its second
 # iteration, so it is 20 um.
 export LBANK_BAND_UM = 20.0
+export LBANK_TOP_SHAPE ?= 1
 export LBANK_CORE_MARGIN_UM = 1.08
 export LBANK_MACRO_HALO_UM = 1.0
 # Rows stop 4 um short of the SRAM pin edges. Every M4 track in the read and write windows is a pin, and

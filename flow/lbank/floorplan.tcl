@@ -7,6 +7,10 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 margin::apply synth
 
+# The floorplan's repair sizes cells for the placement margin. The synthesis margin covers the repeaters
+# that only placement adds on long wires, and sizing for it upsized 500 cells without closing.
+margin::repair_at place
+
 # Core size
 # core = cell area after scan and repair / utilization + SRAM area; the SRAMs stand in two stacks of two
 # on the side edges and a band along the spine edge takes the fill, payload and output registers.
@@ -52,8 +56,13 @@ set final_area [expr {($cell_area + $scan_area) * $growth}]
 set core_area [expr {$final_area / $utilization + $sram_area}]
 set core_height [expr {ceil((2 * $macro_height + $halo + $::env(LBANK_BAND_UM)) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-# The die's 1.5:1 shape, channels of at most 12 um and an 80 um spine need width >= 0.75 height + 15.
-set min_core_width [expr {max(0.75 * $die_height + 15 - 2 * $margin, 2 * ($macro_width + $halo_x) + 14)}]
+# The top's 1.5:1 shape, with channels of at most 12 um and the 100 um spine, needs a partition width of
+# at least 0.75 height + 24 um (specification, Main sizes and margins).
+# LBANK_TOP_SHAPE = 0 drops that bound, for outlines that give up the top's shape.
+set min_core_width [expr {2 * ($macro_width + $halo_x) + 14}]
+if {$::env(LBANK_TOP_SHAPE)} {
+    set min_core_width [expr {max(0.75 * $die_height + 24 - 2 * $margin, $min_core_width)}]
+}
 
 # The column between the SRAM pin edges carries every vertical wire between the spine band and the
 # lower SRAMs on M3, so its width, not the cell area, can set the core width.

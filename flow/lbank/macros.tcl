@@ -62,3 +62,15 @@ foreach {index placement} $placements {
     $inst setPlacementStatus FIRM
     puts "macros: [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"
 }
+
+# Band density
+# The pins pull every port register into the band, which global placement then fills to 80 to 90%, and
+# detailed placement could not legalize 41 output registers there with an 8 um band. A partial blockage
+# caps the band's density so that the rest stay at the top of the column.
+if {[info exists ::env(LBANK_BAND_DENSITY)] && $::env(LBANK_BAND_DENSITY) ne ""} {
+    set band_bottom [expr {[$core yMin] + 2 * $height + round($::env(LBANK_MACRO_HALO_UM) * $dbu)}]
+    set band [list [expr {double([$core xMin]) / $dbu}] [expr {double($band_bottom) / $dbu}] \
+        [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+    create_blockage -region $band -max_density $::env(LBANK_BAND_DENSITY)
+    puts "macros: band $band held to $::env(LBANK_BAND_DENSITY)% density"
+}

@@ -167,6 +167,7 @@ foreach level [dict keys $track_occupancy] {
         set dense [expr {(2.0 * $coupling + $fringe) * 1e3}]
         set capacitance [expr {$occupancy * $dense + (1.0 - $occupancy) * $isolated * 1e3}]
         set resistance [lindex [dict get $table [list $metal RESOVER 0 {}]] 0 3]
+        if {[dict exists $layer_resistance $level M$metal]} { set resistance [dict get $layer_resistance $level M$metal] }
         set layer_c(M$metal) $capacitance
         set layer_r(M$metal) $resistance
         append rc_text [format "set_layer_rc -layer M%d -resistance %.5e -capacitance %.5e\n" $metal $resistance $capacitance]
@@ -215,6 +216,9 @@ set margin_text [banner]
 append margin_text "set signoff_setup_uncertainty_ps $setup_uncertainty\n"
 append margin_text "set signoff_hold_uncertainty_ps $hold_uncertainty\n"
 append margin_text "set stage_margin_ps {$stage_margin_ps}\n"
+append margin_text "set synth_wire_load_ff {$synth_wire_load_ff}\n"
+append margin_text "set cts_wire_scale {$cts_wire_scale}\n"
+append margin_text "set clock_pin_latency_ps {$clock_pin_latency_ps}\n"
 write_file $out/margins.tcl $margin_text
 
 # Clock gates held open

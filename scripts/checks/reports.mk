@@ -39,6 +39,13 @@ checks-reports-selftest:
 	! $(CHECKS_PYTHON) scripts/checks/stage_margins.py $(CHECKS_REPORTS_CASES)/stage_margins/run $(CHECKS_REPORTS_CASES)/stage_margins/reports_raised \
 		> $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_raised.txt
 	grep -q '^CHECK FAIL stage_margins: margin short of the loss at cts;' $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_raised.txt
+	$(CHECKS_PYTHON) scripts/checks/stage_margins.py $(CHECKS_REPORTS_CASES)/stage_margins/run_scan $(CHECKS_REPORTS_CASES)/stage_margins/reports_scan \
+		> $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_scan.txt
+	grep -q '^  synth: .*1 scan chain endpoint judged from placement on' $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_scan.txt
+	grep -q '^CHECK PASS stage_margins:' $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_scan.txt
+	! $(CHECKS_PYTHON) scripts/checks/stage_margins.py $(CHECKS_REPORTS_CASES)/stage_margins/run_scan $(CHECKS_REPORTS_CASES)/stage_margins/reports_scan_unrecorded \
+		> $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_scan_unrecorded.txt
+	grep -q '^CHECK FAIL stage_margins: margin short of the loss at place;' $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_scan_unrecorded.txt
 	! $(CHECKS_PYTHON) scripts/checks/stage_margins.py $(CHECKS_REPORTS_CASES)/stage_margins/run $(CHECKS_REPORTS_CASES)/stage_margins/reports_garbled \
 		> $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_garbled.txt
 	grep -q "^CHECK FAIL stage_margins: .*endpoints_grt.txt:4: cannot read" $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_garbled.txt

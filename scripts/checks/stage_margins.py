@@ -9,6 +9,9 @@ from pathlib import Path
 NAME = "stage_margins"
 STAGES = ("synth", "place", "cts", "grt")
 WORST_COUNT = 500
+# The scan chains are stitched after global placement, so before it a scan input or a scan output port
+# has no chain path. These endpoints are judged from the placement stage on.
+SCAN_ENDPOINT = re.compile(r"/SI$|^scan_out\[\d+\]$")
 
 
 def fail(message):
@@ -110,14 +113,19 @@ def main():
         margin, slacks = read_stage(args.reports / f"endpoints_{stage}.txt", stage)
 
         # An endpoint that the stage did not record has no known loss, which fails the stage
-        recorded = [(endpoint, slack) for endpoint, slack in worst if endpoint in slacks]
-        missing = [endpoint for endpoint, _ in worst if endpoint not in slacks]
+        judged = [(endpoint, slack) for endpoint, slack in worst
+                  if stage != "synth" or not SCAN_ENDPOINT.search(endpoint)]
+        recorded = [(endpoint, slack) for endpoint, slack in judged if endpoint in slacks]
+        missing = [endpoint for endpoint, _ in judged if endpoint not in slacks]
         if not recorded:
             fail(f"endpoints_{stage}.txt holds none of the {len(worst)} worst sign-off endpoints")
         loss, endpoint, stage_slack, final_slack = max(
             (slacks[endpoint] - slack, endpoint, slacks[endpoint], slack) for endpoint, slack in recorded)
         line = (f"{stage}: margin {margin:.0f} ps, largest loss {loss:.1f} ps at {endpoint} "
                 f"({stage_slack:.1f} ps at {stage}, {final_slack:.1f} ps at sign-off)")
+        if len(judged) < len(worst):
+            count = len(worst) - len(judged)
+            line += f"; {count} scan chain endpoint{'s' if count != 1 else ''} judged from placement on"
         if missing:
             shown = ", ".join(missing[:3]) + (" ..." if len(missing) > 3 else "")
             line += f"; {len(missing)} not recorded at {stage} ({shown})"

@@ -103,7 +103,11 @@ proc pins::budget {file out} {
         append text "\n# $group\n"
         foreach direction {input output} {
             set value [dict get $budget $direction]
-            set ports [lmap row $members { expr {[dict get $row direction] eq $direction ? [pins::pattern $row] : [continue]} }]
+            set ports {}
+            foreach row $members {
+                set pattern [pins::pattern $row]
+                if {[dict get $row direction] eq $direction && $pattern ni $ports} { lappend ports $pattern }
+            }
             if {![llength $ports]} continue
             if {$value eq "-"} { error "$file: $group has ${direction}s but no $direction budget" }
             lassign [split $value /] maximum minimum
@@ -153,24 +157,32 @@ proc pins::netlist_ports {file top} {
     return $ports
 }
 
+# A port may take several rows, each a range of its bits, which together must cover it exactly once
 proc pins::compare {table ports source} {
     set errors {}
-    set listed {}
-    foreach row [dict get $table rows] {
-        set port [dict get $row port]
-        lappend listed $port
+    set rows_of {}
+    foreach row [dict get $table rows] { dict lappend rows_of [dict get $row port] $row }
+    dict for {port rows} $rows_of {
         if {![dict exists $ports $port]} {
             lappend errors "$port: in the table, not in $source"
             continue
         }
         lassign [dict get $ports $port] direction msb lsb
-        set expected [list [dict get $row direction] [dict get $row msb] [dict get $row lsb]]
-        if {[list $direction $msb $lsb] ne $expected} {
-            lappend errors "$port: table has $expected, $source has [list $direction $msb $lsb]"
+        set bits {}
+        foreach row $rows {
+            if {[dict get $row direction] ne $direction} {
+                lappend errors "$port: table has [dict get $row direction], $source has $direction"
+            }
+            lappend bits {*}[pins::bits $row]
+        }
+        set expected [pins::bits [dict create port $port msb $msb lsb $lsb]]
+        if {[lsort $bits] ne [lsort $expected]} {
+            set shown [lmap row $rows { list [dict get $row msb] [dict get $row lsb] }]
+            lappend errors "$port: table has bits $shown, $source has [list $direction $msb $lsb]"
         }
     }
     foreach port [dict keys $ports] {
-        if {$port ni $listed} { lappend errors "$port: in $source, not in the table" }
+        if {![dict exists $rows_of $port]} { lappend errors "$port: in $source, not in the table" }
     }
     return $errors
 }

@@ -1,0 +1,297 @@
+Correlation of pre-route estimates
+==================================
+
+The flow of both levels, the partition ``lbank`` and the top ``gcu``, repairs timing at synthesis,
+placement, clock tree and global route on estimates, and only routing and extraction give the figures
+that sign-off judges. This page compares the estimates with extraction and with sign-off. All figures are
+those of partition route 5 and top route 3 and will be replaced by the run of record. The technology
+set-up writes every estimate from the calibration figures of the flow's set-up folder, and two
+calibration scripts there print new figures from a routed run.
+
+
+Layer capacitance
+-----------------
+
+A layer's pre-route capacitance per um is p (2 Cc + Cf) + (1 - p) Cf,iso, with the coupling and fringe
+figures of the kit's extraction rules at minimum spacing and the track occupancy p fitted for each level
+and layer. The capacitance calibration measures each layer as the layer capacitance check does, as the
+extracted capacitance of every routed signal segment on the layer over its routed length, in the final
+database of each run. The occupancy is solved from that figure. The check was then run on the same two
+databases with the set-up built from the new figures. Layers with less than 1% of the routed length are
+not judged.
+
+.. list-table:: Pre-route capacitance against extraction (fF/um)
+   :header-rows: 1
+
+   * - level
+     - layer
+     - share of length
+     - occupancy
+     - pre-route
+     - extracted
+     - error
+     - error before the refit
+   * - partition
+     - M2
+     - 13.4%
+     - 0.97
+     - 0.1919
+     - 0.1913
+     - +0.3%
+     - +3.6%
+   * - partition
+     - M3
+     - 32.9%
+     - 0.84
+     - 0.1803
+     - 0.1802
+     - +0.1%
+     - +3.1%
+   * - partition
+     - M4
+     - 16.8%
+     - 0.85
+     - 0.2025
+     - 0.2020
+     - +0.2%
+     - +5.2%
+   * - partition
+     - M5
+     - 26.7%
+     - 0.80
+     - 0.1966
+     - 0.1972
+     - -0.3%
+     - +2.0%
+   * - partition
+     - M6
+     - 10.2%
+     - 0.78
+     - 0.1846
+     - 0.1840
+     - +0.3%
+     - +5.1%
+   * - top
+     - M2
+     - 19.8%
+     - 0.94
+     - 0.1881
+     - 0.1885
+     - -0.2%
+     - -0.2%
+   * - top
+     - M3
+     - 19.5%
+     - 0.68
+     - 0.1588
+     - 0.1588
+     - +0.0%
+     - +0.0%
+   * - top
+     - M4
+     - 26.3%
+     - 0.91
+     - 0.2112
+     - 0.2117
+     - -0.2%
+     - +0.5%
+   * - top
+     - M5
+     - 16.6%
+     - 0.69
+     - 0.1800
+     - 0.1795
+     - +0.3%
+     - +2.0%
+   * - top
+     - M6
+     - 16.1%
+     - 1.07
+     - 0.2267
+     - 0.2266
+     - +0.0%
+     - +1.3%
+   * - top
+     - M7
+     - 1.7%
+     - 0.65
+     - 0.1814
+     - 0.1819
+     - -0.2%
+     - +4.2%
+
+The earlier figures were fitted on partition route 2 and top route 2 by a least-squares fit of each
+net's capacitance to its length per layer, with a constant per net. That fit and the check did not
+measure the same thing, which left the partition's M4 and M6 over 5% on route 5. The partition has no
+M7 wiring, and M1 of both levels and the partition's M7 keep the starting occupancy of 0.70. The top's
+M6 figure above 1 is a fit, not a share, and its cause is not analysed. The fit and the check use the
+same two layouts, so the agreement within 0.3% shows only that the model reproduces them. How well it
+holds on the run of record is shown by that run's check.
+
+The calibration also measures each layer's resistance per um in the same way. Extraction comes out 1.5 to
+2 times the rules' sheet figure on M2 and M3, and 1.1 to 1.5 times on M4, while the set-up had used the
+sheet figure. With it the global-route estimate put the wire delay of the top's long spine nets at about
+half of extraction's (61 ps against 116 ps on the 80-sink net ahead of ``u_core/_1829_``). The set-up now
+takes the measured resistance for M2 and up.
+
+.. list-table:: Wire resistance (ohm/um)
+   :header-rows: 1
+
+   * - layer
+     - rules
+     - extracted, partition
+     - extracted, top
+   * - M2
+     - 29.7
+     - 59.3
+     - 43.4
+   * - M3
+     - 31.3
+     - 46.3
+     - 48.2
+   * - M4
+     - 18.0
+     - 26.5
+     - 21.7
+   * - M5
+     - 19.0
+     - 20.8
+     - 20.3
+   * - M6
+     - 11.9
+     - 13.3
+     - 12.3
+   * - M7
+     - 12.5
+     - -
+     - 12.9
+
+
+Stage margins
+-------------
+
+Every stage records the setup slack of each endpoint with its margin added back. The loss of an endpoint
+at a stage is that slack less its sign-off slack (func, SS). The margin of a stage must cover the largest
+loss among the 500 worst sign-off endpoints at both levels.
+
+The losses were taken apart in our own OpenROAD sessions on each run's saved databases (``2_floorplan``,
+``3_place``, ``4_cts``, ``5_1_grt``) with the flow's estimate of each stage, against a session on
+``6_final`` with its extracted parasitics. These sessions reproduce the flow's records exactly, and the
+final session agrees with sign-off's slacks within 1.1 ps. Each endpoint's loss was split into the change
+of the launch and capture clock arrivals, of the data path and of the setup time. The table gives the
+recorded losses of the two runs and what they were made of.
+
+.. list-table:: Losses of partition route 5 and top route 3 before the stage estimates
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - largest loss, partition
+     - largest loss, top
+     - endpoints over the margin (partition, top)
+     - what the largest losses are made of
+   * - synthesis
+     - 60 ps
+     - 307 ps
+     - 497 ps
+     - 379, 452
+     - Clock gate enables, timed at an ideal clock, meet a gate clock pin that the tree reaches 75 to 310
+       ps (partition) and up to 420 ps (top) before the mean register, while the port budgets count from
+       that mean. This costs up to 280 ps and 550 ps at the 13 and 35 gate enables among the 500. Nets
+       carry no wire, which costs about 50 ps in the median at the partition and 190 ps at the top.
+       Long paths gain 10 to 23 repair buffers later, 200 to 380 ps on the grant to output-register
+       paths of the partition and the coalescer to mirror paths of the top. Scan inputs and the top's
+       scan outputs have no chain yet.
+   * - placement
+     - 45 ps
+     - 214 ps
+     - 306 ps
+     - 156, 448
+     - The same clock gate enables, 150 to 290 ps of clock. SRAM inputs meet clock pins that the tree
+       reaches 30 to 90 ps before the mean register, 110 ps with the derates. The rest is skew of the
+       gated register groups and the clock tree's derates, 70 to 120 ps.
+   * - clock tree
+     - 30 ps
+     - 75 ps
+     - 133 ps
+     - 16, 455
+     - Data wire delay that the placement estimate underrates, on the routed data wires of the
+       partition's output registers (57 ps) and the long spine nets of the top (113 ps).
+   * - global route
+     - 15 ps
+     - 28 ps
+     - 94 ps
+     - 11, 443
+     - Wire delay of the top's spine nets after detailed routing, 89 ps, from the sheet resistance of
+       M2 to M4, and 10 to 25 ps of wire in the partition.
+
+Hold repair added hardly any cells to the 500 worst paths after the clock tree stage (at most one buffer
+on average). The partition's boundary shows through the clock gates and SRAM pins above, because its
+port budgets count from the mean register, which ideal clocks do not see.
+
+The stage estimates that the flow now applies, in ``margin::apply``:
+
+* Clock pin latencies while the clocks are ideal (synthesis, placement). Each clock gate's clock pin,
+  its output (for the registers behind it, at their mean) and each macro's clock pin take the late and
+  early arrival measured in the routed run, less the mean late arrival of the level's registers. The
+  partition's own insertion is added at its clock pin at the top, since the timer takes it off the
+  partition's arcs while the clock is ideal. The latencies are removed when the clock tree stage starts.
+* A wire load of 1.0 fF (partition) or 1.5 fF (top) on every net at synthesis, chosen so that the median
+  loss of the 500 worst endpoints at synthesis is near zero (6 ps and -11 ps). A load growing with
+  fanout was tried and overshot.
+* The measured layer resistance.
+* At the top, the clock tree stage scales the placement wire estimate by 1.2, which brings that stage's
+  median loss from 58 ps to -7 ps.
+
+.. list-table:: Losses with the stage estimates, and the new margins
+   :header-rows: 1
+
+   * - stage
+     - largest loss, partition
+     - largest loss, top
+     - margin
+     - what remains
+   * - synthesis
+     - 242.4 ps, ``u_output.ret_data[285]``
+     - 241.3 ps, ``u_core/u_l2req/l2req_addr[26]``
+     - 250 ps
+     - repair buffers on long paths, 12 on the partition's grant to output-register paths, and the
+       top's port and spine paths
+   * - placement
+     - 35.7 ps, ``u_output.ret_data[282]``
+     - 64.5 ps, ``u_return/entry[4].u_gate`` enable
+     - 70 ps
+     - skew inside a gated register group (partition), the gate's setup time at its real clock slew
+       and its clock arrival (top)
+   * - clock tree
+     - 68.8 ps, ``u_output.ret_data[282]``
+     - 32.0 ps, ``u_core/g_bank[4].u_mirror/rq_word[30]``
+     - 75 ps
+     - routed data wires of the partition's output registers, 50 ps
+   * - global route
+     - 25.8 ps, ``u_sram.u_ram2/addr_in[4]``
+     - 41.1 ps, ``u_core/g_bank[7].u_mirror/rq_word[21]``
+     - 50 ps
+     - SRAM clock arrival after detailed routing (partition), spine wire delay (top)
+
+Each margin is the larger loss plus 5 ps, rounded up to 5 ps. The losses with the stage estimates come
+from the saved databases of the two runs, which the flow built with the old estimates and margins. The
+run of record, built with the new ones, measures its own. The latencies are those of partition route 5
+and top route 3 and are measured again from the run of record by the margin calibration.
+
+
+Set-up and calibration
+----------------------
+
+The technology set-up reads the calibration figures, which give per level the track occupancy, the wire
+resistance and the layer shares for the placement-stage wire, the clock pin latencies, the synthesis
+wire load, the clock tree stage's wire scale and the stage margins. It writes them into the level's
+layer RC file and the margins file of the set-up folder, which ``margin::apply`` reads at every stage.
+
+The capacitance calibration runs on a routed database and prints the occupancy, resistance and layer
+share of each layer. The margin calibration runs on a routed database with its SDC and parasitics and
+prints the clock pin latencies. The margins come from the stage margin check on the run's own records.
+
+The stage estimates were evaluated on databases that the old estimates built, and not in a flow run, so
+the margin and latency figures of the run of record may differ. The placement stage's wire
+estimate was not scaled, and the synthesis wire load does not see distance.
