@@ -71,6 +71,23 @@ With ``scan_en`` = 1 the tester drives a 100 MHz shift clock on both ``clk`` and
 and ready output is held at 0, the SRAMs are disabled, and every clock gate is forced open. Functional
 results after a shift are undefined until both resets have been applied.
 
+Fields while valid is low
+-------------------------
+
+Outside reset and shift mode, a source that drives the unit holds every field of an interface at its
+last value while the interface's valid is low. A field may change only in a cycle in which its valid is
+high, as it does at a source whose payload register loads only with a new transfer. The rule
+covers ``issue_base``, ``issue_mask`` and ``issue_tag``, ``idx_data``, ``l2fill_id``, ``l2fill_beat``,
+``l2fill_err`` and ``l2fill_data``, and ``axi_awaddr``, ``axi_wdata``, ``axi_wstrb`` and ``axi_araddr``.
+Before the first transfer after power-up the fields may hold any constant value, and in reset they may
+change.
+
+The unit ignores these fields while their valid is low, so the rule changes no result. It is a rule of
+this project, made for power, because neither the requirements nor the reference documents say what a
+source drives on them. The input registers and the logic behind them follow their ports, so a source
+that moves idle fields adds switching power in every idle cycle. The project's idle power figures are
+measured with sources that follow the rule.
+
 Gather request (``issue_``)
 ---------------------------
 

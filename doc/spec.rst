@@ -943,10 +943,10 @@ register-file port, which the fixed two-cycle front end turns into the DAQ-head 
 cycles.
 
 The partition bench's ``idle`` test ends with a 500-cycle load window and a 500-cycle idle window for
-the idle power figure. Elsewhere that bench drives random values on every input field whose
-valid is low, to show that the partition ignores them. In the idle window those fields hold their last
-values instead, as the top's gated port registers do, so that the window measures the partition's own
-idle power.
+the idle power figure. Both benches' sources hold every input field at its last value while its valid
+is low, as the interface requires of a source and as the top's gated port registers do for the
+partitions, and each bench fails a run in which one of its own sources does not. Random field values
+come only with a valid that is high, or at the partition in shift mode.
 
 Beyond the sign-off command, the project's own checks measure the physical targets. Each reads the
 final layout or the sign-off run, and each fails when its input is missing or cannot be read.
@@ -993,10 +993,14 @@ Gate-level simulations complete the checks. The scan shift simulation traces eve
 netlist (length and inversions), shifts a random pattern longer than the longest chain and a walking
 one through all of them and compares every bit. The four-state simulation runs each level's synthesized
 netlist in Icarus from reset at its minimum length with idle inputs and then one short transfer, and
-fails if a control output is ever unknown after reset. At the top, each partition's ``ret_*`` is checked
-from one cycle after the top's own outputs: in gate-level simulation the payload word register, which
-has no reset, leaves a few ``ret_data`` bits unknown until edge 6, while the reset table gives edge 4
-for the RTL. That difference is not proved harmless and is listed as open.
+fails if a control output is ever unknown after reset. At the top it also fails if the tag, or the data
+or row of an enabled lane, of an offered register-file write is unknown, and it checks each partition's
+``ret_*`` from the same cycle as the top's own outputs. Because Icarus takes a rise to an unknown value
+as a rising edge, a clock gate with an unknown enable would clock its flops as if open, so the
+simulation also fails on a gate whose enable is unknown at a rising edge from edge 2 at the partition
+and edge 3 at the top, when every reset term has reached the gates. The payload word registers have no
+reset, but they reach the output register only through the pick registers, which load zero in every
+reset cycle, so ``ret_*`` is known from edge 4 of the minimum reset in the netlists as in the RTL.
 
 RTL freeze
 ----------

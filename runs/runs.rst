@@ -229,6 +229,50 @@ files named in the last column.
      - 69,959 synthesized, 79,103 counted by the SLVT check in the final layout
      - n/a
      - gcu_trial.rst
+   * - 53% A1
+     - lbank
+     - global route, 30 iterations
+     - -14.9 after CTS (30 ps margin)
+     - n/a
+     - n/a
+     - 18,387 vertical, 797 horizontal (iteration 15)
+     - not run
+     - 12,652 synthesized
+     - 50.1% after CTS
+     - lbank_53.rst
+   * - 53% A2
+     - lbank
+     - global route, 30 iterations
+     - -5.1 after CTS (30 ps margin)
+     - n/a
+     - n/a
+     - 10,447 vertical, 577 horizontal (iteration 15)
+     - not run
+     - n/a
+     - 49.6% after CTS
+     - lbank_53.rst
+   * - 53% A3
+     - lbank
+     - global route, 30 iterations
+     - -42.3 after CTS (30 ps margin)
+     - n/a
+     - n/a
+     - 11,958 vertical, 462 horizontal (iteration 15)
+     - not run
+     - n/a
+     - 49.6% after CTS
+     - lbank_53.rst
+   * - 48% probe
+     - lbank
+     - global route, stopped at iteration 15
+     - -47.9 after CTS (75 ps margin)
+     - n/a
+     - n/a
+     - 7,065 vertical, 8 horizontal
+     - not run
+     - n/a
+     - 45.4% after CTS
+     - lbank_53.rst
    * - bench 1
      - both
      - RTL simulation

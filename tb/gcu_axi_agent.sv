@@ -139,14 +139,11 @@ module gcu_axi_agent
         if (next_id >= 0) next_aw_done = 1;
         else              aw_done = 1;
         awvalid_q  <= 1'b0;
-        axi_awaddr <= 8'($urandom);
       end
       if (axi_wvalid && axi_wready) begin
         if (next_id >= 0) next_w_done = 1;
         else              w_done = 1;
         wvalid_q  <= 1'b0;
-        axi_wdata <= $urandom;
-        axi_wstrb <= 4'($urandom);
       end
       if (aw_done && w_done && write_effect[write_id] < 0) write_effect[write_id] = cycle;
       if (next_id >= 0 && next_aw_done && next_w_done && write_effect[next_id] < 0) write_effect[next_id] = cycle;
@@ -227,7 +224,6 @@ module gcu_axi_agent
           read_accept[read_id] = cycle;
         end
         arvalid_q  <= 1'b0;
-        axi_araddr <= 8'($urandom);
       end
       if (axi_rvalid && axi_rready) begin
         read_data[read_id]     = axi_rdata;

@@ -37,17 +37,16 @@ module gcu_index_agent
     return ($urandom % 100) < percent;
   endfunction
 
-  function automatic logic [255:0] noise();
-    logic [255:0] value;
-    for (int i = 0; i < 8; i++) value[32*i +: 32] = $urandom;
-    return value;
-  endfunction
+  // idx_data holds its value while idx_valid is low
+  initial begin
+    valid_q  = 1'b0;
+    idx_data = '0;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       pending.delete();
       valid_q       <= 1'b0;
-      idx_data      <= noise();
       idx_req_ready <= chance(50);
     end else begin
       bit taken;
@@ -71,8 +70,7 @@ module gcu_index_agent
           valid_q  <= 1'b1;
           void'(pending.pop_front());
         end else begin
-          idx_data <= noise();
-          valid_q  <= 1'b0;
+          valid_q <= 1'b0;
         end
       end
 

@@ -23,11 +23,13 @@ module gcu_issue_agent
 
   assign issue_valid = valid_q & rst_n;
 
-  task automatic noise();
-    issue_base <= {$urandom, 13'($urandom)};
-    for (int i = 0; i < 8; i++) issue_mask[32*i +: 32] <= $urandom;
-    issue_tag  <= 6'($urandom);
-  endtask
+  // Fields hold their values while issue_valid is low
+  initial begin
+    valid_q    = 1'b0;
+    issue_base = '0;
+    issue_mask = '0;
+    issue_tag  = '0;
+  end
 
   always @(posedge clk) begin
     bit taken;
@@ -42,10 +44,8 @@ module gcu_issue_agent
       queue.delete();
       flush_request = 0;
       valid_q <= 1'b0;
-      noise();
     end else if (!rst_n && !offer_in_reset) begin
       valid_q <= 1'b0;
-      noise();
     end else if (taken || !valid_q) begin
       if (queue.size() > 0 && wait_cycles == 0) begin
         valid_q    <= 1'b1;
@@ -54,7 +54,6 @@ module gcu_issue_agent
         issue_tag  <= queue[0].tag;
       end else begin
         valid_q <= 1'b0;
-        noise();
         if (wait_cycles > 0) wait_cycles--;
       end
     end

@@ -55,19 +55,28 @@ module gcu_l2_agent
     return value;
   endfunction
 
-  task automatic drive_noise();
+  // a stale beat: random fields with l2fill_valid high
+  task automatic drive_stale();
     l2fill_id   <= 9'($urandom);
     l2fill_beat <= 1'($urandom);
     l2fill_err  <= 1'($urandom);
     l2fill_data <= noise();
   endtask
 
+  // Fields hold their values while l2fill_valid is low
+  initial begin
+    valid_q     = 1'b0;
+    l2fill_id   = '0;
+    l2fill_beat = 1'b0;
+    l2fill_err  = 1'b0;
+    l2fill_data = '0;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       requests.delete();
       repeat_valid = 1'b0;
       valid_q     <= 1'b0;
-      drive_noise();
       l2req_ready <= chance(50);
     end else if (valid_q && !l2fill_ready) begin
       // hold the beat until taken
@@ -87,7 +96,7 @@ module gcu_l2_agent
         repeat_valid = 1'b0;
       end else if (stale_pending > 0) begin
         valid_q     <= 1'b1;
-        drive_noise();
+        drive_stale();
         stale_pending--;
       end else begin
         int pick;
@@ -122,7 +131,6 @@ module gcu_l2_agent
           else                       requests[pick] = request;
         end else begin
           valid_q <= 1'b0;
-          drive_noise();
         end
       end
 

@@ -187,6 +187,46 @@ module gcu_tb;
     .axi_rvalid, .axi_rready, .axi_rdata, .axi_rresp
   );
 
+  // The bench's own sources hold their fields while their valid is low, outside reset. An agent gates
+  // its valid with the reset input, so an offer launched at the edge where reset falls shows its new
+  // fields with valid low.
+  bit           sources_sampled = 0;
+  logic [306:0] issue_fields_q;
+  logic [255:0] idx_fields_q;
+  logic [522:0] fill_fields_q;
+
+  always @(negedge clk) begin
+    if (sources_sampled && rst_n) begin
+      if (!issue_valid && {issue_base, issue_mask, issue_tag} !== issue_fields_q)
+        fail("issue_* fields changed while issue_valid was low");
+      if (!idx_valid && idx_data !== idx_fields_q)
+        fail("idx_data changed while idx_valid was low");
+      if (!l2fill_valid && {l2fill_id, l2fill_beat, l2fill_err, l2fill_data} !== fill_fields_q)
+        fail("l2fill_* fields changed while l2fill_valid was low");
+    end
+    issue_fields_q  = {issue_base, issue_mask, issue_tag};
+    idx_fields_q    = idx_data;
+    fill_fields_q   = {l2fill_id, l2fill_beat, l2fill_err, l2fill_data};
+    sources_sampled = 1;
+  end
+
+  bit          axi_sampled = 0;
+  logic [7:0]  aw_fields_q;
+  logic [35:0] w_fields_q;
+  logic [7:0]  ar_fields_q;
+
+  always @(negedge clk_ctl) begin
+    if (axi_sampled && axi_aresetn) begin
+      if (!axi_awvalid && axi_awaddr !== aw_fields_q) fail("axi_awaddr changed while axi_awvalid was low");
+      if (!axi_wvalid && {axi_wdata, axi_wstrb} !== w_fields_q) fail("axi_wdata or axi_wstrb changed while axi_wvalid was low");
+      if (!axi_arvalid && axi_araddr !== ar_fields_q) fail("axi_araddr changed while axi_arvalid was low");
+    end
+    aw_fields_q = axi_awaddr;
+    w_fields_q  = {axi_wdata, axi_wstrb};
+    ar_fields_q = axi_araddr;
+    axi_sampled = 1;
+  end
+
   gcu_scoreboard u_sb (
     .clk, .rst_n,
     .issue_valid, .issue_ready, .issue_base, .issue_mask, .issue_tag,

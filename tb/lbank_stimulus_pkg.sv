@@ -9,7 +9,7 @@ package lbank_stimulus_pkg;
   typedef enum logic [2:0] {TRAFFIC, IDLE, RESET, SHIFT, FLUSH, SWEEP} phase_kind_t;
 
   // knob sets applied when a phase starts
-  typedef enum logic [2:0] {KEEP, SHUFFLE, EARLY_PAIR, EARLY_MIXED, STRESS, QUIET} knob_set_t;
+  typedef enum logic [2:0] {KEEP, SHUFFLE, EARLY_PAIR, EARLY_MIXED, STRESS} knob_set_t;
 
   // cycles is the reset length for RESET; entry allows a fill or payload at
   // the first reset edge; access adds two forced cycles after reset
@@ -50,7 +50,6 @@ package lbank_stimulus_pkg;
     int            max_pending;
     int            word_mode;
     bit            garbage;
-    bit            hold_fields;
     int            pool [$];
 
     // slot state
@@ -109,7 +108,6 @@ package lbank_stimulus_pkg;
       granted_last_edge = 0;
       grants_blocked = 0;
       garbage = test_name != "stress";
-      hold_fields = 0;
       wake_extra_percent = test_name == "traffic" ? 10 : 0;
       phase_step = 0;
       saved_alloc_percent = 0;
@@ -190,7 +188,7 @@ package lbank_stimulus_pkg;
             end
           end
           add(TRAFFIC, 500, SHUFFLE);
-          add(IDLE, 500, QUIET);
+          add(IDLE, 500);
         end
 
         "reset": begin
@@ -263,7 +261,6 @@ package lbank_stimulus_pkg;
           max_pending = 8;
           word_mode = 3;
         end
-        QUIET: hold_fields = 1;
         default: ;
       endcase
     endfunction
@@ -369,27 +366,24 @@ package lbank_stimulus_pkg;
       end
     endfunction
 
-    // idle port values; fields without a valid carry junk in most runs
-    // In the idle test's idle window they hold instead, as the top's gated port registers do, so that
-    // the window's power is the partition's own idle power.
+    // idle port values: every valid low, fields held as the top's gated port registers hold them
     function void clear_drive();
-      logic [63:0] junk;
-      if (hold_fields) begin
-        drive.fill_valid = 0;
-        drive.rq_valid = 0;
-        drive.gnt_valid = 0;
-        return;
-      end
-      junk = garbage ? rng.next() : '0;
       drive.fill_valid = 0;
+      drive.rq_valid = 0;
+      drive.gnt_valid = 0;
+      scan_in = '0;
+    endfunction
+
+    // junk on every field, as the top's port registers give while they shift
+    function void junk_fields();
+      logic [63:0] junk;
+      junk = garbage ? rng.next() : '0;
       drive.fill_slot = junk[5:0];
       drive.fill_beat = junk[6];
       for (int i = 0; i < 8; i++) drive.fill_data[64*i +: 64] = garbage ? rng.next() : '0;
-      drive.rq_valid = 0;
       drive.rq_idx = junk[10:7];
       drive.rq_word = junk[42:11];
       drive.rq_row = garbage ? 40'(rng.next()) : '0;
-      drive.gnt_valid = 0;
       drive.gnt_idx = junk[46:43];
       drive.gnt_slot = junk[52:47];
       drive.gnt_lanes = junk[60:53];
@@ -598,6 +592,7 @@ package lbank_stimulus_pkg;
     function void plan_shift();
       logic [63:0] junk;
       clear_drive();
+      junk_fields();
       junk = rng.next();
       drive.fill_valid = junk[0];
       if (cached.size() > 0 && junk[1]) drive.fill_slot = 6'(cached[rng.below(cached.size())]);
@@ -708,6 +703,7 @@ package lbank_stimulus_pkg;
           saved_garbage = garbage;
           garbage = 0;
           clear_drive();
+          junk_fields();
           garbage = saved_garbage;
           wake = 1'b0;
           last_step = phase_step == phase.cycles - 1;

@@ -97,6 +97,28 @@ module lbank_tb;
     end
   endtask
 
+  // The stimulus holds each port's fields while its valid is low, outside shift mode
+  function automatic void check_held(lbank_inputs_t previous, lbank_inputs_t current);
+    string ports;
+    ports = "";
+    if (!current.fill_valid
+        && {current.fill_slot, current.fill_beat, current.fill_data}
+           != {previous.fill_slot, previous.fill_beat, previous.fill_data})
+      ports = {ports, " fill"};
+    if (!current.rq_valid
+        && {current.rq_idx, current.rq_word, current.rq_row} != {previous.rq_idx, previous.rq_word, previous.rq_row})
+      ports = {ports, " rq"};
+    if (!current.gnt_valid
+        && {current.gnt_idx, current.gnt_slot, current.gnt_lanes, current.gnt_ram, current.gnt_poison}
+           != {previous.gnt_idx, previous.gnt_slot, previous.gnt_lanes, previous.gnt_ram, previous.gnt_poison})
+      ports = {ports, " gnt"};
+    if (ports != "") begin
+      errors++;
+      $display("BENCH FAIL %s edge %0d: fields changed while their valid was low:%s", run_name, stimulus.edge_number,
+               ports);
+    end
+  endfunction
+
   int tail_phases;
 
   initial begin
@@ -155,6 +177,8 @@ module lbank_tb;
         errors++;
         $display("BENCH FAIL %s edge %0d: stimulus broke a port rule (%s)", run_name, stimulus.edge_number, model.fault);
       end
+      if (stimulus.edge_number > 1 && !stimulus.drive.scan_en && !history[0].scan_en)
+        check_held(history[0], stimulus.drive);
       history[1] = history[0];
       history[0] = stimulus.drive;
 

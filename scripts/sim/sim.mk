@@ -70,7 +70,7 @@ define xprop_sim
 	@echo "xprop-sim: four-state simulation of $(1) in $(2)"
 	@$(SIM_PYTHON) scripts/sim/cell_models.py --liberty $(SIM_LIBERTY) --models $(SIM_CELLS) --netlist $(1) $(3) \
 		--output $(2)/cells_extra.v > /dev/null
-	@$(IVERILOG) $(4) -s xprop_tb -o $(2)/xprop.vvp $(SIM_CELLS) $(2)/cells_extra.v $(SIM_MODELS) $(3) $(1) \
+	@$(IVERILOG) $(4) -DXPROP_GATES -s xprop_tb -o $(2)/xprop.vvp $(SIM_CELLS) $(2)/cells_extra.v $(SIM_MODELS) $(3) $(1) \
 		tb/gate/xprop_tb.sv
 	@vvp -n $(2)/xprop.vvp > $(2)/xprop.log; status=$$?; cat $(2)/xprop.log; \
 		grep -q "^XPROP PASS" $(2)/xprop.log && exit $$status
@@ -93,7 +93,7 @@ SELFTEST_RUN = $(MAKE) --no-print-directory -f $(SIM_MK)
 SELFTEST_GATE ?= u_output.u_gate.u_icg
 SELFTEST_TOP_REGISTER ?= rf_valid_q$$_SDFFE_PP0P_
 SELFTEST_TOP_OUTPUT ?= rf_valid
-SELFTEST_LOCKUP_CHAIN ?= 35
+SELFTEST_LOCKUP_CHAIN ?= 34
 SELFTEST_LOCKUP ?= scan_lockup_$(SELFTEST_LOCKUP_CHAIN)
 
 define expect_failure
@@ -116,6 +116,7 @@ sim-selftest: scan-sim-lbank xprop-sim-lbank xprop-sim-gcu
 		--instance '$(SELFTEST_TOP_REGISTER)' --pin D --reset rst --liberty $(SIM_LIBERTY)
 	@$(SELFTEST_BAD) hold_removed $(SCAN_GCU_NETLIST) $(SELFTEST_DIR)/hold_removed.v --port $(SELFTEST_TOP_OUTPUT) \
 		--liberty $(SIM_LIBERTY)
+	@$(SIM_PYTHON) tests/cases/sim/bad_lane.py $(XPROP_GCU_NETLIST) $(SELFTEST_DIR)/lane_unknown.v
 	@for case in removed open_high; do \
 		$(SIM_PYTHON) tests/cases/sim/bad_lockup.py $$case $(SCAN_GCU_NETLIST) $(SELFTEST_DIR)/lockup_$$case.v \
 			--instance $(SELFTEST_LOCKUP) || exit 1; \
@@ -140,10 +141,12 @@ sim-selftest: scan-sim-lbank xprop-sim-lbank xprop-sim-gcu
 		XPROP_LBANK_DIR=$(SELFTEST_DIR)/reset_removed,XPROP FAIL,XPROP FAIL)
 	$(call expect_failure,top_reset_removed,$(SELFTEST_RUN) xprop-sim-gcu XPROP_GCU_NETLIST=$(SELFTEST_DIR)/top_reset_removed.v \
 		XPROP_GCU_DIR=$(SELFTEST_DIR)/top_reset_removed,XPROP FAIL,XPROP FAIL)
+	$(call expect_failure,lane_unknown,$(SELFTEST_RUN) xprop-sim-gcu XPROP_GCU_NETLIST=$(SELFTEST_DIR)/lane_unknown.v \
+		XPROP_GCU_DIR=$(SELFTEST_DIR)/lane_unknown,rf lane 0 data,rf lane 0 data)
 	$(call expect_failure,hold_removed,$(SELFTEST_RUN) scan-sim-gcu SCAN_GCU_NETLIST=$(SELFTEST_DIR)/hold_removed.v \
 		SCAN_GCU_BITS=0 SCAN_GCU_DIR=$(SELFTEST_DIR)/hold_removed,output was not low,output was not low)
 	$(call expect_failure,lockup_open_high,$(SELFTEST_RUN) scan-sim-gcu SCAN_GCU_NETLIST=$(SELFTEST_DIR)/lockup_open_high.v \
 		SCAN_GCU_BITS=$(SELFTEST_LOCKUP_CHAIN) SCAN_GCU_DIR=$(SELFTEST_DIR)/lockup_open_high,not a lockup latch,not a lockup latch)
 	$(call expect_failure,lockup_removed,$(SELFTEST_RUN) scan-sim-gcu SCAN_GCU_NETLIST=$(SELFTEST_DIR)/lockup_removed.v \
 		SCAN_GCU_BITS=$(SELFTEST_LOCKUP_CHAIN) SCAN_GCU_DIR=$(SELFTEST_DIR)/lockup_removed,SCAN SHIFT FAIL,FAIL length)
-	@echo "sim-selftest: 10 bad inputs caught, 1 legal inverter followed"
+	@echo "sim-selftest: 11 bad inputs caught, 1 legal inverter followed"

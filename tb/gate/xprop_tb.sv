@@ -1,4 +1,5 @@
-// Four-state check of a synthesized netlist: no control output unknown after a minimum-length reset
+// Four-state check of a netlist after a minimum-length reset: no control output, clock gate enable or
+// enabled register-file lane unknown
 `timescale 1ns / 1ps
 
 module xprop_tb;
@@ -14,6 +15,17 @@ module xprop_tb;
   int failures = 0;
   bit checking = 1'b0;
   int checked = 0;
+
+  // Clock gate enables are checked from the first edge at which every reset term has reached them
+  bit gates_checked = 1'b0;
+  longint gate_edges = 0;
+`ifdef XPROP_TOP
+  localparam int GATE_EDGE = 3;
+`else
+  localparam int GATE_EDGE = 2;
+`endif
+
+  always @(negedge clk) if (cycle == GATE_EDGE - 1) gates_checked = 1'b1;
 
 `ifdef XPROP_TOP
   // Control clock: divided by two, rising with every other rising edge of clk. Both clocks change in
@@ -120,11 +132,25 @@ module xprop_tb;
       check("axi_rvalid", axi_rvalid, 1);
     end
 
-  // The partitions take the top's registered reset, so they leave reset one cycle after the top
-  bit checking_banks = 1'b0;
+  // Tag and every enabled lane of an offered register-file write
+  int lanes_written = 0;
 
-  always @(negedge clk) begin
-    if (checking_banks) begin
+  always @(negedge clk)
+    if (checking && rf_valid === 1'b1) begin
+      check("rf_tag", rf_tag, 6);
+      for (int k = 0; k < 8; k++)
+        if (rf_en[k] === 1'b1) begin
+          lanes_written++;
+          check($sformatf("rf lane %0d data", k), rf_data[72 * k +: 72], 72);
+          check($sformatf("rf lane %0d row", k), rf_row[5 * k +: 5], 5);
+        end
+    end
+
+  // The partitions take the top's registered reset, so they leave reset one cycle after the top. Their
+  // output registers still clear by the top's first checked cycle (edge 4 of the minimum reset), so
+  // they are checked from that cycle on.
+  always @(negedge clk)
+    if (checking) begin
       check("u_bank0 ret", {dut.u_bank0.ret_row, dut.u_bank0.ret_data}, 616);
       check("u_bank1 ret", {dut.u_bank1.ret_row, dut.u_bank1.ret_data}, 616);
       check("u_bank2 ret", {dut.u_bank2.ret_row, dut.u_bank2.ret_data}, 616);
@@ -134,8 +160,6 @@ module xprop_tb;
       check("u_bank6 ret", {dut.u_bank6.ret_row, dut.u_bank6.ret_data}, 616);
       check("u_bank7 ret", {dut.u_bank7.ret_row, dut.u_bank7.ret_data}, 616);
     end
-    checking_banks = checking;
-  end
 
   // Index source and L2: one beat back for each request, both fill beats for each line request
   int index_requests = 0;
@@ -225,9 +249,9 @@ module xprop_tb;
         l2fill_valid = 1'b0;
       end
     end
-    $display("xprop: transfer made %0d register-file writes, %0d with rf_last, and %0d AXI responses", writes,
-             last_writes, axi_responses);
-    if (last_writes != 1 || axi_responses != 2) begin
+    $display("xprop: transfer made %0d register-file writes with %0d enabled lanes, %0d with rf_last, and %0d AXI responses",
+             writes, lanes_written, last_writes, axi_responses);
+    if (last_writes != 1 || axi_responses != 2 || lanes_written != 8) begin
       $display("xprop: the transfer did not complete");
       failures++;
     end
@@ -339,6 +363,11 @@ module xprop_tb;
   task automatic finish();
     $display("xprop: reset for %0d edges, control outputs checked in %0d cycles from the first edge after reset",
              RESET_EDGES, checked);
+    $display("xprop: %0d clock gate edges checked from edge %0d", gate_edges, GATE_EDGE);
+    if (gate_edges == 0) begin
+      $display("xprop: no clock gate was checked");
+      failures++;
+    end
     if (failures) $display("XPROP FAIL (%0d unknown bits or errors)", failures);
     else $display("XPROP PASS");
     $finish;
