@@ -14,7 +14,7 @@ include scripts/sim/sim.mk
 include scripts/handoff/handoff.mk
 
 
-.PHONY: signoff signoff-build signoff-lbank signoff-gcu flat-timing
+.PHONY: signoff signoff-build signoff-lbank signoff-gcu flat-timing flat-selftest
 .PHONY: all test ci ci-function ci-lbank-function ci-gcu-function ci-physical ci-lbank-early \
 	ci-gcu-early bench model
 
@@ -52,7 +52,7 @@ ci-physical: ci-lbank-early ci-gcu-early
 # The test command: everything CI runs
 ci test:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-physical
-	$(MAKE) --no-print-directory checks-reports-selftest handoff-selftest
+	$(MAKE) --no-print-directory checks-reports-selftest handoff-selftest flat-selftest
 
 # Protocol models, outside CI
 model:
@@ -74,15 +74,56 @@ signoff-lbank: signoff-build
 signoff-gcu: signoff-build
 	$(SIGNOFF) signoff/gcu.toml --out build/signoff/gcu
 
-# Flat timing: both levels' final netlists and sign-off's extracted parasitics, per corner and mode
+# Flat timing: both levels' final netlists and sign-off's extracted parasitics, per corner and mode. In
+# the functional mode the top is also timed on the partition's views, and each partition pin's worst
+# setup and hold slack must agree between the two within FLAT_TOLERANCE ps.
 FLAT_OUT := build/flat
+FLAT_TOLERANCE := 10
+FLAT_RUN = sta -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/flow/flat_timing.tcl
 flat-timing: signoff-lbank signoff-gcu
 	for mode in func shift; do for pair in slow:SS fast:FF; do corner=$${pair%:*}; kit=$${pair#*:}; \
-		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_OUT)/$$mode-$$corner SETUP_DIR=$(SETUP_DIR) \
-		FLAT_TOP_NETLIST=$(GCU_RESULTS)/6_final.v FLAT_TOP_SPEF=build/signoff/gcu/parasitics/$$kit.spef \
-		FLAT_PART_NETLIST=$(LBANK_FINAL_RESULTS)/6_final.v FLAT_PART_SPEF=build/signoff/lbank/parasitics/$$kit.spef \
-		sta -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/flow/flat_timing.tcl | tee $(FLAT_OUT)-$$mode-$$corner.log | grep "^FLAT"; \
+		out=$(FLAT_OUT)/$$mode-$$corner; \
+		export FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out SETUP_DIR=$(SETUP_DIR) \
+			FLAT_TOP_NETLIST=$(GCU_RESULTS)/6_final.v FLAT_TOP_SPEF=build/signoff/gcu/parasitics/$$kit.spef; \
+		unset FLAT_COMPARE; \
+		if [ $$mode = func ]; then \
+			FLAT_LEVEL=views FLAT_PART_VIEW=$(LBANK_VIEWS_DIR)/lbank_$$corner.lib $(FLAT_RUN) \
+				| tee $(FLAT_OUT)-$$mode-$$corner-views.log | grep "^FLAT"; \
+			export FLAT_COMPARE=$$out/boundary_views.tsv FLAT_TOLERANCE=$(FLAT_TOLERANCE); \
+		fi; \
+		FLAT_LEVEL=flat FLAT_PART_NETLIST=$(LBANK_FINAL_RESULTS)/6_final.v \
+			FLAT_PART_SPEF=build/signoff/lbank/parasitics/$$kit.spef $(FLAT_RUN) \
+			| tee $(FLAT_OUT)-$$mode-$$corner.log | grep "^FLAT"; \
 	done; done
+
+# Bad inputs of flat timing: a partition SPEF without one net, view figures 50 ps off, a view pin over
+# its slew limit and budgets that would count from a partition's register. Each must fail with its
+# message; the good case must pass.
+FLAT_CASES := tests/cases/flat
+FLAT_SELFTEST := $(FLAT_OUT)-selftest
+FLAT_CASE = FLAT_CORNER=slow FLAT_MODE=func FLAT_SDC=$(FLAT_CASES)/case.sdc SETUP_DIR=$(SETUP_DIR) \
+	FLAT_TOP_NETLIST=$(FLAT_CASES)/gcu.v FLAT_TOP_SPEF=$(FLAT_CASES)/gcu.spef FLAT_PART_NETLIST=$(FLAT_CASES)/lbank.v
+# $(call flat_fail,case,environment,expected FAIL text as an extended regular expression)
+flat_fail = if $(FLAT_CASE) FLAT_OUT=$(FLAT_SELFTEST)/$(1) $(2) $(FLAT_RUN) > $(FLAT_SELFTEST)/$(1).log 2>&1; then \
+		echo "SELFTEST FAIL flat timing passed on $(1)"; failures=$$((failures + 1)); \
+	elif grep -qE "^FLAT FAIL $(3)" $(FLAT_SELFTEST)/$(1).log; then \
+		echo "flat timing fails on $(1): $$(grep '^FLAT FAIL' $(FLAT_SELFTEST)/$(1).log)"; \
+	else \
+		echo "SELFTEST FAIL flat timing on $(1): $$(grep '^FLAT FAIL' $(FLAT_SELFTEST)/$(1).log || echo 'no verdict')"; \
+		failures=$$((failures + 1)); \
+	fi;
+
+flat-selftest:
+	@mkdir -p $(FLAT_SELFTEST)
+	failures=0
+	$(FLAT_CASE) FLAT_OUT=$(FLAT_SELFTEST)/good FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef $(FLAT_RUN) \
+		> $(FLAT_SELFTEST)/good.log 2>&1 || { echo "SELFTEST FAIL flat timing failed on the good case"; failures=1; }
+	$(call flat_fail,missing_net,FLAT_PART_SPEF=$(FLAT_CASES)/lbank_missing_net.spef,parasitics missing on 8 driven nets)
+	$(call flat_fail,views_far,FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef FLAT_COMPARE=$(FLAT_CASES)/views_far.tsv,1 of 32 pin figures differ)
+	$(call flat_fail,views_slew,FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef FLAT_COMPARE=$(FLAT_CASES)/views_slew.tsv,1 partition pins over)
+	$(call flat_fail,budget_reference,FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef FLAT_SDC=$(FLAT_CASES)/case_budget.sdc,clk budgets count from u_bank7/held_reg/CLK)
+	if [ $$failures -ne 0 ]; then echo "flat-selftest: $$failures cases did not behave"; exit 1; fi
+	echo "flat-selftest: flat timing passed the good case and failed each bad one"
 
 signoff:
 	failed=""

@@ -9,15 +9,19 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$source.odb
 
-# Functional SDC without its driving cell
+# Functional SDC without its driving cell and port budgets
 # write_timing_model would count the clock port's driver into every arc and so hide hold at the top.
+# The budgets' input delays count from a reference register and can't be replaced, and the arcs below
+# need their own.
 set stream [open $::env(LBANK_SDC)]
 set text [read $stream]
 close $stream
 set sdc $views/lbank_views.sdc
 set stream [open $sdc w]
 foreach line [split $text \n] {
-    if {![string match set_driving_cell* [string trim $line]]} { puts $stream $line }
+    set line [string trim $line]
+    if {[string match set_driving_cell* $line] || [regexp {^source .*_budget\.sdc$} $line]} continue
+    puts $stream $line
 }
 close $stream
 
@@ -33,11 +37,87 @@ if {[file exists $spef]} {
 }
 if {$stage >= 4} { set_propagated_clock [all_clocks] }
 
+# Port slews (ps)
+# Without them every arc is taken at a step edge. The clock's is near what the top's partition tree
+# gives at each corner. The data inputs' arcs become tables of their own slew up to the kit's 320 ps
+# limit, which the view states as their max_transition, so that the top's repair and sign-off hold it.
+array set clock_slew {slow 40 typical 30 fast 30}
+array set input_slews {slow {0 80 160 320} typical {0 80 160 320} fast {0 80 160 320}}
+set slews $input_slews($corner)
+set clock_port [get_ports clk]
+set data_inputs [lsearch -all -inline -not [all_inputs] $clock_port]
+set_input_transition $clock_slew($corner) $clock_port
+
 # write_timing_model adds source latency into the arcs; the top's own tree gives it.
+# It must also be the session's first timing query: after one (report_clock_min_period, or the budgets'
+# reference search) its clock-to-output arcs came out 22 to 36 ps longer than flat timing reads them.
 set_clock_latency -source 0 [all_clocks]
+set model $views/model_$corner.lib
+write_timing_model -library_name lbank_$corner -cell_name lbank $model
 report_clock_min_period
-write_timing_model -library_name lbank_$corner -cell_name lbank $views/lbank_$corner.lib
+
+# Derated setup and hold of the inputs
+# write_timing_model leaves out the SDC's derates, and the top derates no check, so its input arcs miss
+# 5% of the partition's own clock and data delays. Each input's arcs are taken instead from its worst
+# slack with an input delay of zero and no uncertainty: setup = period - setup slack, hold = -hold slack.
+set period [get_property [get_clocks clk] period]
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set_input_delay 0 -clock clk $data_inputs
+foreach slew $slews {
+    set_input_transition $slew $data_inputs
+    foreach port $data_inputs {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            lappend constraint(setup_rising,$name,$edge) [expr {$period - [get_property $port slack_max_$edge]}]
+            lappend constraint(hold_rising,$name,$edge) [expr {-[get_property $port slack_min_$edge]}]
+        }
+    }
+}
+
+# The model with those arcs
+set stream [open $model]
+set lines [split [read $stream] \n]
+close $stream
+set index [join [lmap slew $slews { format %.5f $slew }] ", "]
+set pin ""
+set type ""
+set edge ""
+set replaced 0
+set stream [open $views/lbank_$corner.lib w]
+foreach line $lines {
+    if {[regexp {^\s*(type|cell) \(} $line] && ![info exists template]} {
+        set template input_slew
+        puts $stream "  lu_table_template($template) \{\n    variable_1 : constrained_pin_transition;"
+        puts $stream "    index_1(\"$index\");\n  \}"
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+    } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && [info exists constraint(setup_rising,$pin,rise)]} {
+        append line [format "\n%smax_transition : %.4f;" $indent [lindex $slews end]]
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\((\w+)\) \{} $line -> indent edge table]
+              && [info exists constraint($type,$pin,$edge)]} {
+        if {$table ne "scalar"} { error "views: $pin $type has a table, not a scalar" }
+        set line "$indent${edge}_constraint($template) \{\n$indent  index_1(\"$index\");"
+    } elseif {[regexp {^(\s*)values\("[^"]*"\);} $line -> indent] && [info exists constraint($type,$pin,$edge)]} {
+        set values $constraint($type,$pin,$edge)
+        if {[llength [lsearch -all -inline -regexp $values {e\+?[0-9]{2}}]]} {
+            error "views: $pin has a $type arc but no constrained path"
+        }
+        set line [format {%svalues("%s");} $indent [join [lmap value $values { format %.5f $value }] ", "]]
+        incr replaced
+    }
+    puts $stream $line
+}
+close $stream
+file delete $model
+if {!$replaced} { error "views: no input arc of the model was replaced" }
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/lbank.lef
 }
-puts "views: $corner from $source.odb[expr {[file exists $spef] ? " with $source.spef" : ""}] in $views"
+puts "views: $corner from $source.odb[expr {[file exists $spef] ? " with $source.spef" : ""}] in $views,\
+    $replaced derated input arcs over slews of $slews ps"

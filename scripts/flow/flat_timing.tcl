@@ -1,36 +1,32 @@
-# Flat timing across the hierarchy: the top's and the partition's final netlists and extracted
-# parasitics in one session, for one corner and one mode
-# FLAT_CORNER=slow|fast FLAT_MODE=func|shift FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST
-# FLAT_PART_SPEF FLAT_OUT=dir sta -no_init -exit scripts/flow/flat_timing.tcl
+# Timing across the hierarchy at one corner and mode, flat or with the partition's Liberty view
+# FLAT_LEVEL=flat|views FLAT_CORNER FLAT_MODE FLAT_OUT FLAT_TOP_NETLIST FLAT_TOP_SPEF, with FLAT_PART_NETLIST and
+# FLAT_PART_SPEF (flat) or FLAT_PART_VIEW (views); optional FLAT_SDC, FLAT_COMPARE, FLAT_TOLERANCE
 
-foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_OUT} {
-    if {![info exists ::env($name)]} {
-        puts "FLAT FAIL $name is not set"
-        exit 1
-    }
+proc fail {message} {
+    puts "FLAT FAIL $message"
+    exit 1
 }
-foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF} {
-    if {![file readable $::env($name)]} {
-        puts "FLAT FAIL $::env($name) is not readable"
-        exit 1
-    }
+
+set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "flat"}]
+array set inputs {flat {FLAT_PART_NETLIST FLAT_PART_SPEF} views {FLAT_PART_VIEW}}
+if {![info exists inputs($level)]} { fail "unknown level $level" }
+set files [concat FLAT_TOP_NETLIST FLAT_TOP_SPEF $inputs($level)]
+foreach name [concat FLAT_CORNER FLAT_MODE FLAT_OUT $files] {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
+}
+foreach name $files {
+    if {![file readable $::env($name)]} { fail "$::env($name) is not readable" }
 }
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/gcu_$mode.sdc"}]
 file mkdir $out
 
 # Libraries of one corner
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 array set suffix {slow SS fast FF typical TT}
-if {![info exists suffix($corner)]} {
-    puts "FLAT FAIL unknown corner $corner"
-    exit 1
-}
-# Run in sta: OpenROAD's link wants a technology LEF, and its message filter is not in sta.
-if {[info commands suppress_message] ne ""} {
-    source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-}
+if {![info exists suffix($corner)]} { fail "unknown corner $corner" }
 foreach vt {LVT RVT SLVT} {
     foreach lib [glob $kit/asap7sc7p5t_*_${vt}_$suffix($corner)_nldm_*.lib*] {
         if {[string match *FAKE* $lib]} continue
@@ -40,41 +36,239 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $kit/fakeram7_64x256.lib
 
-# Both netlists, linked flat
-read_verilog $::env(FLAT_PART_NETLIST)
+# Top netlist, with the partition's netlist or its view
+if {$level eq "flat"} {
+    read_verilog $::env(FLAT_PART_NETLIST)
+} else {
+    read_liberty $::env(FLAT_PART_VIEW)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design gcu
-# Port budgets count from the propagated tree's mean arrival, as in sign-off
-set ::clock_tree_built 1
-read_sdc constraints/gcu_$mode.sdc
-
-# Parasitics of the top and of each partition copy
-read_spef $::env(FLAT_TOP_SPEF)
 set copies [get_cells -filter "ref_name == lbank" *]
-if {[llength $copies] != 8} {
-    puts "FLAT FAIL expected 8 lbank copies, found [llength $copies]"
-    exit 1
+if {[llength $copies] != 8} { fail "expected 8 lbank copies, found [llength $copies]" }
+
+# Parasitics of the top and of each partition copy, read once and ahead of the SDC
+# Read with sta's own divider: the top's SPEF names its divider '|', but sta holds the flat netlist's
+# escaped names such as u_core/queue_clk under '/', and with '|' it finds none of them (STA-1650).
+# A second reading after the SDC slowed the partitions' clock trees by about 75 ps, so the SDC must set
+# its loads before it asks for any arrival, as the project's SDCs do.
+read_spef $::env(FLAT_TOP_SPEF)
+if {$level eq "flat"} {
+    foreach copy $copies { read_spef -path [get_full_name $copy] $::env(FLAT_PART_SPEF) }
 }
-foreach copy $copies {
-    read_spef -path [get_full_name $copy] $::env(FLAT_PART_SPEF)
+
+# Every net with a load must have parasitics. A driver without a net or load (the tree's dummy loads,
+# unused input ports) has none to read.
+report_parasitic_annotation -report_unannotated > $out/parasitics_$level.rpt
+set stream [open $out/parasitics_$level.rpt]
+set missing {}
+set counts {}
+set part ""
+foreach line [split [read $stream] \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count part]} {
+        lappend counts $part $count
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $part eq ""} continue
+    if {$part eq "partially unannotated"} {
+        lappend missing $name
+        continue
+    }
+    if {[get_pins -quiet $name] ne ""} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        fail "parasitic report names $name, which is neither a pin nor a port"
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend missing $name
+    }
 }
+close $stream
+if {[dict size $counts] != 2} { fail "parasitic annotation report has no driver counts" }
+if {[llength $missing]} {
+    fail "parasitics missing on [llength $missing] driven nets, first [lindex $missing 0] ($out/parasitics_$level.rpt)"
+}
+puts "FLAT parasitics: every driven net annotated ([dict get $counts unannotated] drivers without a load)"
+
+# Mode constraints
+# The top's port budgets count from the mean clock arrival of the top's own registers, as in the top's
+# sign-off, where each partition is a macro. In a flat session the partitions' 16,768 registers would
+# move that mean (22 ps later at FF on top route 3), so their clock is stopped at each copy's first
+# pins while the SDC is read.
+set ::clock_tree_built 1
+set stopped {}
+if {$level eq "flat"} {
+    foreach copy $copies {
+        set clock_net [get_nets -quiet [get_full_name $copy]/clk]
+        if {$clock_net eq ""} { fail "[get_full_name $copy] has no clk net" }
+        lappend stopped {*}[get_pins -of_objects $clock_net -filter "direction == input"]
+    }
+    set_disable_timing $stopped
+}
+read_sdc $sdc
+set measured [expr {[llength $stopped] && [info commands mean_clock_arrival] ne ""}]
+if {$measured} {
+    foreach clock [all_clocks] { set mean([get_name $clock]) [mean_clock_arrival $clock] }
+}
+if {[llength $stopped]} { unset_disable_timing $stopped }
+foreach name [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $name ,] 0]
+    set reference [get_full_name $::clock_arrival::chosen($name)]
+    foreach copy $copies {
+        if {[string match [get_full_name $copy]/* $reference]} { fail "$clock budgets count from $reference, inside a partition" }
+    }
+    set line "FLAT reference $clock $reference"
+    if {$measured} {
+        append line [format ", mean arrival %.1f ps at the top's registers, %.1f ps with the partitions'" \
+            $mean($clock) [mean_clock_arrival $clock]]
+    }
+    puts $line
+}
+
 set_propagated_clock [all_clocks]
 
 # Whole design
-report_tns > $out/summary.rpt
-report_wns >> $out/summary.rpt
-report_worst_slack -max >> $out/summary.rpt
-report_worst_slack -min >> $out/summary.rpt
+report_tns > $out/summary_$level.rpt
+report_wns >> $out/summary_$level.rpt
+report_worst_slack -max >> $out/summary_$level.rpt
+report_worst_slack -min >> $out/summary_$level.rpt
 
 # Paths across the partition boundary, both ways
 set boundary [get_pins -of_objects $copies]
 report_checks -path_delay max -through $boundary -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $out/boundary_max.rpt
+    -fields {slew cap fanout} -digits 1 > $out/boundary_max_$level.rpt
 report_checks -path_delay min -through $boundary -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $out/boundary_min.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out/worst_max.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/worst_min.rpt
+    -fields {slew cap fanout} -digits 1 > $out/boundary_min_$level.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out/worst_max_$level.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/worst_min_$level.rpt
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "FLAT %s %s setup %.1f ps hold %.1f ps" $corner $mode [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+# Report sections
+array set sections {
+    summary {{^tns max} {^wns max} {^worst slack max} {^worst slack min}}
+    boundary_max {{slack \((MET|VIOLATED)\)}}
+    boundary_min {{slack \((MET|VIOLATED)\)}}
+    worst_max {{\((MET|VIOLATED)\)$}}
+    worst_min {{\((MET|VIOLATED)\)$}}
+}
+foreach report [array names sections] {
+    set file $out/${report}_$level.rpt
+    if {![file exists $file]} { fail "$file was not written" }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    foreach pattern $sections($report) {
+        if {![regexp -line $pattern $text]} { fail "$file has no line matching '$pattern'" }
+    }
+}
+
+# Pins over a slew limit
+# The view's input arcs hold only up to the slew that it states as max_transition, so a views pin over
+# its limit is not compared.
+set over {}
+if {$level eq "views"} {
+    report_check_types -max_slew -violators > $out/slew_$level.rpt
+    set stream [open $out/slew_$level.rpt]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} { dict set over $pin 1 }
+    }
+    close $stream
+}
+
+# Worst slacks at each partition pin
+# Views: the pin of the Liberty cell. Flat: the leaf pins beside it inside the copy, the loads of an input
+# and the driver of an output, which carry every path through the pin.
+set table [open $out/boundary_$level.tsv w]
+puts $table "pin\tdirection\tsetup_ps\thold_ps\tslew_ps\tover_limit"
+foreach copy $copies {
+    set name [get_full_name $copy]
+    foreach pin [get_pins -of_objects $copy] {
+        set direction [get_property $pin direction]
+        if {$level eq "views"} {
+            set ends $pin
+        } else {
+            set inner [get_nets -quiet $name/[get_property $pin lib_pin_name]]
+            if {$inner eq ""} { fail "no net inside [get_full_name $pin]" }
+            set side [expr {$direction eq "input" ? "input" : "output"}]
+            set ends [get_pins -quiet -of_objects $inner -filter "direction == $side"]
+            set ends [lsearch -all -inline -glob [lmap end $ends { get_full_name $end }] $name/*]
+            if {![llength $ends]} continue
+            set ends [get_pins $ends]
+        }
+        if {[llength [lsearch -all -inline [lmap end $ends { sta::is_clock $end }] 1]]} continue
+        set setup 1e30
+        set hold 1e30
+        set slew 0
+        foreach end $ends {
+            set setup [expr {min($setup, [get_property $end slack_max])}]
+            set hold [expr {min($hold, [get_property $end slack_min])}]
+            set slew [expr {max($slew, [get_property $end slew_max])}]
+        }
+        set limited [dict exists $over [get_full_name $pin]]
+        puts $table [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%d" [get_full_name $pin] $direction $setup $hold $slew $limited]
+    }
+}
+close $table
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "FLAT %s %s %s setup %.1f ps hold %.1f ps" $level $corner $mode $setup $hold]
+
+# Flat against the views at each partition pin
+# Within its slew limits the view may read a boundary pin at most FLAT_TOLERANCE ps away from flat
+# timing, either way.
+if {[info exists ::env(FLAT_COMPARE)]} {
+    if {$level ne "flat"} { fail "FLAT_COMPARE is for the flat level" }
+    if {![file readable $::env(FLAT_COMPARE)]} { fail "$::env(FLAT_COMPARE) is not readable" }
+    set tolerance [expr {[info exists ::env(FLAT_TOLERANCE)] ? $::env(FLAT_TOLERANCE) : 10.0}]
+    foreach {file array} [list $out/boundary_flat.tsv flat $::env(FLAT_COMPARE) views] {
+        set stream [open $file]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            lassign [split $line \t] pin direction setup hold slew limited
+            foreach value [list $setup $hold $slew $limited] {
+                if {![string is double -strict $value]} { fail "$file: unparsed line '$line'" }
+            }
+            set ${array}($pin) [list $setup $hold $slew $limited]
+        }
+        close $stream
+    }
+    set compared 0
+    set beyond 0
+    set limited {}
+    set worst(setup) {0 {}}
+    set worst(hold) {0 {}}
+    foreach pin [lsort [array names flat]] {
+        if {![info exists views($pin)]} { fail "$pin has no figure in $::env(FLAT_COMPARE)" }
+        if {[lindex $views($pin) 3]} {
+            lappend limited [list [lindex $views($pin) 2] $pin]
+            continue
+        }
+        foreach check {setup hold} flat_slack [lrange $flat($pin) 0 1] views_slack [lrange $views($pin) 0 1] {
+            # Unconstrained on both sides
+            if {abs($flat_slack) > 1e6 && abs($views_slack) > 1e6} continue
+            incr compared
+            set difference [expr {$views_slack - $flat_slack}]
+            if {abs($difference) >= abs([lindex $worst($check) 0])} {
+                set worst($check) [list $difference "$pin flat $flat_slack views $views_slack"]
+            }
+            if {abs($difference) > $tolerance} { incr beyond }
+        }
+    }
+    if {!$compared} { fail "no partition pin was compared" }
+    foreach check {setup hold} {
+        lassign $worst($check) difference where
+        puts [format "FLAT compare %s: views minus flat at most %+.1f ps (%s)" $check $difference $where]
+    }
+    set failures {}
+    if {[llength $limited]} {
+        lassign [lindex [lsort -real -decreasing -index 0 $limited] 0] slew pin
+        lappend failures "[llength $limited] partition pins over the view's slew limit, where it does not hold\
+            (worst $pin at $slew ps)"
+    }
+    if {$beyond} { lappend failures "$beyond of $compared pin figures differ from the views by more than $tolerance ps" }
+    if {[llength $failures]} { fail [join $failures "; "] }
+    puts "FLAT compare: $compared pin figures within $tolerance ps of the views"
+}
