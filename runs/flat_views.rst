@@ -66,9 +66,11 @@ Fix in the views
 ----------------
 
 ``flow/lbank/views.tcl`` now sets the clock pin's slew to 40 ps at SS and 30 ps at FF and TT, and turns
-each input's setup and hold arc into a table of the input's own slew, at 0, 40 and 80 ps (SS) or 0, 30
-and 60 ps (FF, TT). The last point is stated as the pin's ``max_transition``, so that the top's repair
-and sign-off hold it. Each table value is the partition's derated figure, taken from the input's worst
+each input's setup and hold arc into a table of the input's own slew. The figures in this record were
+taken with tables at 0, 40 and 80 ps (SS) or 0, 30 and 60 ps (FF, TT); the committed views tabulate 0,
+80, 160 and 320 ps at every corner, so that they cover the kit's 320 ps limit, and state 320 ps as the
+pin's ``max_transition``, so that the top's repair and sign-off hold it. Each table value is the
+partition's derated figure, taken from the input's worst
 slack with an input delay of zero and no uncertainty. With the derates set to 1 and step slews, these
 figures equal ``write_timing_model``'s own on all 2,508 arcs within 0.0005 ps. The views were
 regenerated from partition route 5 at all three corners outside the flow's folders.
