@@ -279,6 +279,14 @@ from the saved databases of the two runs, which the flow built with the old esti
 run of record, built with the new ones, measures its own. The latencies are those of partition route 5
 and top route 3 and are measured again from the run of record by the margin calibration.
 
+Partition route 6 was the first run built with these estimates and the margins of the table. It lost
+more than the margins at three stages: 289.1 ps at synthesis, 103.5 ps at placement and 138.1 ps at the
+clock tree, all on output register inputs (``u_output.ret_data[137]`` and ``[141]``) with about 200 ps of
+slack at sign-off, and 25.4 ps at global route. The median losses of its 500 worst endpoints were
+17.4, -8.3, 13.9 and 9.0 ps. The margins are therefore set per level. The partition's are 295, 110, 145
+and 30 ps, covering both partition runs, and the top's stay 250, 70, 75 and 50 ps. Partition route 7 is
+the first run on the per-level margins.
+
 
 Set-up and calibration
 ----------------------

@@ -890,44 +890,55 @@ check, which fails above 1.5 times the plan, fails at twice each level's synthes
 (top route 3), 202,455 over all levels against the customer's 186,000, 9% over. Buffers, tie cells and
 the clock tree aside, the levels hold 155,805 logic cells (the sign-off command's figures for those runs).
 
-Each stage before routing repairs setup against the sign-off uncertainty of 33 ps plus the stage margin
-below. The margin is the largest slack that one of the 500 worst sign-off endpoints lost from that stage
-to sign-off, in partition route 5 or top route 3, plus 5 ps and rounded up to 5 ps. The losses were
-measured on the saved stage databases of those runs with the stage estimates that the flow applies from
-now on. While the clocks are ideal, each clock gate, the registers behind it and each macro clock pin take
-the latency measured in the routed run. At synthesis each net carries 1.0 fF (partition) or 1.5 fF (top)
-of wire. The layer resistance and capacitance are fitted to extraction, and the top's clock tree stage
-scales the placement wire estimate by 1.2. Scan inputs and scan output ports count from placement on,
-because the chains are stitched after global placement. The synthesis margin stays large. About 200
-endpoints of the top and 20 of the partition lose more than 100 ps there, on paths that placement later
-buffers across the spine, from a port or from the grant registers to the output registers.
+Each stage before routing repairs setup against the sign-off uncertainty of 33 ps plus the level's margin
+for that stage. The margin is the largest slack that one of the level's 500 worst sign-off endpoints lost
+from that stage to sign-off, plus 5 ps and rounded up to 5 ps. The losses were measured on the saved
+stage databases of top route 3 and partition route 5 with the stage estimates that the flow applies from
+now on, and on partition route 6, the first run on them. While the clocks are ideal, each clock gate, the
+registers behind it and each macro clock pin take the latency measured in the routed run. At synthesis
+each net carries 1.0 fF (partition) or 1.5 fF (top) of wire. The layer resistance and capacitance are
+fitted to extraction, and the top's clock tree stage scales the placement wire estimate by 1.2. Scan
+inputs and scan output ports count from placement on, because the chains are stitched after global
+placement. The floorplan's repair and the synthesis mapping aim at the placement margin, because the
+synthesis margin covers repeaters that only placement inserts.
+
+The synthesis margin stays large. About 200 endpoints of the top and 20 of the partition lose more than
+100 ps there, on paths that placement later buffers across the spine, from a port or from the grant
+registers to the output registers. The partition's placement and clock tree margins are set by a few
+output register inputs of partition route 6, with about 200 ps of slack at sign-off, whose select wires
+came out longer than the placement estimate; the median loss there is -8 ps and 14 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - margin
-     - largest loss, partition
-     - largest loss, top
-     - largest loss before the stage estimates (partition, top)
+     - partition margin
+     - largest loss, partition routes 5 and 6
+     - top margin
+     - largest loss, top route 3
+     - largest loss before the stage estimates (partition route 5, top route 3)
    * - synthesis
+     - 295 ps
+     - 242.4 ps, 289.1 ps
      - 250 ps
-     - 242.4 ps
      - 241.3 ps
      - 307 ps, 497 ps
    * - placement
+     - 110 ps
+     - 35.7 ps, 103.5 ps
      - 70 ps
-     - 35.7 ps
      - 64.5 ps
      - 214 ps, 306 ps
    * - clock tree
+     - 145 ps
+     - 68.8 ps, 138.1 ps
      - 75 ps
-     - 68.8 ps
      - 32.0 ps
      - 75 ps, 133 ps
    * - global route
+     - 30 ps
+     - 25.8 ps, 25.4 ps
      - 50 ps
-     - 25.8 ps
      - 41.1 ps
      - 28 ps, 94 ps
 

@@ -3,10 +3,11 @@
 
 namespace eval margin {}
 
-# Sign-off uncertainty plus this stage's margin, on every clock; hold stays at sign-off's figure
+# Sign-off uncertainty plus the level's margin for this stage, on every clock; hold stays at sign-off's
+# figure
 proc margin::apply {stage} {
     uplevel #0 [list source $::env(SETUP_DIR)/margins.tcl]
-    set margin [dict get $::stage_margin_ps $stage]
+    set margin [dict get $::stage_margin_ps [[ord::get_db_block] getName] $stage]
     set uncertainty [expr {$::signoff_setup_uncertainty_ps + $margin}]
     set_clock_uncertainty -setup $uncertainty [all_clocks]
     set ::margin::current $margin
@@ -16,14 +17,14 @@ proc margin::apply {stage} {
     margin::wire_scale $stage
 }
 
-# Setup uncertainty of another stage's margin, with that margin recorded, for a repair that should not
-# aim at this stage's own margin
-proc margin::repair_at {stage} {
-    set margin [dict get $::stage_margin_ps $stage]
+# Setup uncertainty of another stage's margin, and that margin as the one the stage's record adds back.
+# The floorplan's repair aims at the placement margin, and the synthesis record is taken at its own.
+proc margin::uncertainty_for {stage} {
+    set margin [dict get $::stage_margin_ps [[ord::get_db_block] getName] $stage]
     set uncertainty [expr {$::signoff_setup_uncertainty_ps + $margin}]
     set_clock_uncertainty -setup $uncertainty [all_clocks]
     set ::margin::current $margin
-    puts "margin: repair for the $stage margin, $margin ps, setup uncertainty $uncertainty ps"
+    puts "margin: setup uncertainty $uncertainty ps, the $stage margin of $margin ps"
 }
 
 # Clock pins while the clocks are ideal

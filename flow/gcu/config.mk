@@ -56,7 +56,7 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_GCU)/synth_merge.tcl
 GCU_PERIOD_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' $(SDC_FILE) | head -1)
 # ABC maps for the placement stage's margin. The synthesis margin also covers the repeaters that only
 # placement adds on long wires, which ABC cannot insert, and mapping for it would only upsize cells.
-export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(GCU_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_PLACE_PS)" | bc)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(GCU_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_GCU_PLACE_PS)" | bc)
 
 # Floorplan
 # The die is derived from the partition outline in floorplan.tcl.

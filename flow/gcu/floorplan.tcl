@@ -10,7 +10,7 @@ margin::apply synth
 
 # The floorplan's repair sizes cells for the placement margin. The synthesis margin covers the repeaters
 # that only placement adds on long wires, and sizing for it upsized 500 cells without closing.
-margin::repair_at place
+margin::uncertainty_for place
 
 # Die and core
 # Two rows of four partitions face an 80 um spine. The core keeps a margin of four rows inside the die.

@@ -47,7 +47,7 @@ export SYNTH_HIERARCHICAL = 0
 LBANK_PERIOD_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' $(SDC_FILE) | head -1)
 # ABC maps for the placement stage's margin. The synthesis margin also covers the repeaters that only
 # placement adds on long wires, which ABC cannot insert, and mapping for it would only upsize cells.
-export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(LBANK_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_PLACE_PS)" | bc)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell echo "$(LBANK_PERIOD_PS) - $(SETUP_UNCERTAINTY_PS) - $(SETUP_MARGIN_LBANK_PLACE_PS)" | bc)
 
 # Floorplan
 # The core is sized from the synthesized netlist in floorplan.tcl, for the specification's utilization,
@@ -103,10 +103,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LBANK)/place_repair.tcl
 # Clock tree
 export CTS_BUF_LIST = $(SETUP_CLOCK_BUFFERS)
 export LBANK_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
-# The pick registers' gates, delayed after the tree by two buffers of about 28 ps at SS (grant_clock.tcl)
+# The pick registers' gates, delayed after the tree by a buffer of about 28 ps at SS (grant_clock.tcl).
+# The picks are port registers: with two buffers they arrived 57 ps after the mean at SS, over the
+# 55.6 ps port skew limit (partition route 6).
 export LBANK_PICK_GATES = u_grant.u_west_gate.u_icg u_grant.u_east_gate.u_icg
 export LBANK_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export LBANK_PICK_DELAY_BUFFERS = 2
+export LBANK_PICK_DELAY_BUFFERS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_LBANK)/cts_pre.tcl

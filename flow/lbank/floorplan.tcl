@@ -9,7 +9,7 @@ margin::apply synth
 
 # The floorplan's repair sizes cells for the placement margin. The synthesis margin covers the repeaters
 # that only placement adds on long wires, and sizing for it upsized 500 cells without closing.
-margin::repair_at place
+margin::uncertainty_for place
 
 # Core size
 # core = cell area after scan and repair / utilization + SRAM area; the SRAMs stand in two stacks of two

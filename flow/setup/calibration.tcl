@@ -431,16 +431,15 @@ set synth_wire_load_ff {lbank 1.0 gcu 1.5}
 # estimate: its repair comes before the clock tree stage's, and scaled there it would repair 60 ps too much.
 set cts_wire_scale {gcu 1.2}
 
-# Setup margin per stage in ps, added to the sign-off setup uncertainty
-# Each is the largest slack loss from the stage to sign-off among the 500 worst sign-off endpoints of
-# partition route 5 and top route 3, with the estimates above applied to the saved stage databases, plus
-# 5 ps, rounded up to 5 ps. Largest losses: synthesis 242.4 ps (partition), placement 64.5 ps (top),
-# clock tree 68.8 ps (partition), global route 41.1 ps (top). Scan chain endpoints count from placement on.
+# Setup margin per level and stage in ps, added to the sign-off setup uncertainty
+# Each is the largest slack loss from the stage to sign-off among the level's 500 worst sign-off
+# endpoints, plus 5 ps, rounded up to 5 ps. The top's come from top route 3 with the estimates above
+# applied to its saved stage databases: synthesis 241.3, placement 64.5, clock tree 32.0 and global route
+# 41.1 ps. The partition's cover both partition route 5, measured the same way (242.4, 35.7, 68.8 and
+# 25.8 ps), and partition route 6, the first run on these estimates (289.1, 103.5, 138.1 and 25.4 ps,
+# the placement and tree losses on output register inputs with about 200 ps of slack at sign-off).
+# Scan chain endpoints count from placement on.
 set stage_margin_ps {
-    synth 250
-    place 70
-    cts   75
-    grt   50
-    route 0
-    final 0
+    lbank {synth 295 place 110 cts 145 grt 30 route 0 final 0}
+    gcu   {synth 250 place 70 cts 75 grt 50 route 0 final 0}
 }

@@ -244,8 +244,10 @@ set make_text [banner]
 append make_text "SETUP_DONT_USE := [join $dont_use]\n"
 append make_text "SETUP_CLOCK_BUFFERS := [join [lsort -dictionary $clock_buffers]]\n"
 append make_text "SETUP_UNCERTAINTY_PS := $setup_uncertainty\n"
-dict for {stage margin} $stage_margin_ps {
-    append make_text "SETUP_MARGIN_[string toupper $stage]_PS := $margin\n"
+dict for {level margins} $stage_margin_ps {
+    dict for {stage margin} $margins {
+        append make_text "SETUP_MARGIN_[string toupper $level]_[string toupper $stage]_PS := $margin\n"
+    }
 }
 write_file $out/setup.mk $make_text
 
