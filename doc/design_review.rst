@@ -6,8 +6,8 @@ in the specification itself, and R17 on are faults that runs found in the design
 as a concrete case worked through step by step. R1 to R17 were fixed in the specification, the RTL or
 the flow; R18 to R25 come from the first full pass. R18 is fixed in the RTL and R20 and R22 to R24 in
 the flow; each stays open until a routed level is signed off on its fix. R26 to R30 come from a review
-of the budgets, limits and closure plan, and R31 from the independent review of the RTL change tried in
-the partition's 53% attempts.
+of the budgets, limits and closure plan, R31 from the independent review of the RTL change tried in the
+partition's 53% attempts, and R32 from a gate-level test of partition route 7.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -304,3 +304,17 @@ records.
      - The change is not kept, since the partition of record does not use it. Taken up again, the kept
        boundary would hold one stack (both SRAMs' halves and their OR) in a file of its own.
      - the review's miter and simulation; attempt A2 (runs/lbank_53.rst)
+   * - R32
+     - Partition route 7's final netlist fails the gate-level scan test (``test=scan,seed=7``): the flush
+       shifts zeros into chains of flops that have only an inverted output, so the registers alternate
+       when ``scan_en`` falls. u_fill's write valid held a one, and at the first capture edge the SRAM
+       pair was written with junk although ``rst_n`` had been low for two edges; a later read of slot 29
+       returned it on all eight lanes.
+     - high
+     - Every SRAM enable also needs the registered reset low (RTL). An independent review of the change
+       found it correct for the case, with one behaviour change: a fill beat sampled at the edge where
+       ``rst_n`` is first seen low is no longer written, which the specification now states, since the
+       top clears its slot state in reset. Its other findings (a note on the test-mode reset sequence,
+       the new reset-to-enable path, the output register at the first capture edge) are covered by the
+       gate-level scan test and the sign-off timing of the next partition route.
+     - the partition bench and mutants at RTL (pass); partition route 8's gate-level tests and timing

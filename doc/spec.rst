@@ -422,8 +422,12 @@ the partition (see Floorplan).
 
 The kit ships only a black box for this SRAM, and the project provides a model that matches its Liberty
 (synchronous read with one cycle of latency). Because the Liberty is typical-only, SRAM timing carries a
-10% derate and any timing figure that depends on it is an estimate. Both SRAM enables are held off in
-shift mode.
+10% derate and any timing figure that depends on it is an estimate. Every SRAM enable is held off in
+shift mode and while the partition's registered reset is asserted. The scan chains invert, so after a
+shift the registers hold a pattern of ones and zeros, and without the reset term a write register left
+at one would write an SRAM at the first capture edge. A fill beat sampled at the edge where ``rst_n`` is
+first seen low is therefore not written. The top clears its slot state in reset, so no line is read
+before it is filled again.
 
 The fill register samples ``fill_*`` and writes the beat's SRAM pair at the next edge. The payload store
 holds ``RQ_DEPTH`` entries of 72 bits (8 lanes of a 4-bit word and a 5-bit row), written at entry
@@ -1039,6 +1043,9 @@ Changes since the freeze:
      - The partition's word is decoded to one-hot picks ahead of the grant register, and the picks
        are held in two copies, one for each SRAM stack (``lbank_grant``, ``lbank_select``).
      - review finding R18, partition route 2 setup and slew at SS
+   * - (this change)
+     - Every SRAM enable of the partition also needs the registered reset low (``lbank_sram``).
+     - review finding R32, partition route 7's gate-level scan test
 
 With it the partition has 12,652 synthesized cells (partition trial r18). The fill clock gate's enable
 at the top was closed in the flow without an RTL change (review finding R21).

@@ -34,9 +34,9 @@ module lbank_sram (
   assign read_pair[1] = read_valid & (read_ram[2] | read_ram[3]);
 
   for (genvar q = 0; q < 4; q++) begin : g_ram
-    // The enable is forced off in shift mode, which also blocks the write because the macro ignores
-    // we_in while ce_in is low.
-    assign enable[q]  = ~scan_en & (write_ram[q] | read_pair[q/2]);
+    // Reset blocks the write that the inverting chains can leave at the first capture edge after a
+    // shift; the macro ignores we_in while ce_in is low.
+    assign enable[q]  = ~scan_en & ~reset & (write_ram[q] | read_pair[q/2]);
     assign address[q] = write_ram[q] ? write_slot : read_slot;
   end
 

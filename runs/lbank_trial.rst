@@ -376,3 +376,67 @@ utilization 33.2% against 53% (fail, review R12), and layer capacitance within 3
 M3 and 2.0% on M5 but 5.2% high on M4 and 5.1% on M6 against the 5% bound (fail). The calibrated model
 now errs on the high side; a second fit from this layout would give M4 0.85 and M6 0.78, but it changes
 the flow's inputs, so it waits for the next partition run.
+
+Partition routes 6 to 8: the refitted estimates and margins
+-----------------------------------------------------------
+
+Routes 6 to 8 run the partition flow on the refitted layer model, the clock pin latencies and wire load
+before the tree and the new stage margins (the correlation record), at route 5's outline, on four to six
+threads, into ``build/flow/lbank6`` to ``lbank8``. Each was signed off with a copy of
+``signoff/lbank.toml`` that points at its folder (``build/signoff/lbank6`` and so on), so the
+sign-off command names them lbank6 to lbank8 and their record check has no row. Route 6 used the margins
+of 250, 70, 75 and 30 ps that both levels then shared. Route 7 used the partition's own margins (295,
+110, 145 and 30 ps) and one delay buffer ahead of the pick gates instead of two. Route 8 adds the SRAM
+enable's reset term (review R32) to route 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 5
+     - route 6
+     - route 7
+   * - global route WNS with the stage margin
+     - +1.0 (15 ps)
+     - +3.8 (50 ps)
+     - +5.9 (30 ps)
+   * - sign-off setup at SS
+     - +0.9 ps
+     - +40.6 ps
+     - +40.5 ps
+   * - sign-off hold at FF
+     - +7.6 ps
+     - +5.5 ps
+     - +8.3 ps
+   * - port skew at SS (limit 55.6 ps)
+     - 48.9 ps
+     - **57.3 ps**, 11 pick registers
+     - 52.5 ps
+   * - slew at SS, worst
+     - 302.4 ps
+     - 273.5 ps
+     - 263.1 ps
+   * - gate-level tests
+     - 20 of 20
+     - 20 of 20
+     - **19 of 20** (``test=scan,seed=7`` on the final netlist)
+   * - stage margins (own check)
+     - fail
+     - fail (289.1, 103.5, 138.1, 25.4 ps against 250, 70, 75, 50)
+     - pass (287.8, 84.5, 95.8, 24.9 ps against 295, 110, 145, 30)
+   * - layer capacitance (own check)
+     - fail, +5.2% on M4
+     - pass, worst +1.5% (M6)
+     - pass, worst -0.9% (M2)
+   * - utilization (own check)
+     - 33.2%
+     - 34.0%
+     - 34.0%
+
+The 40 ps gained at sign-off over route 5 comes from repairing each stage against a margin that covers
+what the stage misses. Route 7's gate-level failure is a real one: after the scan test's flush, which
+shifts zeros into the inverting chains and so leaves the registers alternating, u_fill's write valid
+held a one when scan_en fell, and the SRAM was written with junk at the first capture edge although
+rst_n had been low for two edges. A later read of that line returned the junk (all eight lanes of one
+grant at cycle 2,251). In route 6 the same register sat at an even place in its chain. The fix is in
+the RTL: the SRAM enable also needs the registered reset to be low.
