@@ -146,7 +146,7 @@ package lbank_ref_pkg;
       int q;
 
       reset_now = reset_q;
-      write_now = fill_valid && !in.scan_en;
+      write_now = fill_valid && !in.scan_en && !reset_now;
       fault = "";
 
       // output register
@@ -196,15 +196,12 @@ package lbank_ref_pkg;
         end
       end
 
-      // SRAM write from the fill register; a write on a reset edge may or may not land
+      // SRAM write from the fill register, held off by the registered reset
       if (write_now) begin
         for (int half = 0; half < 2; half++) begin
           q = 2 * fill_beat + half;
-          if (reset_now) sram_known[q][fill_slot] = 0;
-          else begin
-            sram[q][fill_slot] = fill_data[256*half +: 256];
-            sram_known[q][fill_slot] = 1;
-          end
+          sram[q][fill_slot] = fill_data[256*half +: 256];
+          sram_known[q][fill_slot] = 1;
         end
       end
 

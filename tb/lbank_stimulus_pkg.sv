@@ -23,6 +23,8 @@ package lbank_stimulus_pkg;
 
   class lbank_stimulus;
     lbank_random   rng;
+    // Fills at the first reset edge draw from their own source, which leaves the traffic's draws as they were.
+    lbank_random   entry_rng;
 
     // inputs of the next edge
     lbank_inputs_t drive;
@@ -94,9 +96,11 @@ package lbank_stimulus_pkg;
     int            count_first_access;
     int            count_idle;
     int            count_swept;
+    int            count_entry_fills;
 
     function new(string test_name, int unsigned seed, int slot_pool);
       rng = new(seed);
+      entry_rng = new(seed ^ 32'h5a5a5a5a);
       drive = '0;
       drive.rst_n = 1'b0;
       wake = 1'b0;
@@ -124,6 +128,7 @@ package lbank_stimulus_pkg;
       count_first_access = 0;
       count_idle = 0;
       count_swept = 0;
+      count_entry_fills = 0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_pending[s] = 0;
         beats_left[s] = '0;
@@ -566,7 +571,7 @@ package lbank_stimulus_pkg;
       drive.fill_beat = 1'(beat);
       drive.fill_data = slot_line[s][512*beat +: 512];
 
-      // a fill whose write edge is a reset edge may or may not land
+      // a fill sampled with rst_n low is not written
       pair_ready[s][beat] = drive.rst_n ? edge_number + 2 : NEVER;
       beats_left[s][beat] = 1'b0;
       if (beats_left[s] == '0) slot_pending[s] = 0;
@@ -634,6 +639,27 @@ package lbank_stimulus_pkg;
       wake = drive.fill_valid || drive.rq_valid || drive.gnt_valid;
     endfunction
 
+    // A fill at the first reset edge is not written, because the registered
+    // reset holds the SRAM enables off at the next edge. It aims at a cached
+    // line with new data, and the line is read back in full after the reset.
+    function void plan_entry_fill();
+      int slots [$];
+      int s;
+      if (drive.fill_valid || !entry_rng.chance(50)) return;
+      foreach (pool[i]) if (slot_cached(pool[i]) && !slot_queued[pool[i]]) slots.push_back(pool[i]);
+      if (slots.size() == 0) return;
+      s = slots[entry_rng.below(slots.size())];
+      drive.fill_valid = 1;
+      drive.fill_slot = 6'(s);
+      drive.fill_beat = 1'(entry_rng.below(2));
+      for (int i = 0; i < 8; i++) drive.fill_data[64*i +: 64] = entry_rng.next();
+      wake = 1'b1;
+      slot_queued[s] = 1;
+      sweep.push_back(2 * s);
+      sweep.push_back(2 * s + 1);
+      count_entry_fills++;
+    endfunction
+
     // Inputs of the next edge; 0 once the script has ended.
     function bit plan();
       phase_t phase;
@@ -663,6 +689,7 @@ package lbank_stimulus_pkg;
         // rst_n low for cycles edges, and the edge that samples it high still
         // resets. A fill or payload may arrive at the first low edge, but no
         // grant, whose result the reset may or may not clear one edge later.
+        // A fill there is never written.
         // Junk comes from the third edge on, when every flop is held in reset.
         // Then the first cycle after reset and a grant as early as allowed.
         RESET: begin
@@ -672,6 +699,7 @@ package lbank_stimulus_pkg;
             grants_blocked = 1;
             plan_traffic(phase.entry && phase_step == 0, 0, 0);
             grants_blocked = 0;
+            if (phase.entry && phase_step == 0) plan_entry_fill();
           end
           else if (phase_step == phase.cycles) plan_traffic(0, 0, 0);
           else plan_traffic(1, phase_step == phase.cycles + 1, phase_step == phase.cycles + 2);
@@ -748,9 +776,9 @@ package lbank_stimulus_pkg;
     endfunction
 
     function string summary();
-      return $sformatf("%0d cycles, %0d grants (%0d back to back, %0d at the earliest edge after a fill, %0d beside a fill write, %0d one edge after rq), %0d fill beats, %0d rq, %0d resets, %0d first-cycle accesses, %0d idle periods, %0d lines read back",
+      return $sformatf("%0d cycles, %0d grants (%0d back to back, %0d at the earliest edge after a fill, %0d beside a fill write, %0d one edge after rq), %0d fill beats, %0d rq, %0d resets, %0d first-cycle accesses, %0d idle periods, %0d lines read back, %0d fills at the first reset edge",
                        edge_number, count_grants, count_back_to_back, count_earliest, count_beside_write, count_after_rq,
-                       count_fills, count_rq, count_resets, count_first_access, count_idle, count_swept / 2);
+                       count_fills, count_rq, count_resets, count_first_access, count_idle, count_swept / 2, count_entry_fills);
     endfunction
   endclass
 
