@@ -199,13 +199,15 @@ records.
        tree builder put that gate's branch delay below it (five delay buffers), so the gate's own clock
        pin was 340 ps early and the enable missed setup by 56 ps after the tree.
      - high
-     - Two of the delay buffers go ahead of the gate and the fill register's data gate hangs on the gated
-       clock directly, so both branches keep their depth (``flow/gcu/fill_gate.tcl``, before detailed
-       routing): -67.6 to -22.2 ps at global route. On top route 3 the enable still missed by 74.5 ps
-       at sign-off, since the port's wire to the gate grew from 88.5 to 136 ps once extracted; the
-       top ECO stage moves the last three buffers ahead of the gate as well (open, its first run
-       stopped in routing).
-     - top route 2 (run records), sign-off timing of top route 3
+     - First, two of the delay buffers went ahead of the gate before detailed routing: -67.6 to -22.2 ps
+       at global route, but -74.5 ps at sign-off on top route 3, since the port's wire to the gate grew
+       from 88.5 to 136 ps once extracted. That step is replaced by a structural one
+       (``flow/gcu/clock_gates.tcl``): the fill data gate, whose enable implies the fill gate's, hangs on
+       ``clk`` beside it, and gates that drive many registers are split into one copy per group of
+       registers before the tree, so each gate's clock pin is late. On top route 3's placement the fill
+       gate's enable met with 66.1 ps at the tree stage. Open until a routed top is signed off on it.
+     - top route 2 (run records), sign-off timing of top route 3, the clock gate runs of
+       ``runs/gcu_timing.rst``
    * - R22
      - Top route 2, final netlist, reset test: ``rst_n`` falls while ``scan_en`` is high. The reset entry
        registers (``rst`` and ``axi_rst`` at the top, ``reset`` in the partition) were scan flops, so

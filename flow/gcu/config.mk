@@ -82,9 +82,9 @@ export PDN_TCL = $(FLOW_GCU)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Slew and capacitance repair keeps 20% in hand: top route 2 left 1,125 pins over the slew limit at SS,
-# on long scan-enable and spine nets that the pre-route model had passed.
-export SLEW_MARGIN = 20
+# Slew repair keeps 35% in hand: on top route 3's nets over the limit at SS, extraction read the slew
+# 1.12 to 1.55 times the global-route estimate (20% covers 1.25).
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_GCU)/place_guides.tcl
 # The guides are released and the top's twelve scan chains stitched (scan_stitch.tcl) after global placement.
@@ -99,6 +99,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_GCU)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_GCU)/cts_post.tcl
+# Clock gates (clock_gates.tcl). The fill data gate's enable implies the fill gate's, so it hangs on clk
+# beside that gate. The named gates, whose enables missed on top route 3, are split into one copy per
+# group of at most 64 registers within 60 um before the tree; leaves over 60 um are split after it.
+export GCU_CLOCK_GATE_HOIST = u_core/u_fill/u_data_gate/u_icg
+export GCU_CLOCK_GATE_SPLIT = u_core/u_fill/u_data_gate/u_icg u_return/entry*
+export GCU_CLOCK_GATE_LOADS = 64
+export GCU_CLOCK_GATE_SPAN_UM = 60
+export GCU_CLOCK_LEAF_SPAN_UM = 60
+# A buffer beside the driver of a gate enable whose edge at the gate is over 80 ps at SS
+export GCU_CLOCK_GATE_ENABLE_SLEW_PS = 80
+export GCU_CLOCK_GATE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_SL
+# Hold into the partitions keeps 20 ps more: extraction read it 22 to 26 ps worse than the estimate.
+export GCU_PARTITION_HOLD_MARGIN_PS = 20
 # clk_ctl reaches only the register block, so its tree is short: this buffer delays it to clk's mean.
 export GCU_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Delay cells for the data inputs' hold (port_hold.tcl), smallest first. They stay on the don't-use list,

@@ -1,11 +1,20 @@
-# Partitions' clock tree, clk and clk_ctl balanced, then timing repair with port budgets from the tree
+# Clock leaves split, partitions' clock tree, clk and clk_ctl balanced, then timing repair with port
+# budgets from the tree
 # The SDC is read again so that at_mean_arrival measures the tree; scan_en stays free as before.
 source $::env(FLOW_COMMON)/margins.tcl
 source $::env(FLOW_GCU)/clock_balance.tcl
+source $::env(FLOW_GCU)/clock_gates.tcl
 source $::env(FLOW_GCU)/port_hold.tcl
 
 set ::clock_tree_built 1
 source $::env(GCU_SDC)
+
+# Clock leaves that the tree builder spread
+clock_gates::split_leaves $::env(GCU_CLOCK_LEAF_SPAN_UM)
+estimate_parasitics -placement
+repair_clock_nets
+
+# Partitions' tree and the balance
 clock_balance::attach clk [lindex $::env(CTS_BUF_LIST) end]
 estimate_parasitics -placement
 clock_balance::report
@@ -17,9 +26,15 @@ source $::env(GCU_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 margin::apply cts
+
+# Hold margin at the partitions' inputs
+port_hold::partition_margin $::env(GCU_PARTITION_HOLD_MARGIN_PS)
 estimate_parasitics -placement
 clock_balance::report
 
+# Gate enables with a slow edge, then repair
+clock_gates::buffer_enables $::env(GCU_CLOCK_GATE_ENABLE_SLEW_PS) $::env(GCU_CLOCK_GATE_ENABLE_BUFFER)
+estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement

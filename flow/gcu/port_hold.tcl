@@ -76,3 +76,20 @@ proc port_hold::delay_inputs {margin cells skip} {
     }
     puts "port hold: $count inputs delayed, [join [lmap {cell number} $sized { string cat "$number $cell" }] {, }]"
 }
+
+# Hold margin at the partitions' inputs, on their clock pins
+# Placement estimates read hold into the partitions 22 to 26 ps better than extraction on top route 3 (at
+# FF the top's register tree came 29 ps earlier once extracted and the partitions' trunk 11 ps), so those
+# checks take margin ps more hold uncertainty than the rest. An uncertainty on a pin replaces the clock's
+# for both checks, so the pin's setup uncertainty is set again to the clock's for this stage (sign-off's
+# plus the stage margin); left out, setup into the partitions was timed with none.
+proc port_hold::partition_margin {margin} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
+    }
+    if {![llength $pins]} { error "port_hold: no partition clock pins" }
+    set_clock_uncertainty -setup [expr {$::signoff_setup_uncertainty_ps + $::margin::current}] $pins
+    set_clock_uncertainty -hold [expr {$::signoff_hold_uncertainty_ps + $margin}] $pins
+    puts "port hold: [llength $pins] partition clock pins take [expr {$::signoff_hold_uncertainty_ps + $margin}] ps of hold uncertainty"
+}
