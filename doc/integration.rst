@@ -340,7 +340,12 @@ libraries.
 
 The driving cell is left out of the Liberty's SDC because ``write_timing_model`` counts the clock port's
 driver into every arc, which would hide hold at the level above. The clocks' source latency is set to
-zero for a similar reason, since the level above gives it with its own tree.
+zero for a similar reason, since the level above gives it with its own tree. The partition's views also
+leave out the port budgets, and the model is written before any other timing query of the session,
+because an earlier query made the clock-to-output arcs 22 to 36 ps longer. Each partition input's setup
+and hold are then replaced by a table over the input's own slew (0 to 320 ps), taken from the
+partition's derated slacks, and 320 ps is stated as the input's ``max_transition``, so the level above
+must drive every partition input within the kit's slew limit (``runs/flat_views.rst``).
 
 A flat timing run (``make flat-timing``) reads both levels' netlists and sign-off's parasitics, with the
 partition's netlist in place of its Liberty.
@@ -362,8 +367,9 @@ Known limits
 * The top is not signed off. It fails on setup, hold, slew, the clock port skew and its cell count
   (figures below), and each miss stands in ``signoff/pending``. Its views are delivered from the best
   routed database.
-* Flat timing is worse than timing on the partition's views at the boundary, so the views are optimistic
-  there by the difference given below.
+* The partition's views read output hold better than flat timing by up to 27 ps at SS (figures below),
+  and on top route 3 most partition inputs are driven slower than the views' 320 ps limit, so the
+  comparison of flat timing with the views fails on that layout.
 * The ``clock_tree_path`` attributes of the top's Liberty are not consistent. For ``clk`` at the slow
   corner they give a rising-edge maximum below the minimum. The insertion delay should be taken from the
   table below instead, which is the tool's latency report of the same session.
@@ -391,8 +397,11 @@ collected. They change with every run.
        hold -12.3 ps at SS, clock port skew 112.6 ps).
      - partition route 5 and top route 3, sign-off runs
    * - flat timing against the views
-     - boundary setup -66.5 ps flat against -21.3 ps on the views, FF hold -20.1 ps against -10.9 ps
-     - flat timing on top route 3 and partition route 5
+     - flat worst setup at SS -74.5 ps, as on the views, once the flat script counts from sign-off's
+       reference; within the views' slew limit, inputs agree within 3.6 ps but for 13 figures, and the
+       views read output hold 13 to 27 ps better than flat at SS (cause not settled). The tolerance is
+       10 ps.
+     - flat timing on top route 3 and partition route 5 (``runs/flat_views.rst``)
    * - clock insertion delay, slow corner
      - ``gcu`` ``clk`` 488.0 to 728.1 ps, ``clk_ctl`` 562.4 to 644.4 ps (rising edges). ``lbank`` ``clk``
        251.6 to 394.0 ps.

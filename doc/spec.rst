@@ -1043,7 +1043,7 @@ Changes since the freeze:
      - The partition's word is decoded to one-hot picks ahead of the grant register, and the picks
        are held in two copies, one for each SRAM stack (``lbank_grant``, ``lbank_select``).
      - review finding R18, partition route 2 setup and slew at SS
-   * - (this change)
+   * - 2829264
      - Every SRAM enable of the partition also needs the registered reset low (``lbank_sram``).
      - review finding R32, partition route 7's gate-level scan test
 

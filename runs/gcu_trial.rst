@@ -620,3 +620,23 @@ entry 4 gate) and hold at +5.0 ps after 238 hold buffers. Its route of 6,503 net
 minutes in the first iteration with 17,597 violations on DRT-1231, a pin without an access point
 (``u_events/count_elements[15]/SE``). It is not in the build, and the sign-off figures above are those
 of the base variant.
+
+Top route 4: the refitted estimates and the new partition views, stopped in the clock tree stage
+------------------------------------------------------------------------------------------------
+
+Top route 4 ran the committed top flow of 3d10009 (the refitted layer model, the clock pin latencies
+and wire load before the tree, and margins of 250, 70, 75 and 50 ps) on partition route 6's views, which
+time each partition input over its own slew up to 320 ps and state that as its limit
+(``runs/flat_views.rst``), in ``build/flow/gcu4`` on 8 threads. The floorplan's repair sized 1,148
+cells and closed at the placement margin. Placement ended at -93.1 ps with the 70 ps margin, worst at
+``u_bank0/fill_valid``, and a session on its database found one partition input over 320 ps there
+(``fill_valid`` at 459 ps, a net of 144.9 fF); the rest of the 5,040 were under it.
+
+In the clock tree stage, after the tree, the input delay cells and hold repair, setup repair stayed at
+-263.4 ps (75 ps margin) at ``u_bank0/fill_valid`` with 3,486 violating endpoints for over 2,000
+iterations, and the run was stopped there; its log of that stage was lost with it. The partition
+inputs are now the worst class: once the views time them at their real slew, the slow edges that the
+input delay cells and hold buffers leave on partition pins cost setup, which the old views, taken at a
+step edge, never showed. The next top run needs the hold fix at the partition pins to end in a strong
+buffer (or the hold taken inside the partition's own input budget), and the fill valid net split. The
+top's stage margins were not checked on this run.

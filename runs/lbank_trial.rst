@@ -396,42 +396,52 @@ enable's reset term (review R32) to route 7.
      - route 5
      - route 6
      - route 7
+     - route 8
    * - global route WNS with the stage margin
      - +1.0 (15 ps)
      - +3.8 (50 ps)
      - +5.9 (30 ps)
+     - +34.5 (30 ps)
    * - sign-off setup at SS
      - +0.9 ps
      - +40.6 ps
      - +40.5 ps
+     - +56.8 ps
    * - sign-off hold at FF
      - +7.6 ps
      - +5.5 ps
      - +8.3 ps
+     - +2.8 ps
    * - port skew at SS (limit 55.6 ps)
      - 48.9 ps
      - **57.3 ps**, 11 pick registers
      - 52.5 ps
+     - 30.1 ps
    * - slew at SS, worst
      - 302.4 ps
      - 273.5 ps
      - 263.1 ps
+     - 284.4 ps
    * - gate-level tests
      - 20 of 20
      - 20 of 20
      - **19 of 20** (``test=scan,seed=7`` on the final netlist)
+     - 20 of 20
    * - stage margins (own check)
      - fail
      - fail (289.1, 103.5, 138.1, 25.4 ps against 250, 70, 75, 50)
      - pass (287.8, 84.5, 95.8, 24.9 ps against 295, 110, 145, 30)
+     - pass (105.8, 54.7, 44.4, 23.4 ps)
    * - layer capacitance (own check)
      - fail, +5.2% on M4
      - pass, worst +1.5% (M6)
      - pass, worst -0.9% (M2)
+     - pass, worst -1.9% (M6)
    * - utilization (own check)
      - 33.2%
      - 34.0%
      - 34.0%
+     - 34.1%
 
 The 40 ps gained at sign-off over route 5 comes from repairing each stage against a margin that covers
 what the stage misses. Route 7's gate-level failure is a real one: after the scan test's flush, which
@@ -440,3 +450,19 @@ held a one when scan_en fell, and the SRAM was written with junk at the first ca
 rst_n had been low for two edges. A later read of that line returned the junk (all eight lanes of one
 grant at cycle 2,251). In route 6 the same register sat at an even place in its chain. The fix is in
 the RTL: the SRAM enable also needs the registered reset to be low.
+
+Route 8 was signed off with the project's own configuration, its folder moved to ``build/flow/lbank``
+(``signoff run signoff/lbank.toml --record``, build/signoff/lbank, 7 min on five jobs): **SIGNOFF OPEN**,
+27 checks passed and only the die area goal open, as listed in ``signoff/pending``::
+
+    slack setup/func/SS | 0.056805 ns (at least 0), gnt_idx[0] to u_grant.pick_west[91]$_DFF_P_/D
+    slack hold/func/FF | 0.002789 ns (at least 0), u_fill.write_data[93]$_DFF_P_/QN to u_sram.u_ram2/wd_in[61]
+    clocks port_skew/func/SS/clk | 0.030106 ns (at most 0.05555), reset$_DFF_P_/CLK at 0.3537, mean 0.3236
+    gatesim final | passes from seed1, seed2, seed3, ones
+    goals die_area_um2 | 13409 (at most 11300) [open]
+
+Its figures are recorded in ``runs/signoff.csv``. The own checks on route 8 pass (stage margins, layer
+capacitance, SLVT 23.8% of area, clock gating 100.0%, idle power 3.9% on ``+test=idle +seed=4``, scan
+shift through four chains in 1,143 cycles, four-state simulation of the final netlist with 568 clock
+gate edges checked) but for utilization, 34.1%. Hold at FF is 2.8 ps, closer than route 7's 8.3 ps; the
+flow repairs hold with a 10 ps margin. The picture is ``runs/lbank_route8.png``.

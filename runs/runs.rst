@@ -229,6 +229,50 @@ files named in the last column.
      - 69,959 synthesized, 79,103 counted by the SLVT check in the final layout
      - n/a
      - gcu_trial.rst
+   * - route 6
+     - lbank
+     - GDS, sign-off (build/signoff/lbank6)
+     - +40.6 (sign-off, SS); +3.8 at global route with the 50 ps margin
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 12,652 synthesized, 16,816 final
+     - 34.0%
+     - lbank_trial.rst
+   * - route 7
+     - lbank
+     - GDS, sign-off (build/signoff/lbank7); gate-level scan test fails (R32)
+     - +40.5 (sign-off, SS); +5.9 at global route with the 30 ps margin
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 12,652 synthesized, 16,769 final
+     - 34.0%
+     - lbank_trial.rst
+   * - route 8
+     - lbank
+     - GDS, sign-off OPEN (build/signoff/lbank, recorded in signoff.csv); only the die area goal open
+     - +56.8 (sign-off, SS); +34.5 at global route with the 30 ps margin
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 12,652 synthesized, 16,963 final
+     - 34.1%
+     - lbank_trial.rst
+   * - top route 4
+     - gcu
+     - clock tree stage, stopped in setup repair
+     - -93.1 placed (70 ps margin); -263.4 in the clock tree stage's repair (75 ps margin)
+     - placed -673
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
    * - 53% A1
      - lbank
      - global route, 30 iterations

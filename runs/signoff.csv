@@ -36,15 +36,15 @@ lbank,bench_idle_end_ns,7651
 lbank,bench_idle_start_ns,7095
 lbank,bench_load_end_ns,7095
 lbank,bench_load_start_ns,6539
-lbank,cell_area_um2,2188.9
-lbank,core_area_um2,12914
-lbank,die_area_um2,13409
+lbank,cell_area_um2,2245.35
+lbank,core_area_um2,12913.5
+lbank,die_area_um2,13409.1
 lbank,excepted_endpoints,0
 lbank,exceptions,2
-lbank,hold_slack_ns,0.007558
+lbank,hold_slack_ns,0.002789
 lbank,period_ns,1.111
-lbank,power_mw,25.807
-lbank,setup_slack_ns,0.000948
+lbank,power_mw,25.968
+lbank,setup_slack_ns,0.056805
 lbank,synth_cells,12652
 lbank,timed_endpoints,11744
-lbank,wire_length_um,277950
+lbank,wire_length_um,288082
