@@ -3,8 +3,9 @@ Correlation of pre-route estimates
 
 The flow of both levels, the partition ``lbank`` and the top ``gcu``, repairs timing at synthesis,
 placement, clock tree and global route on estimates, and only routing and extraction give the figures
-that sign-off judges. This page compares the estimates with extraction and with sign-off. All figures are
-those of partition route 5 and top route 3 and will be replaced by the run of record. The technology
+that sign-off judges. This page compares the estimates with extraction and with sign-off. The fits
+come from partition route 5 and top route 3, and the partition's are checked on partition routes 6 to 8;
+the run of record will replace these figures. The technology
 set-up writes every estimate from the calibration figures of the flow's set-up folder, and two
 calibration scripts there print new figures from a routed run.
 
@@ -125,8 +126,53 @@ net's capacitance to its length per layer, with a constant per net. That fit and
 measure the same thing, which left the partition's M4 and M6 over 5% on route 5. The partition has no
 M7 wiring, and M1 of both levels and the partition's M7 keep the starting occupancy of 0.70. The top's
 M6 figure above 1 is a fit, not a share, and its cause is not analysed. The fit and the check use the
-same two layouts, so the agreement within 0.3% shows only that the model reproduces them. How well it
-holds on the run of record is shown by that run's check.
+same two layouts, so the agreement within 0.3% shows only that the model reproduces them.
+
+On layouts that the fit did not see, the partition's figures hold. Partition routes 6 to 8 were built
+with them, and the check reads their final databases:
+
+.. list-table:: Partition route 8, pre-route against extracted capacitance
+   :header-rows: 1
+
+   * - layer
+     - routed length
+     - share
+     - pre-route (fF/um)
+     - extracted (fF/um)
+     - error
+   * - M2
+     - 37,294 um
+     - 13.2%
+     - 0.1919
+     - 0.1930
+     - -0.6%
+   * - M3
+     - 91,123 um
+     - 32.3%
+     - 0.1803
+     - 0.1811
+     - -0.5%
+   * - M4
+     - 48,373 um
+     - 17.2%
+     - 0.2025
+     - 0.2026
+     - -0.1%
+   * - M5
+     - 73,277 um
+     - 26.0%
+     - 0.1966
+     - 0.1974
+     - -0.4%
+   * - M6
+     - 31,734 um
+     - 11.3%
+     - 0.1846
+     - 0.1883
+     - -1.9%
+
+Routes 6 and 7 read +1.5% (M6) and -0.9% (M2) at worst. The top's figures have not been checked on a
+top built with them.
 
 The calibration also measures each layer's resistance per um in the same way. Extraction comes out 1.5 to
 2 times the rules' sheet figure on M2 and M3, and 1.1 to 1.5 times on M4, while the set-up had used the
@@ -286,6 +332,38 @@ slack at sign-off, and 25.4 ps at global route. The median losses of its 500 wor
 17.4, -8.3, 13.9 and 9.0 ps. The margins are therefore set per level. The partition's are 295, 110, 145
 and 30 ps, covering both partition runs, and the top's stay 250, 70, 75 and 50 ps. Partition route 7 is
 the first run on the per-level margins.
+
+On partition routes 7 and 8, built with the partition's margins, every stage covered its loss:
+
+.. list-table:: Largest loss among the 500 worst sign-off endpoints, partition
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - route 7
+     - route 8
+   * - synthesis
+     - 295 ps
+     - 287.8 ps, ``u_output.ret_data[213]``
+     - 105.8 ps, ``u_payload.g_entry[4].entry_row[1]``
+   * - placement
+     - 110 ps
+     - 84.5 ps, ``u_output.ret_data[211]``
+     - 54.7 ps, ``u_grant.u_west_gate`` enable
+   * - clock tree
+     - 145 ps
+     - 95.8 ps, ``u_output.ret_data[211]``
+     - 44.4 ps, ``u_grant.row[22]``
+   * - global route
+     - 30 ps
+     - 24.9 ps, ``u_sram.u_ram2/addr_in[3]``
+     - 23.4 ps, ``u_sram.u_ram3/addr_in[4]``
+
+The largest synthesis loss differs by 182 ps between the two runs, which differ only in the SRAM
+enable's reset term (review R32); why was not analysed. The 500 worst ended at 252.6 ps of slack in
+route 7 and 250.1 ps in route 8.
+The top's margins have not been checked on a top built with them: top route 4 was stopped in its clock
+tree stage (``runs/gcu_trial.rst``).
 
 
 Set-up and calibration

@@ -1001,7 +1001,8 @@ final layout or the sign-off run, and each fails when its input is missing or ca
      - within 5%
    * - stage margins
      - for the 500 worst endpoints at sign-off (func, SS), the stage's slack with its margin added back
-       less the sign-off slack; an endpoint missing from a stage's record fails that stage
+       less the sign-off slack; an endpoint missing from a stage's record fails that stage, and scan
+       inputs and scan output ports count from placement on
      - the stage margin covers the largest loss
 
 Gate-level simulations complete the checks. The scan shift simulation traces every chain in the final
