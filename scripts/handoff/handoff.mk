@@ -8,7 +8,7 @@ HANDOFF_LBANK_SIGNOFF ?= build/signoff/lbank
 HANDOFF_GCU_SIGNOFF ?= build/signoff/gcu
 
 # Names of the runs of record, as the run records give them
-HANDOFF_LBANK_RUN ?= partition route 5
+HANDOFF_LBANK_RUN ?= partition route 8
 HANDOFF_GCU_RUN ?= top route 3
 
 HANDOFF_CORNERS = slow typical fast
