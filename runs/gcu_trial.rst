@@ -640,3 +640,22 @@ input delay cells and hold buffers leave on partition pins cost setup, which the
 step edge, never showed. The next top run needs the hold fix at the partition pins to end in a strong
 buffer (or the hold taken inside the partition's own input budget), and the fill valid net split. The
 top's stage margins were not checked on this run.
+
+Top route 5: the clock gate and hold steps on partition route 7's views, stopped in the clock tree stage
+--------------------------------------------------------------------------------------------------------
+
+Top route 5 ran the committed top flow of d956027 (the steps of ``runs/gcu_timing.rst`` added to top
+route 4's) on partition route 7's views, in ``build/flow/gcu5`` on 8 threads. Placement ended at
+-62.2 ps with the 70 ps margin (top route 4: -93.1 ps), worst at ``l2req_valid``. In the clock tree
+stage the fill data gate was hoisted onto ``clk``, six gates were split into 90 copies, the wake leaf
+was split and 40 slow gate enables were buffered, as planned. After the tree and its balancing (the
+partitions' registers at 432.1 ps against the top's 432.3 ps at FF), setup repair started at
+-380.8 ps with the 75 ps margin, again at ``u_bank0/fill_valid``, with 3,913 violating endpoints, and
+stood at -345.3 ps after 1,140 iterations, when the run was stopped for the landing of this work. So
+the partition inputs lose about 300 ps between placement and the built tree, with both the old and
+the new steps, once the views time those inputs with the partition's derates and slew; with the views
+of top route 3 the same pin read -21.3 ps at sign-off. The cause was not found in the time left. At
+top route 4's placement the path into ``u_bank0/fill_valid`` started at ``u_core/u_fill/p1_id[0]``, a
+register of the fill unit; whether the launching clock of such registers, now behind the hoisted and
+split fill data gate, or the views' input arcs give the 300 ps was not checked, and no database of the
+stage was written. The clock gate figures of this run were not measured.

@@ -273,6 +273,17 @@ files named in the last column.
      - n/a
      - n/a
      - gcu_trial.rst
+   * - top route 5
+     - gcu
+     - clock tree stage, stopped in setup repair
+     - -62.2 placed (70 ps margin); -380.8 before the clock tree stage's repair, -345.3 when stopped (75 ps margin)
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
    * - 53% A1
      - lbank
      - global route, 30 iterations

@@ -139,10 +139,11 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   passes the column between the stacks. The top's die area follows from the partition's width.
 - Partition hold at FF is +2.8 ps on route 8, with the flow's 10 ps hold margin.
 - The top is not signed off and has not been routed on the refitted estimates, the new partition views
-  or partition route 8. A top run to global routing on them (top route 4, `runs/gcu_trial.rst`) shows the
-  partition inputs as the worst class once the views time them at their real slew. Top route 3's
-  classes (clock gate enables, `scan_out[0]`, hold into the partitions, slew, the free-running leaf)
-  are worked in `runs/gcu_timing.rst`.
+  or partition route 8. Top routes 4 and 5 (`runs/gcu_trial.rst`) were stopped in the clock tree stage,
+  where setup repair stood at -263.4 and -345.3 ps with the 75 ps margin on the partition inputs
+  (`u_bank0/fill_valid` first, about 3,500 to 3,900 endpoints), about 300 ps worse than at placement;
+  the cause is not found. Top route 3's classes (clock gate enables, `scan_out[0]`, hold into the
+  partitions, slew, the free-running leaf) are worked in `runs/gcu_timing.rst`, in part.
 - The top's stage margins have not been checked on a run built with them.
 - The partition views read output hold 13 to 27 ps better than flat timing at SS; the cause is not
   settled (`runs/flat_views.rst`).
