@@ -654,8 +654,13 @@ partitions' registers at 432.1 ps against the top's 432.3 ps at FF), setup repai
 stood at -345.3 ps after 1,140 iterations, when the run was stopped for the landing of this work. So
 the partition inputs lose about 300 ps between placement and the built tree, with both the old and
 the new steps, once the views time those inputs with the partition's derates and slew; with the views
-of top route 3 the same pin read -21.3 ps at sign-off. The cause was not found in the time left. At
-top route 4's placement the path into ``u_bank0/fill_valid`` started at ``u_core/u_fill/p1_id[0]``, a
-register of the fill unit; whether the launching clock of such registers, now behind the hoisted and
-split fill data gate, or the views' input arcs give the 300 ps was not checked, and no database of the
-stage was written. The clock gate figures of this run were not measured.
+of top route 3 the same pin read -21.3 ps at sign-off. The views are not the cause: timed on top route 3's routed layout with sign-off's SS
+parasitics (the flat script's view level, ``build/exp/viewcmp``), ``u_bank0/fill_valid`` reads -0.8 ps
+on partition route 5's views and -9.1 ps on partition route 8's, and the top's worst setup -73.3 ps on
+both. The loss therefore comes from the top flow between placement and the built tree on the refitted
+set-up; the toptiming trial on top route 3's placement with the refitted layer model alone already read
+that path -45.4 ps at the tree stage against +31.1 ps in top route 3. At top route 4's placement the path
+started at ``u_core/u_fill/p1_id[0]``, a register of the fill unit. Which part of the set-up (layer
+resistance, the clock tree stage's margin and wire scale, the removal of the clock pin latencies) gives
+the rest was not found in the time left, and no database of the stage was written. The clock gate
+figures of this run were not measured.

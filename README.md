@@ -141,8 +141,9 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
 - The top is not signed off and has not been routed on the refitted estimates, the new partition views
   or partition route 8. Top routes 4 and 5 (`runs/gcu_trial.rst`) were stopped in the clock tree stage,
   where setup repair stood at -263.4 and -345.3 ps with the 75 ps margin on the partition inputs
-  (`u_bank0/fill_valid` first, about 3,500 to 3,900 endpoints), about 300 ps worse than at placement;
-  the cause is not found. Top route 3's classes (clock gate enables, `scan_out[0]`, hold into the
+  (`u_bank0/fill_valid` first, about 3,500 to 3,900 endpoints), about 300 ps worse than at placement.
+  The new partition views cost that pin only 8 ps on top route 3's routed layout, so the loss comes from
+  the top flow on the refitted set-up; which part was not found. Top route 3's classes (clock gate enables, `scan_out[0]`, hold into the
   partitions, slew, the free-running leaf) are worked in `runs/gcu_timing.rst`, in part.
 - The top's stage margins have not been checked on a run built with them.
 - The partition views read output hold 13 to 27 ps better than flat timing at SS; the cause is not
