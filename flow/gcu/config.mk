@@ -107,6 +107,9 @@ export GCU_CLOCK_GATE_SPLIT = u_core/u_fill/u_data_gate/u_icg u_return/entry*
 export GCU_CLOCK_GATE_LOADS = 64
 export GCU_CLOCK_GATE_SPAN_UM = 60
 export GCU_CLOCK_LEAF_SPAN_UM = 60
+# Delay chains of the tree cut back until the earliest tenth of each chain's registers meets the
+# registers behind no chain (clock_trim.tcl)
+export GCU_CLOCK_TRIM_FRACTION = 0.1
 # A buffer beside the driver of a gate enable whose edge at the gate is over 80 ps at SS
 export GCU_CLOCK_GATE_ENABLE_SLEW_PS = 80
 export GCU_CLOCK_GATE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_SL
@@ -133,4 +136,4 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_GCU)/route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_GCU)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_GCU)/final_post.tcl
 
-export SKIP_REPORT_METRICS = 0
+export SKIP_REPORT_METRICS = 1

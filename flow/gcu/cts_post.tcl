@@ -4,6 +4,7 @@
 source $::env(FLOW_COMMON)/margins.tcl
 source $::env(FLOW_GCU)/clock_balance.tcl
 source $::env(FLOW_GCU)/clock_gates.tcl
+source $::env(FLOW_GCU)/clock_trim.tcl
 source $::env(FLOW_GCU)/port_hold.tcl
 
 set ::clock_tree_built 1
@@ -13,6 +14,10 @@ source $::env(GCU_SDC)
 clock_gates::split_leaves $::env(GCU_CLOCK_LEAF_SPAN_UM)
 estimate_parasitics -placement
 repair_clock_nets
+
+# Delay chains cut back to the slow corner's arrivals
+estimate_parasitics -placement
+clock_trim::trim clk $::env(GCU_CLOCK_TRIM_FRACTION)
 
 # Partitions' tree and the balance
 clock_balance::attach clk [lindex $::env(CTS_BUF_LIST) end]
