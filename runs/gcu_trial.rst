@@ -664,3 +664,83 @@ started at ``u_core/u_fill/p1_id[0]``, a register of the fill unit. Which part o
 resistance, the clock tree stage's margin and wire scale, the removal of the clock pin latencies) gives
 the rest was not found in the time left, and no database of the stage was written. The clock gate
 figures of this run were not measured.
+
+The clock tree stage of top route 5: the tree builder's delay chains
+--------------------------------------------------------------------
+
+We ran top route 5's clock tree stage again on its placement with a copy of the flow that saves the
+database and reports before setup repair (``build/exp/cts1``). The tree itself is the cause. At SS the
+clock reaches the top's registers between 328 and 874 ps (``report_clock_latency``), and the groups sit
+far apart: the return buffer's registers at 633 to 700 ps, the core's gates' registers at 805 to 875 ps.
+The tree builder balanced the gated branches with chains of delay buffers (``CTS-0036 inserted 183
+delay buffers``), and the chains ahead of the core are long:
+
+.. list-table:: Longest delay chains at SS, before repair
+   :header-rows: 1
+
+   * - Chain head
+     - Buffers
+     - Delay (ps)
+     - Registers below
+     - Their mean arrival (ps)
+   * - ``delaybuf_157_clk``
+     - 26
+     - 647.1
+     - 25
+     - 831.6
+   * - ``delaybuf_98_clk`` (fill gates)
+     - 14
+     - 341.0
+     - 1,679
+     - 804.3
+   * - ``delaybuf_144_clk``
+     - 13
+     - 325.6
+     - 3,259
+     - 811.5
+   * - ``delaybuf_90_clk`` (coalescer)
+     - 8
+     - 215.4
+     - 3,788
+     - 816.7
+
+The 631 registers behind no chain (the return buffer's port gate) take the clock at 639 ps. So every
+path from the core into the partitions, whose clock pins are balanced to the mean, and into the
+return buffer's gate enables starts about 170 ps late. On ``u_bank0/fill_valid`` the launching register
+``u_core/u_fill/p1_id[1]`` takes the clock at 873.6 ps, behind 21 delay buffers (about 515 ps), and the
+net into the partition pin is still unbuffered before repair (205 ps of wire at a 624 ps edge), which
+with the 108 ps uncertainty gives the -380.8 ps. Neither ``-balance_levels`` nor
+``-delay_buffer_derate 0`` changes the chains (the same 191 delay buffers and 725.3 ps mean at SS in
+both trials); without the hoist and split there are 146 and the mean is 656.0 ps.
+
+The fix is a step after the tree (``flow/gcu/clock_trim.tcl``): each chain, nearest the root first, is
+cut back until the earliest tenth of its registers meets the mean of the registers behind no chain.
+Chains are only shortened. On the saved database, with the same SDC and estimates:
+
+.. list-table:: Top route 5's tree before and after the chains are cut (SS, before repair)
+   :header-rows: 1
+
+   * - 
+     - Before
+     - After
+   * - Delay buffers removed
+     - 
+     - 71
+   * - Register clock arrival, max (ps)
+     - 873.8
+     - 706.0
+   * - Core chains' registers, mean (ps)
+     - 804 to 854
+     - 630 to 677
+   * - Worst setup (ps)
+     - -251.6
+     - -129.0
+   * - Total negative slack (ps)
+     - -61,838
+     - -37,757
+
+The worst endpoints after the cut are ``scan_out[0]`` and the L2 outputs, whose budgets were not
+taken again from the new tree in that session, then the mirrors' ``filled`` and ``poison`` registers
+(-110.5 ps) and the return buffer's entry gates (-96.6 ps), before repair. The return buffer's ungated
+data registers still take the clock at about 325 ps, which the cut does not move. Top route 6 runs
+the flow with this step (9b90cc9).

@@ -41,6 +41,8 @@ clock_balance::report
 clock_gates::buffer_enables $::env(GCU_CLOCK_GATE_ENABLE_SLEW_PS) $::env(GCU_CLOCK_GATE_ENABLE_BUFFER)
 estimate_parasitics -placement
 repair_timing_helper -setup
+estimate_parasitics -placement
+repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 port_hold::delay_inputs $::env(HOLD_SLACK_MARGIN) $::env(GCU_PORT_HOLD_CELLS) {clk clk_ctl scan_en}
