@@ -7,7 +7,8 @@ as a concrete case worked through step by step. R1 to R17 were fixed in the spec
 the flow; R18 to R25 come from the first full pass. R18 is fixed in the RTL and R20 and R22 to R24 in
 the flow; each stays open until a routed level is signed off on its fix. R26 to R30 come from a review
 of the budgets, limits and closure plan, R31 from the independent review of the RTL change tried in the
-partition's 53% attempts, and R32 from a gate-level test of partition route 7.
+partition's 53% attempts, R32 from a gate-level test of partition route 7, and R33 and R34 from the
+tree stage of top route 6, each with an independent review of its RTL change.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -320,3 +321,27 @@ records.
        the new reset-to-enable path, the output register at the first capture edge) are covered by the
        gate-level scan test and the sign-off timing of the next partition route.
      - the partition bench and mutants at RTL (pass); partition route 8's gate-level tests and timing
+   * - R33
+     - On top route 6 at the tree stage, ``u_bank0/fill_valid`` missed setup by 250.7 ps before repair
+       (margin 75 ps). The path runs from ``u_core/u_fill/p1_id`` through every bank's 64-entry slot
+       lookup, the 8:1 select of the banks' received bits and the fill logic to the partition pin,
+       about 890 ps at SS against the top's share of the boundary (667 ps).
+     - high
+     - Each ``fill_valid[b]`` is formed from ``p1_valid``, the bank compare and bank b's own received
+       bit, so the select and the wires from the other banks leave the path (RTL). Every output is
+       unchanged. The independent review of the change found no fault.
+     - a formal equivalence of the old and new fill unit (all outputs proven); the top bench and mutants
+       at RTL (pass); the slack on the next top run
+   * - R34
+     - On top route 6 at the tree stage, the return buffer's entry gate enables missed setup by up to
+       206.9 ps before repair. ``rf_ready`` (420 ps input delay) reached the enables through the
+       buffer's push logic, and the gates' clock pins take the clock at about 470 ps at SS.
+     - high
+     - An entry is written by every arriving word at the write pointer, also on a bypass (RTL). A bypass
+       needs an empty buffer and moves no pointer, and the return credits rule out a word arriving at a
+       full buffer without a pop. The independent review found no functional fault, and one cost: one
+       entry's 631 registers are now clocked in nearly every cycle of a sustained workload, which the
+       power figure of the next run carries. ``rf_ready`` still reaches the port register's gate.
+     - a formal proof of the buffer assertions under the arbiter's credit counter, a port-level
+       equivalence miter at reduced widths, 2,000,000 random cycles at full width; the top bench and
+       mutants at RTL (pass); the slack on the next top run

@@ -525,6 +525,13 @@ reaches the port register at the end of cycle 7. The port register loads when it
 a registered ready would either repeat a write or halve the rate. The same holds for ``l2req_ready`` and
 ``idx_req_ready``.
 
+Every arriving write is also written into the buffer entry at the write pointer, even when it goes
+straight to the port register. ``rf_ready`` then reaches only the port register's load and the buffer's
+pointers and count, and no entry clock gate, whose clock pin takes the clock early in the tree. A
+bypass finds the buffer empty and moves no pointer, so that entry is free and is written again before
+it is read. The cost is one entry's 631 registers clocked in nearly every cycle of a sustained
+workload.
+
 
 Control domain
 --------------

@@ -87,9 +87,11 @@ module gcu_fill (
   assign beat_completes = received[!p1_beat];
   assign held_valid     = p1_valid;
 
+  // Each fill valid reads only its own bank's slot state, which equals beat_valid for that bank. This
+  // keeps the 8:1 select and the wires from the other banks off the path to the partition's input.
   always_comb
     for (int b = 0; b < 8; b++)
-      fill_valid[b] = beat_valid && p1_id[8:6] == 3'(b);
+      fill_valid[b] = p1_valid && p1_id[8:6] == 3'(b) && !slot_received[b][p1_beat];
 
   assign fill_slot = p1_id[5:0];
   assign fill_beat = p1_beat;

@@ -140,13 +140,21 @@ module gcu_return
   end
 
   // Buffer entries
+  //
+  // Every arriving word is written into the entry at the write pointer, also on a bypass, to keep
+  // rf_ready off the entry gate enables. A bypass needs an empty buffer and moves no pointer, so that
+  // entry is free and is written again before it is read.
+  logic entry_write;
+
+  assign entry_write = info_valid_q[1];
+
   for (genvar e = 0; e < BUFFER; e++) begin : entry
     logic   entry_clk;
     write_t write_q;
 
     gcu_clock_gate u_gate (
       .clk         (unit_clk),
-      .enable      (rst | (buffer_push & (write_pointer == 3'(e)))),
+      .enable      (rst | (entry_write & (write_pointer == 3'(e)))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -191,6 +199,9 @@ module gcu_return
   assign rf_valid = rf_valid_q & !(rst | scan_en);
   assign rf_accept = rf_valid & rf_ready;
 
+  // no push into a full buffer, and an entry write without a push only into an empty buffer
   assert property (@(posedge clk) disable iff (rst) !(buffer_push && buffer_count == 3'(BUFFER) && !buffer_pop));
+  assert property (@(posedge clk) disable iff (rst) !(entry_write && !buffer_push && buffer_count != 3'd0));
+  assert property (@(posedge clk) disable iff (rst) buffer_count <= 3'(BUFFER));
 
 endmodule

@@ -744,3 +744,59 @@ taken again from the new tree in that session, then the mirrors' ``filled`` and 
 (-110.5 ps) and the return buffer's entry gates (-96.6 ps), before repair. The return buffer's ungated
 data registers still take the clock at about 325 ps, which the cut does not move. Top route 6 runs
 the flow with this step (9b90cc9).
+
+Top route 6: the delay chains cut, on partition route 8's views
+----------------------------------------------------------------
+
+Top route 6 ran the committed flow of 9b90cc9 (a snapshot in ``build/exp/top6/flow``) on partition route
+8's views, in ``build/flow/gcu6`` on 12 threads, from synthesis. Setup repair at placement left
+``u_bank0/fill_valid`` unbuffered over about 270 um (a 460 ps edge at the partition pin against its
+320 ps limit); a session on the placed database showed that ``repair_design`` run again buffers it
+(+86.7 ps on that path), and the flow now repairs slew after setup repair at placement and after the
+tree (cd585a4, not in this run).
+
+.. list-table:: Top route 6 by stage (SS, the stage's margin in the uncertainty)
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ps)
+     - Worst setup (ps)
+     - Violating endpoints
+     - Worst endpoint
+     - Hold (ps)
+   * - Placement
+     - 70
+     - -101.9
+     - 38
+     - ``u_bank0/fill_valid``
+     - 
+   * - Clock tree
+     - 75
+     - -168.0
+     - 2,295
+     - ``u_bank0/fill_valid``
+     - +9.8
+   * - Global route
+     - 50
+     - -89.5
+     - 197
+     - ``u_bank4/fill_valid``
+     - +10.0
+
+The clock tree stage cut 63 delay buffers (``clock_trim: 631 of 12579 registers on clk behind no delay
+chain, mean 619.9 ps``) and the mean arrival of ``clk`` at SS came to 599.3 ps (top route 5: 725.3 ps,
+top route 3: 641.4 ps). Global routing ended with no overflow (30.3% of the resources used, M4 the
+fullest at 42.0%).
+
+Two classes remain at the tree stage, and both are structural. The fill valid into each partition
+runs from ``u_core/u_fill/p1_id`` through every bank's 64-entry slot lookup, an 8:1 select and the fill
+logic to the partition pin: about 890 ps at SS before the wire, against the top's share of the
+boundary (667 ps). The return buffer's entry gate enables come from the input port ``rf_ready`` (420 ps
+input delay) through the buffer's push logic to 80 gate copies, whose clock pins take the clock at
+about 470 ps, early in the tree; the worst read -206.9 ps before repair. Both are changed in the RTL
+(see the review table, rows R33 and R34); top route 6 keeps the old RTL.
+
+The run's make chain started synthesis again when the RTL changed in the working tree after global
+routing; it was stopped and the route went on from ``5_1_grt.odb`` with the ORFS step targets
+(``build/exp/top6/route.sh``), and the synthesized netlist of the old RTL was written again from a
+checkout of cd585a4 for sign-off (``build/exp/top6/synth_old.sh``).
