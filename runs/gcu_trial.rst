@@ -800,3 +800,64 @@ The run's make chain started synthesis again when the RTL changed in the working
 routing; it was stopped and the route went on from ``5_1_grt.odb`` with the ORFS step targets
 (``build/exp/top6/route.sh``), and the synthesized netlist of the old RTL was written again from a
 checkout of cd585a4 for sign-off (``build/exp/top6/synth_old.sh``).
+
+Top route 6 routed, and its timing signed at the slow, typical and fast corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing from ``5_1_grt.odb`` on 11 threads ended with no violation (48,288 at the first
+iteration, 0 after the stubborn-tile passes, about 2 h 30 min with the final report and GDS). The flow's final
+report read -43.8 ps of setup and -23.8 ps of hold on its own extraction. A part of the sign-off command
+was run on the routed top from a checkout of its RTL (``signoff run --only
+corners,parasitics,slack,clocks,electrical,routing``, ``build/signoff/gcu6-timing``, with the
+synthesized netlist written again as above):
+
+.. list-table:: Top route 6, sign-off checks run
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - slack, setup
+     - pass
+     - +6.2 ps at SS (``u_core/u_fill/p1_id[0]`` to ``u_bank4/fill_valid``), +113.3 ps at TT, +162.8 ps
+       at FF; shift mode +4.77 ns
+   * - slack, hold
+     - fail
+     - -28.0 ps at SS, -20.3 ps at TT, -19.1 ps at FF; 47, 19 and 18 endpoints, all
+       ``l2fill_data`` inputs into ``u_core/u_fill/fill_data``
+   * - electrical
+     - pass
+     - 13 of 13 (top route 3: 228 slew pins and 3,395 partition inputs over 320 ps)
+   * - routing, parasitics, corners
+     - pass
+     - 
+   * - clocks
+     - see below
+     - 
+
+Setup at sign-off is 50 ps better than the flow's final report and 96 ps better than global routing's
+figure with its 50 ps margin, so the top's margins are pessimistic on this run; the stage margin check
+was not run on it. The hold misses are one class. The input budget of ``l2fill_data`` counts from the
+clock's early reference (522 ps at SS), while the fill data registers take the clock at 681 ps, behind
+14 delay buffers that the cut left on the fill data gate's branch, and the input delay cells of the
+flow's port hold step were sized against a 10 ps margin on estimated parasitics. The next run needs
+those inputs' hold margin raised to what this extraction shows (about 40 ps) or that branch cut
+further.
+
+Not run on top route 6: the function, logic, layout, power, IR drop, DRC, LVS and project checks of the
+sign-off command, flat timing and the own checks. It is a trial on the RTL before R33 and R34.
+
+Top route 7: the RTL of R33 and R34
+-----------------------------------
+
+Top route 7 runs the RTL of cb7ad89 with the flow of cd585a4 (a snapshot in ``build/exp/top7/flow``) on
+4 threads, in ``build/flow/gcu7``. Placement ended at -72.7 ps with the 70 ps margin (top route 6:
+-101.9 ps), worst at ``l2req_valid``, and the tree stage at -214.4 ps with the 75 ps margin (top route
+6: -168.0 ps). The fill valids and the return buffer's entry gates have left the worst endpoints of the
+tree stage (top route 6: -93.0 ps and -22.7 ps with the margin added back). The worst are now
+``u_core/u_coalesce_gate/u_icg/ENA`` (-139.4 ps), ``l2fill_ready`` (-130.2 ps) and ``l2req_valid``
+(-123.9 ps), which read -51.9 and -90.4 ps on top route 6 at the same stage, so placement moved them.
+``l2fill_ready`` is ``!rst && !scan_en``, so it comes from the reset register through its fanout tree,
+and the coalescer's gate sits near the root of the tree. Global routing ended with no overflow (30.5%
+of the resources used), and its setup repair stood at -111.2 ps with the 50 ps margin at
+``l2req_valid`` (447 violating endpoints) when this record was written; the run was not taken further.

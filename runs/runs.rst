@@ -284,6 +284,28 @@ files named in the last column.
      - n/a
      - n/a
      - gcu_trial.rst
+   * - top route 6
+     - gcu
+     - GDS; sign-off of timing, electrical and routing only (old RTL)
+     - -101.9 placed (70 ps margin), -168.0 at the tree (75 ps), -89.5 at global route (50 ps); sign-off +6.2 at SS, worst ``u_bank4/fill_valid``
+     - -58,344 at global route; 0 at sign-off
+     - -28.0 at SS, -19.1 at FF (sign-off, ``l2fill_data`` inputs)
+     - 0
+     - 0 after detailed routing; deck not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - top route 7
+     - gcu
+     - see gcu_trial.rst
+     - -72.7 placed (70 ps margin), worst ``l2req_valid``
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
    * - 53% A1
      - lbank
      - global route, 30 iterations

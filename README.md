@@ -8,7 +8,7 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after detailed routing (top route 3): eight partitions around the spine of top logic, units coloured, fill cells grey](runs/gcu_route3.png)
+![Top level after detailed routing (top route 6): eight partitions around the spine of top logic, units coloured](runs/gcu_route6.png)
 
 The partition after routing (partition route 8): SRAM stacks at the sides, the word-select column
 between them, the band of flops and pins along the top edge.
@@ -18,9 +18,12 @@ between them, the band of flops and pins along the top edge.
 **Status: neither level is signed off.** The partition (partition route 8, the committed partition
 flow) ends SIGNOFF OPEN: 27 checks pass and only its die area goal is open, pending with the
 utilization target, since 53% did not route in three attempts and the outline that routes is 114.70 x
-116.91 um at 34% (`runs/lbank_53.rst`). The top was last routed and signed off as top route 3, on
-the partition and estimates of before this closure work: it fails setup, hold, slew, one clock leaf's
-skew and slew, and its die area goal. Every miss is a row of `signoff/pending` or an open item below.
+116.91 um at 34% (`runs/lbank_53.rst`). The top was last signed off in full as top route 3, on the
+partition and estimates of before this closure work. Top route 6 (the present top flow, with the
+tree's delay chains cut, on partition route 8's views, with the RTL before R33 and R34) was routed and
+timed by a part of the sign-off command: setup passes at every corner and mode, slew and capacitance
+pass, and hold misses by 28.0 ps on 47 fill data inputs. Its other checks were not run. Top route 7,
+with the RTL changes R33 and R34, had reached global routing at the end of this work. Every miss is a row of `signoff/pending` or an open item below.
 No run of record has been made: the figures below come from the runs named beside them, and the
 release record will replace them.
 
@@ -28,7 +31,9 @@ Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 
 partition flow of this closure work, signed off with a copy of `signoff/lbank.toml` pointing at their
 folders (the sign-off command names them lbank6 and lbank7). Partition route 8 is the partition flow of
 b273a5b on the RTL of 2829264, signed off with `signoff/lbank.toml` and recorded in `runs/signoff.csv`. Top route 3 is the top
-flow at e3b2771 on partition route 5's views. `runs/runs.rst` is the table of runs and the `.rst`
+flow at e3b2771 on partition route 5's views. Top route 6 is the top flow at 9b90cc9 on partition route
+8's views with the RTL of cd585a4, and top route 7 the flow at cd585a4 with the RTL of cb7ad89
+(`runs/gcu_trial.rst`). `runs/runs.rst` is the table of runs and the `.rst`
 files beside it are their records.
 
 | target | specification | measured | run |
@@ -44,8 +49,8 @@ files beside it are their records.
 | partition power, full load at TT | (recorded) | 25.97 mW | partition route 8, signoff |
 | partition die area | at most 11,300 um2 | **13,409 um2** (114.70 x 116.91 um) | partition route 8, signoff goals (open) |
 | partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | partition route 8, own check; `runs/lbank_53.rst` |
-| top setup and hold, signed off | 0 | **setup -74.5 ps** at SS (107 endpoints, clock gate enables first), **output setup -34.7 ps** (`scan_out[0]`), **hold -12.3 ps** at SS, -10.9 ps at FF | top route 3, signoff |
-| top slew at SS | 320 ps | **228 pins over**, worst 381 ps; **3,395 partition input pins over 320 ps**, which the old partition views did not limit | top route 3, signoff and flat timing |
+| top setup and hold, signed off | 0 | setup +6.2 ps at SS (+113.3 ps TT, +162.8 ps FF); **hold -28.0 ps** at SS, **-19.1 ps** at FF (47 and 18 `l2fill_data` inputs) | top route 6 (old RTL), `signoff run --only corners,parasitics,slack,clocks,electrical,routing` |
+| top slew and capacitance | Liberty and SDC limits | pass (13 of 13) | same run |
 | top clocks | 60 ps clock slew, 55.6 ps port skew | **248 ps** clock slew at TT and **112.6 ps** port skew on the free-running registers' leaf (R25) | top route 3, signoff |
 | top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | clean; every test passes | top route 3, signoff |
 | top die area | at most 156,000 um2 | **172,237 um2** (509.11 x 338.31 um), set by the partition's width | top route 3, signoff goals |
@@ -142,13 +147,19 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   a split fill pin order) and a probe at 48%; every vertical wire between the SRAM pins and the band
   passes the column between the stacks. The top's die area follows from the partition's width.
 - Partition hold at FF is +2.8 ps on route 8, with the flow's 10 ps hold margin.
-- The top is not signed off and has not been routed on the refitted estimates, the new partition views
-  or partition route 8. Top routes 4 and 5 (`runs/gcu_trial.rst`) were stopped in the clock tree stage,
-  where setup repair stood at -263.4 and -345.3 ps with the 75 ps margin on the partition inputs
-  (`u_bank0/fill_valid` first, about 3,500 to 3,900 endpoints), about 300 ps worse than at placement.
-  The new partition views cost that pin only 8 ps on top route 3's routed layout, so the loss comes from
-  the top flow on the refitted set-up; which part was not found. Top route 3's classes (clock gate enables, `scan_out[0]`, hold into the
-  partitions, slew, the free-running leaf) are worked in `runs/gcu_timing.rst`, in part.
+- The top is not signed off. The loss of top routes 4 and 5 in the clock tree stage was found: the tree
+  builder's delay chains put the core's registers about 170 ps after the rest at SS, and the flow now
+  cuts them back (`flow/gcu/clock_trim.tcl`, `runs/gcu_trial.rst`). Top route 6 with that step met setup
+  at sign-off on the RTL before R33 and R34 and misses hold by 28.0 ps at 47 `l2fill_data` inputs, whose
+  registers take the clock late on the fill data gate's branch; the input hold margin or that branch must
+  change in the next run. Its function, logic, layout, power, IR drop, DRC and LVS checks, flat timing
+  and the own checks were not run. Top route 7 (R33, R34) moved the worst endpoints at the tree stage to
+  the coalescer's gate enable, `l2fill_ready` and `l2req_valid` (about -130 ps with the margin added
+  back) and had not finished.
+- `scan_out[0]` meets setup on top route 6 (every output does, at every corner), on partition route 8's
+  views. The wake registers' clock leaf is
+  split by the flow; its clock slew and port skew had no verdict yet, since the clocks check of top
+  route 6 had not finished.
 - The top's stage margins have not been checked on a run built with them.
 - The partition views read output hold 13 to 27 ps better than flat timing at SS; the cause is not
   settled (`runs/flat_views.rst`).
