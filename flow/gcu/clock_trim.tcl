@@ -129,3 +129,57 @@ proc clock_trim::trim {port_name fraction} {
     }
     puts "clock_trim: $removed delay buffers removed on $port_name"
 }
+
+# The reset register's clock taken from an earlier point of the tree
+# The reset register drives the outputs' valid and ready gating, the clock gates' enables and every
+# synchronous reset through a buffer tree of about 400 ps at SS. On top route 7's tree it took the clock
+# at 664 ps, 44 ps after the registers' mean, behind the same delay chain as the free-running registers,
+# and its paths to l2fill_ready, l2req_valid and the coalescer's gate enable were the worst of the
+# design. Its clock pin moves to the net of a buffer of the ungated tree (no clock gate or inverter on
+# the way from the port) whose arrival lies up to 40 ps before the registers' mean less the lead, the
+# one nearest the register. Sign-off keeps registers on port paths within 5% of the period of the mean
+# (55.6 ps at 900 MHz), and this register is on port paths, so the lead stays under that.
+proc clock_trim::early_register {port_name inst_name lead} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "clock_trim: no register $inst_name" }
+    set port_net [[$block findBTerm $port_name] getNet]
+    set mean [clock_trim::mean [lindex [clock_trim::cone $port_net] 0]]
+    set target [expr {$mean - $lead}]
+    set pin "$inst_name/CLK"
+    set now [clock_trim::arrival $pin]
+    if {$now <= $target} {
+        puts [format "clock_trim: %s at %.1f ps, already %.1f ps before the mean" $inst_name $now [expr {$mean - $now}]]
+        return
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set stack [list $port_net]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} continue
+            set output [[$cell findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend stack $output
+            set arrival [clock_trim::arrival "[$cell getName]/Y"]
+            if {$arrival > $target || $arrival < $target - 40.0} continue
+            lassign [$cell getLocation] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $output $cell $arrival] }
+        }
+    }
+    if {$best eq ""} { error "clock_trim: no buffer of the ungated tree on $port_name arrives within 40 ps before [format %.1f $target] ps" }
+    lassign $best distance net cell arrival
+    set clock_pin [$inst findITerm CLK]
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    puts [format "clock_trim: %s from %.1f to %.1f ps (registers' mean %.1f ps), from %s to %s of %s (%s, %.1f um away)" \
+        $inst_name $now [clock_trim::arrival $pin] $mean [$old getName] [$net getName] [$cell getName] \
+        [[$cell getMaster] getName] [$block dbuToMicrons $distance]]
+}

@@ -110,11 +110,17 @@ export GCU_CLOCK_LEAF_SPAN_UM = 60
 # Delay chains of the tree cut back until the earliest tenth of each chain's registers meets the
 # registers behind no chain (clock_trim.tcl)
 export GCU_CLOCK_TRIM_FRACTION = 0.1
+# The reset register takes the clock 40 ps before the registers' mean (clock_trim::early_register)
+export GCU_RESET_REGISTER = rst$$_DFF_P_
+export GCU_RESET_CLOCK_LEAD_PS = 40
 # A buffer beside the driver of a gate enable whose edge at the gate is over 80 ps at SS
 export GCU_CLOCK_GATE_ENABLE_SLEW_PS = 80
 export GCU_CLOCK_GATE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_SL
 # Hold into the partitions keeps 20 ps more: extraction read it 22 to 26 ps worse than the estimate.
 export GCU_PARTITION_HOLD_MARGIN_PS = 20
+# Hold at the data inputs keeps 40 ps more at global route (port_hold::input_margin): on top route 6
+# the fill data inputs lost 38 ps of hold between global route and sign-off at SS.
+export GCU_INPUT_HOLD_MARGIN_PS = 40
 # clk_ctl reaches only the register block, so its tree is short: this buffer delays it to clk's mean.
 export GCU_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Delay cells for the data inputs' hold (port_hold.tcl), smallest first. They stay on the don't-use list,

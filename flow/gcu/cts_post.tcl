@@ -15,9 +15,10 @@ clock_gates::split_leaves $::env(GCU_CLOCK_LEAF_SPAN_UM)
 estimate_parasitics -placement
 repair_clock_nets
 
-# Delay chains cut back to the slow corner's arrivals
+# Delay chains cut back to the slow corner's arrivals, and the reset register's clock taken earlier
 estimate_parasitics -placement
 clock_trim::trim clk $::env(GCU_CLOCK_TRIM_FRACTION)
+clock_trim::early_register clk $::env(GCU_RESET_REGISTER) $::env(GCU_RESET_CLOCK_LEAD_PS)
 
 # Partitions' tree and the balance
 clock_balance::attach clk [lindex $::env(CTS_BUF_LIST) end]

@@ -3,7 +3,10 @@
 # so slew is repaired once more at SLEW_MARGIN. On top route 3, 228 pins at SS went over the limit at
 # sign-off on nets whose extracted slew was 1.12 to 1.55 times the global-route estimate. The routing
 # guides are written again for the changed nets.
+# The data inputs' hold margin of this stage (grt_pre.tcl) is taken off again first.
 source $::env(FLOW_COMMON)/margins.tcl
+source $::env(FLOW_GCU)/port_hold.tcl
+port_hold::input_margin $::env(RESULTS_DIR)/4_cts.sdc 0 {clk clk_ctl scan_en}
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement

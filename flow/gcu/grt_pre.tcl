@@ -1,4 +1,4 @@
-# Global route margin with the partitions' hold margin, layers and capacity held back for detailed routing
+# Global route margin with the partitions' and the data inputs' hold margins, layers and capacity held back for detailed routing
 # The standard-cell pin layers keep the most in reserve. M5 to M7 carry the long spine and channel
 # wires, with no cell pins under them outside the rails' vias. Every east-west wire of the spine
 # crosses the west edge of the arbiter box, and with 0.20 on M4 and 0.15 on M6 global routing kept
@@ -10,6 +10,7 @@ source $::env(FLOW_COMMON)/margins.tcl
 source $::env(FLOW_GCU)/port_hold.tcl
 margin::apply grt
 port_hold::partition_margin $::env(GCU_PARTITION_HOLD_MARGIN_PS)
+port_hold::input_margin $::env(RESULTS_DIR)/4_cts.sdc $::env(GCU_INPUT_HOLD_MARGIN_PS) {clk clk_ctl scan_en}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2 0.25

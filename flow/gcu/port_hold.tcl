@@ -93,3 +93,32 @@ proc port_hold::partition_margin {margin} {
     set_clock_uncertainty -hold [expr {$::signoff_hold_uncertainty_ps + $margin}] $pins
     puts "port hold: [llength $pins] partition clock pins take [expr {$::signoff_hold_uncertainty_ps + $margin}] ps of hold uncertainty"
 }
+
+# Hold margin at the data inputs for the repair at global route
+# On top route 6 the l2fill_data inputs met hold at global route with the 10 ps repair margin and missed
+# it by 28.0 ps at sign-off (SS): their registers sit behind the fill data gate's long branch, whose
+# latency grew after routing against the mean arrival that the input budgets count from. The database's
+# SDC names each input's minimum delay with its reference pin; each is set again margin ps lower for
+# this stage, so the repair leaves that much more hold at the inputs. Sign-off's budgets are unchanged;
+# at the end of the stage a margin of 0 sets the budgets back, so that the stage's SDC keeps them.
+proc port_hold::input_margin {sdc margin skip} {
+    set stream [open $sdc]
+    set count 0
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^set_input_delay (\S+) (-clock \[get_clocks \{\S+\}\] -min -add_delay -reference_pin \[get_pins \{[^\}]+\}\]) \[get_ports \{(\S+)\}\]$} \
+                $line -> delay words port]} continue
+        if {[lsearch -glob $skip $port] >= 0} continue
+        set port_object [get_ports $port]
+        set before [port_hold::slack $port_object min]
+        eval "set_input_delay [expr {$delay - $margin}] $words \[get_ports \{$port\}\]"
+        set after [port_hold::slack $port_object min]
+        if {$before ne "" && $after ne "" && ![info exists shown]} {
+            set shown 1
+            puts "port hold: $port hold slack [format %.1f $before] -> [format %.1f $after] ps"
+        }
+        incr count
+    }
+    close $stream
+    if {$count == 0} { error "port_hold: no minimum input delay with a reference pin in $sdc" }
+    puts "port hold: $count inputs take $margin ps more hold at this stage"
+}
