@@ -16,11 +16,30 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set base $::env(ECO_BASE)
 load_design $base/6_final.odb $base/6_final.sdc
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$base/6_final.spef
+# Parasitics: the flow's extraction of 6_final for every corner, or with ECO_SPEF_DIR the sign-off
+# command's own extraction, one file a corner as ECO_SPEF_CORNERS pairs them (slow:SS fast:FF). On top
+# route 6 the flow's extraction read u_bank4/fill_valid at -43.8 ps and sign-off at +6.2 ps.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach pair $::env(ECO_SPEF_CORNERS) {
+        lassign [split $pair :] corner name
+        set spef $::env(ECO_SPEF_DIR)/$name.spef
+        if {![file exists $spef]} { error "eco: no $spef" }
+        read_spef -corner $corner $spef
+        puts "eco: $corner parasitics from $spef"
+    }
+} else {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$base/6_final.spef
+    }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+source $::env(SETUP_DIR)/margins.tcl
+
+# Level's own edits and constraints ahead of the repair
+if {[info exists ::env(ECO_EDIT_TCL)]} {
+    source $::env(ECO_EDIT_TCL)
+}
 
 namespace eval eco {}
 proc eco::pins_of {net} {
@@ -93,11 +112,6 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
     }
     puts "eco: $resized clock drivers resized"
 }
-# Level's own edits ahead of the repair
-if {[info exists ::env(ECO_EDIT_TCL)]} {
-    source $::env(ECO_EDIT_TCL)
-}
-
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

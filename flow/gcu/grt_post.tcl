@@ -18,3 +18,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 global_connect
+# The stage's margins off again before ORFS writes the stage's SDC, which the later stages and
+# 6_final.sdc copy
+port_hold::signoff_uncertainty

@@ -83,12 +83,17 @@ proc port_hold::delay_inputs {margin cells skip} {
 # checks take margin ps more hold uncertainty than the rest. An uncertainty on a pin replaces the clock's
 # for both checks, so the pin's setup uncertainty is set again to the clock's for this stage (sign-off's
 # plus the stage margin); left out, setup into the partitions was timed with none.
-proc port_hold::partition_margin {margin} {
+proc port_hold::partition_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
     }
     if {![llength $pins]} { error "port_hold: no partition clock pins" }
+    return $pins
+}
+
+proc port_hold::partition_margin {margin} {
+    set pins [port_hold::partition_pins]
     set_clock_uncertainty -setup [expr {$::signoff_setup_uncertainty_ps + $::margin::current}] $pins
     set_clock_uncertainty -hold [expr {$::signoff_hold_uncertainty_ps + $margin}] $pins
     puts "port hold: [llength $pins] partition clock pins take [expr {$::signoff_hold_uncertainty_ps + $margin}] ps of hold uncertainty"
@@ -121,4 +126,19 @@ proc port_hold::input_margin {sdc margin skip} {
     close $stream
     if {$count == 0} { error "port_hold: no minimum input delay with a reference pin in $sdc" }
     puts "port hold: $count inputs take $margin ps more hold at this stage"
+}
+
+# Sign-off's uncertainty again on the clocks and the partitions' clock pins
+# A stage's margins stay in the SDC that it writes, and ORFS copies the global route stage's SDC into
+# 6_final.sdc: on top route 6 that file held 83 ps of setup uncertainty (sign-off's 33 and the global
+# route margin of 50) on both clocks and the partition clock pins, and 28 ps of hold on those pins, so an
+# ECO on it repaired against margins that sign-off doesn't take. Called where a stage's SDC is written
+# last, and by the ECO.
+proc port_hold::signoff_uncertainty {} {
+    set pins [port_hold::partition_pins]
+    set_clock_uncertainty -setup $::signoff_setup_uncertainty_ps [all_clocks]
+    set_clock_uncertainty -hold $::signoff_hold_uncertainty_ps [all_clocks]
+    set_clock_uncertainty -setup $::signoff_setup_uncertainty_ps $pins
+    set_clock_uncertainty -hold $::signoff_hold_uncertainty_ps $pins
+    puts "port hold: sign-off's uncertainty ($::signoff_setup_uncertainty_ps ps setup, $::signoff_hold_uncertainty_ps ps hold) on the clocks and [llength $pins] partition clock pins"
 }
