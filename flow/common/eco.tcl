@@ -17,8 +17,7 @@ set base $::env(ECO_BASE)
 load_design $base/6_final.odb $base/6_final.sdc
 set_propagated_clock [all_clocks]
 # Parasitics: the flow's extraction of 6_final for every corner, or with ECO_SPEF_DIR the sign-off
-# command's own extraction, one file a corner as ECO_SPEF_CORNERS pairs them (slow:SS fast:FF). On top
-# route 6 the flow's extraction read u_bank4/fill_valid at -43.8 ps and sign-off at +6.2 ps.
+# command's own extraction, one file a corner as ECO_SPEF_CORNERS pairs them (slow:SS fast:FF).
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach pair $::env(ECO_SPEF_CORNERS) {
         lassign [split $pair :] corner name
