@@ -67,12 +67,13 @@ signoff-build:
 	$(MAKE) --no-print-directory lbank-final
 	$(MAKE) --no-print-directory lbank-views
 	$(MAKE) --no-print-directory top-final
+	if [ "$(GCU_FINAL_VARIANT)" = eco ]; then $(MAKE) --no-print-directory top-eco; fi
 
 signoff-lbank: signoff-build
 	$(SIGNOFF) signoff/lbank.toml --out build/signoff/lbank
 
 signoff-gcu: signoff-build
-	$(SIGNOFF) signoff/gcu.toml --out build/signoff/gcu
+	$(SIGNOFF) signoff/gcu.toml -D variant=$(GCU_FINAL_VARIANT) --out build/signoff/gcu
 
 # Flat timing: both levels' final netlists and sign-off's extracted parasitics, per corner and mode. In
 # the functional mode the top is also timed on the partition's views, and each partition pin's worst
@@ -84,7 +85,7 @@ flat-timing: signoff-lbank signoff-gcu
 	for mode in func shift; do for pair in slow:SS fast:FF; do corner=$${pair%:*}; kit=$${pair#*:}; \
 		out=$(FLAT_OUT)/$$mode-$$corner; \
 		export FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out SETUP_DIR=$(SETUP_DIR) \
-			FLAT_TOP_NETLIST=$(GCU_RESULTS)/6_final.v FLAT_TOP_SPEF=build/signoff/gcu/parasitics/$$kit.spef; \
+			FLAT_TOP_NETLIST=$(GCU_FINAL_RESULTS)/6_final.v FLAT_TOP_SPEF=build/signoff/gcu/parasitics/$$kit.spef; \
 		unset FLAT_COMPARE; \
 		if [ $$mode = func ]; then \
 			FLAT_LEVEL=views FLAT_PART_VIEW=$(LBANK_VIEWS_DIR)/lbank_$$corner.lib $(FLAT_RUN) \

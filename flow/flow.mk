@@ -3,13 +3,20 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 4
+# Thread counts of the stages, pinned: placement and routing differ with the thread count, so a run repeats
+# exactly only at the same counts. The partition runs on 6 threads (partition route 8); the top's
+# synthesis, floorplan and placement on 4, and its later stages on 11 (top route 8, from top route 7's
+# placement).
+LBANK_CORES ?= 6
+GCU_EARLY_CORES ?= 4
+GCU_CORES ?= 11
 SETUP_DIR := build/setup
 FLOW_BUILD := build/flow
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
 	SETUP_DIR=$(abspath $(SETUP_DIR)) DONT_USE_CELLS="$$(cat $(SETUP_DIR)/dont_use.txt)"
 LBANK_WORK ?= $(FLOW_BUILD)/lbank
-LBANK = $(ORFS) DESIGN_CONFIG=$(abspath flow/lbank/config.mk) WORK_HOME=$(abspath $(LBANK_WORK))
+LBANK = $(ORFS) DESIGN_CONFIG=$(abspath flow/lbank/config.mk) WORK_HOME=$(abspath $(LBANK_WORK)) NUM_CORES=$(LBANK_CORES)
 LBANK_RESULTS = $(LBANK_WORK)/results/asap7/lbank/base
 LBANK_REPORTS = $(LBANK_WORK)/reports/asap7/lbank/base
 OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
@@ -52,28 +59,51 @@ pins-check:
 	$(call PORTLIST,gcu,rtl/gcu_pkg.sv $(filter-out rtl/gcu_pkg.sv,$(wildcard rtl/*.sv)),$(FLOW_BUILD)/pins/gcu.ports)
 	tclsh scripts/flow/pins.tcl check pins/gcu.pins $(FLOW_BUILD)/pins/gcu.ports gcu
 
+# Stages kept by content
+# A checkout gives every file a new date, so the stages are not judged by dates. Each level has a key: a
+# hash of every file that its stages read (RTL, constraints, pin tables, the flow's scripts and settings,
+# the technology set-up's sources and the locked limits; at the top also the partition's views and GDS)
+# and of the thread counts. A stage that ends writes the key into WORK/stamps/STAGE; a stage whose stamp
+# holds the present key is kept, and one that runs takes the stamps of the later stages away. ORFS's do-*
+# targets run a stage without looking at dates.
+FLOW_KEY_FILES = $(sort $(wildcard rtl/*.sv constraints/*.sdc pins/*.pins flow/common/* flow/setup/* \
+	scripts/flow/*.tcl signoff/*.limits.toml)) flow/flow.mk
+flow_key = $(shell cat $(FLOW_KEY_FILES) $(1) | sha256sum | cut -c1-16)
+LBANK_KEY = $(call flow_key,$(sort $(wildcard flow/lbank/*)))-$(LBANK_CORES)
+LBANK_STAGES := synth floorplan place cts grt route final views
+# $(call stage,work folder,stage,the level's stages in order,key,command)
+stage = stamp=$(1)/stamps/$(2); \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$(4)" ]; then \
+		echo "$(2): kept, done before with the same inputs (key $(4))"; \
+	else \
+		for later in $$(echo " $(3) " | sed 's/.* $(2) //'); do rm -f $(1)/stamps/$$later; done; \
+		rm -f $$stamp; \
+		{ $(5); } && mkdir -p $(1)/stamps && echo "$(4)" > $$stamp || exit 1; \
+	fi
+lbank_stage = $(call stage,$(LBANK_WORK),$(1),$(LBANK_STAGES),$(LBANK_KEY),$(2))
+
 # lbank partition
 # Each stage keeps its database (ORFS's numbered .odb files), so a stage can be run again alone.
 lbank-synth: setup constraints/lbank_budget.sdc
-	$(LBANK) synth
+	$(call lbank_stage,synth,$(LBANK) do-yosys-canonicalize do-yosys do-1_synth)
 
 lbank-floorplan: lbank-synth
-	$(LBANK) floorplan
+	$(call lbank_stage,floorplan,$(LBANK) do-floorplan)
 
 lbank-place: lbank-floorplan
-	$(LBANK) place
+	$(call lbank_stage,place,$(LBANK) do-place)
 
 lbank-cts: lbank-place
-	$(LBANK) cts
+	$(call lbank_stage,cts,$(LBANK) do-cts)
 
 lbank-grt: lbank-cts
-	$(LBANK) grt
+	$(call lbank_stage,grt,$(LBANK) do-5_1_grt)
 
 lbank-route: lbank-grt
-	$(LBANK) route
+	$(call lbank_stage,route,$(LBANK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 lbank-final: lbank-route
-	$(LBANK) finish
+	$(call lbank_stage,final,$(LBANK) do-finish do-gds)
 
 # ECO on the routed partition (flow/common/eco.tcl) in the variant 'eco': slew, capacitance, setup and hold
 # repair against the flow's extraction of 6_final, an incremental route, then the final report and GDS.
@@ -111,13 +141,15 @@ LBANK_ABSTRACT_SOURCE ?= 6_final
 LBANK_VIEW_VARIANT ?= $(LBANK_FINAL_VARIANT)
 LBANK_VIEWS_DIR = $(LBANK_WORK)/views
 
-lbank-views:
-	for corner in slow typical fast; do \
+LBANK_VIEWS_RUN = for corner in slow typical fast; do \
 		$(LBANK) FLOW_VARIANT=$(LBANK_VIEW_VARIANT) run RUN_SCRIPT=$(abspath flow/lbank/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEW_SOURCE=$(LBANK_ABSTRACT_SOURCE) VIEW_DIR=$(abspath $(LBANK_VIEWS_DIR)) \
 			> /dev/null || exit 1; \
 		grep "^views:" $(LBANK_WORK)/logs/asap7/lbank/$(LBANK_VIEW_VARIANT)/views_$$corner.log; \
 	done
+
+lbank-views:
+	$(call stage,$(LBANK_WORK),views,$(LBANK_STAGES),$(LBANK_KEY)-$(LBANK_ABSTRACT_SOURCE)-$(LBANK_VIEW_VARIANT),{ $(LBANK_VIEWS_RUN) })
 
 # Top level
 # flow/gcu/gcu.mk holds the top's flow under top-*; these names lead there.

@@ -861,3 +861,46 @@ tree stage (top route 6: -93.0 ps and -22.7 ps with the margin added back). The 
 and the coalescer's gate sits near the root of the tree. Global routing ended with no overflow (30.5%
 of the resources used), and its setup repair stood at -111.2 ps with the 50 ps margin at
 ``l2req_valid`` (447 violating endpoints) when this record was written; the run was not taken further.
+
+Top route 7 was stopped at global routing for top route 8. A session on its tree database
+(``build/exp/r8``, at the tree stage's margin and wire scale) found that all five of the tree stage's
+worst endpoints (``l2fill_ready``, ``l2req_valid``, ``idx_req_valid``, ``issue_ready`` and the
+coalescer's gate enable) start at the reset register ``rst$_DFF_P_``. It took the clock at 681.0 ps at
+SS, 58 ps after the registers' mean, on the free-running registers' leaf with a 131 ps edge, and its
+data then runs through the reset's buffer tree (about 400 ps) to each output's gating and to the gate
+enables. Moving its clock pin to the tree's buffer nearest it that arrives up to 40 ps before the mean
+less 40 ps (``clock_trim::early_register``) took it to 591.6 ps on that database and raised those five
+paths by 93 ps; the reset's own input path then read -21.2 ps at the stage margin (+53.8 ps without
+it). Sign-off keeps registers on port paths within 55.6 ps of the mean, and the reset register is on
+port paths, so the lead stays at 40 ps. Global routing was restarted once with the data inputs' hold
+margin (below), which lowered 1,195 inputs' minimum delay by 40 ps for the stage's repair
+(``axi_araddr[2]``: -16.9 to -56.9 ps), and stopped when top route 8 took over.
+
+The margins left in the final SDC
+---------------------------------
+
+ORFS copies the global route stage's SDC into ``5_route.sdc`` and ``6_final.sdc``. On top route 6 that
+file held 83 ps of setup uncertainty on both clocks and on the partition clock pins (sign-off's 33 ps and
+the global route margin of 50 ps) and 28 ps of hold uncertainty on the partition clock pins (sign-off's
+8 ps and the partitions' hold margin of 20 ps). The final report sets the clocks' uncertainty to sign-off's
+again but not the pins', which is why it read ``u_bank4/fill_valid`` at -43.8 ps where sign-off read
++6.2 ps, and an ECO that loaded the file set out to repair 197 setup endpoints. With the uncertainties set
+back to sign-off's (``port_hold::signoff_uncertainty``, now at the end of the global route stage and in
+the top's ECO hook) and sign-off's own SS and FF extraction read, an ECO session on top route 6's routed
+database read +6.18 ps of setup (sign-off: +6.2 ps) and -19.6 ps of hold (sign-off: -28.0 ps at SS). The
+top's ECO therefore repairs hold with a 10 ps margin.
+
+Top ECO 2, a trial on top route 6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage with the changes above ran on top route 6's routed database on 4 threads with sign-off's
+extraction (``build/exp/eco6``, variant ``eco`` of ``build/flow/gcu6``). It repaired one setup
+endpoint (three cells resized) and 179 hold endpoints with 195 hold buffers, 198 cells in all; with
+their neighbours' nets, 1,475 nets were routed again.
+The route stopped after 27 minutes, 40% into its first iteration, on DRT-1231: the scan enable pin of
+``u_scan/u_daq/column[1].row[1].entry_q[7]``, a register that the ECO did not touch, had no access
+point. That is the failure of top ECO 1. The trial was not routed again (the Makefile's fallback
+routes every net, about as long as the base's detailed routing), so its hold repair has no sign-off
+figure. The ECO's route at the top needs the nets at such pins destroyed and routed again before it
+can serve; until then the ECO is a stage that may fail, and the top's database of record passes
+through it unchanged when nothing needs repair.

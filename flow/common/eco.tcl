@@ -198,10 +198,15 @@ dict for {name net} $reroute {
 puts "eco: $changed_nets nets changed, wires of $destroyed nets destroyed ($::env(ECO_ROUTE))"
 
 global_route -end_incremental -allow_congestion
-detailed_route -droute_end_iter 30 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
-set violations [detailed_route_num_drvs]
-puts "eco: detailed routing ends with $violations violations"
-if {$violations > 0} { error "eco: detailed routing left $violations violations" }
+if {$destroyed == 0 && ![llength $changed_cells]} {
+    # Nothing to repair: the routing stays as it was
+    puts "eco: no cell or net changed, no detailed routing"
+} else {
+    detailed_route -droute_end_iter 30 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+    set violations [detailed_route_num_drvs]
+    puts "eco: detailed routing ends with $violations violations"
+    if {$violations > 0} { error "eco: detailed routing left $violations violations" }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -8,6 +8,9 @@ GCU_LBANK_GDS ?= $(LBANK_FINAL_RESULTS)/6_final.gds
 GCU = $(ORFS) DESIGN_CONFIG=$(abspath flow/gcu/config.mk) WORK_HOME=$(abspath $(GCU_WORK)) \
 	LBANK_VIEWS=$(abspath $(GCU_LBANK_VIEWS)) LBANK_GDS=$(abspath $(GCU_LBANK_GDS)) SDC_FILE=$(abspath $(GCU_SDC))
 GCU_RESULTS = $(GCU_WORK)/results/asap7/gcu/base
+# The database of record: the ECO's variant, or base to stop at the routed layout
+GCU_FINAL_VARIANT ?= eco
+GCU_FINAL_RESULTS = $(GCU_WORK)/results/asap7/gcu/$(GCU_FINAL_VARIANT)
 GCU_REPORTS = $(GCU_WORK)/reports/asap7/gcu/base
 GCU_VIEWS = $(addprefix $(GCU_LBANK_VIEWS)/,lbank.lef lbank_slow.lib lbank_fast.lib)
 
@@ -21,41 +24,51 @@ top-abstract-deps: $(GCU_VIEWS)
 $(GCU_VIEWS):
 	$(MAKE) --no-print-directory lbank-views
 
-# Stages
+# Stages, kept by content as the partition's (flow/flow.mk); the key holds the partition's views and GDS
 # Each stage keeps its database (ORFS's numbered .odb files), so a stage can be run again alone.
+GCU_KEY = $(call flow_key,$(sort $(wildcard flow/gcu/*)) $(wildcard $(GCU_VIEWS) $(GCU_LBANK_GDS)))-$(GCU_EARLY_CORES)-$(GCU_CORES)
+GCU_STAGES := synth floorplan place cts grt route final eco
+gcu_stage = $(call stage,$(GCU_WORK),$(1),$(GCU_STAGES),$(GCU_KEY),$(2))
+GCU_EARLY = $(GCU) NUM_CORES=$(GCU_EARLY_CORES)
+GCU_LATE = $(GCU) NUM_CORES=$(GCU_CORES)
+
 top-synth: setup constraints/gcu_budget.sdc top-abstract-deps
-	$(GCU) synth
+	$(call gcu_stage,synth,$(GCU_EARLY) do-yosys-canonicalize do-yosys do-1_synth)
 
 top-floorplan: top-synth
-	$(GCU) floorplan
+	$(call gcu_stage,floorplan,$(GCU_EARLY) do-floorplan)
 
 top-place: top-floorplan
-	$(GCU) place
+	$(call gcu_stage,place,$(GCU_EARLY) do-place)
 
 top-cts: top-place
-	$(GCU) cts
+	$(call gcu_stage,cts,$(GCU_LATE) do-cts)
 
 top-grt: top-cts
-	$(GCU) grt
+	$(call gcu_stage,grt,$(GCU_LATE) do-5_1_grt)
 
 top-route: top-grt
-	$(GCU) route
+	$(call gcu_stage,route,$(GCU_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: top-route
-	$(GCU) finish
+	$(call gcu_stage,final,$(GCU_LATE) do-finish do-gds)
 
 # ECO on the routed top (flow/common/eco.tcl) in the variant 'eco', as for the partition: repair against
-# the flow's extraction of 6_final, a route of the changed nets, then the final report and GDS. The
-# margins are those of the partition's ECO. Clock nets with a sink over 75 ps at the slow corner, about
+# the flow's extraction of 6_final at sign-off's uncertainty (flow/gcu/eco_edit.tcl), a route of the
+# changed nets, then the final report and GDS; with nothing to repair the routing is kept as it was. The
+# hold margin of 10 ps covers the 8.4 ps by which sign-off read hold worse than the ECO's timing on top
+# route 6 (-28.0 against -19.6 ps). Clock nets with a sink over 75 ps at the slow corner, about
 # sign-off's 60 ps at the typical one, get a larger driver.
-GCU_ECO = $(GCU) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 \
+GCU_ECO = $(GCU_LATE) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 \
 	ECO_CLOCK_SLEW_PS=75 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
 GCU_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
 
+GCU_ECO_STEPS = { $(GCU_ECO) ECO_ROUTE=incremental $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+		|| $(GCU_ECO) ECO_ROUTE=full $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null; } \
+	&& $(GCU_ECO) do-6_report do-gds
+
 top-eco: top-final
-	$(GCU_ECO) ECO_ROUTE=incremental $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
-		|| $(GCU_ECO) ECO_ROUTE=full $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null
-	$(GCU_ECO) do-6_report do-gds
+	$(call gcu_stage,eco,$(GCU_ECO_STEPS))
 
 # Picture of the latest database: shapes from OpenROAD, drawn by KLayout
 top-image:

@@ -2,7 +2,7 @@
 # Included from the project's Makefile; runs from the project's root.
 
 CHECKS_PARTITION_ODB ?= build/flow/lbank/results/asap7/lbank/base/6_final.odb
-CHECKS_TOP_ODB ?= build/flow/gcu/results/asap7/gcu/base/6_final.odb
+CHECKS_TOP_ODB ?= $(GCU_FINAL_RESULTS)/6_final.odb
 CHECKS_SETUP ?= build/setup
 CHECKS_BUILD := build/checks-physical
 CHECKS_CASES := tests/cases/checks/physical

@@ -15,7 +15,7 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_COLLECT = python3 scripts/handoff/handoff.py --out $(HANDOFF_OUT) \
 	--partition-results $(LBANK_FINAL_RESULTS) --partition-views $(LBANK_VIEWS_DIR) \
 	--partition-signoff $(HANDOFF_LBANK_SIGNOFF) --partition-run "$(HANDOFF_LBANK_RUN)" \
-	--top-results $(GCU_RESULTS) --top-views $(HANDOFF_TOP_VIEWS) \
+	--top-results $(GCU_FINAL_RESULTS) --top-views $(HANDOFF_TOP_VIEWS) \
 	--top-signoff $(HANDOFF_GCU_SIGNOFF) --top-run "$(HANDOFF_GCU_RUN)"
 
 .PHONY: handoff handoff-selftest
@@ -35,7 +35,7 @@ handoff:
 	for corner in $(HANDOFF_CORNERS); do
 		case $$corner in slow) extraction=SS;; typical) extraction=TT;; fast) extraction=FF;; esac
 		$(HANDOFF_GCU) run RUN_SCRIPT=$(abspath scripts/handoff/top_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_ODB=$(abspath $(GCU_RESULTS))/6_final.odb \
+			VIEW_CORNER=$$corner VIEW_ODB=$(abspath $(GCU_FINAL_RESULTS))/6_final.odb \
 			VIEW_SPEF=$(abspath $(HANDOFF_GCU_SIGNOFF))/parasitics/$$extraction.spef \
 			VIEW_DIR=$(abspath $(HANDOFF_TOP_VIEWS)) > /dev/null
 		grep "^views:" $(HANDOFF_WORK)/logs/asap7/gcu/handoff/views_$$corner.log

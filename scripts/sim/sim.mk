@@ -14,7 +14,9 @@ SIM_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 SIM_LBANK_RESULTS ?= build/flow/lbank/results/asap7/lbank/base
 SIM_GCU_RESULTS ?= build/flow/gcu/results/asap7/gcu/base
 SCAN_LBANK_NETLIST ?= $(SIM_LBANK_RESULTS)/6_final.v
-SCAN_GCU_NETLIST ?= $(SIM_GCU_RESULTS)/6_final.v
+# The top's database of record may be the ECO's variant (GCU_FINAL_RESULTS, from flow/gcu/gcu.mk)
+SIM_GCU_FINAL_RESULTS ?= $(if $(GCU_FINAL_RESULTS),$(GCU_FINAL_RESULTS),$(SIM_GCU_RESULTS))
+SCAN_GCU_NETLIST ?= $(SIM_GCU_FINAL_RESULTS)/6_final.v
 XPROP_LBANK_NETLIST ?= $(SIM_LBANK_RESULTS)/1_2_yosys.v
 XPROP_GCU_NETLIST ?= $(SIM_GCU_RESULTS)/1_2_yosys.v
 

@@ -126,10 +126,20 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
 ## Build and sign-off
 
 - `make lbank-synth` to `make lbank-final`, `make top-synth` to `make top-final`: the two flows stage by
-  stage; each stage keeps its database. `make lbank-views` writes the partition's LEF and one Liberty
-  per corner, each corner in a session of its own. `make top-bumps` writes the bump feed points that
-  `signoff/gcu.toml` uses as IR-drop sources and fails if the committed ones differ.
-- `make lbank-eco`, `make top-eco`: an ECO round on a routed level (not part of the build).
+  stage; each stage keeps its database. A stage is kept, not run again, when its level's inputs hold the
+  same content as when it last ended (a key over the RTL, constraints, pin tables, flow scripts and
+  settings, the locked limits and, at the top, the partition's views and GDS, written to
+  `WORK/stamps/`); dates play no part, so a fresh checkout over a kept build folder goes on from the
+  first stage whose inputs changed. Thread counts are pinned, since placement and routing differ with
+  them: 6 for the partition, 4 for the top up to placement and 11 after it. `make lbank-views` writes
+  the partition's LEF and one Liberty per corner, each corner in a session of its own. `make top-bumps`
+  writes the bump feed points that `signoff/gcu.toml` uses as IR-drop sources and fails if the committed
+  ones differ.
+- `make top-eco`: the ECO round on the routed top (variant `eco`), part of the build: sign-off's
+  uncertainty, repair of slew, setup and hold, a route of the changed nets, then the final report and
+  GDS; with nothing to repair the routing is kept. Its database is the top's database of record
+  (`GCU_FINAL_VARIANT`, which `signoff/gcu.toml` takes as `variant`). `make lbank-eco` is the same
+  round on the partition and is not part of the build.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
   with its comparison against the views, the own checks (`checks-physical`, `checks-reports`) and the
   gate-level simulations (`scan-sim`, `xprop-sim`); it fails at the end if any step failed.
