@@ -902,5 +902,5 @@ The route stopped after 27 minutes, 40% into its first iteration, on DRT-1231: t
 point. That is the failure of top ECO 1. The trial was not routed again (the Makefile's fallback
 routes every net, about as long as the base's detailed routing), so its hold repair has no sign-off
 figure. The ECO's route at the top needs the nets at such pins destroyed and routed again before it
-can serve; until then the ECO is a stage that may fail, and the top's database of record passes
-through it unchanged when nothing needs repair.
+can serve; until then the top's database of record stays the routed layout (variant ``base``), and
+the ECO is run only by choice (``GCU_FINAL_VARIANT=eco``).

@@ -135,11 +135,13 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   the partition's LEF and one Liberty per corner, each corner in a session of its own. `make top-bumps`
   writes the bump feed points that `signoff/gcu.toml` uses as IR-drop sources and fails if the committed
   ones differ.
-- `make top-eco`: the ECO round on the routed top (variant `eco`), part of the build: sign-off's
-  uncertainty, repair of slew, setup and hold, a route of the changed nets, then the final report and
-  GDS; with nothing to repair the routing is kept. Its database is the top's database of record
-  (`GCU_FINAL_VARIANT`, which `signoff/gcu.toml` takes as `variant`). `make lbank-eco` is the same
-  round on the partition and is not part of the build.
+- `make top-eco`: the ECO round on the routed top (variant `eco`): sign-off's uncertainty, repair of
+  slew, setup and hold, a route of the changed nets, then the final report and GDS; with nothing to
+  repair the routing is kept. With `GCU_FINAL_VARIANT=eco` the build runs it after the final stage and
+  its database is the top's database of record (`signoff/gcu.toml` takes the variant as `variant`);
+  the default stays `base`, since its route at the top has twice stopped on DRT-1231, a pin without an
+  access point (`runs/gcu_trial.rst`). `make lbank-eco` is the same round on the partition and is not
+  part of the build.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
   with its comparison against the views, the own checks (`checks-physical`, `checks-reports`) and the
   gate-level simulations (`scan-sim`, `xprop-sim`); it fails at the end if any step failed.
