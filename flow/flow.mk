@@ -13,7 +13,9 @@ GCU_CORES ?= 11
 SETUP_DIR := build/setup
 FLOW_BUILD := build/flow
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
+# ORFS runs one target at a time (-j1): its do-* targets list steps that must not run side by side under
+# the caller's job server.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
 	SETUP_DIR=$(abspath $(SETUP_DIR)) DONT_USE_CELLS="$$(cat $(SETUP_DIR)/dont_use.txt)"
 LBANK_WORK ?= $(FLOW_BUILD)/lbank
 LBANK = $(ORFS) DESIGN_CONFIG=$(abspath flow/lbank/config.mk) WORK_HOME=$(abspath $(LBANK_WORK)) NUM_CORES=$(LBANK_CORES)
