@@ -118,9 +118,11 @@ export GCU_CLOCK_GATE_ENABLE_SLEW_PS = 80
 export GCU_CLOCK_GATE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_SL
 # Hold into the partitions keeps 20 ps more: extraction read it 22 to 26 ps worse than the estimate.
 export GCU_PARTITION_HOLD_MARGIN_PS = 20
-# Hold at the data inputs keeps 40 ps more at global route (port_hold::input_margin): on top route 6
-# the fill data inputs lost 38 ps of hold between global route and sign-off at SS.
+# Hold at the L2 fill inputs keeps 40 ps more at global route (port_hold::input_margin): on top route 6
+# the fill data inputs lost 38 ps of hold between global route and sign-off at SS, and no other input
+# missed hold there. Their registers sit behind the fill data gate's branch.
 export GCU_INPUT_HOLD_MARGIN_PS = 40
+export GCU_INPUT_HOLD_PORTS = l2fill_valid l2fill_id* l2fill_beat l2fill_err l2fill_data*
 # clk_ctl reaches only the register block, so its tree is short: this buffer delays it to clk's mean.
 export GCU_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Delay cells for the data inputs' hold (port_hold.tcl), smallest first. They stay on the don't-use list,

@@ -6,7 +6,7 @@
 # The data inputs' hold margin of this stage (grt_pre.tcl) is taken off again first.
 source $::env(FLOW_COMMON)/margins.tcl
 source $::env(FLOW_GCU)/port_hold.tcl
-port_hold::input_margin $::env(RESULTS_DIR)/4_cts.sdc 0 {clk clk_ctl scan_en}
+port_hold::input_margin $::env(RESULTS_DIR)/4_cts.sdc 0 $::env(GCU_INPUT_HOLD_PORTS)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement

@@ -10,7 +10,7 @@ source $::env(FLOW_COMMON)/margins.tcl
 source $::env(FLOW_GCU)/port_hold.tcl
 margin::apply grt
 port_hold::partition_margin $::env(GCU_PARTITION_HOLD_MARGIN_PS)
-port_hold::input_margin $::env(RESULTS_DIR)/4_cts.sdc $::env(GCU_INPUT_HOLD_MARGIN_PS) {clk clk_ctl scan_en}
+port_hold::input_margin $::env(RESULTS_DIR)/4_cts.sdc $::env(GCU_INPUT_HOLD_MARGIN_PS) $::env(GCU_INPUT_HOLD_PORTS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2 0.25

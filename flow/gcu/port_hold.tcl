@@ -103,16 +103,24 @@ proc port_hold::partition_margin {margin} {
 # On top route 6 the l2fill_data inputs met hold at global route with the 10 ps repair margin and missed
 # it by 28.0 ps at sign-off (SS): their registers sit behind the fill data gate's long branch, whose
 # latency grew after routing against the mean arrival that the input budgets count from. The database's
-# SDC names each input's minimum delay with its reference pin; each is set again margin ps lower for
-# this stage, so the repair leaves that much more hold at the inputs. Sign-off's budgets are unchanged;
-# at the end of the stage a margin of 0 sets the budgets back, so that the stage's SDC keeps them.
-proc port_hold::input_margin {sdc margin skip} {
+# SDC names each input's minimum delay with its reference pin; each input that matches one of the
+# patterns is set again margin ps lower for this stage, so the repair leaves that much more hold there.
+# Sign-off's budgets are unchanged; at the end of the stage a margin of 0 sets them back, so that the
+# stage's SDC keeps them. Top route 8 took the margin on every data input: the hold buffers on the issue
+# inputs then cost the gather contexts' slice registers up to 63 ps of setup (-71.6 ps at global route
+# without its margin), and a scan input into u_bank6, whose setup bars any buffer, kept the repair
+# looping for over an hour; so the margin goes only to the inputs that missed hold at sign-off.
+proc port_hold::input_margin {sdc margin ports} {
     set stream [open $sdc]
     set count 0
     while {[gets $stream line] >= 0} {
         if {![regexp {^set_input_delay (\S+) (-clock \[get_clocks \{\S+\}\] -min -add_delay -reference_pin \[get_pins \{[^\}]+\}\]) \[get_ports \{(\S+)\}\]$} \
                 $line -> delay words port]} continue
-        if {[lsearch -glob $skip $port] >= 0} continue
+        set matched 0
+        foreach pattern $ports {
+            if {[string match $pattern $port]} { set matched 1; break }
+        }
+        if {!$matched} continue
         set port_object [get_ports $port]
         set before [port_hold::slack $port_object min]
         eval "set_input_delay [expr {$delay - $margin}] $words \[get_ports \{$port\}\]"

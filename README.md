@@ -121,7 +121,7 @@ runs what CI runs: `signoff run --only lock,design,bench,coverage,mutants` on bo
 partition through placement with the flow's gates and the floorplan and scan check, `signoff run
 --early` on the placed partition and on the synthesized top, and the bad-input cases of the report
 checks, the hand-off collection and flat timing. `.ci/run` installs what is missing and calls it
-(15 min 17 s in a clean clone with an empty HOME on this machine, at d7c568c).
+(13 min 38 s in a clean clone with an empty HOME on this machine, at 56ab2c1).
 
 ## Build and sign-off
 
