@@ -297,12 +297,45 @@ files named in the last column.
      - gcu_trial.rst
    * - top route 7
      - gcu
-     - see gcu_trial.rst
-     - -72.7 placed (70 ps margin), worst ``l2req_valid``
+     - global route, stopped for top route 8
+     - -72.7 placed (70 ps margin), worst ``l2req_valid``; -214.4 at the tree (75 ps)
      - n/a
      - n/a
-     - n/a
+     - none at global route
      - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - top route 8
+     - gcu
+     - detailed routing at landing (top route 7's placement)
+     - -159.7 at the tree (75 ps margin); -58.6 after global route setup repair, -121.6 after its hold repair (50 ps), worst ``u_issue/gather_context[0].slices_q[25]``
+     - -70,659 at the tree
+     - -14.3 at global route (28 ps on partition pins)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - top route 9
+     - gcu
+     - global route at landing (top route 8's tree)
+     - -58.6 after global route setup repair (50 ps margin), as top route 8
+     - n/a
+     - +2.5 during global route hold repair (10 ps margin)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - partition rebuild
+     - lbank
+     - GDS and views, by make lbank-final lbank-views
+     - byte for byte partition route 8
+     - n/a
+     - n/a
+     - 0
+     - as partition route 8
      - n/a
      - n/a
      - gcu_trial.rst
