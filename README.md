@@ -22,8 +22,10 @@ utilization target, since 53% did not route in three attempts and the outline th
 partition and estimates of before this closure work. Top route 6 (the present top flow, with the
 tree's delay chains cut, on partition route 8's views, with the RTL before R33 and R34) was routed and
 timed by a part of the sign-off command: setup passes at every corner and mode, slew and capacitance
-pass, and hold misses by 28.0 ps on 47 fill data inputs. Its other checks were not run. Top route 7,
-with the RTL changes R33 and R34, had reached global routing at the end of this work. Every miss is a row of `signoff/pending` or an open item below.
+pass, and hold misses by 28.0 ps on 47 fill data inputs. Its other checks were not run. On the RTL
+with R33 and R34, top routes 8 and 9 (the reset register's earlier clock, the L2 fill inputs' hold
+margin) were in detailed and global routing at the end of this work, with no sign-off figure yet.
+Every miss is a row of `signoff/pending` or an open item below.
 No run of record has been made: the figures below come from the runs named beside them, and the
 release record will replace them.
 
@@ -32,8 +34,8 @@ partition flow of this closure work, signed off with a copy of `signoff/lbank.to
 folders (the sign-off command names them lbank6 and lbank7). Partition route 8 is the partition flow of
 b273a5b on the RTL of 2829264, signed off with `signoff/lbank.toml` and recorded in `runs/signoff.csv`. Top route 3 is the top
 flow at e3b2771 on partition route 5's views. Top route 6 is the top flow at 9b90cc9 on partition route
-8's views with the RTL of cd585a4, and top route 7 the flow at cd585a4 with the RTL of cb7ad89
-(`runs/gcu_trial.rst`). `runs/runs.rst` is the table of runs and the `.rst`
+8's views with the RTL of cd585a4, and top route 7 the flow at cd585a4 with the RTL of cb7ad89. Top
+routes 8 and 9 are the flows of fbe38fc and d94365a from top route 7's placement (`runs/gcu_trial.rst`). `runs/runs.rst` is the table of runs and the `.rst`
 files beside it are their records.
 
 | target | specification | measured | run |
@@ -167,7 +169,14 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   change in the next run. Its function, logic, layout, power, IR drop, DRC and LVS checks, flat timing
   and the own checks were not run. Top route 7 (R33, R34) moved the worst endpoints at the tree stage to
   the coalescer's gate enable, `l2fill_ready` and `l2req_valid` (about -130 ps with the margin added
-  back) and had not finished.
+  back); they all start at the reset register, which the flow now clocks 40 ps before the registers'
+  mean (top route 8: -84.7 ps at the tree stage). The global route stage's margins no longer stay in
+  the final SDC (top route 6's final report read 50 ps worse than sign-off for that reason). Top route 8
+  took a 40 ps hold margin on every input at global routing, which cost the issue gather contexts up to
+  63 ps of setup; the margin now goes to the L2 fill inputs only (top route 9). The hold repair at
+  global routing keeps adding buffers for an hour or more when an endpoint cannot reach its 10 ps margin.
+- The top's ECO stops in detailed routing on DRT-1231 (a pin without an access point on a cell it did
+  not touch, top ECOs 1 and 2), so the routed layout stays the top's database of record.
 - `scan_out[0]` meets setup on top route 6 (every output does, at every corner), on partition route 8's
   views. The wake registers' clock leaf is
   split by the flow; its clock slew and port skew had no verdict yet, since the clocks check of top
@@ -177,4 +186,6 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   settled (`runs/flat_views.rst`).
 - `runs/signoff.csv` holds partition route 8's figures and top route 2's, with power and wire length
   from top route 3; no top of this closure work was recorded there.
-- Release 1.0 has not been made.
+- Release 1.0 has not been made. A release run from a clean checkout takes about 6 to 7 hours here
+  (top detailed routing alone about 2 h 20 min); the stage keys let it go on over a session's end in
+  the same build folder.
