@@ -308,7 +308,7 @@ files named in the last column.
      - gcu_trial.rst
    * - top route 8
      - gcu
-     - detailed routing at landing (top route 7's placement)
+     - detailed routing, stopped for top route 9 (top route 7's placement)
      - -159.7 at the tree (75 ps margin); -58.6 after global route setup repair, -121.6 after its hold repair (50 ps), worst ``u_issue/gather_context[0].slices_q[25]``
      - -70,659 at the tree
      - -14.3 at global route (28 ps on partition pins)
@@ -319,10 +319,10 @@ files named in the last column.
      - gcu_trial.rst
    * - top route 9
      - gcu
-     - global route at landing (top route 8's tree)
-     - -58.6 after global route setup repair (50 ps margin), as top route 8
+     - detailed routing at landing (top route 8's tree)
+     - -61.3 at global route (50 ps margin), -11.3 without it, worst ``scan_out[41]``
      - n/a
-     - +2.5 during global route hold repair (10 ps margin)
+     - +5.7 at global route (28 ps on partition pins)
      - 0
      - not run
      - n/a
