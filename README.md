@@ -23,8 +23,9 @@ partition and estimates of before this closure work. Top route 6 (the present to
 tree's delay chains cut, on partition route 8's views, with the RTL before R33 and R34) was routed and
 timed by a part of the sign-off command: setup passes at every corner and mode, slew and capacitance
 pass, and hold misses by 28.0 ps on 47 fill data inputs. Its other checks were not run. On the RTL
-with R33 and R34, top routes 8 and 9 (the reset register's earlier clock, the L2 fill inputs' hold
-margin) were in detailed and global routing at the end of this work, with no sign-off figure yet.
+with R33 and R34, top route 9 (the reset register's earlier clock, the L2 fill inputs' hold margin)
+ended global routing at -11.3 ps of setup without its margin (top route 6: -39.5 ps there) and was in
+detailed routing at the end of this work, with no sign-off figure yet; top route 8 was stopped for it.
 Every miss is a row of `signoff/pending` or an open item below.
 No run of record has been made: the figures below come from the runs named beside them, and the
 release record will replace them.
