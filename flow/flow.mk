@@ -68,8 +68,10 @@ pins-check:
 # and of the thread counts. A stage that ends writes the key into WORK/stamps/STAGE; a stage whose stamp
 # holds the present key is kept, and one that runs takes the stamps of the later stages away. ORFS's do-*
 # targets run a stage without looking at dates.
-FLOW_KEY_FILES = $(sort $(wildcard rtl/*.sv constraints/*.sdc pins/*.pins flow/common/* flow/setup/* \
-	scripts/flow/*.tcl signoff/*.limits.toml)) flow/flow.mk
+# The ECO script (flow/common/eco.tcl) and flat timing (scripts/flow/flat_timing.tcl) are read by no stage
+# up to the final one: the top's ECO stage has its own key (flow/gcu/gcu.mk).
+FLOW_KEY_FILES = $(sort $(filter-out flow/common/eco.tcl scripts/flow/flat_timing.tcl,$(wildcard rtl/*.sv \
+	constraints/*.sdc pins/*.pins flow/common/* flow/setup/* scripts/flow/*.tcl signoff/*.limits.toml))) flow/flow.mk
 flow_key = $(shell cat $(FLOW_KEY_FILES) $(1) | sha256sum | cut -c1-16)
 LBANK_KEY = $(call flow_key,$(sort $(wildcard flow/lbank/*)))-$(LBANK_CORES)
 LBANK_STAGES := synth floorplan place cts grt route final views

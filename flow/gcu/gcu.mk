@@ -27,7 +27,13 @@ $(GCU_VIEWS):
 
 # Stages, kept by content as the partition's (flow/flow.mk); the key holds the partition's views and GDS
 # Each stage keeps its database (ORFS's numbered .odb files), so a stage can be run again alone.
-GCU_KEY = $(call flow_key,$(sort $(wildcard flow/gcu/*)) $(wildcard $(GCU_VIEWS) $(GCU_LBANK_GDS)))-$(GCU_EARLY_CORES)-$(GCU_CORES)
+# The ECO's files (flow/gcu/eco.mk, flow/gcu/eco_edit.tcl, flow/common/eco.tcl) key only the ECO stage, and the
+# picture's scripts no stage, so that a change to them keeps the routed database.
+GCU_ECO_FILES = flow/gcu/eco.mk flow/gcu/eco_edit.tcl flow/common/eco.tcl
+GCU_UNREAD_FILES = flow/gcu/image.tcl flow/gcu/image.py
+GCU_KEY = $(call flow_key,$(filter-out $(GCU_ECO_FILES) $(GCU_UNREAD_FILES),$(sort $(wildcard flow/gcu/*))) \
+	$(wildcard $(GCU_VIEWS) $(GCU_LBANK_GDS)))-$(GCU_EARLY_CORES)-$(GCU_CORES)
+GCU_ECO_KEY = $(GCU_KEY)-$(shell cat $(GCU_ECO_FILES) | sha256sum | cut -c1-16)
 GCU_STAGES := synth floorplan place cts grt route final eco
 gcu_stage = $(call stage,$(GCU_WORK),$(1),$(GCU_STAGES),$(GCU_KEY),$(2))
 GCU_EARLY = $(GCU) NUM_CORES=$(GCU_EARLY_CORES)
@@ -54,31 +60,10 @@ top-route: top-grt
 top-final: top-route
 	$(call gcu_stage,final,$(GCU_LATE) do-finish do-gds)
 
-# ECO on the routed top (flow/common/eco.tcl) in the variant 'eco', as for the partition: repair against
-# the flow's extraction of 6_final at sign-off's uncertainty (flow/gcu/eco_edit.tcl), a route of the
-# changed nets, then the final report and GDS; with nothing to repair the routing is kept as it was. The
-# hold margin of 10 ps covers the 8.4 ps by which sign-off read hold worse than the ECO's timing on top
-# route 6 (-28.0 against -19.6 ps). Clock nets with a sink over 75 ps at the slow corner, about
-# sign-off's 60 ps at the typical one, get a larger driver.
-GCU_ECO = $(GCU_LATE) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 \
-	ECO_CLOCK_SLEW_PS=75 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
-GCU_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
-
-GCU_ECO_STEPS = { $(GCU_ECO) ECO_ROUTE=incremental $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
-		|| $(GCU_ECO) ECO_ROUTE=full $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null; } \
-	&& $(GCU_ECO) do-6_report do-gds
-
-top-eco: top-final
-	$(call gcu_stage,eco,$(GCU_ECO_STEPS))
-
-# Picture of the latest database: shapes from OpenROAD, drawn by KLayout
-top-image:
-	IMAGE_ODB=$$(ls -t $(GCU_RESULTS)/[2-6]_*.odb | head -1) IMAGE_SHAPES=$(GCU_REPORTS)/layout.shapes \
-		openroad -no_init -no_splash -exit flow/gcu/image.tcl
-	$(PYTHON_EXE) flow/gcu/image.py $(GCU_REPORTS)/layout.shapes $(GCU_REPORTS)/layout.png
-
 top-clean:
 	rm -rf $(GCU_WORK)
+
+include flow/gcu/eco.mk
 
 # Bump feed points for the IR-drop sources of sign-off, from the floorplan's M9 straps. signoff/gcu.toml
 # ends with these lines; the target fails if they differ from the committed ones.

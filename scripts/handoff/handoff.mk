@@ -8,8 +8,8 @@ HANDOFF_LBANK_SIGNOFF ?= build/signoff/lbank
 HANDOFF_GCU_SIGNOFF ?= build/signoff/gcu
 
 # Names of the runs of record, as the run records give them
-HANDOFF_LBANK_RUN ?= partition route 8
-HANDOFF_GCU_RUN ?= top route 3
+HANDOFF_LBANK_RUN ?= release run 1.0
+HANDOFF_GCU_RUN ?= release run 1.0
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_COLLECT = python3 scripts/handoff/handoff.py --out $(HANDOFF_OUT) \

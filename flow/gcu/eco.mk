@@ -1,0 +1,26 @@
+# gcu top level: the ECO stage on the routed top and the layout picture, included from flow/gcu/gcu.mk.
+# The ECO stage has a key of its own (flow/gcu/gcu.mk), so a change here keeps the stages before it.
+
+# ECO on the routed top (flow/common/eco.tcl) in the variant 'eco', as for the partition: repair against
+# the flow's extraction of 6_final at sign-off's uncertainty (flow/gcu/eco_edit.tcl), a route of the
+# changed nets, then the final report and GDS; with nothing to repair the routing is kept as it was. The
+# hold margin of 10 ps covers the 8.4 ps by which sign-off read hold worse than the ECO's timing on top
+# route 6 (-28.0 against -19.6 ps). Clock nets with a sink over 75 ps at the slow corner, about
+# sign-off's 60 ps at the typical one, get a larger driver.
+GCU_ECO = $(GCU_LATE) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 \
+	ECO_CLOCK_SLEW_PS=75 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
+GCU_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
+
+GCU_ECO_STEPS = { $(GCU_ECO) ECO_ROUTE=incremental $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+		|| $(GCU_ECO) ECO_ROUTE=full $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null; } \
+	&& $(GCU_ECO) do-6_report do-gds
+
+top-eco: top-final
+	$(call stage,$(GCU_WORK),eco,$(GCU_STAGES),$(GCU_ECO_KEY),$(GCU_ECO_STEPS))
+
+# Picture of the latest database: shapes from OpenROAD, drawn by KLayout
+top-image:
+	IMAGE_ODB=$$(ls -t $(GCU_RESULTS)/[2-6]_*.odb | head -1) IMAGE_SHAPES=$(GCU_REPORTS)/layout.shapes \
+		openroad -no_init -no_splash -exit flow/gcu/image.tcl
+	$(PYTHON_EXE) flow/gcu/image.py $(GCU_REPORTS)/layout.shapes $(GCU_REPORTS)/layout.png
+
