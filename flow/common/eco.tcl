@@ -8,7 +8,9 @@
 # ECO_ROUTE=incremental keeps every wire but those of the nets whose pins changed and of the cells beside
 # a changed cell (the pin access of a cell depends on its neighbours: an ECO route that kept those wires
 # stopped with DRT-1231 on an untouched flop's scan input). ECO_ROUTE=full destroys every signal wire and
-# keeps the placement; the Makefile runs it when the incremental route fails.
+# keeps the placement; the Makefile runs it when the incremental route fails. A route that stops on a pin
+# without an access point (DRT-1231) is first run again in the same session with the wires of that cell's
+# nets and its neighbours' destroyed too (ECO_ACCESS_RETRIES times, 3 unless set).
 foreach name {ECO_BASE ECO_ROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN} {
     if {![info exists ::env($name)]} { error "eco: $name is not set" }
 }
@@ -143,6 +145,10 @@ foreach net [$block getNets] {
     }
 }
 set changed_nets [dict size $reroute]
+# Reach of a changed cell's neighbours: two sites across, one row up or down
+set site [[lindex [$block getRows] 0] getSite]
+set reach_x [expr {2 * [$site getWidth]}]
+set reach_y [$site getHeight]
 if {$::env(ECO_ROUTE) eq "full"} {
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
@@ -150,9 +156,6 @@ if {$::env(ECO_ROUTE) eq "full"} {
     }
 } elseif {$::env(ECO_ROUTE) eq "incremental"} {
     # Cells within two sites across and one row up or down of a changed cell
-    set site [[lindex [$block getRows] 0] getSite]
-    set reach_x [expr {2 * [$site getWidth]}]
-    set reach_y [$site getHeight]
     set boxes {}
     foreach inst $changed_cells {
         set box [$inst getBBox]
@@ -202,7 +205,44 @@ if {$destroyed == 0 && ![llength $changed_cells]} {
     # Nothing to repair: the routing stays as it was
     puts "eco: no cell or net changed, no detailed routing"
 } else {
-    detailed_route -droute_end_iter 30 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+    # A pin that loses its access point (DRT-1231) stops the route. Its cell's nets and those of the
+    # cells beside it lose their wires too and the route runs again, up to ECO_ACCESS_RETRIES times.
+    set retries [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 3}]
+    for {set attempt 0} {1} {incr attempt} {
+        # The router's message names the pin in the log, not in the error: keep the log of each attempt.
+        set route_log $::env(REPORTS_DIR)/eco_route_$attempt.log
+        if {![catch {tee -file $route_log {detailed_route -droute_end_iter 30 -verbose 1 \
+                -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt}} err]} {
+            break
+        }
+        set stream [open $route_log]
+        set text [read $stream]
+        close $stream
+        if {$attempt >= $retries || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> pin_inst]} {
+            error "eco: detailed routing stopped: $err"
+        }
+        set inst [$block findInst [string map {\\ {}} $pin_inst]]
+        if {$inst eq "NULL"} { error "eco: detailed routing stopped on $pin_inst, which is not in the design: $err" }
+        set box [$inst getBBox]
+        set near [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+        set more 0
+        foreach other [$block getInsts] {
+            set obox [$other getBBox]
+            if {[$obox xMax] < [lindex $near 0] || [$obox xMin] > [lindex $near 2] \
+                || [$obox yMax] < [lindex $near 1] || [$obox yMin] > [lindex $near 3]} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr more }
+            }
+        }
+        puts "eco: detailed routing stopped on [$inst getName] without pin access (attempt [expr {$attempt + 1}]):\
+            wires of $more more nets destroyed, routing again"
+        global_route -start_incremental
+        global_route -end_incremental -allow_congestion
+    }
     set violations [detailed_route_num_drvs]
     puts "eco: detailed routing ends with $violations violations"
     if {$violations > 0} { error "eco: detailed routing left $violations violations" }

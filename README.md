@@ -133,7 +133,9 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   same content as when it last ended (a key over the RTL, constraints, pin tables, flow scripts and
   settings, the locked limits and, at the top, the partition's views and GDS, written to
   `WORK/stamps/`); dates play no part, so a fresh checkout over a kept build folder goes on from the
-  first stage whose inputs changed. Thread counts are pinned, since placement and routing differ with
+  first stage whose inputs changed. The ECO's files (`flow/common/eco.tcl`, `flow/gcu/eco.mk`,
+  `flow/gcu/eco_edit.tcl`) key only the top's ECO stage, and the picture's scripts and flat timing no
+  stage. Thread counts are pinned, since placement and routing differ with
   them: 6 for the partition, 4 for the top up to placement and 11 after it. `make lbank-views` writes
   the partition's LEF and one Liberty per corner, each corner in a session of its own. `make top-bumps`
   writes the bump feed points that `signoff/gcu.toml` uses as IR-drop sources and fails if the committed
@@ -143,7 +145,8 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   repair the routing is kept. With `GCU_FINAL_VARIANT=eco` the build runs it after the final stage and
   its database is the top's database of record (`signoff/gcu.toml` takes the variant as `variant`);
   the default stays `base`, since its route at the top has twice stopped on DRT-1231, a pin without an
-  access point (`runs/gcu_trial.rst`). `make lbank-eco` is the same round on the partition and is not
+  access point (`runs/gcu_trial.rst`). The round now destroys the wires of that cell's nets and its
+  neighbours' and routes again in the same session, up to three times; no top ECO has run with it yet. `make lbank-eco` is the same round on the partition and is not
   part of the build.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
   with its comparison against the views, the own checks (`checks-physical`, `checks-reports`) and the
