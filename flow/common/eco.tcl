@@ -114,7 +114,9 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
     puts "eco: $resized clock drivers resized"
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# No buffer removal: on a routed layout it only moves wires, and on top route 9 it crashed the repair
+# (SIGSEGV in the resizer's unbuffer move).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells move: the rest are locked around legalization and given back their status

@@ -66,6 +66,11 @@ export GCU_EDGE_UM = 2.16
 export GCU_ASPECT = 1.5
 export GCU_CORE_MARGIN_UM = 1.08
 export GCU_MACRO_HALO_UM = 1.0
+# The core grid keeps 0.8 um off the partitions, less than the rows' 1.0 um: the first rail beyond a
+# partition's north or south edge sits 1.08 um from it and its M2-to-M5 via stack reaches 0.171 um each
+# way, so with the grid 1.0 um off that stack was dropped. Those rails, 115 um long on M1 and M2, were fed
+# only from the channels, and top route 9's cells on them read 12.2% of VDD drop and 9.9% of VSS.
+export GCU_PDN_HALO_UM = 0.8
 export PRE_FLOORPLAN_TCL = $(FLOW_GCU)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_GCU)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_GCU)/scan.tcl
@@ -79,6 +84,9 @@ export MACRO_ROWS_HALO_X = $(GCU_MACRO_HALO_UM)
 export MACRO_ROWS_HALO_Y = $(GCU_MACRO_HALO_UM)
 export TAPCELL_TCL = $(FLOW_GCU)/tapcell.tcl
 export PDN_TCL = $(FLOW_GCU)/pdn.tcl
+# Every rail reaches a via up to the grid within 10.8 um, two M5 strap pitches (rail_check.tcl)
+export POST_PDN_TCL = $(FLOW_GCU)/rail_check.tcl
+export GCU_RAIL_GAP_MAX_UM = 10.8
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -25,6 +25,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
 # Their supply pins are M6 straps across the block; the M7 straps cross them and drop vias.
-set halo $::env(GCU_MACRO_HALO_UM)
+# The grid keeps less off the partitions than the rows do (config.mk), so the first rail beyond each
+# partition edge keeps its via stack.
+set halo $::env(GCU_PDN_HALO_UM)
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells lbank -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
