@@ -1,6 +1,10 @@
 # gcu top level: the ECO stage on the routed top and the layout picture, included from flow/gcu/gcu.mk.
 # The ECO stage has a key of its own (flow/gcu/gcu.mk), so a change here keeps the stages before it.
 
+# The database of record: base, the routed layout, or eco, the ECO's variant (top-eco). It stays base
+# until the ECO's route at the top has run clean: top ECO 1 and 2 stopped on DRT-1231 (runs/gcu_trial.rst).
+GCU_FINAL_VARIANT ?= base
+
 # ECO on the routed top (flow/common/eco.tcl) in the variant 'eco', as for the partition: repair against
 # the flow's extraction of 6_final at sign-off's uncertainty (flow/gcu/eco_edit.tcl), a route of the
 # changed nets, then the final report and GDS; with nothing to repair the routing is kept as it was. The

@@ -8,9 +8,7 @@ GCU_LBANK_GDS ?= $(LBANK_FINAL_RESULTS)/6_final.gds
 GCU = $(ORFS) DESIGN_CONFIG=$(abspath flow/gcu/config.mk) WORK_HOME=$(abspath $(GCU_WORK)) \
 	LBANK_VIEWS=$(abspath $(GCU_LBANK_VIEWS)) LBANK_GDS=$(abspath $(GCU_LBANK_GDS)) SDC_FILE=$(abspath $(GCU_SDC))
 GCU_RESULTS = $(GCU_WORK)/results/asap7/gcu/base
-# The database of record: base, the routed layout, or eco, the ECO's variant (top-eco). It stays base
-# until the ECO's route at the top has run clean: top ECO 1 and 2 stopped on DRT-1231 (runs/gcu_trial.rst).
-GCU_FINAL_VARIANT ?= base
+# The database of record, GCU_FINAL_VARIANT, is set in flow/gcu/eco.mk, which keys only the ECO stage.
 GCU_FINAL_RESULTS = $(GCU_WORK)/results/asap7/gcu/$(GCU_FINAL_VARIANT)
 GCU_REPORTS = $(GCU_WORK)/reports/asap7/gcu/base
 GCU_VIEWS = $(addprefix $(GCU_LBANK_VIEWS)/,lbank.lef lbank_slow.lib lbank_fast.lib)
