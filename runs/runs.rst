@@ -319,11 +319,44 @@ files named in the last column.
      - gcu_trial.rst
    * - top route 9
      - gcu
-     - detailed routing at landing (top route 8's tree)
-     - -61.3 at global route (50 ps margin), -11.3 without it, worst ``scan_out[41]``
-     - n/a
-     - +5.7 at global route (28 ps on partition pins)
+     - GDS and sign-off (top route 8's tree); IR drop fails on two unconnected rails
+     - -61.3 at global route (50 ps margin), -11.3 without it; signed off -11.75 (2 endpoints, ``window_filled[1]``)
+     - -0.012 ns at sign-off
+     - +5.7 at global route; signed off -1.34 at FF (2 endpoints)
      - 0
+     - clean (347 windows), routing clean
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - top ECO 3
+     - gcu
+     - on top route 9: crashed in setup repair, then killed for memory in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - release run 1
+     - both
+     - f9877b8 from a clean clone: partition as route 8 byte for byte; top stopped in global routing
+     - top as top route 9 up to the tree (byte for byte)
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - release run 2
+     - both
+     - 103cddc from a clean clone: partition kept by its keys; top RELEASE2_STAGE at landing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - not run
      - n/a
      - n/a

@@ -27,6 +27,16 @@ proc clock_gates::loads {net} {
     return $found
 }
 
+# A buffer whose output drives nothing: the tree builder's dummy load
+proc clock_gates::dummy {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { return 0 }
+    }
+    return 1
+}
+
 proc clock_gates::driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -175,16 +185,28 @@ proc clock_gates::split_leaves {span} {
         if {$driver eq ""} continue
         set buffer [$driver getInst]
         if {![string match BUF* [[$buffer getMaster] getName]]} continue
-        set loads [clock_gates::loads $net]
+        # A leaf drives only registers and gates. The tree builder's dummy loads (a buffer whose output
+        # drives nothing) do not make a net a branch: on top route 9 one hung on the free-running
+        # registers' leaf, so that leaf, spread over 81 um, was never split and its registers missed the
+        # clock slew and port skew limits. A leaf that is split loses its dummy loads, which balanced
+        # it as it was and would keep a wire across its old span.
+        set loads {}
+        set dummies {}
         set sinks 1
-        foreach iterm $loads {
-            if {[[[$iterm getInst] getMaster] isBlock] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        foreach iterm [clock_gates::loads $net] {
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
                 set sinks 0
+            } elseif {[string match BUF* [[$load getMaster] getName]]} {
+                if {[clock_gates::dummy $load]} { lappend dummies $load } else { set sinks 0 }
+                continue
             }
+            lappend loads $iterm
         }
         if {!$sinks} continue
         set groups [clock_gates::bisect $loads 1000000 $span]
         if {[llength $groups] < 2} continue
+        foreach dummy $dummies { odb::dbInst_destroy $dummy }
         incr leaves
         clock_gates::place $buffer [lindex $groups 0]
         set index 0

@@ -8,10 +8,12 @@
 # two layouts with the set-up these figures give: every judged layer within 0.5% of extraction. M1 and the
 # partition's M7 carry under 1% of the routed length and keep the starting estimate of 0.70. A figure
 # above 1 (the top's M6) is a fit, not a share: extraction found more capacitance than two neighbours at
-# minimum spacing give; the cause is not analysed.
+# minimum spacing give; the cause is not analysed. The top's M7 is refitted on top route 9 (0.59), the
+# first top of the present flow with M7 over 1% of its length (1.7%), where the route 3 fit of 0.65 read
+# +5.3%; its other layers stayed within 1.9% there and keep the route 3 fit.
 set track_occupancy {
     lbank {M1 0.70 M2 0.97 M3 0.84 M4 0.85 M5 0.80 M6 0.78 M7 0.70}
-    gcu   {M1 0.70 M2 0.94 M3 0.68 M4 0.91 M5 0.69 M6 1.07 M7 0.65}
+    gcu   {M1 0.70 M2 0.94 M3 0.68 M4 0.91 M5 0.69 M6 1.07 M7 0.59}
 }
 
 # Wire resistance per level and layer in kohm/um, where extraction differs from the rules' sheet figure
@@ -438,8 +440,11 @@ set cts_wire_scale {gcu 1.2}
 # 41.1 ps. The partition's cover both partition route 5, measured the same way (242.4, 35.7, 68.8 and
 # 25.8 ps), and partition route 6, the first run on these estimates (289.1, 103.5, 138.1 and 25.4 ps,
 # the placement and tree losses on output register inputs with about 200 ps of slack at sign-off).
-# Scan chain endpoints count from placement on.
+# Scan chain endpoints count from placement on. Top route 9, the first top built on these margins, lost
+# 253.7 ps at synthesis (the coalescer's gate enable), 69.6 ps at placement, 19.3 ps at the tree and
+# 40.6 ps at global route (own check on its sign-off run); the top's synthesis and placement margins
+# rise by the same rule to 260 and 75 ps.
 set stage_margin_ps {
     lbank {synth 295 place 110 cts 145 grt 30 route 0 final 0}
-    gcu   {synth 250 place 70 cts 75 grt 50 route 0 final 0}
+    gcu   {synth 260 place 75 cts 75 grt 50 route 0 final 0}
 }

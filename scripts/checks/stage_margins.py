@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 NAME = "stage_margins"
+SPLIT_COPY = re.compile(r"_split\d+(?=/[^/]+$)")
 STAGES = ("synth", "place", "cts", "grt")
 WORST_COUNT = 500
 # The scan chains are stitched after global placement, so before it a scan input or a scan output port
@@ -115,17 +116,31 @@ def main():
         # An endpoint that the stage did not record has no known loss, which fails the stage
         judged = [(endpoint, slack) for endpoint, slack in worst
                   if stage != "synth" or not SCAN_ENDPOINT.search(endpoint)]
-        recorded = [(endpoint, slack) for endpoint, slack in judged if endpoint in slacks]
-        missing = [endpoint for endpoint, _ in judged if endpoint not in slacks]
+        # A copy that the clock tree stage makes of a clock gate (NAME_splitN) is judged at the earlier
+        # stages by the gate it was copied from, whose enable it shares
+        recorded = []
+        missing = []
+        copies = 0
+        for endpoint, slack in judged:
+            name = endpoint
+            if name not in slacks and SPLIT_COPY.search(name):
+                name = SPLIT_COPY.sub("", name)
+                copies += name in slacks
+            if name in slacks:
+                recorded.append((endpoint, name, slack))
+            else:
+                missing.append(endpoint)
         if not recorded:
             fail(f"endpoints_{stage}.txt holds none of the {len(worst)} worst sign-off endpoints")
         loss, endpoint, stage_slack, final_slack = max(
-            (slacks[endpoint] - slack, endpoint, slacks[endpoint], slack) for endpoint, slack in recorded)
+            (slacks[name] - slack, endpoint, slacks[name], slack) for endpoint, name, slack in recorded)
         line = (f"{stage}: margin {margin:.0f} ps, largest loss {loss:.1f} ps at {endpoint} "
                 f"({stage_slack:.1f} ps at {stage}, {final_slack:.1f} ps at sign-off)")
         if len(judged) < len(worst):
             count = len(worst) - len(judged)
             line += f"; {count} scan chain endpoint{'s' if count != 1 else ''} judged from placement on"
+        if copies:
+            line += f"; {copies} clock gate cop{'ies' if copies != 1 else 'y'} judged by the gate copied"
         if missing:
             shown = ", ".join(missing[:3]) + (" ..." if len(missing) > 3 else "")
             line += f"; {len(missing)} not recorded at {stage} ({shown})"

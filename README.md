@@ -18,14 +18,17 @@ between them, the band of flops and pins along the top edge.
 **Status: neither level is signed off.** The partition (partition route 8, the committed partition
 flow) ends SIGNOFF OPEN: 27 checks pass and only its die area goal is open, pending with the
 utilization target, since 53% did not route in three attempts and the outline that routes is 114.70 x
-116.91 um at 34% (`runs/lbank_53.rst`). The top was last signed off in full as top route 3, on the
-partition and estimates of before this closure work. Top route 6 (the present top flow, with the
-tree's delay chains cut, on partition route 8's views, with the RTL before R33 and R34) was routed and
-timed by a part of the sign-off command: setup passes at every corner and mode, slew and capacitance
-pass, and hold misses by 28.0 ps on 47 fill data inputs. Its other checks were not run. On the RTL
-with R33 and R34, top route 9 (the reset register's earlier clock, the L2 fill inputs' hold margin)
-ended global routing at -11.3 ps of setup without its margin (top route 6: -39.5 ps there) and was in
-detailed routing at the end of this work, with no sign-off figure yet; top route 8 was stopped for it.
+116.91 um at 34% (`runs/lbank_53.rst`). A release run from a clean clone rebuilt it byte for byte. The
+top was last signed off in full as top route 9 (the present RTL and, but for the power grid, the present
+top flow): of its checks only slack and IR drop fail. Setup misses by 11.75 ps at SS on 2 endpoints and
+hold by 1.34 ps at FF on 2, which the top's ECO stage is for; the IR drop (12.25% on VDD, 9.90% on VSS
+against 2.5%) came from two rails, one along each row of partitions, that the grid left without a via
+over 118.8 um. The grid is fixed and the flow now has a gate that fails such a rail after the grid
+stage, but no top with the fixed grid has been routed yet: the second release run (103cddc) was in its
+top stages at the end of this work (`runs/gcu_trial.rst`).
+Its clocks check failed on the free-running registers (R25): 93.8 ps of clock slew at TT against 60 ps
+and 73.0 ps of port skew at SS against 55.6 ps, on a leaf that the flow's leaf split had passed by; the
+split is fixed but not yet run through a tree.
 Every miss is a row of `signoff/pending` or an open item below.
 No run of record has been made: the figures below come from the runs named beside them, and the
 release record will replace them.
@@ -36,7 +39,8 @@ folders (the sign-off command names them lbank6 and lbank7). Partition route 8 i
 b273a5b on the RTL of 2829264, signed off with `signoff/lbank.toml` and recorded in `runs/signoff.csv`. Top route 3 is the top
 flow at e3b2771 on partition route 5's views. Top route 6 is the top flow at 9b90cc9 on partition route
 8's views with the RTL of cd585a4, and top route 7 the flow at cd585a4 with the RTL of cb7ad89. Top
-routes 8 and 9 are the flows of fbe38fc and d94365a from top route 7's placement (`runs/gcu_trial.rst`). `runs/runs.rst` is the table of runs and the `.rst`
+routes 8 and 9 are the flows of fbe38fc and d94365a from top route 7's placement, and top route 9 is signed
+off with a copy of `signoff/gcu.toml` pointing at its folder (the command names it gcu9) (`runs/gcu_trial.rst`). `runs/runs.rst` is the table of runs and the `.rst`
 files beside it are their records.
 
 | target | specification | measured | run |
@@ -52,12 +56,12 @@ files beside it are their records.
 | partition power, full load at TT | (recorded) | 25.97 mW | partition route 8, signoff |
 | partition die area | at most 11,300 um2 | **13,409 um2** (114.70 x 116.91 um) | partition route 8, signoff goals (open) |
 | partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | partition route 8, own check; `runs/lbank_53.rst` |
-| top setup and hold, signed off | 0 | setup +6.2 ps at SS (+113.3 ps TT, +162.8 ps FF); **hold -28.0 ps** at SS, **-19.1 ps** at FF (47 and 18 `l2fill_data` inputs) | top route 6 (old RTL), `signoff run --only corners,parasitics,slack,clocks,electrical,routing` |
-| top slew and capacitance | Liberty and SDC limits | pass (13 of 13) | same run |
-| top clocks | 60 ps clock slew, 55.6 ps port skew | **248 ps** clock slew at TT and **112.6 ps** port skew on the free-running registers' leaf (R25) | top route 3, signoff |
-| top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | clean; every test passes | top route 3, signoff |
+| top setup and hold, signed off | 0 | **setup -11.75 ps** at SS on 2 endpoints (`window_filled[1]`; TT +86.9 ps, FF +132.3 ps); **hold -1.34 ps** at FF on 2 scan inputs (SS +2.2 ps, TT +2.2 ps); the L2 fill inputs' hold passes | top route 9, signoff (gcu9) |
+| top slew and capacitance | Liberty and SDC limits | pass (13 of 13) | top route 9, signoff |
+| top clocks | 60 ps clock slew, 55.6 ps port skew | **93.8 ps** clock slew at TT and **73.0 ps** port skew at SS on the free-running registers' leaf (R25; top route 3: 248 ps and 112.6 ps) | top route 9, signoff |
+| top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | clean (DRC on 347 windows); 24 of 24 gate-level tests | top route 9, signoff |
 | top die area | at most 156,000 um2 | **172,237 um2** (509.11 x 338.31 um), set by the partition's width | top route 3, signoff goals |
-| top IR drop | at most 3% with the partition's | 1.47% (VDD), 1.69% (VSS); 2.026% summed on VSS at `u_bank1` | top route 3, signoff and own check |
+| top IR drop | at most 3% with the partition's (2.5% at the top) | **12.25% (VDD), 9.90% (VSS)** on two rails left without a via along the partition rows; grid fixed, not yet routed | top route 9, signoff |
 | top power, full load at TT | (recorded) | 233.9 mW | top route 3, signoff |
 | top channels | at most 12 um | 10.15 um between partitions | top route 3, own check |
 | cells | size check at 1.5 times the planned 93,000 and 19,000 | top 62,845 logic cells, partition 11,620; 202,455 placed over all levels against the customer's 186,000 | top route 3 and partition route 5, signoff size |
@@ -165,26 +169,28 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   a split fill pin order) and a probe at 48%; every vertical wire between the SRAM pins and the band
   passes the column between the stacks. The top's die area follows from the partition's width.
 - Partition hold at FF is +2.8 ps on route 8, with the flow's 10 ps hold margin.
-- The top is not signed off. The loss of top routes 4 and 5 in the clock tree stage was found: the tree
-  builder's delay chains put the core's registers about 170 ps after the rest at SS, and the flow now
-  cuts them back (`flow/gcu/clock_trim.tcl`, `runs/gcu_trial.rst`). Top route 6 with that step met setup
-  at sign-off on the RTL before R33 and R34 and misses hold by 28.0 ps at 47 `l2fill_data` inputs, whose
-  registers take the clock late on the fill data gate's branch; the input hold margin or that branch must
-  change in the next run. Its function, logic, layout, power, IR drop, DRC and LVS checks, flat timing
-  and the own checks were not run. Top route 7 (R33, R34) moved the worst endpoints at the tree stage to
-  the coalescer's gate enable, `l2fill_ready` and `l2req_valid` (about -130 ps with the margin added
-  back); they all start at the reset register, which the flow now clocks 40 ps before the registers'
-  mean (top route 8: -84.7 ps at the tree stage). The global route stage's margins no longer stay in
-  the final SDC (top route 6's final report read 50 ps worse than sign-off for that reason). Top route 8
-  took a 40 ps hold margin on every input at global routing, which cost the issue gather contexts up to
-  63 ps of setup; the margin now goes to the L2 fill inputs only (top route 9). The hold repair at
-  global routing keeps adding buffers for an hour or more when an endpoint cannot reach its 10 ps margin.
-- The top's ECO stops in detailed routing on DRT-1231 (a pin without an access point on a cell it did
-  not touch, top ECOs 1 and 2), so the routed layout stays the top's database of record.
-- `scan_out[0]` meets setup on top route 6 (every output does, at every corner), on partition route 8's
-  views. The wake registers' clock leaf is
-  split by the flow; its clock slew and port skew had no verdict yet, since the clocks check of top
-  route 6 had not finished.
+- The top is not signed off. Top route 9 (the present RTL and top flow but for the grid) misses setup
+  by 11.75 ps at SS on 2 endpoints (`u_core/u_fill/p1_id[1]` to `u_core/u_coalesce/window_filled[1]`,
+  1.01 ns of data path through the bank slots) and hold by 1.34 ps at FF on 2 scan inputs of a queue
+  mirror; these are for the top's ECO stage, which has not yet routed at the top (below). Its IR drop
+  failed on two rails that the grid left without a via (12.25% on VDD): the grid now keeps 0.8 um off
+  the partitions, and a gate after the grid stage fails any rail over 10.8 um without a via, but no top
+  has been routed with the new grid. The earlier classes are recorded in `runs/gcu_trial.rst`: the
+  delay chains of the tree (cut back by `flow/gcu/clock_trim.tcl`), the reset register's late clock
+  (now 40 ps before the registers' mean), the global route margins in the final SDC (removed), and the
+  L2 fill inputs' hold (-28.0 ps on top route 6, passing on top route 9 with the 40 ps margin at global
+  routing).
+- Hold repair at global routing takes about 50 minutes of the top's run: on top route 9 it brought
+  about a thousand endpoints within 10 ps of the margin up to it, one an iteration (1,131 buffers,
+  2,958 s). An earlier record read this as a loop without gain; that was wrong for top route 9.
+- The top's ECO has not yet routed at the top. Top ECOs 1 and 2 stopped on DRT-1231 (a pin without an
+  access point on a cell it did not touch); the round now destroys that cell's and its neighbours' nets
+  and routes again. Top ECO 3 on top route 9 first crashed in setup repair (SIGSEGV in the resizer's
+  unbuffer move; the ECO now removes no buffers), then was killed for memory at 29.2 GB beside other
+  runs: it needs the machine to itself. The routed layout stays the top's database of record until it
+  has run clean.
+- `scan_out[0]` meets setup on top route 9 (every output does, at every corner); the closest output is
+  `l2req_valid` at +1.2 ps at SS, from the reset register.
 - The top's stage margins have not been checked on a run built with them.
 - The partition views read output hold 13 to 27 ps better than flat timing at SS; the cause is not
   settled (`runs/flat_views.rst`).
