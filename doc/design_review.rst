@@ -8,7 +8,8 @@ the flow; R18 to R25 come from the first full pass. R18 is fixed in the RTL and 
 the flow; each stays open until a routed level is signed off on its fix. R26 to R30 come from a review
 of the budgets, limits and closure plan, R31 from the independent review of the RTL change tried in the
 partition's 53% attempts, R32 from a gate-level test of partition route 7, and R33 and R34 from the
-tree stage of top route 6, each with an independent review of its RTL change.
+tree stage of top route 6, each with an independent review of its RTL change. R35 comes from the
+sign-off run of top route 9.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -251,10 +252,12 @@ records.
        248 ps clock edge at TT against 60 ps, and as a port register arrives 112.6 ps after the mean
        at SS against the 55.6 ps allowed.
      - medium
-     - The top ECO stage gives each clock leaf with a register over 75 ps at SS the next buffer
-       size (the wake leaf read 259.4 ps at SS in its view). Open: its first run stopped in routing,
-       and a larger driver may not be enough over that span.
-     - clocks items of the sign-off run of top route 3; the top ECO
+     - The tree stage splits clock leaves over 60 um (``clock_gates::split_leaves``). On top route 9
+       the clock slew was 93.8 ps at TT and the port skew 73.0 ps at SS: one leaf of 13 of these
+       registers over 25 by 81 um had escaped the split, since the tree builder had hung a dummy load
+       on it and the split took any buffer load for a branch. The split now removes such dummy loads
+       and splits the leaf (five groups on top route 9's tree database). Open: no tree built with it.
+     - clocks items of the sign-off runs of top routes 3 and 9; the next top run's clocks check
    * - R26
      - The cell ceilings were twice the measured counts, and the size check allows 1.5 times the
        ceiling, so it failed only above 210,000 cells at the top and 42,000 in the partition. The top
@@ -345,3 +348,16 @@ records.
      - a formal proof of the buffer assertions under the arbiter's credit counter, a port-level
        equivalence miter at reduced widths, 2,000,000 random cycles at full width; the top bench and
        mutants at RTL (pass); the slack on the next top run
+   * - R35
+     - Top route 9 at sign-off: 12.25% of VDD drop against 2.5%. Every cell over the limit sits on the
+       row at y = 120.15 um above the south partitions (VSS: y = 218.16 um below the north ones).
+       The core grid kept 1.0 um off each partition and the first rail beyond the edge lies 1.08 um
+       from it, so pdngen dropped that rail's M2-to-M5 via stack, which reaches 0.171 um each way;
+       each such rail was fed only from the channels, along 118.8 um of M1 and M2.
+     - high
+     - The grid keeps 0.8 um off the partitions (the rows keep 1.0 um). A gate after the grid stage
+       (``flow/gcu/rail_check.tcl``) fails any rail stretch over 10.8 um without a via: it fails on top
+       route 9's floorplan (two rails, 118.8 um) and passes on the fixed one (5.4 um). Open: no top
+       routed with the fixed grid.
+     - IR drop of the sign-off run of top route 9; the rail gate on both floorplans; the next top
+       run's IR drop

@@ -352,7 +352,18 @@ files named in the last column.
      - gcu_trial.rst
    * - release run 2
      - both
-     - 103cddc from a clean clone: partition kept by its keys; top RELEASE2_STAGE at landing
+     - 103cddc from a clean clone: partition kept by its keys; top stopped in placement for c3189e9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - release run 3
+     - both
+     - c3189e9 from a clean clone over the same build folder: partition stages at landing
      - n/a
      - n/a
      - n/a

@@ -46,6 +46,13 @@ checks-reports-selftest:
 	! $(CHECKS_PYTHON) scripts/checks/stage_margins.py $(CHECKS_REPORTS_CASES)/stage_margins/run_scan $(CHECKS_REPORTS_CASES)/stage_margins/reports_scan_unrecorded \
 		> $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_scan_unrecorded.txt
 	grep -q '^CHECK FAIL stage_margins: margin short of the loss at place;' $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_scan_unrecorded.txt
+	$(CHECKS_PYTHON) scripts/checks/stage_margins.py $(CHECKS_REPORTS_CASES)/stage_margins/run_split $(CHECKS_REPORTS_CASES)/stage_margins/reports_split \
+		> $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_split.txt
+	grep -q '^  place: .*1 clock gate copy judged by the gate copied' $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_split.txt
+	grep -q '^CHECK PASS stage_margins:' $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_split.txt
+	! $(CHECKS_PYTHON) scripts/checks/stage_margins.py $(CHECKS_REPORTS_CASES)/stage_margins/run_split $(CHECKS_REPORTS_CASES)/stage_margins/reports_split_unrecorded \
+		> $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_split_unrecorded.txt
+	grep -q '^CHECK FAIL stage_margins: margin short of the loss at place;' $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_split_unrecorded.txt
 	! $(CHECKS_PYTHON) scripts/checks/stage_margins.py $(CHECKS_REPORTS_CASES)/stage_margins/run $(CHECKS_REPORTS_CASES)/stage_margins/reports_garbled \
 		> $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_garbled.txt
 	grep -q "^CHECK FAIL stage_margins: .*endpoints_grt.txt:4: cannot read" $(CHECKS_REPORTS_BUILD)/selftest/stage_margins_garbled.txt

@@ -24,8 +24,8 @@ top flow): of its checks only slack and IR drop fail. Setup misses by 11.75 ps a
 hold by 1.34 ps at FF on 2, which the top's ECO stage is for; the IR drop (12.25% on VDD, 9.90% on VSS
 against 2.5%) came from two rails, one along each row of partitions, that the grid left without a via
 over 118.8 um. The grid is fixed and the flow now has a gate that fails such a rail after the grid
-stage, but no top with the fixed grid has been routed yet: the second release run (103cddc) was in its
-top stages at the end of this work (`runs/gcu_trial.rst`).
+stage, but no top with the fixed grid has been routed yet: the third release run (c3189e9, with the
+fixes below) was in its partition stages at the end of this work (`runs/gcu_trial.rst`).
 Its clocks check failed on the free-running registers (R25): 93.8 ps of clock slew at TT against 60 ps
 and 73.0 ps of port skew at SS against 55.6 ps, on a leaf that the flow's leaf split had passed by; the
 split is fixed but not yet run through a tree.
@@ -62,15 +62,15 @@ files beside it are their records.
 | top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | clean (DRC on 347 windows); 24 of 24 gate-level tests | top route 9, signoff |
 | top die area | at most 156,000 um2 | **172,237 um2** (509.11 x 338.31 um), set by the partition's width | top route 3, signoff goals |
 | top IR drop | at most 3% with the partition's (2.5% at the top) | **12.25% (VDD), 9.90% (VSS)** on two rails left without a via along the partition rows; grid fixed, not yet routed | top route 9, signoff |
-| top power, full load at TT | (recorded) | 233.9 mW | top route 3, signoff |
-| top channels | at most 12 um | 10.15 um between partitions | top route 3, own check |
-| cells | size check at 1.5 times the planned 93,000 and 19,000 | top 62,845 logic cells, partition 11,620; 202,455 placed over all levels against the customer's 186,000 | top route 3 and partition route 5, signoff size |
+| top power, full load at TT | (recorded) | 236.6 mW (the eight partitions at 25.97 mW each from their own run) | top route 9, signoff |
+| top channels | at most 12 um | 10.15 um between partitions | top route 9, own check |
+| cells | size check at 1.5 times the planned 93,000 and 19,000 | top 62,849 logic cells, partition 11,619; 216,436 placed over all levels (90,156 + 8 x 15,785) against the customer's 186,000 | top route 9 and partition route 8, signoff size |
 | flat timing against the views | within 10 ps on the boundary | flat SS setup -74.5 ps, the top's own figure, once the flat script counts from sign-off's reference; the views now carry derated input arcs over their slew | top route 3 with partition route 5 (`runs/flat_views.rst`) |
-| SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 16.0% and 21.4% | partition route 8 and top route 3, own check |
-| clock-gated flops | at least 90% | partition 100.0%; top 99.8% | partition route 8 and top route 3, own check |
-| idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 2.7% (1.030 of 38.118 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | partition route 8 and top route 3 sign-off runs, own check (the top's with the present benches) |
-| pre-route layer capacitance | within 5% of extraction, M2 up | partition worst -1.9% (M6) on route 8, on the model fitted from route 5; top within 0.5% on its refit, checked on top route 3, the layout it was fitted on | own check |
-| stage margins | each covers the largest loss to sign-off | partition passes on route 8 (105.8, 54.7, 44.4 and 23.4 ps against 295, 110, 145 and 30 ps); the top's are set from top route 3's stage databases and have not been checked on a run built with them | own check; `doc/correlation.rst` |
+| SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 17.5% and 22.2% | partition route 8 and top route 9, own check |
+| clock-gated flops | at least 90% | partition 100.0%; top 99.8% | partition route 8 and top route 9, own check |
+| idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 2.9% (1.236 of 42.971 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | partition route 8 and top route 9 sign-off runs, own check |
+| pre-route layer capacitance | within 5% of extraction, M2 up | partition worst -1.9% (M6) on route 8, on the model fitted from route 5; top route 9: M2 to M6 within 1.9%, **M7 +5.3%** (1.7% of the length) on the route 3 fit; M7 refitted from top route 9, not yet built | own check |
+| stage margins | each covers the largest loss to sign-off | partition passes on route 8 (105.8, 54.7, 44.4 and 23.4 ps against 295, 110, 145 and 30 ps); top route 9, the first top built on them: **253.7** (synthesis), 69.6, 19.3 and 40.6 ps against 250, 70, 75 and 50 ps; the synthesis and placement margins are now 260 and 75 ps, not yet built | own check; `doc/correlation.rst` |
 | scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, 1,143 cycles; top 44 chains, 2,203 shift cycles | own scan simulation on partition route 8 and top route 3 |
 | four-state simulation | no unknown control output, enabled register-file lanes known | pass at both levels; the partition's final netlist with 568 clock gate edges checked | own Icarus simulation on partition route 8 (final) and top route 3 (synthesized and final) |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `make ci-function` on 2829264's RTL |
@@ -128,7 +128,7 @@ runs what CI runs: `signoff run --only lock,design,bench,coverage,mutants` on bo
 partition through placement with the flow's gates and the floorplan and scan check, `signoff run
 --early` on the placed partition and on the synthesized top, and the bad-input cases of the report
 checks, the hand-off collection and flat timing. `.ci/run` installs what is missing and calls it
-(13 min 38 s in a clean clone with an empty HOME on this machine, at 56ab2c1).
+(14 min 58 s in a clean clone with an empty HOME on this machine, at c3189e9).
 
 ## Build and sign-off
 
@@ -143,7 +143,8 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   them: 6 for the partition, 4 for the top up to placement and 11 after it. `make lbank-views` writes
   the partition's LEF and one Liberty per corner, each corner in a session of its own. `make top-bumps`
   writes the bump feed points that `signoff/gcu.toml` uses as IR-drop sources and fails if the committed
-  ones differ.
+  ones differ. The top's grid stage ends with a gate (`flow/gcu/rail_check.tcl`) that fails any rail
+  stretch over 10.8 um without a via up to the grid (R35).
 - `make top-eco`: the ECO round on the routed top (variant `eco`): sign-off's uncertainty, repair of
   slew, setup and hold, a route of the changed nets, then the final report and GDS; with nothing to
   repair the routing is kept. With `GCU_FINAL_VARIANT=eco` the build runs it after the final stage and
@@ -196,6 +197,13 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   settled (`runs/flat_views.rst`).
 - `runs/signoff.csv` holds partition route 8's figures and top route 2's, with power and wire length
   from top route 3; no top of this closure work was recorded there.
-- Release 1.0 has not been made. A release run from a clean checkout takes about 6 to 7 hours here
-  (top detailed routing alone about 2 h 20 min); the stage keys let it go on over a session's end in
-  the same build folder.
+- Release 1.0 has not been made. A release run from a clean checkout takes about 7 to 8 hours here
+  (top detailed routing alone 2 h 20 min to 3 h, the top's sign-off run 70 min, the top's ECO, when
+  chosen, needs the machine to itself at about 30 GB); the stage keys let it go on over a session's end
+  in the same build folder. The first release run rebuilt the partition of record byte for byte and the
+  top's placement and tree byte for byte those of top routes 7 to 9; the third (c3189e9) was in its
+  partition stages at the end of this work.
+- The stage margin check now judges a clock gate's copies, made at the tree stage, by the gate they
+  were copied from (a good and a bad case in `tests/cases/checks/reports/stage_margins/`). On top
+  route 9 it then fails at synthesis only: 253.7 ps of loss at the coalescer's gate enable against the
+  250 ps margin, now 260 ps; no run has been built with the new margins yet.
