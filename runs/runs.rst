@@ -330,7 +330,7 @@ files named in the last column.
      - gcu_trial.rst
    * - top ECO 3
      - gcu
-     - on top route 9: crashed in setup repair, then killed for memory in detailed routing
+     - on top route 9: crashed in setup repair, killed for memory, then stopped on DRT-1231 in detailed routing
      - n/a
      - n/a
      - n/a

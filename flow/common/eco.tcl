@@ -223,7 +223,8 @@ if {$destroyed == 0 && ![llength $changed_cells]} {
         if {$attempt >= $retries || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> pin_inst]} {
             error "eco: detailed routing stopped: $err"
         }
-        set inst [$block findInst [string map {\\ {}} $pin_inst]]
+        # The log names the cell as the database does, with its bus brackets escaped
+        set inst [$block findInst $pin_inst]
         if {$inst eq "NULL"} { error "eco: detailed routing stopped on $pin_inst, which is not in the design: $err" }
         set box [$inst getBBox]
         set near [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \

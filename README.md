@@ -188,7 +188,8 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   access point on a cell it did not touch); the round now destroys that cell's and its neighbours' nets
   and routes again. Top ECO 3 on top route 9 first crashed in setup repair (SIGSEGV in the resizer's
   unbuffer move; the ECO now removes no buffers), then was killed for memory at 29.2 GB beside other
-  runs: it needs the machine to itself. The routed layout stays the top's database of record until it
+  runs, then stopped again on DRT-1231 26 minutes into its route, where the retry failed to find the
+  logged cell (fixed, not yet run): it needs the machine to itself. The routed layout stays the top's database of record until it
   has run clean.
 - `scan_out[0]` meets setup on top route 9 (every output does, at every corner); the closest output is
   `l2req_valid` at +1.2 ps at SS, from the reset register.
