@@ -363,7 +363,7 @@ files named in the last column.
      - gcu_trial.rst
    * - release run 3
      - both
-     - c3189e9 from a clean clone over the same build folder: partition stages at landing
+     - c3189e9 from a clean clone over the same build folder: partition as route 8 byte for byte; top placed and stamped, tree stage at landing
      - n/a
      - n/a
      - n/a

@@ -8,7 +8,7 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after detailed routing (top route 6): eight partitions around the spine of top logic, units coloured](runs/gcu_route6.png)
+![Top level after detailed routing (top route 9): eight partitions around the spine of top logic, units coloured](runs/gcu_route9.png)
 
 The partition after routing (partition route 8): SRAM stacks at the sides, the word-select column
 between them, the band of flops and pins along the top edge.
@@ -25,7 +25,7 @@ hold by 1.34 ps at FF on 2, which the top's ECO stage is for; the IR drop (12.25
 against 2.5%) came from two rails, one along each row of partitions, that the grid left without a via
 over 118.8 um. The grid is fixed and the flow now has a gate that fails such a rail after the grid
 stage, but no top with the fixed grid has been routed yet: the third release run (c3189e9, with the
-fixes below) was in its partition stages at the end of this work (`runs/gcu_trial.rst`).
+fixes below) was in its top stages at the end of this work (`runs/gcu_trial.rst`).
 Its clocks check failed on the free-running registers (R25): 93.8 ps of clock slew at TT against 60 ps
 and 73.0 ps of port skew at SS against 55.6 ps, on a leaf that the flow's leaf split had passed by; the
 split is fixed but not yet run through a tree.
@@ -128,7 +128,8 @@ runs what CI runs: `signoff run --only lock,design,bench,coverage,mutants` on bo
 partition through placement with the flow's gates and the floorplan and scan check, `signoff run
 --early` on the placed partition and on the synthesized top, and the bad-input cases of the report
 checks, the hand-off collection and flat timing. `.ci/run` installs what is missing and calls it
-(14 min 58 s in a clean clone with an empty HOME on this machine, at c3189e9).
+(14 min 58 s in a clean clone with an empty HOME on this machine at c3189e9, 17 min 42 s at ce04f98
+beside other runs).
 
 ## Build and sign-off
 
@@ -202,8 +203,8 @@ checks, the hand-off collection and flat timing. `.ci/run` installs what is miss
   (top detailed routing alone 2 h 20 min to 3 h, the top's sign-off run 70 min, the top's ECO, when
   chosen, needs the machine to itself at about 30 GB); the stage keys let it go on over a session's end
   in the same build folder. The first release run rebuilt the partition of record byte for byte and the
-  top's placement and tree byte for byte those of top routes 7 to 9; the third (c3189e9) was in its
-  partition stages at the end of this work.
+  top's placement and tree byte for byte those of top routes 7 to 9; the third (c3189e9) rebuilt the
+  partition byte for byte again and was in its top stages at the end of this work.
 - The stage margin check now judges a clock gate's copies, made at the tree stage, by the gate they
   were copied from (a good and a bad case in `tests/cases/checks/reports/stage_margins/`). On top
   route 9 it then fails at synthesis only: 253.7 ps of loss at the coalescer's gate enable against the
