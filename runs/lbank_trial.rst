@@ -466,3 +466,18 @@ capacitance, SLVT 23.8% of area, clock gating 100.0%, idle power 3.9% on ``+test
 shift through four chains in 1,143 cycles, four-state simulation of the final netlist with 568 clock
 gate edges checked) but for utilization, 34.1%. Hold at FF is 2.8 ps, closer than route 7's 8.3 ps; the
 flow repairs hold with a 10 ps margin. The picture is ``runs/lbank_route8.png``.
+
+Partition ECO 5: the route retried in a fresh session
+-----------------------------------------------------
+
+The ECO stage of this commit (``build/exp/lbank_eco5``) on partition route 8's routed database, 3
+threads, beside the top's detailed route. Its repair at margins of 10 ps setup and 5 ps hold changed
+22 cells, with 117 cells beside them and the wires of 231 nets destroyed. The route then stopped in its
+third iteration with DRT-1231 on ``u_payload.g_entry[5].entry_word[29]``'s scan input, a flop that
+neither the repair nor the legalization had moved, with no changed cell within 2 um. The stage listed
+the cell, and the route ran again in a new session from the repaired database with that cell's and its
+neighbours' nets destroyed. The first such session also carried a cell named by hand to try the path,
+and its route ended clean (0 violations after four iterations) but stopped on writing the violation
+report, whose path the script passed unsubstituted. With that fixed, the second session routed to 0
+violations in four iterations and wrote the ECO's database (12:33 to 13:05). The ECO's timing report
+and GDS were not made, since the partition's database of record stays partition route 8's.

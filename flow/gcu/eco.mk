@@ -2,7 +2,7 @@
 # The ECO stage has a key of its own (flow/gcu/gcu.mk), so a change here keeps the stages before it.
 
 # The database of record: base, the routed layout, or eco, the ECO's variant (top-eco). It stays base
-# until the ECO's route at the top has run clean: top ECO 1 and 2 stopped on DRT-1231 (runs/gcu_trial.rst).
+# until the ECO's route at the top has run clean: top ECOs 1 to 4 stopped on DRT-1231 (runs/gcu_trial.rst).
 GCU_FINAL_VARIANT ?= base
 
 # ECO on the routed top (flow/common/eco.tcl) in the variant 'eco', as for the partition: repair against
@@ -15,7 +15,15 @@ GCU_ECO = $(GCU_LATE) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_
 	ECO_CLOCK_SLEW_PS=75 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
 GCU_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
 
+# A route that stops on a pin without an access point (DRT-1231) leaves the mark 6_0_eco_retry; the route
+# then runs again from the repaired database in a fresh session (ECO_RESUME=1), up to three times, with
+# each listed cell's and its neighbours' nets destroyed. Only then are all wires routed again.
+GCU_ECO_MARK = $(GCU_WORK)/results/asap7/gcu/eco/6_0_eco_retry
+GCU_ECO_RESUME = resumed=1; for attempt in 1 2 3; do [ -f $(GCU_ECO_MARK) ] || break; \
+		if $(GCU_ECO) ECO_ROUTE=incremental ECO_RESUME=1 $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_resume$$attempt \
+		> /dev/null; then resumed=0; break; fi; done; [ $$resumed = 0 ]
 GCU_ECO_STEPS = { $(GCU_ECO) ECO_ROUTE=incremental $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+		|| { $(GCU_ECO_RESUME); } \
 		|| $(GCU_ECO) ECO_ROUTE=full $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null; } \
 	&& $(GCU_ECO) do-6_report do-gds
 

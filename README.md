@@ -150,10 +150,13 @@ beside other runs).
   slew, setup and hold, a route of the changed nets, then the final report and GDS; with nothing to
   repair the routing is kept. With `GCU_FINAL_VARIANT=eco` the build runs it after the final stage and
   its database is the top's database of record (`signoff/gcu.toml` takes the variant as `variant`);
-  the default stays `base`, since its route at the top has twice stopped on DRT-1231, a pin without an
-  access point (`runs/gcu_trial.rst`). The round now destroys the wires of that cell's nets and its
-  neighbours' and routes again in the same session, up to three times; no top ECO has run with it yet. `make lbank-eco` is the same round on the partition and is not
-  part of the build.
+  the default stays `base`, since its route at the top has stopped on DRT-1231, a pin without an
+  access point, in all four top ECOs so far (`runs/gcu_trial.rst`). The round writes its repaired
+  database before the route; a route that stops on DRT-1231 lists the cell, and the stage routes again
+  in a fresh session from that database with the listed cells' and their neighbours' nets destroyed, up
+  to three times, before it routes every wire again. On the partition that path routed clean
+  (partition ECO 5, `runs/lbank_trial.rst`); it has not yet run at the top. `make lbank-eco` is the
+  same round on the partition, without the fresh-session retry, and is not part of the build.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
   with its comparison against the views, the own checks (`checks-physical`, `checks-reports`) and the
   gate-level simulations (`scan-sim`, `xprop-sim`); it fails at the end if any step failed.
