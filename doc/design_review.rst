@@ -9,7 +9,8 @@ the flow; each stays open until a routed level is signed off on its fix. R26 to 
 of the budgets, limits and closure plan, R31 from the independent review of the RTL change tried in the
 partition's 53% attempts, R32 from a gate-level test of partition route 7, and R33 and R34 from the
 tree stage of top route 6, each with an independent review of its RTL change. R35 comes from the
-sign-off run of top route 9.
+sign-off run of top route 9, and R36 from the tree stage of the fourth release run, with an independent
+review of its RTL change.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -361,3 +362,16 @@ records.
        routed with the fixed grid.
      - IR drop of the sign-off run of top route 9; the rail gate on both floorplans; the next top
        run's IR drop
+   * - R36
+     - On the fourth release run's tree, ``u_core/u_fill/p1_id`` started every failing path: to the
+       partitions' ``fill_valid`` (-119.4 ps with the stage margin) and to the queue mirrors' filled
+       bits (-108.0 ps). Its output took 256 ps to reach the first gate of a bank's slot lookup,
+       because the one register fed the lookups of all eight banks. The same paths read -10.8 and
+       +20.1 ps on top route 9, so their slack moves by 70 to 100 ps between placements.
+     - high
+     - The fill unit keeps one copy of the beat's slot and number for each bank, and the beat's bank
+       decoded at the port (RTL). Each bank's slot state and mirror read their own copies, and the
+       mirror's beat valid is that bank's ``fill_valid``. Synthesis keeps the copies apart. Every
+       output is unchanged in every cycle after reset.
+     - the top bench at RTL (pass); the independent review of the change; the slack on the next top
+       run

@@ -206,6 +206,9 @@ module gcu_core
 
   logic [1:0] slot_received [8];
   logic [3:0] held_ram [8];
+  logic [7:0] bank_held;
+  logic [5:0] bank_slot [8];
+  logic [7:0] bank_number;
 
   gcu_fill u_fill (
     .clk             (fill_clk),
@@ -226,6 +229,9 @@ module gcu_core
     .beat_completes  (beat_completes),
     .held_valid      (fill_held),
     .held_ram        (held_ram),
+    .bank_held       (bank_held),
+    .bank_slot       (bank_slot),
+    .bank_number     (bank_number),
     .fill_valid      (fill_valid),
     .fill_slot       (fill_slot),
     .fill_beat       (fill_beat),
@@ -264,10 +270,10 @@ module gcu_core
       .clk             (slots_clk),
       .rst             (rst),
       .allocate        (write_valid && group_miss[source]),
-      .beat_valid      (fill_held && beat_bank == 3'(b)),
-      .beat_slot       (beat_slot),
-      .beat_number     (beat_number),
-      .lookup_slot     (beat_slot),
+      .beat_valid      (bank_held[b]),
+      .beat_slot       (bank_slot[b]),
+      .beat_number     (bank_number[b]),
+      .lookup_slot     (bank_slot[b]),
       .lookup_received (slot_received[b]),
       .coalescer_held  (coalescer_held[b]),
       .mirror_held     (mirror_held),
@@ -291,8 +297,8 @@ module gcu_core
       .write_word      (group_word[source]),
       .write_row       (group_row[source]),
       .entry_free      (bank_entry_free[b]),
-      .beat_valid      (beat_valid && beat_bank == 3'(b)),
-      .beat_slot       (beat_slot),
+      .beat_valid      (fill_valid[b]),
+      .beat_slot       (bank_slot[b]),
       .beat_err        (beat_err),
       .beat_completes  (beat_completes),
       .excluded_ram    (held_ram[b]),

@@ -26,6 +26,12 @@ module gcu_fill (
   output logic         held_valid,
   output logic [3:0]   held_ram [8],
 
+  // The held beat for each bank from registers of that bank's own: whether the beat is for the bank,
+  // and copies of its slot and beat number, for the bank's slot state and queue mirror
+  output logic [7:0]   bank_held,
+  output logic [5:0]   bank_slot [8],
+  output logic [7:0]   bank_number,
+
   output logic [7:0]   fill_valid,
   output logic [5:0]   fill_slot,
   output logic         fill_beat,
@@ -60,6 +66,34 @@ module gcu_fill (
     p1_data <= l2fill_data;
   end
 
+  // Per-bank copies of the slot and beat number
+  // Each bank's slot lookup starts from a register of its own. From the one register that fanned out to
+  // all eight banks, it took about 250 ps of the 1.1 ns cycle to reach the lookup on the top's layout.
+  // The copies always equal p1_id[5:0] and p1_beat, and the synthesis script keeps them apart.
+  logic [6:0] copy [8];
+
+  always_ff @(posedge data_clk)
+    for (int b = 0; b < 8; b++)
+      copy[b] <= {l2fill_beat, l2fill_id[5:0]};
+
+  // Bank of the beat, decoded at the port (p1_here[b] equals p1_valid && p1_id[8:6] == b)
+  logic [7:0] p1_here;
+
+  always_ff @(posedge clk)
+    if (rst)
+      p1_here <= '0;
+    else
+      for (int b = 0; b < 8; b++)
+        p1_here[b] <= take && l2fill_id[8:6] == 3'(b);
+
+  assign bank_held = p1_here;
+
+  always_comb
+    for (int b = 0; b < 8; b++) begin
+      bank_slot[b]   = copy[b][5:0];
+      bank_number[b] = copy[b][6];
+    end
+
   // The exclusion mask is decoded at the port and registered with the beat, so the arbiter reads
   // it straight from a register.
   always_ff @(posedge clk)
@@ -87,11 +121,12 @@ module gcu_fill (
   assign beat_completes = received[!p1_beat];
   assign held_valid     = p1_valid;
 
-  // Each fill valid reads only its own bank's slot state, which equals beat_valid for that bank. This
-  // keeps the 8:1 select and the wires from the other banks off the path to the partition's input.
+  // Each fill valid reads only its own bank's slot state and registers, and equals beat_valid for that
+  // bank. This keeps the 8:1 select and the wires from the other banks off the path to the partition's
+  // input and to the bank's mirror.
   always_comb
     for (int b = 0; b < 8; b++)
-      fill_valid[b] = p1_valid && p1_id[8:6] == 3'(b) && !slot_received[b][p1_beat];
+      fill_valid[b] = p1_here[b] && !slot_received[b][copy[b][6]];
 
   assign fill_slot = p1_id[5:0];
   assign fill_beat = p1_beat;

@@ -13,3 +13,12 @@ setattr -set keep 1 gcu_return*/w:column_data gcu_return*/w:chain_data
 memory_collect
 memory_map
 opt_clean
+
+# The fill register's copies kept apart
+# gcu_fill holds one copy of the beat's slot and number for each bank (copy), beside p1_id and p1_beat
+# that the coalescer and the partitions read. All have the same inputs, and synthesis would merge them
+# back into one register that fans out to every bank. One memory element a bank after the mapping above.
+select -assert-count 8 gcu_fill*/w:*copy* {%ci:+[Q]} {gcu_fill*/t:$*dff*} %i
+setattr -set keep 1 gcu_fill*/w:*copy* {%ci:+[Q]} {gcu_fill*/t:$*dff*} %i
+select -assert-count 2 gcu_fill*/w:p1_id {%ci:+[Q]} gcu_fill*/w:p1_beat {%ci:+[Q]} %u {gcu_fill*/t:$*dff*} %i
+setattr -set keep 1 gcu_fill*/w:p1_id {%ci:+[Q]} gcu_fill*/w:p1_beat {%ci:+[Q]} %u {gcu_fill*/t:$*dff*} %i
