@@ -70,10 +70,13 @@ pins-check:
 # targets run a stage without looking at dates.
 # The ECO script (flow/common/eco.tcl) and flat timing (scripts/flow/flat_timing.tcl) are read by no stage
 # up to the final one: the top's ECO stage has its own key (flow/gcu/gcu.mk).
-FLOW_KEY_FILES = $(sort $(filter-out flow/common/eco.tcl scripts/flow/flat_timing.tcl,$(wildcard rtl/*.sv \
+# Each level's key holds its own RTL: the partition's sources (flow/lbank/sources.mk), and at the top
+# every RTL file, so that a change to the top's RTL keeps the partition.
+include flow/lbank/sources.mk
+FLOW_KEY_FILES = $(sort $(filter-out flow/common/eco.tcl scripts/flow/flat_timing.tcl,$(wildcard \
 	constraints/*.sdc pins/*.pins flow/common/* flow/setup/* scripts/flow/*.tcl signoff/*.limits.toml))) flow/flow.mk
 flow_key = $(shell cat $(FLOW_KEY_FILES) $(1) | sha256sum | cut -c1-16)
-LBANK_KEY = $(call flow_key,$(sort $(wildcard flow/lbank/*)))-$(LBANK_CORES)
+LBANK_KEY = $(call flow_key,$(addprefix rtl/,$(LBANK_SOURCES)) $(sort $(wildcard flow/lbank/*)))-$(LBANK_CORES)
 LBANK_STAGES := synth floorplan place cts grt route final views
 # $(call stage,work folder,stage,the level's stages in order,key,command)
 stage = stamp=$(1)/stamps/$(2); \

@@ -15,9 +15,8 @@ export PINS_TCL = $(PROJECT_ROOT)/scripts/flow/pins.tcl
 export PROJECT_ROOT
 
 # Sources
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
-	gcu_pkg.sv gcu_clock_gate.sv gcu_secded.sv \
-	lbank_fill.sv lbank_sram.sv lbank_payload.sv lbank_grant.sv lbank_select.sv lbank_output.sv lbank.sv)
+include $(PROJECT_ROOT)/flow/lbank/sources.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,$(LBANK_SOURCES))
 export SYNTH_HDL_FRONTEND = slang
 
 # SDC_FILE is gone from the environment after synthesis, so the hooks read the mode's SDC by this name.

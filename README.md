@@ -135,7 +135,7 @@ beside other runs).
 
 - `make lbank-synth` to `make lbank-final`, `make top-synth` to `make top-final`: the two flows stage by
   stage; each stage keeps its database. A stage is kept, not run again, when its level's inputs hold the
-  same content as when it last ended (a key over the RTL, constraints, pin tables, flow scripts and
+  same content as when it last ended (a key over the level's RTL, constraints, pin tables, flow scripts and
   settings, the locked limits and, at the top, the partition's views and GDS, written to
   `WORK/stamps/`); dates play no part, so a fresh checkout over a kept build folder goes on from the
   first stage whose inputs changed. The ECO's files (`flow/common/eco.tcl`, `flow/gcu/eco.mk`,
