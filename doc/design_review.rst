@@ -370,8 +370,14 @@ records.
        +20.1 ps on top route 9, so their slack moves by 70 to 100 ps between placements.
      - high
      - The fill unit keeps one copy of the beat's slot and number for each bank, and the beat's bank
-       decoded at the port (RTL). Each bank's slot state and mirror read their own copies, and the
-       mirror's beat valid is that bank's ``fill_valid``. Synthesis keeps the copies apart. Every
-       output is unchanged in every cycle after reset.
-     - the top bench at RTL (pass); the independent review of the change; the slack on the next top
-       run
+       decoded at the port (RTL). Each bank's slot state and mirror read their own copies, the mirror's
+       beat valid is that bank's ``fill_valid``, and its completes bit comes from its own bank's lookup.
+       Synthesis keeps the copies apart (56 copy flops and ``p1_id`` in the synthesized netlist). Every
+       output is unchanged in every cycle after reset. The independent review found no functional
+       fault. It found that the mirror's completes bit still passed the 8:1 select (now taken per bank),
+       an unloaded port (removed), comments that held only after reset (corrected) and a name without
+       the stage prefix (renamed). The coalescer's beat valid and completes still pass the select.
+     - on the change's first version, a formal equivalence of the old and new fill unit with the eight
+       slot units (all outputs, by induction with a bounded base case from any initial state) and a
+       random comparison of the old and new core for 600,000 cycles without a mismatch; the top bench
+       at RTL on both versions (pass); the slack on the next top run

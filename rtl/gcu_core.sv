@@ -125,7 +125,6 @@ module gcu_core
   logic        beat_valid;
   logic [2:0]  beat_bank;
   logic [5:0]  beat_slot;
-  logic        beat_number;
   logic        beat_err;
   logic        beat_completes;
   logic [5:0]  release_slot [8];
@@ -209,6 +208,7 @@ module gcu_core
   logic [7:0] bank_held;
   logic [5:0] bank_slot [8];
   logic [7:0] bank_number;
+  logic [7:0] bank_completes;
 
   gcu_fill u_fill (
     .clk             (fill_clk),
@@ -222,7 +222,6 @@ module gcu_core
     .l2fill_data     (l2fill_data),
     .beat_bank       (beat_bank),
     .beat_slot       (beat_slot),
-    .beat_number     (beat_number),
     .slot_received   (slot_received),
     .beat_valid      (beat_valid),
     .beat_err        (beat_err),
@@ -232,6 +231,7 @@ module gcu_core
     .bank_held       (bank_held),
     .bank_slot       (bank_slot),
     .bank_number     (bank_number),
+    .bank_completes  (bank_completes),
     .fill_valid      (fill_valid),
     .fill_slot       (fill_slot),
     .fill_beat       (fill_beat),
@@ -300,7 +300,7 @@ module gcu_core
       .beat_valid      (fill_valid[b]),
       .beat_slot       (bank_slot[b]),
       .beat_err        (beat_err),
-      .beat_completes  (beat_completes),
+      .beat_completes  (bank_completes[b]),
       .excluded_ram    (held_ram[b]),
       .release_slot    (release_slot[b]),
       .release_held    (mirror_held),

@@ -14,7 +14,6 @@ module gcu_fill (
   // slot state of the beat held in the input register
   output logic [2:0]   beat_bank,
   output logic [5:0]   beat_slot,
-  output logic         beat_number,
   input  logic [1:0]   slot_received [8],
 
   // a beat that is written, to the slot state, the coalescer and the mirrors
@@ -26,11 +25,11 @@ module gcu_fill (
   output logic         held_valid,
   output logic [3:0]   held_ram [8],
 
-  // The held beat for each bank from registers of that bank's own: whether the beat is for the bank,
-  // and copies of its slot and beat number, for the bank's slot state and queue mirror
+  // Held beat for each bank, from the bank's own registers (for its slot state and queue mirror)
   output logic [7:0]   bank_held,
   output logic [5:0]   bank_slot [8],
   output logic [7:0]   bank_number,
+  output logic [7:0]   bank_completes,
 
   output logic [7:0]   fill_valid,
   output logic [5:0]   fill_slot,
@@ -68,15 +67,16 @@ module gcu_fill (
 
   // Per-bank copies of the slot and beat number
   // Each bank's slot lookup starts from a register of its own. From the one register that fanned out to
-  // all eight banks, it took about 250 ps of the 1.1 ns cycle to reach the lookup on the top's layout.
-  // The copies always equal p1_id[5:0] and p1_beat, and the synthesis script keeps them apart.
-  logic [6:0] copy [8];
+  // all eight banks, it took about 250 ps of the 1.1 ns cycle to reach the lookups on the top's layout.
+  // From the first edge of reset on, the copies equal p1_id[5:0] and p1_beat, and the synthesis script
+  // keeps them apart.
+  logic [6:0] p1_copy [8];
 
   always_ff @(posedge data_clk)
     for (int b = 0; b < 8; b++)
-      copy[b] <= {l2fill_beat, l2fill_id[5:0]};
+      p1_copy[b] <= {l2fill_beat, l2fill_id[5:0]};
 
-  // Bank of the beat, decoded at the port (p1_here[b] equals p1_valid && p1_id[8:6] == b)
+  // Bank of the beat, decoded at the port (p1_here[b] equals p1_valid && p1_id[8:6] == b after reset)
   logic [7:0] p1_here;
 
   always_ff @(posedge clk)
@@ -88,10 +88,12 @@ module gcu_fill (
 
   assign bank_held = p1_here;
 
+  // A mirror reads completes only with its own bank's beat, so its bank's lookup serves.
   always_comb
     for (int b = 0; b < 8; b++) begin
-      bank_slot[b]   = copy[b][5:0];
-      bank_number[b] = copy[b][6];
+      bank_slot[b]      = p1_copy[b][5:0];
+      bank_number[b]    = p1_copy[b][6];
+      bank_completes[b] = slot_received[b][!p1_copy[b][6]];
     end
 
   // The exclusion mask is decoded at the port and registered with the beat, so the arbiter reads
@@ -113,7 +115,6 @@ module gcu_fill (
 
   assign beat_bank   = p1_id[8:6];
   assign beat_slot   = p1_id[5:0];
-  assign beat_number = p1_beat;
   assign received    = slot_received[p1_id[8:6]];
 
   assign beat_valid     = p1_valid && !received[p1_beat];
@@ -126,7 +127,7 @@ module gcu_fill (
   // input and to the bank's mirror.
   always_comb
     for (int b = 0; b < 8; b++)
-      fill_valid[b] = p1_here[b] && !slot_received[b][copy[b][6]];
+      fill_valid[b] = p1_here[b] && !slot_received[b][p1_copy[b][6]];
 
   assign fill_slot = p1_id[5:0];
   assign fill_beat = p1_beat;

@@ -372,6 +372,39 @@ files named in the last column.
      - n/a
      - n/a
      - gcu_trial.rst
+   * - top ECO 4
+     - gcu
+     - on top route 9, 4 threads: same repair as top ECO 3, DRT-1231 on the same pin; the retry in the same session began with 13,907 violations at 20%; stopped for the release run's route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - partition ECO 5
+     - lbank
+     - on partition route 8, 3 threads: 22 cells changed, DRT-1231 in the third iteration, then routed clean in a fresh session from the repaired database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 violations
+     - n/a
+     - n/a
+     - lbank_trial.rst
+   * - release run 4
+     - both
+     - f9be459 from a clean clone: partition and top placement kept; tree and global route; stopped early in detailed routing
+     - grt -136.1 (50 ps margin; -86.0 with it added back), top route 9 at grt: -61.3
+     - n/a
+     - 9.6 at grt
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
    * - partition rebuild
      - lbank
      - GDS and views, by make lbank-final lbank-views

@@ -18,20 +18,18 @@ between them, the band of flops and pins along the top edge.
 **Status: neither level is signed off.** The partition (partition route 8, the committed partition
 flow) ends SIGNOFF OPEN: 27 checks pass and only its die area goal is open, pending with the
 utilization target, since 53% did not route in three attempts and the outline that routes is 114.70 x
-116.91 um at 34% (`runs/lbank_53.rst`). A release run from a clean clone rebuilt it byte for byte. The
-top was last signed off in full as top route 9 (the present RTL and, but for the power grid, the present
-top flow): of its checks only slack and IR drop fail. Setup misses by 11.75 ps at SS on 2 endpoints and
-hold by 1.34 ps at FF on 2, which the top's ECO stage is for; the IR drop (12.25% on VDD, 9.90% on VSS
-against 2.5%) came from two rails, one along each row of partitions, that the grid left without a via
-over 118.8 um. The grid is fixed and the flow now has a gate that fails such a rail after the grid
-stage, but no top with the fixed grid has been routed yet: the third release run (c3189e9, with the
-fixes below) was in its top stages at the end of this work (`runs/gcu_trial.rst`).
-Its clocks check failed on the free-running registers (R25): 93.8 ps of clock slew at TT against 60 ps
-and 73.0 ps of port skew at SS against 55.6 ps, on a leaf that the flow's leaf split had passed by; the
-split is fixed but not yet run through a tree.
-Every miss is a row of `signoff/pending` or an open item below.
-No run of record has been made: the figures below come from the runs named beside them, and the
-release record will replace them.
+116.91 um at 34% (`runs/lbank_53.rst`). Release runs from a clean clone rebuilt it byte for byte. The
+top was last signed off in full as top route 9: of its checks only slack, clocks and IR drop fail.
+Setup misses by 11.75 ps at SS on 2 endpoints and hold by 1.34 ps at FF on 2; the IR drop (12.25% on
+VDD, 9.90% on VSS against 2.5%) came from two rails that the grid left without a via (fixed, with a gate
+after the grid stage, R35); the clocks failed on the free-running registers' leaf (R25, fixed in the
+tree stage). The fourth release run (f9be459) had both fixes, but its tree and global route read 80 to
+120 ps worse than top route 9 on the paths from the fill register `p1_id`, which fed the slot lookups of
+all eight banks, and it was stopped before detailed routing. The fill unit now keeps a copy of the
+register for each bank (R36), and a new release run (5372969) started at the end of this work
+(`runs/gcu_trial.rst`). Every miss is a row of `signoff/pending` or an open item below. No run of record
+has been made: the figures below come from the runs named beside them, and the release record will
+replace them.
 
 Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 6 and 7 are the
 partition flow of this closure work, signed off with a copy of `signoff/lbank.toml` pointing at their
@@ -174,27 +172,31 @@ beside other runs).
   a split fill pin order) and a probe at 48%; every vertical wire between the SRAM pins and the band
   passes the column between the stacks. The top's die area follows from the partition's width.
 - Partition hold at FF is +2.8 ps on route 8, with the flow's 10 ps hold margin.
-- The top is not signed off. Top route 9 (the present RTL and top flow but for the grid) misses setup
-  by 11.75 ps at SS on 2 endpoints (`u_core/u_fill/p1_id[1]` to `u_core/u_coalesce/window_filled[1]`,
-  1.01 ns of data path through the bank slots) and hold by 1.34 ps at FF on 2 scan inputs of a queue
-  mirror; these are for the top's ECO stage, which has not yet routed at the top (below). Its IR drop
-  failed on two rails that the grid left without a via (12.25% on VDD): the grid now keeps 0.8 um off
-  the partitions, and a gate after the grid stage fails any rail over 10.8 um without a via, but no top
-  has been routed with the new grid. The earlier classes are recorded in `runs/gcu_trial.rst`: the
-  delay chains of the tree (cut back by `flow/gcu/clock_trim.tcl`), the reset register's late clock
-  (now 40 ps before the registers' mean), the global route margins in the final SDC (removed), and the
-  L2 fill inputs' hold (-28.0 ps on top route 6, passing on top route 9 with the 40 ps margin at global
-  routing).
+- The top is not signed off. Top route 9 misses setup by 11.75 ps at SS on 2 endpoints
+  (`u_core/u_fill/p1_id[1]` to `u_core/u_coalesce/window_filled[1]`, 1.01 ns of data path through the
+  bank slots) and hold by 1.34 ps at FF on 2 scan inputs of a queue mirror. Its IR drop failed on two
+  rails that the grid left without a via (12.25% on VDD): the grid now keeps 0.8 um off the partitions,
+  and a gate after the grid stage fails any rail over 10.8 um without a via, but no top has been routed
+  with the new grid. The fourth release run, the first with the fixed grid and the new leaf split, read
+  -86.0 ps at global routing (margin added back) on the paths from `p1_id`, 80 to 120 ps worse than top
+  route 9, and was stopped. The register fed all eight banks' slot lookups (256 ps from its clock pin
+  to the first lookup gate); R36 gives each bank its own copy. The fifth release run (5372969) has it,
+  and was in its partition and top stages at the end of this work. The earlier classes are recorded in
+  `runs/gcu_trial.rst`: the delay chains of the tree (cut back by `flow/gcu/clock_trim.tcl`), the reset
+  register's late clock (now 40 ps before the registers' mean), the global route margins in the final
+  SDC (removed), and the L2 fill inputs' hold (-28.0 ps on top route 6, passing on top route 9 with the
+  40 ps margin at global routing).
 - Hold repair at global routing takes about 50 minutes of the top's run: on top route 9 it brought
   about a thousand endpoints within 10 ps of the margin up to it, one an iteration (1,131 buffers,
   2,958 s). An earlier record read this as a loop without gain; that was wrong for top route 9.
-- The top's ECO has not yet routed at the top. Top ECOs 1 and 2 stopped on DRT-1231 (a pin without an
-  access point on a cell it did not touch); the round now destroys that cell's and its neighbours' nets
-  and routes again. Top ECO 3 on top route 9 first crashed in setup repair (SIGSEGV in the resizer's
-  unbuffer move; the ECO now removes no buffers), then was killed for memory at 29.2 GB beside other
-  runs, then stopped again on DRT-1231 26 minutes into its route, where the retry failed to find the
-  logged cell (fixed, not yet run): it needs the machine to itself. The routed layout stays the top's database of record until it
-  has run clean.
+- The top's ECO has not yet routed at the top. Top ECOs 1 to 4 stopped on DRT-1231, a pin without an
+  access point on a cell that the ECO had not touched (top ECOs 3 and 4 on the same pin,
+  `u_return/buffer[847]`'s D); a second route in the same session (top ECO 4) began with seven times
+  the first one's violations. The ECO now writes its repaired database before the route and runs each
+  retry in a fresh session, which routed the partition clean after the same fault (partition ECO 5).
+  Top ECO 5, the first at the top with it, was killed for memory at 30.1 GB beside a partition route:
+  the top's ECO needs the machine to itself. The routed layout stays the top's database of record until
+  it has run clean.
 - `scan_out[0]` meets setup on top route 9 (every output does, at every corner); the closest output is
   `l2req_valid` at +1.2 ps at SS, from the reset register.
 - The top's stage margins have not been checked on a run built with them.
@@ -205,9 +207,9 @@ beside other runs).
 - Release 1.0 has not been made. A release run from a clean checkout takes about 7 to 8 hours here
   (top detailed routing alone 2 h 20 min to 3 h, the top's sign-off run 70 min, the top's ECO, when
   chosen, needs the machine to itself at about 30 GB); the stage keys let it go on over a session's end
-  in the same build folder. The first release run rebuilt the partition of record byte for byte and the
-  top's placement and tree byte for byte those of top routes 7 to 9; the third (c3189e9) rebuilt the
-  partition byte for byte again and was in its top stages at the end of this work.
+  in the same build folder. The first and third release runs rebuilt the partition of record byte for
+  byte; the fourth (f9be459) was stopped before detailed routing for the fill register's paths (R36);
+  the fifth (5372969) was in its partition and top stages at the end of this work.
 - The stage margin check now judges a clock gate's copies, made at the tree stage, by the gate they
   were copied from (a good and a bad case in `tests/cases/checks/reports/stage_margins/`). On top
   route 9 it then fails at synthesis only: 253.7 ps of loss at the coalescer's gate enable against the
