@@ -373,11 +373,17 @@ records.
        decoded at the port (RTL). Each bank's slot state and mirror read their own copies, the mirror's
        beat valid is that bank's ``fill_valid``, and its completes bit comes from its own bank's lookup.
        Synthesis keeps the copies apart (56 copy flops and ``p1_id`` in the synthesized netlist). Every
-       output is unchanged in every cycle after reset. The independent review found no functional
-       fault. It found that the mirror's completes bit still passed the 8:1 select (now taken per bank),
-       an unloaded port (removed), comments that held only after reset (corrected) and a name without
-       the stage prefix (renamed). The coalescer's beat valid and completes still pass the select.
-     - on the change's first version, a formal equivalence of the old and new fill unit with the eight
-       slot units (all outputs, by induction with a bounded base case from any initial state) and a
-       random comparison of the old and new core for 600,000 cycles without a mismatch; the top bench
-       at RTL on both versions (pass); the slack on the next top run
+       output is unchanged in every cycle after reset. The first independent review found no
+       functional fault. It found that the mirror's completes bit still passed the 8:1 select (now
+       taken per bank), an unloaded port (removed), comments that held only after reset (corrected)
+       and a name without the stage prefix (renamed). The second review, of the revised change, found
+       no fault, and that the equivalence now rests on the mirror reading its completes bit only with
+       its own bank's beat: an assertion in the core checks this, and fails in the top bench when
+       inverted. The coalescer's beat valid and completes still pass the select.
+     - first version: a formal equivalence of the fill unit with the eight slot units (all outputs, by
+       induction with a bounded base case from any initial state), the core's induction step (18,710
+       points, no base case), 600,000 random cycles of old against new core without a mismatch;
+       revised version: the induction step for the fill unit, slot units and mirrors (10,582 points,
+       a bounded base case of 4 cycles from a zero state, the 8-cycle one did not finish), 900,000
+       random cycles without a mismatch; the top bench at RTL with the assertion (pass); the slack on
+       the next top run

@@ -324,6 +324,11 @@ module gcu_core
 
   assign slots_active = slot_in_use != 8'd0;
 
+  // a mirror's own completes bit equals the shared one whenever its bank holds the beat
+  for (genvar b = 0; b < 8; b++) begin : g_completes
+    assert property (@(posedge clk) disable iff (rst) !fill_valid[b] || bank_completes[b] == beat_completes);
+  end
+
   // ---------------------------------------------------------------------------------------------
   // Arbiter
   // ---------------------------------------------------------------------------------------------

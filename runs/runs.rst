@@ -405,6 +405,17 @@ files named in the last column.
      - n/a
      - n/a
      - gcu_trial.rst
+   * - release run 5
+     - both
+     - 8a70d25 from a clean clone: partition kept (rebuilt byte for byte at 5372969); top synthesized and placed, tree stage at landing
+     - place +27.5 (margin added back); fill_valid +104.8
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
    * - partition rebuild
      - lbank
      - GDS and views, by make lbank-final lbank-views

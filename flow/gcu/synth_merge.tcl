@@ -15,7 +15,7 @@ memory_map
 opt_clean
 
 # The fill register's copies kept apart
-# gcu_fill holds one copy of the beat's slot and number for each bank (copy), beside p1_id and p1_beat
+# gcu_fill holds one copy of the beat's slot and number for each bank (p1_copy), beside p1_id and p1_beat
 # that the coalescer and the partitions read. All have the same inputs, and synthesis would merge them
 # back into one register that fans out to every bank. One memory element a bank after the mapping above.
 select -assert-count 8 gcu_fill*/w:*copy* {%ci:+[Q]} {gcu_fill*/t:$*dff*} %i

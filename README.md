@@ -26,8 +26,9 @@ after the grid stage, R35); the clocks failed on the free-running registers' lea
 tree stage). The fourth release run (f9be459) had both fixes, but its tree and global route read 80 to
 120 ps worse than top route 9 on the paths from the fill register `p1_id`, which fed the slot lookups of
 all eight banks, and it was stopped before detailed routing. The fill unit now keeps a copy of the
-register for each bank (R36), and a new release run (5372969) started at the end of this work
-(`runs/gcu_trial.rst`). Every miss is a row of `signoff/pending` or an open item below. No run of record
+register for each bank (R36). The fifth release run (8a70d25) has it: at placement these paths gained
+about 100 ps (`u_bank4/fill_valid` +104.8 ps with the stage margin added back, against -0.5 ps), and
+its tree stage was running at the end of this work (`runs/gcu_trial.rst`). Every miss is a row of `signoff/pending` or an open item below. No run of record
 has been made: the figures below come from the runs named beside them, and the release record will
 replace them.
 
@@ -180,8 +181,8 @@ beside other runs).
   with the new grid. The fourth release run, the first with the fixed grid and the new leaf split, read
   -86.0 ps at global routing (margin added back) on the paths from `p1_id`, 80 to 120 ps worse than top
   route 9, and was stopped. The register fed all eight banks' slot lookups (256 ps from its clock pin
-  to the first lookup gate); R36 gives each bank its own copy. The fifth release run (5372969) has it,
-  and was in its partition and top stages at the end of this work. The earlier classes are recorded in
+  to the first lookup gate); R36 gives each bank its own copy. The fifth release run (8a70d25) has it,
+  and was in its tree stage at the end of this work. The earlier classes are recorded in
   `runs/gcu_trial.rst`: the delay chains of the tree (cut back by `flow/gcu/clock_trim.tcl`), the reset
   register's late clock (now 40 ps before the registers' mean), the global route margins in the final
   SDC (removed), and the L2 fill inputs' hold (-28.0 ps on top route 6, passing on top route 9 with the
@@ -209,7 +210,8 @@ beside other runs).
   chosen, needs the machine to itself at about 30 GB); the stage keys let it go on over a session's end
   in the same build folder. The first and third release runs rebuilt the partition of record byte for
   byte; the fourth (f9be459) was stopped before detailed routing for the fill register's paths (R36);
-  the fifth (5372969) was in its partition and top stages at the end of this work.
+  the fifth (8a70d25) kept the partition (rebuilt byte for byte once more at 5372969) and was in its
+  top's tree stage at the end of this work.
 - The stage margin check now judges a clock gate's copies, made at the tree stage, by the gate they
   were copied from (a good and a bad case in `tests/cases/checks/reports/stage_margins/`). On top
   route 9 it then fails at synthesis only: 253.7 ps of loss at the coalescer's gate enable against the
