@@ -70,13 +70,19 @@ pins-check:
 # targets run a stage without looking at dates.
 # The ECO script (flow/common/eco.tcl) and flat timing (scripts/flow/flat_timing.tcl) are read by no stage
 # up to the final one: the top's ECO stage has its own key (flow/gcu/gcu.mk).
-# Each level's key holds its own RTL: the partition's sources (flow/lbank/sources.mk), and at the top
-# every RTL file, so that a change to the top's RTL keeps the partition.
+# Each level's key holds its own RTL, constraints and pin table: the partition's sources
+# (flow/lbank/sources.mk), constraints/lbank_*.sdc and pins/lbank.pins; at the top every RTL file,
+# constraints/gcu_*.sdc and pins/gcu.pins. A change to the top's RTL or constraints keeps the partition.
+# The partition's views script keys only the views stage (and, through the views, the top).
 include flow/lbank/sources.mk
 FLOW_KEY_FILES = $(sort $(filter-out flow/common/eco.tcl scripts/flow/flat_timing.tcl,$(wildcard \
-	constraints/*.sdc pins/*.pins flow/common/* flow/setup/* scripts/flow/*.tcl signoff/*.limits.toml))) flow/flow.mk
+	flow/common/* flow/setup/* scripts/flow/*.tcl signoff/*.limits.toml))) flow/flow.mk
 flow_key = $(shell cat $(FLOW_KEY_FILES) $(1) | sha256sum | cut -c1-16)
-LBANK_KEY = $(call flow_key,$(addprefix rtl/,$(LBANK_SOURCES)) $(sort $(wildcard flow/lbank/*)))-$(LBANK_CORES)
+level_files = $(sort $(wildcard constraints/$(1)_*.sdc pins/$(1).pins))
+LBANK_VIEW_FILES = flow/lbank/views.tcl
+LBANK_KEY = $(call flow_key,$(call level_files,lbank) $(addprefix rtl/,$(LBANK_SOURCES)) \
+	$(filter-out $(LBANK_VIEW_FILES),$(sort $(wildcard flow/lbank/*))))-$(LBANK_CORES)
+LBANK_VIEW_KEY = $(LBANK_KEY)-$(shell cat $(LBANK_VIEW_FILES) | sha256sum | cut -c1-16)
 LBANK_STAGES := synth floorplan place cts grt route final views
 # $(call stage,work folder,stage,the level's stages in order,key,command)
 stage = stamp=$(1)/stamps/$(2); \
@@ -156,7 +162,7 @@ LBANK_VIEWS_RUN = for corner in slow typical fast; do \
 	done
 
 lbank-views:
-	$(call stage,$(LBANK_WORK),views,$(LBANK_STAGES),$(LBANK_KEY)-$(LBANK_ABSTRACT_SOURCE)-$(LBANK_VIEW_VARIANT),{ $(LBANK_VIEWS_RUN) })
+	$(call stage,$(LBANK_WORK),views,$(LBANK_STAGES),$(LBANK_VIEW_KEY)-$(LBANK_ABSTRACT_SOURCE)-$(LBANK_VIEW_VARIANT),{ $(LBANK_VIEWS_RUN) })
 
 # Top level
 # flow/gcu/gcu.mk holds the top's flow under top-*; these names lead there.

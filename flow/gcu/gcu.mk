@@ -29,7 +29,7 @@ $(GCU_VIEWS):
 # picture's scripts no stage, so that a change to them keeps the routed database.
 GCU_ECO_FILES = flow/gcu/eco.mk flow/gcu/eco_edit.tcl flow/common/eco.tcl
 GCU_UNREAD_FILES = flow/gcu/image.tcl flow/gcu/image.py
-GCU_KEY = $(call flow_key,$(sort $(wildcard rtl/*.sv)) $(filter-out $(GCU_ECO_FILES) $(GCU_UNREAD_FILES),$(sort $(wildcard flow/gcu/*))) \
+GCU_KEY = $(call flow_key,$(call level_files,gcu) $(sort $(wildcard rtl/*.sv)) $(filter-out $(GCU_ECO_FILES) $(GCU_UNREAD_FILES),$(sort $(wildcard flow/gcu/*))) \
 	$(wildcard $(GCU_VIEWS) $(GCU_LBANK_GDS)))-$(GCU_EARLY_CORES)-$(GCU_CORES)
 GCU_ECO_KEY = $(GCU_KEY)-$(shell cat $(GCU_ECO_FILES) | sha256sum | cut -c1-16)
 GCU_STAGES := synth floorplan place cts grt route final eco

@@ -75,6 +75,45 @@ foreach slew $slews {
     }
 }
 
+# Early clock-to-output of each output
+# write_timing_model gives each output one clock-to-output arc, from the late analysis, and the top
+# derates it early and late alike. The early analysis inside the partition is faster than that by more
+# than the derate, since it takes the cells' smaller pin capacitances and the slews that follow: on top
+# route 9 with partition route 8 at SS, flat timing read ret_data[205] 27 ps earlier than the view, and
+# the view read hold on every output 14 to 27 ps better than flat timing. Each output therefore gets a
+# second arc, the late one less the difference between its late and early arrival here, without derates
+# (the top applies its own). sta keeps one arc of a kind between two pins unless their conditions
+# differ, so the two arcs carry the complementary conditions rst_n and !rst_n, which no mode holds
+# constant: both stay active, and sta takes the early arc for hold and the late one for setup.
+set_timing_derate -early 1.0 -cell_delay -net_delay
+set_timing_derate -late 1.0 -cell_delay -net_delay
+set sram [get_lib_cells -quiet */fakeram7_64x256]
+if {[llength $sram]} {
+    set_timing_derate -early 1.0 -cell_delay $sram
+    set_timing_derate -late 1.0 -cell_delay $sram
+}
+set early_outputs 0
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    # The driver of the port's net (sta keeps no arrival on a port, and the net may have another name)
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "views: output $name has no net" }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet [[$bterm getNet] getName]] \
+        -filter "direction == output"]
+    if {[llength $driver] != 1} { error "views: output $name has [llength $driver] drivers" }
+    foreach edge {rise fall} {
+        set late [get_property $driver arrival_max_$edge]
+        set early [get_property $driver arrival_min_$edge]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+            continue
+        }
+        if {$early > $late} { error "views: $name $edge arrives earlier late ($late) than early ($early)" }
+        set early_shift($name,$edge) [expr {$late - $early}]
+    }
+    if {[info exists early_shift($name,rise)] && [info exists early_shift($name,fall)]} { incr early_outputs }
+}
+if {!$early_outputs} { error "views: no output has an early and a late arrival" }
+
 # The model with those arcs
 set stream [open $model]
 set lines [split [read $stream] \n]
@@ -116,8 +155,61 @@ close $stream
 file delete $model
 if {!$replaced} { error "views: no input arc of the model was replaced" }
 
+# The early arc beside each output's clock-to-output arc
+set stream [open $views/lbank_$corner.lib]
+set lines [split [read $stream] \n]
+close $stream
+set result {}
+set pin ""
+set group {}
+set depth 0
+set doubled 0
+foreach line $lines {
+    if {$depth == 0} {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        } elseif {[regexp {^\s*timing\(\) \{\s*$} $line] && [info exists early_shift($pin,rise)]
+                  && [info exists early_shift($pin,fall)]} {
+            set group [list $line]
+            set depth 1
+            continue
+        }
+        lappend result $line
+        continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} continue
+    set text [join $group \n]
+    if {![regexp {timing_type : rising_edge;} $text]} {
+        lappend result {*}$group
+        continue
+    }
+    if {[regexp {\ywhen\y} $text]} { error "views: $pin already has a conditional arc" }
+    regsub {(\n(\s*)timing_type : rising_edge;)} $text "\\1\n\\2when : \"rst_n\";" late_group
+    set early_group {}
+    set edge ""
+    foreach gline [split $text \n] {
+        if {[regexp {^(\s*)timing_type : rising_edge;} $gline -> indent]} {
+            append gline "\n${indent}when : \"!rst_n\";"
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $gline -> edge]} {
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $gline]} {
+            set edge ""
+        } elseif {$edge ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $gline -> indent values]} {
+            set shifted [lmap value [split $values ,] { format %.5f [expr {[string trim $value] - $early_shift($pin,$edge)}] }]
+            set gline [format {%svalues("%s");} $indent [join $shifted ","]]
+        }
+        lappend early_group $gline
+    }
+    lappend result $late_group [join $early_group \n]
+    incr doubled
+}
+if {$doubled != $early_outputs} { error "views: $doubled early arcs written for $early_outputs outputs" }
+set stream [open $views/lbank_$corner.lib w]
+puts -nonewline $stream [join $result \n]
+close $stream
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/lbank.lef
 }
 puts "views: $corner from $source.odb[expr {[file exists $spef] ? " with $source.spef" : ""}] in $views,\
-    $replaced derated input arcs over slews of $slews ps"
+    $replaced derated input arcs over slews of $slews ps, $doubled early output arcs"

@@ -180,6 +180,14 @@ if {$level eq "views"} {
 # Worst slacks at each partition pin
 # Views: the pin of the Liberty cell. Flat: the leaf pins beside it inside the copy, the loads of an input
 # and the driver of an output, which carry every path through the pin.
+# The table is taken without clock reconvergence pessimism removal. With it, sta's slack at a pin takes
+# its endpoints' required times after the removal on their own worst paths, which may start elsewhere:
+# in the flat session of top route 9 with partition route 8 at SS, u_bank3/input547/A (the load of
+# u_bank3/gnt_slot[5]) read 249.8 ps of hold, while the worst path through it had 186.7 ps and no removal
+# (the SRAM address pin's worst path, from inside the partition, had 51 ps). Without it the pin's slack
+# equals its worst path's, at both levels. A path across the boundary has the same common clock path at
+# the top on both levels, so the comparison holds; the table's figures lean to the safe side.
+set sta_crpr_enabled 0
 set table [open $out/boundary_$level.tsv w]
 puts $table "pin\tdirection\tsetup_ps\thold_ps\tslew_ps\tover_limit"
 foreach copy $copies {
@@ -211,6 +219,7 @@ foreach copy $copies {
     }
 }
 close $table
+set sta_crpr_enabled 1
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
