@@ -9,8 +9,8 @@ the flow; each stays open until a routed level is signed off on its fix. R26 to 
 of the budgets, limits and closure plan, R31 from the independent review of the RTL change tried in the
 partition's 53% attempts, R32 from a gate-level test of partition route 7, and R33 and R34 from the
 tree stage of top route 6, each with an independent review of its RTL change. R35 comes from the
-sign-off run of top route 9, and R36 from the tree stage of the fourth release run, with an independent
-review of its RTL change.
+sign-off run of top route 9, R36 from the tree stage of the fourth release run, with an independent
+review of its RTL change, and R37 from flat timing of top route 9 against the partition's views.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -387,3 +387,22 @@ records.
        a bounded base case of 4 cycles from a zero state, the 8-cycle one did not finish), 900,000
        random cycles without a mismatch; the top bench at RTL with the assertion (pass); the slack on
        the next top run
+   * - R37
+     - Flat timing of top route 9 with partition route 8 against the top on the partition's views: the
+       views read hold on every partition output 14.3 to 26.9 ps better than flat timing at SS (up to
+       12.0 ps at FF). ``write_timing_model`` gives each output one clock-to-output arc, from the late
+       analysis, and the top derates that arc early and late alike; the early analysis inside the
+       partition is faster than the derate allows (smaller pin capacitances and the slews that follow).
+       A top closed on such a view can miss hold on a path from a partition output that flat timing
+       sees. The same comparison also found inputs up to 62.4 ps apart, which were the flat script's
+       pin slacks taking another path's reconvergence removal.
+     - medium
+     - Each output of the views gets a second, early arc (the late one less the output's own late-to-
+       early arrival difference without derates) under a complementary condition, so that sta keeps
+       both and takes the early one for hold (``flow/lbank/views.tcl``). The flat script tabulates pin
+       slacks without reconvergence removal. Outputs then agree within 7.6 ps and inputs within 4.9 ps
+       at SS and FF; five output setup figures on ``ret_row`` at FF stay 10.2 to 11.1 ps apart (the
+       view's lumped port model leaves out the slew lost in the partition's port wire), open.
+     - flat timing on top route 9 and partition route 8 with views of the new script written outside
+       the flow (``runs/flat_views.rst``); sign-off's macros, corners and slack checks on those views;
+       ``make flat-timing`` in the next release run

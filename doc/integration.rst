@@ -345,7 +345,13 @@ leave out the port budgets, and the model is written before any other timing que
 because an earlier query made the clock-to-output arcs 22 to 36 ps longer. Each partition input's setup
 and hold are then replaced by a table over the input's own slew (0 to 320 ps), taken from the
 partition's derated slacks, and 320 ps is stated as the input's ``max_transition``, so the level above
-must drive every partition input within the kit's slew limit (``runs/flat_views.rst``).
+must drive every partition input within the kit's slew limit (``runs/flat_views.rst``). Each output has
+two clock-to-output arcs: the model's own, from the late analysis, under the condition ``rst_n``, and an
+early one, that arc less the output's own difference between its late and early arrival without
+derates, under ``!rst_n``. The conditions only keep both arcs in the timer (sta keeps one arc of a kind
+between two pins unless their conditions differ), which then takes the early arc for hold and the late
+one for setup; no mode holds ``rst_n`` constant, and a tool that evaluates the conditions against a
+constant ``rst_n`` would see one of the two arcs only.
 
 A flat timing run (``make flat-timing``) reads both levels' netlists and sign-off's parasitics, with the
 partition's netlist in place of its Liberty.
@@ -367,9 +373,13 @@ Known limits
 * The top is not signed off. It fails on setup, hold, slew, the clock port skew and its cell count
   (figures below), and each miss stands in ``signoff/pending``. Its views are delivered from the best
   routed database.
-* The partition's views read output hold better than flat timing by up to 27 ps at SS (figures below),
-  and on top route 3 most partition inputs are driven slower than the views' 320 ps limit, so the
-  comparison of flat timing with the views fails on that layout.
+* With one clock-to-output arc, the partition's views read output hold better than flat timing by up to
+  27 ps at SS on top route 9 with partition route 8; the views now carry an early arc as well, and with
+  it every figure at the partition pins lies within 7.7 ps of flat timing at SS and within 10 ps at FF,
+  but for five output setup figures on ``ret_row`` at FF (up to 11.1 ps, the view optimistic), where the
+  lumped port model leaves out the slew lost in the partition's port wire (``runs/flat_views.rst``).
+  Those figures come from views written outside the flow from partition route 8; the views of the run
+  of record are the flow's own.
 * The ``clock_tree_path`` attributes of the top's Liberty are not consistent. For ``clk`` at the slow
   corner they give a rising-edge maximum below the minimum. The insertion delay should be taken from the
   table below instead, which is the tool's latency report of the same session.
@@ -399,8 +409,8 @@ collected. They change with every run.
    * - flat timing against the views
      - flat worst setup at SS -74.5 ps, as on the views, once the flat script counts from sign-off's
        reference; within the views' slew limit, inputs agree within 3.6 ps but for 13 figures, and the
-       views read output hold 13 to 27 ps better than flat at SS (cause not settled). The tolerance is
-       10 ps.
+       views read output hold 13 to 27 ps better than flat at SS (the views' single clock-to-output arc,
+       found on top route 9 and fixed in the views script since, R37). The tolerance is 10 ps.
      - flat timing on top route 3 and partition route 5 (``runs/flat_views.rst``)
    * - clock insertion delay, slow corner
      - ``gcu`` ``clk`` 488.0 to 728.1 ps, ``clk_ctl`` 562.4 to 644.4 ps (rising edges). ``lbank`` ``clk``

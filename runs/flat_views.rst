@@ -152,3 +152,71 @@ the 142 ps between those attributes). Whether that is the cause was not settled,
 views. The scan mode was not compared, since the views
 model the functional mode only. The top was not rebuilt on the regenerated views, and the sign-off
 command was not run on them.
+
+Top route 9 with partition route 8
+----------------------------------
+
+Flat timing at b660095's script on top route 9 (sign-off parasitics of the gcu9 run) with partition route
+8 (its sign-off parasitics and the views of the flow), ``build/exp/flat9/run.sh``, 3 threads, both modes
+at SS and FF. Its worst figures are sign-off's: -11.8 ps of setup at SS and -1.3 ps of hold at FF in both
+modes, flat and on the views (sign-off of gcu9: -11.75 and -1.34 ps). The comparison at the partition
+pins failed: 5,069 of 19,952 figures differed by more than 10 ps at SS and 1,795 at FF. Two causes were
+found.
+
+**Pin slacks with reconvergence removal (script).** With clock reconvergence pessimism removal on, sta's
+slack at a pin takes its endpoints' required times after the removal on their own worst paths. In the
+flat session, ``u_bank3/input547/A`` (the load of ``u_bank3/gnt_slot[5]``) read 249.8 ps of hold while
+the worst path through it, to an SRAM address pin, had 186.7 ps and no removal; the SRAM pin's own worst
+path starts inside the partition and had 51 ps of removal. With the removal off, the pin reads 186.7 ps,
+and the view 187.4 ps. The script now takes its pin table without the removal (both levels), and its
+worst slacks with it. With that change (``build/exp/flat9/runb.sh``) every input figure agrees with the
+views within 4.9 ps at SS and 3.3 ps at FF (up to 62.4 ps apart before).
+
+**One clock-to-output arc (views).** ``write_timing_model`` writes one arc for each output, from the late
+analysis, and the top derates it early and late alike. The early analysis inside the partition is
+faster than that by more than the derate: it takes the cells' smaller pin capacitances and the slews
+that follow. On ``u_bank4/ret_data[205]`` at SS, flat timing put the partition's clock tree at 297.9 ps
+early and 347.6 ps late (313.6 and 331.0 ps without the 5% derates), and its early clock-to-output at
+398.7 ps; the view gave 426.1 ps, so hold on that output read 411.5 ps on the views and 384.6 ps flat.
+All 4,960 output hold figures read 14.3 to 26.9 ps better on the views at SS (1,686 over 10 ps at FF, up
+to 12.0 ps). A Liberty ``ocv_derate`` group in the view changed nothing in sta, and a second arc without
+a condition was dropped; a second arc with a complementary condition is kept, and sta then takes the
+smaller for hold and the larger for setup. ``flow/lbank/views.tcl`` now adds such an arc to each output,
+the late one less the output's own late-to-early arrival difference without derates, under ``!rst_n``
+beside the late one under ``rst_n`` (no mode holds ``rst_n`` constant).
+
+Views of partition route 8 written by the new script outside the flow's folders
+(``build/exp/views2/run.sh``, 620 early arcs at each corner), compared with the flat tables of
+``runb.sh`` (``build/exp/flat9c``), views minus flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - SS
+     - FF
+   * - input setup (5,016)
+     - -1.8 to +4.0 ps
+     - -0.8 to +3.3 ps
+   * - input hold
+     - -2.3 to +4.9 ps
+     - -2.4 to +2.3 ps
+   * - output setup (4,960)
+     - -5.4 to +7.7 ps
+     - -1.7 to +11.1 ps (5 over 10 ps)
+   * - output hold
+     - -6.0 to +5.9 ps (were +14.3 to +26.9)
+     - -7.6 to +2.5 ps (were +1.9 to +12.0)
+
+The five figures over the tolerance are output setup at FF on ``u_bank2/ret_row`` bits (10.2 to 11.1 ps,
+views optimistic, with about 800 ps of slack). On ``ret_row[17]`` the partition's output buffer drives
+22.2 fF through about 15 ps of the partition's own wire: flat timing reaches the top's OR gate with a
+113.0 ps edge where the views, starting from the view's 59.0 ps edge at the pin, give 81.2 ps, and the
+gate is 5.7 ps slower; the view's clock-to-output also comes 5.6 ps early. The lumped output model of the
+view leaves out the slew lost in the partition's port wire. This is not fixed, and the comparison fails
+on these five figures until it is.
+
+Sign-off's macros, corners and slack checks on top route 9 with these views (``build/exp/gcu9v2.toml``,
+``--only corners,slack,macros``) passed macros and corners and gave slack as on gcu9 (setup -11.75 ps at
+SS, hold -1.34 ps at FF, on the same endpoints): the command reads the conditional arcs. The views of the flow change with this script, so both levels are built
+again (the next release run).
