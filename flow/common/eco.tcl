@@ -267,17 +267,6 @@ if {!$route} {
     # Nothing to repair: the routing stays as it was
     puts "eco: no cell or net changed, no detailed routing"
 } else {
-    # Access points for the placement as it now stands, computed as the flow's global route stage does
-    # before its route. The database keeps those of the routed placement: each pin on which an ECO route
-    # stopped with DRT-1231 (top ECOs 3, 4 and 6: u_return/buffer[847]/D, then
-    # u_core/u_coalesce/buffer_offset[408]/SE, cells that the ECO had not touched) had one stored access
-    # point in the repaired database, and the route found none that it could use there. Whether a new
-    # neighbour blocked the stored point was not checked, and no ECO has yet run with this step.
-    set access_args {}
-    append_env_var access_args dbProcessNode -db_process_node 1
-    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    pin_access {*}$access_args
     orfs_write_db $routable
     # A pin that loses its access point (DRT-1231) stops the route. The router names the pin in its log,
     # not in the error, so the route's log is kept and read.
