@@ -390,19 +390,21 @@ records.
    * - R37
      - Flat timing of top route 9 with partition route 8 against the top on the partition's views: the
        views read hold on every partition output 14.3 to 26.9 ps better than flat timing at SS (up to
-       12.0 ps at FF). ``write_timing_model`` gives each output one clock-to-output arc, from the late
-       analysis, and the top derates that arc early and late alike; the early analysis inside the
-       partition is faster than the derate allows (smaller pin capacitances and the slews that follow).
-       A top closed on such a view can miss hold on a path from a partition output that flat timing
-       sees. The same comparison also found inputs up to 62.4 ps apart, which were the flat script's
-       pin slacks taking another path's reconvergence removal.
+       12.0 ps at FF), and setup on five ``ret_row`` outputs up to 11.1 ps better at FF.
+       ``write_timing_model`` gives each output one clock-to-output arc, from the late analysis, which
+       the top derates early and late alike, while the early analysis inside the partition is faster
+       than the derate allows; and its arcs end at the output's driver, since sta drops a port net's
+       parasitics when the model sweeps the port's load, so the wire to the port (738 ohm on
+       ``ret_row[17]``) is missing. A top closed on such a view can miss hold on a path from a partition
+       output that flat timing sees. The same comparison also found inputs up to 62.4 ps apart, which
+       were the flat script's pin slacks taking another path's reconvergence removal.
      - medium
-     - Each output of the views gets a second, early arc (the late one less the output's own late-to-
-       early arrival difference without derates) under a complementary condition, so that sta keeps
-       both and takes the early one for hold (``flow/lbank/views.tcl``). The flat script tabulates pin
-       slacks without reconvergence removal. Outputs then agree within 7.6 ps and inputs within 4.9 ps
-       at SS and FF; five output setup figures on ``ret_row`` at FF stay 10.2 to 11.1 ps apart (the
-       view's lumped port model leaves out the slew lost in the partition's port wire), open.
+     - The views script measures each output's arcs at the port itself at each load of the model's
+       table (parasitics read again after each load, no derates), a late arc and an early one under
+       complementary conditions so that sta keeps both, and gives the output pins no capacitance since
+       the arcs hold the port's wire (``flow/lbank/views.tcl``). The flat script tabulates pin slacks
+       without reconvergence removal. On views of partition route 8 so written, every pin figure at SS
+       and FF lies within 8.2 ps of flat timing.
      - flat timing on top route 9 and partition route 8 with views of the new script written outside
-       the flow (``runs/flat_views.rst``); sign-off's macros, corners and slack checks on those views;
-       ``make flat-timing`` in the next release run
+       the flow (``runs/flat_views.rst``); sign-off's macros, corners and slack checks on the first
+       version's views; ``make flat-timing`` in the next release run

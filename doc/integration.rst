@@ -345,13 +345,15 @@ leave out the port budgets, and the model is written before any other timing que
 because an earlier query made the clock-to-output arcs 22 to 36 ps longer. Each partition input's setup
 and hold are then replaced by a table over the input's own slew (0 to 320 ps), taken from the
 partition's derated slacks, and 320 ps is stated as the input's ``max_transition``, so the level above
-must drive every partition input within the kit's slew limit (``runs/flat_views.rst``). Each output has
-two clock-to-output arcs: the model's own, from the late analysis, under the condition ``rst_n``, and an
-early one, that arc less the output's own difference between its late and early arrival without
-derates, under ``!rst_n``. The conditions only keep both arcs in the timer (sta keeps one arc of a kind
-between two pins unless their conditions differ), which then takes the early arc for hold and the late
-one for setup; no mode holds ``rst_n`` constant, and a tool that evaluates the conditions against a
-constant ``rst_n`` would see one of the two arcs only.
+must drive every partition input within the kit's slew limit (``runs/flat_views.rst``). Each output's
+clock-to-output arcs are measured at the port by the views script itself, at each load of the model's
+table, with the partition's parasitics read again once the load is set: the model's own arcs end at the
+output's driver, without the port's wire, and come from the late analysis only. Each output has two
+arcs: the late one under the condition ``rst_n`` and the early one under ``!rst_n``. The conditions only
+keep both arcs in the timer (sta keeps one arc of a kind between two pins unless their conditions
+differ), which then takes the early arc for hold and the late one for setup; no mode holds ``rst_n``
+constant, and a tool that evaluates the conditions against a constant ``rst_n`` would see one of the two
+arcs only. The output pins carry no capacitance, since the arcs hold the port's wire.
 
 A flat timing run (``make flat-timing``) reads both levels' netlists and sign-off's parasitics, with the
 partition's netlist in place of its Liberty.
@@ -373,13 +375,11 @@ Known limits
 * The top is not signed off. It fails on setup, hold, slew, the clock port skew and its cell count
   (figures below), and each miss stands in ``signoff/pending``. Its views are delivered from the best
   routed database.
-* With one clock-to-output arc, the partition's views read output hold better than flat timing by up to
-  27 ps at SS on top route 9 with partition route 8; the views now carry an early arc as well, and with
-  it every figure at the partition pins lies within 7.7 ps of flat timing at SS and within 10 ps at FF,
-  but for five output setup figures on ``ret_row`` at FF (up to 11.1 ps, the view optimistic), where the
-  lumped port model leaves out the slew lost in the partition's port wire (``runs/flat_views.rst``).
-  Those figures come from views written outside the flow from partition route 8; the views of the run
-  of record are the flow's own.
+* With the model's own output arcs, the partition's views read output hold better than flat timing by up
+  to 27 ps at SS and setup on five outputs better by up to 11.1 ps at FF, on top route 9 with partition
+  route 8. With the measured arcs every figure at the partition pins lies within 8.2 ps of flat timing
+  at SS and FF (``runs/flat_views.rst``). Those figures come from views written outside the flow from
+  partition route 8; the views of the run of record are the flow's own.
 * The ``clock_tree_path`` attributes of the top's Liberty are not consistent. For ``clk`` at the slow
   corner they give a rising-edge maximum below the minimum. The insertion delay should be taken from the
   table below instead, which is the tool's latency report of the same session.

@@ -172,22 +172,38 @@ and the view 187.4 ps. The script now takes its pin table without the removal (b
 worst slacks with it. With that change (``build/exp/flat9/runb.sh``) every input figure agrees with the
 views within 4.9 ps at SS and 3.3 ps at FF (up to 62.4 ps apart before).
 
-**One clock-to-output arc (views).** ``write_timing_model`` writes one arc for each output, from the late
-analysis, and the top derates it early and late alike. The early analysis inside the partition is
-faster than that by more than the derate: it takes the cells' smaller pin capacitances and the slews
-that follow. On ``u_bank4/ret_data[205]`` at SS, flat timing put the partition's clock tree at 297.9 ps
-early and 347.6 ps late (313.6 and 331.0 ps without the 5% derates), and its early clock-to-output at
-398.7 ps; the view gave 426.1 ps, so hold on that output read 411.5 ps on the views and 384.6 ps flat.
-All 4,960 output hold figures read 14.3 to 26.9 ps better on the views at SS (1,686 over 10 ps at FF, up
-to 12.0 ps). A Liberty ``ocv_derate`` group in the view changed nothing in sta, and a second arc without
-a condition was dropped; a second arc with a complementary condition is kept, and sta then takes the
-smaller for hold and the larger for setup. ``flow/lbank/views.tcl`` now adds such an arc to each output,
-the late one less the output's own late-to-early arrival difference without derates, under ``!rst_n``
-beside the late one under ``rst_n`` (no mode holds ``rst_n`` constant).
+**Output arcs (views).** ``write_timing_model``'s output arcs miss two effects.
 
-Views of partition route 8 written by the new script outside the flow's folders
-(``build/exp/views2/run.sh``, 620 early arcs at each corner), compared with the flat tables of
-``runb.sh`` (``build/exp/flat9c``), views minus flat:
+- One arc for each output, from the late analysis, which the top derates early and late alike. The
+  early analysis inside the partition is faster than that by more than the derate: it takes the cells'
+  smaller pin capacitances and the slews that follow. On ``u_bank4/ret_data[205]`` at SS, flat timing
+  put the partition's clock tree at 297.9 ps early and 347.6 ps late (313.6 and 331.0 ps without the 5%
+  derates), and its early clock-to-output at 398.7 ps; the view gave 426.1 ps, so hold on that output
+  read 411.5 ps on the views and 384.6 ps flat. All 4,960 output hold figures read 14.3 to 26.9 ps
+  better on the views at SS (1,686 over 10 ps at FF, up to 12.0 ps).
+- The wire from the output's driver to the port. The model sweeps the output load, and sta drops a port
+  net's parasitics when that port's load is set, so the arcs end at the driver and give its edge. In a
+  session of the views script, ``ret_row[17]``'s port at FF arrived with its buffer's output until the
+  parasitics were read again after ``set_load``; then, at 22 fF, it arrived 17.0 ps later with a 94.2 ps
+  edge against the driver's 81.2 ps (738 ohm of wire from a buffer 20.8 um away). At the top, the views
+  put the output's wire capacitance (4.07 fF) in the pin's capacitance instead. On top route 9 the views
+  read setup on that output 11.1 ps better than flat timing at FF: flat timing reached the top's OR gate
+  with a 113.0 ps edge, the views with 81.2 ps.
+
+A Liberty ``ocv_derate`` group in the view changed nothing in sta, and a second arc without a condition
+was dropped; a second arc with a complementary condition is kept, and sta then takes the smaller for
+hold and the larger for setup. ``flow/lbank/views.tcl`` now measures each output's arcs itself at each
+load of the model's table: the parasitics read again once the load is set, no derates, no uncertainty,
+an output delay of zero, and the arrival and edge at the port, late for the arc under ``rst_n`` and early
+for the arc under ``!rst_n`` (no mode holds ``rst_n`` constant). The output pins carry no capacitance,
+since the arcs hold the port's wire. A first version that only added an early arc (the late one less
+each output's late-to-early difference, 29c0caf) left five output setup figures on ``ret_row`` at FF
+10.2 to 11.1 ps apart; measuring the late arcs at the port as well, with the pin capacitance kept,
+counted the port wire twice (``ret_row`` setup up to 17.0 ps pessimistic at SS).
+
+Views of partition route 8 written by the final script outside the flow's folders
+(``build/exp/views2/run.sh``, 620 outputs with measured arcs over 7 loads at each corner, 3 min 40 s for
+three corners), compared with the flat tables of ``runb.sh`` (``build/exp/flat9d``), views minus flat:
 
 .. list-table::
    :header-rows: 1
@@ -202,21 +218,17 @@ Views of partition route 8 written by the new script outside the flow's folders
      - -2.3 to +4.9 ps
      - -2.4 to +2.3 ps
    * - output setup (4,960)
-     - -5.4 to +7.7 ps
-     - -1.7 to +11.1 ps (5 over 10 ps)
+     - -8.2 to +1.5 ps (were -5.4 to +7.7)
+     - -3.0 to +6.0 ps (were -1.7 to +11.1)
    * - output hold
-     - -6.0 to +5.9 ps (were +14.3 to +26.9)
-     - -7.6 to +2.5 ps (were +1.9 to +12.0)
+     - -0.2 to +6.7 ps (were +14.3 to +26.9)
+     - -2.3 to +3.4 ps (were +1.9 to +12.0)
 
-The five figures over the tolerance are output setup at FF on ``u_bank2/ret_row`` bits (10.2 to 11.1 ps,
-views optimistic, with about 800 ps of slack). On ``ret_row[17]`` the partition's output buffer drives
-22.2 fF through about 15 ps of the partition's own wire: flat timing reaches the top's OR gate with a
-113.0 ps edge where the views, starting from the view's 59.0 ps edge at the pin, give 81.2 ps, and the
-gate is 5.7 ps slower; the view's clock-to-output also comes 5.6 ps early. The lumped output model of the
-view leaves out the slew lost in the partition's port wire. This is not fixed, and the comparison fails
-on these five figures until it is.
+Every figure is within the 10 ps tolerance at both corners. The top's worst figures on these views are
+those of the old ones (SS setup -11.8 ps, FF hold -1.3 ps).
 
-Sign-off's macros, corners and slack checks on top route 9 with these views (``build/exp/gcu9v2.toml``,
-``--only corners,slack,macros``) passed macros and corners and gave slack as on gcu9 (setup -11.75 ps at
-SS, hold -1.34 ps at FF, on the same endpoints): the command reads the conditional arcs. The views of the flow change with this script, so both levels are built
-again (the next release run).
+Sign-off's macros, corners and slack checks on top route 9 with the first version's views
+(``build/exp/gcu9v2.toml``, ``--only corners,slack,macros``) passed macros and corners and gave slack as
+on gcu9 (setup -11.75 ps at SS, hold -1.34 ps at FF, on the same endpoints): the command reads the
+conditional arcs. The views of the flow change with this script, so both levels are built again (the
+next release run).

@@ -75,16 +75,21 @@ foreach slew $slews {
     }
 }
 
-# Early clock-to-output of each output
-# write_timing_model gives each output one clock-to-output arc, from the late analysis, and the top
-# derates it early and late alike. The early analysis inside the partition is faster than that by more
-# than the derate, since it takes the cells' smaller pin capacitances and the slews that follow: on top
-# route 9 with partition route 8 at SS, flat timing read ret_data[205] 27 ps earlier than the view, and
-# the view read hold on every output 14 to 27 ps better than flat timing. Each output therefore gets a
-# second arc, the late one less the difference between its late and early arrival here, without derates
-# (the top applies its own). sta keeps one arc of a kind between two pins unless their conditions
-# differ, so the two arcs carry the complementary conditions rst_n and !rst_n, which no mode holds
-# constant: both stay active, and sta takes the early arc for hold and the late one for setup.
+# Output arcs from the partition's own arrival at each output port
+# write_timing_model's output arcs miss two things. It sweeps the output load, and sta drops a port
+# net's parasitics when its load is set, so the arcs end at the driver, without the wire to the port, and
+# give the driver's edge: on partition route 8 at FF, ret_row[17]'s buffer drives its port through 738
+# ohm of wire, and at 22 fF the port saw the edge 17.0 ps later and 94.2 ps slow, where the model gave
+# the driver's 60.6 ps. It also gives one arc, from the late analysis, which the top derates early and
+# late alike, while the early analysis inside the partition is faster than that by more than the derate
+# (smaller pin capacitances and the slews that follow). On top route 9 with partition route 8, flat
+# timing read hold on every output 14 to 27 ps worse than the views at SS, and setup on five ret_row
+# outputs 10 to 11 ps worse at FF. Each output's arcs are therefore measured here at each load of the
+# model's table: the parasitics read again once the load is set, no derates (the top applies its own),
+# no uncertainty, an output delay of zero, and the arrival and edge at the port, late for one arc and
+# early for the other. sta keeps one arc of a kind between two pins unless their conditions differ, so
+# the late arc carries rst_n and the early one !rst_n, conditions that no mode holds constant: both stay
+# active, and sta takes the early arc for hold and the late one for setup.
 set_timing_derate -early 1.0 -cell_delay -net_delay
 set_timing_derate -late 1.0 -cell_delay -net_delay
 set sram [get_lib_cells -quiet */fakeram7_64x256]
@@ -92,27 +97,51 @@ if {[llength $sram]} {
     set_timing_derate -early 1.0 -cell_delay $sram
     set_timing_derate -late 1.0 -cell_delay $sram
 }
-set early_outputs 0
-foreach port [all_outputs] {
-    set name [get_full_name $port]
-    # The driver of the port's net (sta keeps no arrival on a port, and the net may have another name)
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "views: output $name has no net" }
-    set driver [get_pins -quiet -of_objects [get_nets -quiet [[$bterm getNet] getName]] \
-        -filter "direction == output"]
-    if {[llength $driver] != 1} { error "views: output $name has [llength $driver] drivers" }
-    foreach edge {rise fall} {
-        set late [get_property $driver arrival_max_$edge]
-        set early [get_property $driver arrival_min_$edge]
-        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
-            continue
-        }
-        if {$early > $late} { error "views: $name $edge arrives earlier late ($late) than early ($early)" }
-        set early_shift($name,$edge) [expr {$late - $early}]
-    }
-    if {[info exists early_shift($name,rise)] && [info exists early_shift($name,fall)]} { incr early_outputs }
+set stream [open $model]
+set text [read $stream]
+close $stream
+set loads {}
+foreach {-> index} [regexp -all -inline {cell_(?:rise|fall)\(\w+\) \{\s*index_1\("([^"]*)"\)} $text] {
+    foreach load [split $index ,] { lappend loads [format %.5f [string trim $load]] }
 }
-if {!$early_outputs} { error "views: no output has an early and a late arrival" }
+set loads [lsort -real -unique $loads]
+if {![llength $loads]} { error "views: the model has no output load index" }
+set_output_delay 0 -clock clk [all_outputs]
+foreach load $loads {
+    set_load $load [all_outputs]
+    if {[file exists $spef]} { read_spef $spef } else { estimate_parasitics -placement }
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            set late [get_property $port slack_max_$edge]
+            set early [get_property $port slack_min_$edge]
+            set late_slew [get_property $port slew_max_$edge]
+            set early_slew [get_property $port slew_min_$edge]
+            set values [list $late $early $late_slew $early_slew]
+            if {[llength [lsearch -all -inline -not -regexp $values {^-?[0-9.]+(e[-+]?[0-9]+)?$}]]
+                || abs($late) > 1e6 || abs($early) > 1e6} {
+                continue
+            }
+            # Setup: the port's required time is the period; hold: zero
+            set ::arc(late,$name,$edge,$load) [expr {$period - $late}]
+            set ::arc(early,$name,$edge,$load) $early
+            set ::arc_slew(late,$name,$edge,$load) $late_slew
+            set ::arc_slew(early,$name,$edge,$load) $early_slew
+            if {$early > $period - $late} { error "views: $name $edge arrives early after its late arrival at $load fF" }
+        }
+    }
+}
+namespace eval views {}
+proc views::port_values {kind name edge index table} {
+    set values {}
+    foreach load [split $index ,] {
+        set load [format %.5f [string trim $load]]
+        set key $kind,$name,$edge,$load
+        if {![info exists ::arc($key)]} { error "views: no $kind arrival at $name ($edge) for $load fF" }
+        lappend values [format %.5f [expr {$table eq "cell" ? $::arc($key) : $::arc_slew($key)}]]
+    }
+    return [join $values ","]
+}
 
 # The model with those arcs
 set stream [open $model]
@@ -155,7 +184,7 @@ close $stream
 file delete $model
 if {!$replaced} { error "views: no input arc of the model was replaced" }
 
-# The early arc beside each output's clock-to-output arc
+# Each output's clock-to-output arc replaced by the measured late one and an early one beside it
 set stream [open $views/lbank_$corner.lib]
 set lines [split [read $stream] \n]
 close $stream
@@ -164,11 +193,21 @@ set pin ""
 set group {}
 set depth 0
 set doubled 0
+set uncharged 0
 foreach line $lines {
     if {$depth == 0} {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        } elseif {[regexp {^\s*timing\(\) \{\s*$} $line] && [info exists early_shift($pin,rise)]
-                  && [info exists early_shift($pin,fall)]} {
+        } elseif {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+        }
+        set measured [expr {$pin ne "" && [info exists ::arc(late,$pin,rise,[lindex $loads 0])]}]
+        if {[regexp {^\s*(pin|bus)\(} $line]} {
+        } elseif {$measured && [regexp {^(\s*)capacitance : [-0-9.e]+;} $line -> indent]} {
+            # The measured arcs hold the port's own wire, which the top would otherwise add to the load once
+            # more: the output pin carries no capacitance.
+            set line "${indent}capacitance : 0.0000;"
+            incr uncharged
+        } elseif {[regexp {^\s*timing\(\) \{\s*$} $line] && $measured} {
             set group [list $line]
             set depth 1
             continue
@@ -185,25 +224,35 @@ foreach line $lines {
         continue
     }
     if {[regexp {\ywhen\y} $text]} { error "views: $pin already has a conditional arc" }
-    regsub {(\n(\s*)timing_type : rising_edge;)} $text "\\1\n\\2when : \"rst_n\";" late_group
-    set early_group {}
-    set edge ""
-    foreach gline [split $text \n] {
-        if {[regexp {^(\s*)timing_type : rising_edge;} $gline -> indent]} {
-            append gline "\n${indent}when : \"!rst_n\";"
-        } elseif {[regexp {^\s*cell_(rise|fall)\(} $gline -> edge]} {
-        } elseif {[regexp {^\s*(rise|fall)_transition\(} $gline]} {
-            set edge ""
-        } elseif {$edge ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $gline -> indent values]} {
-            set shifted [lmap value [split $values ,] { format %.5f [expr {[string trim $value] - $early_shift($pin,$edge)}] }]
-            set gline [format {%svalues("%s");} $indent [join $shifted ","]]
+    foreach kind {late early} condition {rst_n !rst_n} {
+        set out {}
+        set table ""
+        set edge ""
+        set index ""
+        foreach gline [split $text \n] {
+            if {[regexp {^(\s*)timing_type : rising_edge;} $gline -> indent]} {
+                append gline "\n${indent}when : \"$condition\";"
+            } elseif {[regexp {^\s*cell_(rise|fall)\(} $gline -> edge]} {
+                set table cell
+            } elseif {[regexp {^\s*(rise|fall)_transition\(} $gline -> edge]} {
+                set table slew
+            } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $gline -> index]} {
+            } elseif {$table ne "" && [regexp {^(\s*)values\("[^"]*"\);} $gline -> indent]} {
+                if {$index eq ""} { error "views: $pin has a table without a load index" }
+                set gline [format {%svalues("%s");} $indent [views::port_values $kind $pin $edge $index $table]]
+                set table ""
+                set index ""
+            }
+            lappend out $gline
         }
-        lappend early_group $gline
+        lappend result [join $out \n]
     }
-    lappend result $late_group [join $early_group \n]
     incr doubled
 }
-if {$doubled != $early_outputs} { error "views: $doubled early arcs written for $early_outputs outputs" }
+set outputs [llength [all_outputs]]
+if {$doubled != $outputs || $uncharged != $outputs} {
+    error "views: $doubled of $outputs outputs have measured arcs, $uncharged no pin capacitance"
+}
 set stream [open $views/lbank_$corner.lib w]
 puts -nonewline $stream [join $result \n]
 close $stream
@@ -212,4 +261,5 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/lbank.lef
 }
 puts "views: $corner from $source.odb[expr {[file exists $spef] ? " with $source.spef" : ""}] in $views,\
-    $replaced derated input arcs over slews of $slews ps, $doubled early output arcs"
+    $replaced derated input arcs over slews of $slews ps, $doubled outputs with measured late and early arcs\
+    over [llength $loads] loads"

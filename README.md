@@ -64,7 +64,7 @@ files beside it are their records.
 | top power, full load at TT | (recorded) | 236.6 mW (the eight partitions at 25.97 mW each from their own run) | top route 9, signoff |
 | top channels | at most 12 um | 10.15 um between partitions | top route 9, own check |
 | cells | size check at 1.5 times the planned 93,000 and 19,000 | top 62,849 logic cells, partition 11,619; 216,436 placed over all levels (90,156 + 8 x 15,785) against the customer's 186,000 | top route 9 and partition route 8, signoff size |
-| flat timing against the views | within 10 ps on the boundary | flat worst slacks equal sign-off's (SS setup -11.8 ps, FF hold -1.3 ps); at the partition pins **5,069 figures at SS and 1,795 at FF over 10 ps** with the flow's views (output hold up to 26.9 ps, one clock-to-output arc; inputs up to 62.4 ps, the script's pin slacks); with the views script of 29c0caf, written outside the flow, and the script's pin table without reconvergence removal, **5 figures at FF over 10 ps** (output setup on `ret_row`, up to 11.1 ps) | top route 9 with partition route 8 (`runs/flat_views.rst`) |
+| flat timing against the views | within 10 ps on the boundary | flat worst slacks equal sign-off's (SS setup -11.8 ps, FF hold -1.3 ps); at the partition pins **5,069 figures at SS and 1,795 at FF over 10 ps** with the flow's views (output hold up to 26.9 ps; inputs up to 62.4 ps, the script's pin slacks); with views of the present views script written outside the flow and the script's pin table without reconvergence removal, every figure within 8.2 ps | top route 9 with partition route 8 (`runs/flat_views.rst`) |
 | SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 17.5% and 22.2% | partition route 8 and top route 9, own check |
 | clock-gated flops | at least 90% | partition 100.0%; top 99.8% | partition route 8 and top route 9, own check |
 | idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 2.9% (1.236 of 42.971 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | partition route 8 and top route 9 sign-off runs, own check |
@@ -201,12 +201,11 @@ and d393f3b beside the top's flow).
 - `scan_out[0]` meets setup on top route 9 (every output does, at every corner); the closest output is
   `l2req_valid` at +1.2 ps at SS, from the reset register.
 - The top's stage margins have not been checked on a run built with them.
-- Flat timing against the views (R37): with one clock-to-output arc the views read hold on every
-  partition output 14.3 to 26.9 ps better than flat timing at SS on top route 9 with partition route 8.
-  The views script now adds an early arc to each output; with views of partition route 8 written by it
-  outside the flow, five output setup figures on `ret_row` at FF still differ by 10.2 to 11.1 ps (the
-  lumped port model leaves out the slew lost in the partition's port wire), so the comparison fails on
-  them. The flow's own views of the new script come with the next release run.
+- Flat timing against the views (R37): the model's own output arcs read hold on every partition output
+  14.3 to 26.9 ps better than flat timing at SS on top route 9 with partition route 8, and setup on five
+  outputs up to 11.1 ps better at FF. The views script now measures each output's late and early arcs at
+  the port; on views of partition route 8 so written, outside the flow, every figure lies within 8.2 ps.
+  The flow's own views of the new script come with the next release run.
 - `runs/signoff.csv` holds partition route 8's figures and top route 2's, with power and wire length
   from top route 3; no top of this closure work was recorded there.
 - Release 1.0 has not been made. A release run from a clean checkout takes about 7 to 8 hours here
