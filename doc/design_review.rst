@@ -406,5 +406,5 @@ records.
        without reconvergence removal. On views of partition route 8 so written, every pin figure at SS
        and FF lies within 8.2 ps of flat timing.
      - flat timing on top route 9 and partition route 8 with views of the new script written outside
-       the flow (``runs/flat_views.rst``); sign-off's macros, corners and slack checks on the first
-       version's views; ``make flat-timing`` in the next release run
+       the flow (``runs/flat_views.rst``); sign-off's macros, corners and slack checks on those views;
+       ``make flat-timing`` in the next release run

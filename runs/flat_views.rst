@@ -227,8 +227,9 @@ three corners), compared with the flat tables of ``runb.sh`` (``build/exp/flat9d
 Every figure is within the 10 ps tolerance at both corners. The top's worst figures on these views are
 those of the old ones (SS setup -11.8 ps, FF hold -1.3 ps).
 
-Sign-off's macros, corners and slack checks on top route 9 with the first version's views
-(``build/exp/gcu9v2.toml``, ``--only corners,slack,macros``) passed macros and corners and gave slack as
-on gcu9 (setup -11.75 ps at SS, hold -1.34 ps at FF, on the same endpoints): the command reads the
-conditional arcs. The views of the flow change with this script, so both levels are built again (the
+Sign-off's macros, corners and slack checks on top route 9 with these views (``build/exp/gcu9v2.toml``,
+``--only corners,slack,macros``, run with the first version's views and again with the final ones)
+passed macros and corners and gave slack as on gcu9 both times (setup -11.75 ps at SS, hold -1.34 ps at
+FF, on the same endpoints): the command reads the conditional arcs and the output pins without
+capacitance. The views of the flow change with this script, so both levels are built again (the
 next release run).
