@@ -16,10 +16,15 @@ GCU_ECO = $(GCU_LATE) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_
 GCU_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
 
 # A route that stops on a pin without an access point (DRT-1231) leaves the mark 6_0_eco_retry; the route
-# then runs again from the repaired database in a fresh session (ECO_RESUME=1), up to three times, with
-# each listed cell's and its neighbours' nets destroyed. Only then are all wires routed again.
+# can then run again from the repaired database in a fresh session (ECO_RESUME=1), with each listed
+# cell's and its neighbours' nets destroyed, GCU_ECO_RESUMES times, before all wires are routed again.
+# At the top none is tried: top ECO 6's resume took about 90 minutes and stopped at its third iteration on
+# another pin, and each pin on which a top ECO stopped lay on a net routed again, 2 to 5 um from the
+# nearest changed cell, so that the resumes chase one pin at a time (runs/gcu_trial.rst). Routing every
+# wire again takes about as long as the flow's detailed route (3 hours, 39 GB on top route 9).
+GCU_ECO_RESUMES ?= 0
 GCU_ECO_MARK = $(GCU_WORK)/results/asap7/gcu/eco/6_0_eco_retry
-GCU_ECO_RESUME = resumed=1; for attempt in 1 2 3; do [ -f $(GCU_ECO_MARK) ] || break; \
+GCU_ECO_RESUME = resumed=1; for attempt in $$(seq 1 $(GCU_ECO_RESUMES)); do [ -f $(GCU_ECO_MARK) ] || break; \
 		if $(GCU_ECO) ECO_ROUTE=incremental ECO_RESUME=1 $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_resume$$attempt \
 		> /dev/null; then resumed=0; break; fi; done; [ $$resumed = 0 ]
 GCU_ECO_STEPS = { $(GCU_ECO) ECO_ROUTE=incremental $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
