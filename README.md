@@ -134,10 +134,11 @@ and d393f3b beside the top's flow).
 
 - `make lbank-synth` to `make lbank-final`, `make top-synth` to `make top-final`: the two flows stage by
   stage; each stage keeps its database. A stage is kept, not run again, when its level's inputs hold the
-  same content as when it last ended (a key over the level's RTL, constraints, pin tables, flow scripts and
-  settings, the locked limits and, at the top, the partition's views and GDS, written to
+  same content as when it last ended (a key over the level's RTL, constraints and pin table, the flow
+  scripts and settings, the locked limits and, at the top, the partition's views and GDS, written to
   `WORK/stamps/`); dates play no part, so a fresh checkout over a kept build folder goes on from the
-  first stage whose inputs changed. The ECO's files (`flow/common/eco.tcl`, `flow/gcu/eco.mk`,
+  first stage whose inputs changed. The partition's views script keys only its views stage (and the top
+  through the views); the ECO's files (`flow/common/eco.tcl`, `flow/gcu/eco.mk`,
   `flow/gcu/eco_edit.tcl`) key only the top's ECO stage, and the picture's scripts and flat timing no
   stage. Thread counts are pinned, since placement and routing differ with
   them: 6 for the partition, 4 for the top up to placement and 11 after it. `make lbank-views` writes
@@ -150,12 +151,14 @@ and d393f3b beside the top's flow).
   repair the routing is kept. With `GCU_FINAL_VARIANT=eco` the build runs it after the final stage and
   its database is the top's database of record (`signoff/gcu.toml` takes the variant as `variant`);
   the default stays `base`, since its route at the top has stopped on DRT-1231, a pin without an
-  access point, in all four top ECOs so far (`runs/gcu_trial.rst`). The round writes its repaired
-  database before the route; a route that stops on DRT-1231 lists the cell, and the stage routes again
-  in a fresh session from that database with the listed cells' and their neighbours' nets destroyed, up
-  to three times, before it routes every wire again. On the partition that path routed clean
-  (partition ECO 5, `runs/lbank_trial.rst`); it has not yet run at the top. `make lbank-eco` is the
-  same round on the partition, without the fresh-session retry, and is not part of the build.
+  access point, in every top ECO so far (`runs/gcu_trial.rst`). The round writes its repaired database
+  before the route; a route that stops on DRT-1231 lists the cell. The stage can then route again in a
+  fresh session from that database with the listed cells' and their neighbours' nets destroyed
+  (`GCU_ECO_RESUMES` times; it routed the partition clean in partition ECO 5, `runs/lbank_trial.rst`),
+  but at the top it resumes none (top ECO 6's resume stopped again, on a pin 2.4 um from any changed
+  cell) and routes every wire again, about three hours; that has not yet run at the top. `make
+  lbank-eco` is the same round on the partition, without the fresh-session retry, and is not part of the
+  build.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
   with its comparison against the views, the own checks (`checks-physical`, `checks-reports`) and the
   gate-level simulations (`scan-sim`, `xprop-sim`); it fails at the end if any step failed.
