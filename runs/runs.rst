@@ -427,6 +427,50 @@ files named in the last column.
      - n/a
      - n/a
      - gcu_trial.rst
+   * - top ECO 6
+     - gcu
+     - resume alone on top ECO 5's repaired database: past top ECO 4's pin, stopped on DRT-1231 at iteration 2 (another untouched cell)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,195 at iteration 2
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - flat timing 9/8
+     - both
+     - flat timing of top route 9 with partition route 8, against the views (b660095, then the views of 23c4949 written outside the flow)
+     - SS -11.8 flat and on the views
+     - n/a
+     - FF -1.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - flat_views.rst
+   * - release run 6
+     - both
+     - b660095 from a clean clone: partition kept; top from synthesis to detailed routing, stopped at landing in iteration 18
+     - grt -17.3 (margin added back); top route 9 at grt: -61.3
+     - n/a
+     - n/a
+     - 0 (first route)
+     - 144 after iteration 16, 1,526 after 17
+     - n/a
+     - n/a
+     - gcu_trial.rst
+   * - release run 7
+     - both
+     - 29c0caf/23c4949 from a clean clone, new build folder: partition rebuilt (byte for byte route 8) with the measured views; top to global route
+     - place +31.9, cts -81.9, grt -15.5 (margins added back)
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - gcu_trial.rst
    * - 53% A1
      - lbank
      - global route, 30 iterations

@@ -25,10 +25,16 @@ VDD, 9.90% on VSS against 2.5%) came from two rails that the grid left without a
 after the grid stage, R35); the clocks failed on the free-running registers' leaf (R25, fixed in the
 tree stage). The fourth release run (f9be459) had both fixes, but its tree and global route read 80 to
 120 ps worse than top route 9 on the paths from the fill register `p1_id`, which fed the slot lookups of
-all eight banks, and it was stopped before detailed routing. The fill unit now keeps a copy of the
-register for each bank (R36). The fifth release run (8a70d25) has it: at placement these paths gained
-about 100 ps (`u_bank4/fill_valid` +104.8 ps with the stage margin added back, against -0.5 ps), and
-its tree stage was running at the end of this work (`runs/gcu_trial.rst`). Every miss is a row of `signoff/pending` or an open item below. No run of record
+all eight banks. The fill unit now keeps a copy of the register for each bank (R36). The sixth release
+run (b660095) has it: at global route its worst endpoint read -17.3 ps with the stage margin added back
+(top route 9: -61.3 ps), and the fill register's paths kept 75 to 93 ps; its detailed route
+had 144 violations after 16 iterations and 1,526 after the 17th when this work ended, four hours in
+(top route 9: clean after 11). Flat timing of top route 9 with partition route 8 showed the partition's views reading
+hold on every output 14 to 27 ps better than flat timing (R37); the views script now measures each
+output's late and early arcs at the port, and the seventh release run (23c4949, a new build folder)
+rebuilt the partition byte for byte with views of that script and took the top to global route, where
+its worst endpoint read -15.5 ps with the margin added back, on 3 endpoints (`runs/gcu_trial.rst`,
+`runs/flat_views.rst`). Every miss is a row of `signoff/pending` or an open item below. No run of record
 has been made: the figures below come from the runs named beside them, and the release record will
 replace them.
 
@@ -194,13 +200,11 @@ and d393f3b beside the top's flow).
   about a thousand endpoints within 10 ps of the margin up to it, one an iteration (1,131 buffers,
   2,958 s). An earlier record read this as a loop without gain; that was wrong for top route 9.
 - The top's ECO has not yet routed at the top. Top ECOs 1 to 4 stopped on DRT-1231, a pin without an
-  access point on a cell that the ECO had not touched (top ECOs 3 and 4 on the same pin,
-  `u_return/buffer[847]`'s D); a second route in the same session (top ECO 4) began with seven times
-  the first one's violations. The ECO now writes its repaired database before the route and runs each
-  retry in a fresh session, which routed the partition clean after the same fault (partition ECO 5).
-  Top ECO 5, the first at the top with it, was killed for memory at 30.1 GB beside a partition route:
-  the top's ECO needs the machine to itself. The routed layout stays the top's database of record until
-  it has run clean.
+  access point on a cell that the ECO had not touched, and top ECO 6's fresh-session resume passed that
+  pin and stopped on another at its third iteration. Each such pin lies on a net that the ECO routes
+  again, 2.4 to 4.6 um from the nearest changed cell, with a single access point. The top's ECO stage now
+  routes every wire again after such a stop (about three hours, the machine to itself); that has not
+  run. The routed layout stays the top's database of record until the ECO has run clean.
 - `scan_out[0]` meets setup on top route 9 (every output does, at every corner); the closest output is
   `l2req_valid` at +1.2 ps at SS, from the reset register.
 - The top's stage margins have not been checked on a run built with them.
@@ -212,12 +216,13 @@ and d393f3b beside the top's flow).
 - `runs/signoff.csv` holds partition route 8's figures and top route 2's, with power and wire length
   from top route 3; no top of this closure work was recorded there.
 - Release 1.0 has not been made. A release run from a clean checkout takes about 7 to 8 hours here
-  (top detailed routing alone 2 h 20 min to 3 h, the top's sign-off run 70 min, the top's ECO, when
-  chosen, needs the machine to itself at about 30 GB); the stage keys let it go on over a session's end
-  in the same build folder. The first and third release runs rebuilt the partition of record byte for
-  byte; the fourth (f9be459) was stopped before detailed routing for the fill register's paths (R36);
-  the fifth (8a70d25) kept the partition (rebuilt byte for byte once more at 5372969) and was in its
-  top's tree stage at the end of this work.
+  (top detailed routing alone 2 h 20 min to 3 h or more, the top's sign-off run 70 min, the top's ECO,
+  when chosen, about 3.5 hours at about 40 GB); the stage keys let it go on over a session's end in the
+  same build folder. The fourth and fifth release runs were stopped for the fill register's paths (R36)
+  and at the end of a session; the sixth (b660095) was stopped in detailed routing when this work ended
+  (144 violations after 16 iterations), and its views are superseded (R37). The seventh (23c4949, build folder
+  `/var/cache/gcu-rel9`) goes on from its top's detailed route; its stages up to global route are
+  stamped there.
 - The stage margin check now judges a clock gate's copies, made at the tree stage, by the gate they
   were copied from (a good and a bad case in `tests/cases/checks/reports/stage_margins/`). On top
   route 9 it then fails at synthesis only: 253.7 ps of loss at the coalescer's gate enable against the
