@@ -236,6 +236,18 @@ module gcu_tb;
     .l2fill_valid, .l2fill_ready, .l2fill_id, .l2fill_beat, .l2fill_err
   );
 
+  // rows of the taken writes of one gather, in order
+  int          watched_tag = -1;
+  logic [7:0]  watched_lanes [$];
+  logic [39:0] watched_rows [$];
+
+  always @(posedge clk) begin
+    if (rf_valid && rf_ready && int'(rf_tag) == watched_tag) begin
+      watched_lanes.push_back(rf_en);
+      watched_rows.push_back(rf_row);
+    end
+  end
+
   gcu_port_monitor u_monitor (
     .clk, .clk_ctl, .rst_n, .axi_aresetn, .scan_en,
     .issue_ready, .idx_req_valid, .idx_req_ready, .idx_req_beat, .idx_req_tag, .idx_ready,
@@ -1205,6 +1217,30 @@ module gcu_tb;
     wait_quiet();
     u_rf.ready_toggle = 0;
 
+    // rotating priority per lane
+    // Both gathers put one element of each lane in each line at offsets 0 to 7, which hash to banks 0
+    // to 7, and an element's row is then its bank. The stall holds back the first gather's last grants
+    // until every line of the second has filled. All eight banks then offer every lane at once, and in
+    // each write a lane must pass to the next bank up, 7 wrapping to 0.
+    agents_ideal(10);
+    wait_quiet();
+    u_rf.stall_from  = cycle + 1;
+    u_rf.stall_until = cycle + 200;
+    for (int i = 0; i < 2; i++) begin
+      logic [255:0] mask;
+      mask = '0;
+      mask[63:0] = '1;
+      g = blank_gather(line_base(41'(random_base()), 0), mask);
+      for (int e = 0; e < 64; e++) g.index[e] = 32'(16 * (e / 8) + pick(0, 15));
+      submit(g);
+    end
+    watched_tag = g.tag;
+    watched_lanes.delete();
+    watched_rows.delete();
+    wait_quiet();
+    watched_tag = -1;
+    check_lane_rotation();
+
     // A long stall with two gathers held and a third offered. Lines of every bank fill during the
     // stall, so banks must compete for lanes when it ends.
     reg_read(REG_REPLAYS, replays);
@@ -1288,6 +1324,27 @@ module gcu_tb;
     end
     set_enable(1);
     wait_quiet();
+  endtask
+
+  task automatic check_lane_rotation();
+    if (watched_rows.size() != 8) begin
+      fail($sformatf("lane rotation: %0d writes with every bank competing, expected 8", watched_rows.size()));
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (watched_lanes[i] != 8'hFF) fail($sformatf("lane rotation: write %0d enables lanes %h, expected ff", i, watched_lanes[i]));
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 1; i < 8; i++) begin
+        logic [2:0] previous;
+        logic [2:0] bank;
+        previous = 3'(watched_rows[i - 1][5*k +: 5]);
+        bank     = 3'(watched_rows[i][5*k +: 5]);
+        if (bank != previous + 3'd1)
+          fail($sformatf("lane rotation: lane %0d went from bank %0d to bank %0d, expected bank %0d",
+                         k, previous, bank, previous + 3'd1));
+      end
+    end
   endtask
 
   task automatic wait_reader();
