@@ -526,3 +526,14 @@ files named in the last column.
      - n/a
      - n/a
      - bench.rst
+   * - bench 2
+     - both
+     - RTL simulation and mutants, bench of 154617f (top 29 of 30 mutants, was 28)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench.rst
