@@ -81,7 +81,12 @@ signoff-gcu: signoff-build
 FLAT_OUT := build/flat
 FLAT_TOLERANCE := 10
 FLAT_RUN = sta -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/flow/flat_timing.tcl
-flat-timing: signoff-lbank signoff-gcu
+# It reads the sign-off runs' parasitics, so it runs after signoff-lbank and signoff-gcu; as a step of
+# make signoff it must not name them as prerequisites, which would run both again.
+flat-timing:
+	for spef in build/signoff/lbank/parasitics/SS.spef build/signoff/lbank/parasitics/FF.spef \
+		build/signoff/gcu/parasitics/SS.spef build/signoff/gcu/parasitics/FF.spef; do \
+		test -f $$spef || { echo "flat-timing: $$spef missing, run signoff-lbank and signoff-gcu first"; exit 1; }; done
 	for mode in func shift; do for pair in slow:SS fast:FF; do corner=$${pair%:*}; kit=$${pair#*:}; \
 		out=$(FLAT_OUT)/$$mode-$$corner; \
 		export FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out SETUP_DIR=$(SETUP_DIR) \
