@@ -4,8 +4,8 @@ Correlation of pre-route estimates
 The flow of both levels, the partition ``lbank`` and the top ``gcu``, repairs timing at synthesis,
 placement, clock tree and global route on estimates, and only routing and extraction give the figures
 that sign-off judges. This page compares the estimates with extraction and with sign-off. The fits
-come from partition route 5 and top route 3, and the partition's are checked on partition routes 6 to 8;
-the run of record will replace these figures. The technology
+come from partition route 5 and top route 3, and the partition's are checked on partition routes 6 to 8
+and the run of record (the seventh release run, ``runs/release.rst``). The technology
 set-up writes every estimate from the calibration figures of the flow's set-up folder, and two
 calibration scripts there print new figures from a routed run.
 
@@ -171,8 +171,55 @@ with them, and the check reads their final databases:
      - 0.1883
      - -1.9%
 
-Routes 6 and 7 read +1.5% (M6) and -0.9% (M2) at worst. The top's figures have not been checked on a
-top built with them.
+Routes 6 and 7 read +1.5% (M6) and -0.9% (M2) at worst, and the run of record's partition is route 8.
+The top's figures were checked on the run of record, a top built with them and with M7 refitted from top
+route 9 (which had read +5.3% on M7):
+
+.. list-table:: Run of record, top, pre-route against extracted capacitance
+   :header-rows: 1
+
+   * - layer
+     - routed length
+     - share
+     - pre-route (fF/um)
+     - extracted (fF/um)
+     - error
+   * - M2
+     - 350,328 um
+     - 19.2%
+     - 0.1881
+     - 0.1899
+     - -1.0%
+   * - M3
+     - 389,568 um
+     - 21.4%
+     - 0.1588
+     - 0.1625
+     - -2.2%
+   * - M4
+     - 473,323 um
+     - 26.0%
+     - 0.2112
+     - 0.2139
+     - -1.3%
+   * - M5
+     - 300,063 um
+     - 16.5%
+     - 0.1800
+     - 0.1831
+     - -1.7%
+   * - M6
+     - 276,130 um
+     - 15.2%
+     - 0.2267
+     - 0.2303
+     - -1.6%
+   * - M7
+     - 33,152 um
+     - 1.8%
+     - 0.1717
+     - 0.1720
+     - -0.2%
 
 The calibration also measures each layer's resistance per um in the same way. Extraction comes out 1.5 to
 2 times the rules' sheet figure on M2 and M3, and 1.1 to 1.5 times on M4, while the set-up had used the
@@ -362,8 +409,41 @@ On partition routes 7 and 8, built with the partition's margins, every stage cov
 The largest synthesis loss differs by 182 ps between the two runs, which differ only in the SRAM
 enable's reset term (review R32); why was not analysed. The 500 worst ended at 252.6 ps of slack in
 route 7 and 250.1 ps in route 8.
-The top's margins have not been checked on a top built with them: top route 4 was stopped in its clock
-tree stage (``runs/gcu_trial.rst``).
+The partition of the run of record is partition route 8 rebuilt byte for byte, and its figures are
+the same.
+
+The top's margins were first checked on top route 9, where only synthesis fell short (253.7 ps against
+250 ps), and the synthesis and placement margins were then raised to 260 and 75 ps. On the run of
+record, built with them, every stage falls short:
+
+.. list-table:: Largest loss among the 500 worst sign-off endpoints, top
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - top route 9
+     - run of record
+   * - synthesis
+     - 260 ps (250 ps on route 9)
+     - 253.7 ps, the coalescer's gate enable
+     - 313.7 ps, ``u_core/u_fill/p1_copy[6][3]``
+   * - placement
+     - 75 ps (70 ps on route 9)
+     - 69.6 ps
+     - 183.4 ps, ``scan_out[40]``
+   * - clock tree
+     - 75 ps
+     - 19.3 ps
+     - 110.0 ps, ``scan_out[40]``
+   * - global route
+     - 50 ps
+     - 40.6 ps
+     - 56.9 ps, ``scan_out[12]``
+
+The synthesis loss is at one of the fill register's copies for each bank (R36), which did not exist on
+top route 9. The later ones are at scan outputs in the functional mode, 51.6 ps and 45.2 ps from their
+budget at sign-off. What these losses are made of has not been read; the margins stay as they are until
+it has, and the check fails on the run of record.
 
 
 Set-up and calibration

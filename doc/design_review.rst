@@ -257,8 +257,10 @@ records.
        the clock slew was 93.8 ps at TT and the port skew 73.0 ps at SS: one leaf of 13 of these
        registers over 25 by 81 um had escaped the split, since the tree builder had hung a dummy load
        on it and the split took any buffer load for a branch. The split now removes such dummy loads
-       and splits the leaf (five groups on top route 9's tree database). Open: no tree built with it.
-     - clocks items of the sign-off runs of top routes 3 and 9; the next top run's clocks check
+       and splits the leaf (five groups on top route 9's tree database). In the run of record the
+       clock slew is 57.6 ps at TT and no free-running register is among the port skew misses.
+     - clocks items of the sign-off runs of top routes 3 and 9 and of the run of record (slew passes;
+       port skew at SS fails on other registers, the fill register's copies of R36)
    * - R26
      - The cell ceilings were twice the measured counts, and the size check allows 1.5 times the
        ceiling, so it failed only above 210,000 cells at the top and 42,000 in the partition. The top
@@ -358,10 +360,9 @@ records.
      - high
      - The grid keeps 0.8 um off the partitions (the rows keep 1.0 um). A gate after the grid stage
        (``flow/gcu/rail_check.tcl``) fails any rail stretch over 10.8 um without a via: it fails on top
-       route 9's floorplan (two rails, 118.8 um) and passes on the fixed one (5.4 um). Open: no top
-       routed with the fixed grid.
-     - IR drop of the sign-off run of top route 9; the rail gate on both floorplans; the next top
-       run's IR drop
+       route 9's floorplan (two rails, 118.8 um) and passes on the fixed one (5.4 um).
+     - IR drop of the sign-off run of top route 9; the rail gate on both floorplans; the run of record's
+       IR drop (1.48% on VDD, 1.70% on VSS, pass)
    * - R36
      - On the fourth release run's tree, ``u_core/u_fill/p1_id`` started every failing path: to the
        partitions' ``fill_valid`` (-119.4 ps with the stage margin) and to the queue mirrors' filled
@@ -385,8 +386,9 @@ records.
        points, no base case), 600,000 random cycles of old against new core without a mismatch;
        revised version: the induction step for the fill unit, slot units and mirrors (10,582 points,
        a bounded base case of 4 cycles from a zero state, the 8-cycle one did not finish), 900,000
-       random cycles without a mismatch; the top bench at RTL with the assertion (pass); the slack on
-       the next top run
+       random cycles without a mismatch; the top bench at RTL with the assertion (pass); the run of
+       record's slack (setup +23.4 ps at SS; the fill paths pass, but the copies are clocked up to
+       66.3 ps early and fail port skew at SS)
    * - R37
      - Flat timing of top route 9 with partition route 8 against the top on the partition's views: the
        views read hold on every partition output 14.3 to 26.9 ps better than flat timing at SS (up to
@@ -407,4 +409,4 @@ records.
        and FF lies within 8.2 ps of flat timing.
      - flat timing on top route 9 and partition route 8 with views of the new script written outside
        the flow (``runs/flat_views.rst``); sign-off's macros, corners and slack checks on those views;
-       ``make flat-timing`` in the next release run
+       ``make flat-timing`` in the run of record (all 19,952 pin figures within 10 ps at SS and FF)

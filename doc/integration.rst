@@ -372,14 +372,15 @@ top and of flat timing that rests on them.
 Known limits
 ------------
 
-* The top is not signed off. It fails on setup, hold, slew, the clock port skew and its cell count
-  (figures below), and each miss stands in ``signoff/pending``. Its views are delivered from the best
-  routed database.
+* The top is not signed off. In the run of record it misses hold by 8.4 ps at SS on three endpoints
+  (two scan inputs wired to ``u_bank5``) and the clock port skew at SS (66.3 ps against 55.6 ps, the
+  fill register's copies clocked early), and each miss stands in ``signoff/pending``. Its views are
+  delivered from that routed database.
 * With the model's own output arcs, the partition's views read output hold better than flat timing by up
-  to 27 ps at SS and setup on five outputs better by up to 11.1 ps at FF, on top route 9 with partition
-  route 8. With the measured arcs every figure at the partition pins lies within 8.2 ps of flat timing
-  at SS and FF (``runs/flat_views.rst``). Those figures come from views written outside the flow from
-  partition route 8; the views of the run of record are the flow's own.
+  to 27 ps at SS on top route 9 with partition route 8. The views script now measures each output's late
+  and early arcs at the port, and in the run of record all 19,952 figures at the partition pins lie
+  within 10 ps of flat timing at SS and FF (at most 8.5 ps apart). The hand-off manifest describes the
+  partition's Liberty as written by ``write_timing_model``; its output arcs are the measured ones.
 * The ``clock_tree_path`` attributes of the top's Liberty are not consistent. For ``clk`` at the slow
   corner they give a rising-edge maximum below the minimum. The insertion delay should be taken from the
   table below instead, which is the tool's latency report of the same session.
@@ -390,8 +391,8 @@ Known limits
 Figures of the run of record
 ----------------------------
 
-These figures come from partition route 5 and top route 3, the runs from which the views were
-collected. They change with every run.
+These figures come from the seventh release run, the run of record (``runs/release.rst``), whose
+partition is partition route 8 rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -401,25 +402,22 @@ collected. They change with every run.
      - run and source
    * - outlines
      - ``gcu`` 509.112 x 338.310 um, ``lbank`` 114.696 x 116.910 um
-     - top route 3 and partition route 5, final layouts
+     - final layouts
    * - sign-off
-     - ``lbank`` passes (setup +0.9 ps at SS, hold +7.6 ps at FF). ``gcu`` fails (setup -74.5 ps at SS,
-       hold -12.3 ps at SS, clock port skew 112.6 ps).
-     - partition route 5 and top route 3, sign-off runs
+     - ``lbank`` OPEN on its die area goal (setup +56.8 ps at SS, hold +2.8 ps at FF). ``gcu`` fails
+       (setup +23.4 ps at SS, hold -8.4 ps at SS, clock port skew 66.3 ps at SS).
+     - sign-off runs of both levels
    * - flat timing against the views
-     - flat worst setup at SS -74.5 ps, as on the views, once the flat script counts from sign-off's
-       reference; within the views' slew limit, inputs agree within 3.6 ps but for 13 figures, and the
-       views read output hold 13 to 27 ps better than flat at SS (the views' single clock-to-output arc,
-       found on top route 9 and fixed in the views script since, R37). The tolerance is 10 ps.
-     - flat timing on top route 3 and partition route 5 (``runs/flat_views.rst``)
+     - flat worst setup at SS +23.4 ps (views +25.2 ps), hold -10.4 ps (views -7.0 ps); at FF hold
+       +1.4 ps on both. All 19,952 partition pin figures within the 10 ps tolerance at SS and FF.
+     - ``make flat-timing``
    * - clock insertion delay, slow corner
-     - ``gcu`` ``clk`` 488.0 to 728.1 ps, ``clk_ctl`` 562.4 to 644.4 ps (rising edges). ``lbank`` ``clk``
-       251.6 to 394.0 ps.
-     - top route 3 (latency report of ``make handoff``), partition route 5 (``lbank_slow.lib``)
+     - ``gcu`` ``clk`` 480.6 to 691.5 ps, ``clk_ctl`` 547.2 to 637.5 ps (rising edges, the partition's
+       internal latency included). ``lbank`` ``clk`` 242.8 to 358.2 ps.
+     - latency report of ``make handoff``, ``lbank_slow.lib``
    * - static IR drop
-     - ``lbank`` 0.36% (VDD) and 0.33% (VSS), ``gcu`` 1.47% (VDD) and 1.69% (VSS), 2.03% on VSS at
-       ``u_bank1`` with both levels added
-     - partition route 5 and top route 3, sign-off runs and ``scripts/checks/ir_sum.py``
+     - ``lbank`` 0.33% (VDD) and 0.34% (VSS), ``gcu`` 1.48% (VDD) and 1.70% (VSS)
+     - sign-off runs of both levels
    * - parasitics of the partition's Liberty
      - the flow's ``6_final.spef``, the same as sign-off's extraction apart from the date in its header
-     - partition route 5
+     - partition route 8 as rebuilt

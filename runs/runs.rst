@@ -460,17 +460,17 @@ files named in the last column.
      - n/a
      - n/a
      - gcu_trial.rst
-   * - release run 7
+   * - release run 7 (run of record)
      - both
-     - 29c0caf/23c4949 from a clean clone, new build folder: partition rebuilt (byte for byte route 8) with the measured views; top to global route
-     - place +31.9, cts -81.9, grt -15.5 (margins added back)
+     - 29c0caf/23c4949 from a clean clone, new build folder: partition rebuilt (byte for byte route 8) with the measured views; top from synthesis to GDS, both sign-off runs recorded, release runs at ca89f5b
+     - place +31.9, cts -81.9, grt -15.5 (margins added back); sign-off +23.4 at SS
      - n/a
-     - n/a
+     - -8.4 at SS (3 endpoints)
      - 0
-     - not run
+     - clean
+     - 63,793 (top)
      - n/a
-     - n/a
-     - gcu_trial.rst
+     - release.rst
    * - 53% A1
      - lbank
      - global route, 30 iterations

@@ -8,35 +8,25 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after detailed routing (top route 9): eight partitions around the spine of top logic, units coloured](runs/gcu_route9.png)
+![Top level after detailed routing (seventh release run, the run of record): eight partitions around the spine of top logic, units coloured](runs/gcu_release.png)
 
 The partition after routing (partition route 8): SRAM stacks at the sides, the word-select column
 between them, the band of flops and pins along the top edge.
 
 ![Partition lbank after detailed routing (partition route 8)](runs/lbank_route8.png)
 
-**Status: neither level is signed off.** The partition (partition route 8, the committed partition
-flow) ends SIGNOFF OPEN: 27 checks pass and only its die area goal is open, pending with the
-utilization target, since 53% did not route in three attempts and the outline that routes is 114.70 x
-116.91 um at 34% (`runs/lbank_53.rst`). Release runs from a clean clone rebuilt it byte for byte. The
-top was last signed off in full as top route 9: of its checks only slack, clocks and IR drop fail.
-Setup misses by 11.75 ps at SS on 2 endpoints and hold by 1.34 ps at FF on 2; the IR drop (12.25% on
-VDD, 9.90% on VSS against 2.5%) came from two rails that the grid left without a via (fixed, with a gate
-after the grid stage, R35); the clocks failed on the free-running registers' leaf (R25, fixed in the
-tree stage). The fourth release run (f9be459) had both fixes, but its tree and global route read 80 to
-120 ps worse than top route 9 on the paths from the fill register `p1_id`, which fed the slot lookups of
-all eight banks. The fill unit now keeps a copy of the register for each bank (R36). The sixth release
-run (b660095) has it: at global route its worst endpoint read -17.3 ps with the stage margin added back
-(top route 9: -61.3 ps), and the fill register's paths kept 75 to 93 ps; its detailed route
-had 144 violations after 16 iterations and 1,526 after the 17th when this work ended, four hours in
-(top route 9: clean after 11). Flat timing of top route 9 with partition route 8 showed the partition's views reading
-hold on every output 14 to 27 ps better than flat timing (R37); the views script now measures each
-output's late and early arcs at the port, and the seventh release run (23c4949, a new build folder)
-rebuilt the partition byte for byte with views of that script and took the top to global route, where
-its worst endpoint read -15.5 ps with the margin added back, on 3 endpoints (`runs/gcu_trial.rst`,
-`runs/flat_views.rst`). Every miss is a row of `signoff/pending` or an open item below. No run of record
-has been made: the figures below come from the runs named beside them, and the release record will
-replace them.
+**Status: neither level is signed off.** The run of record is the seventh release run: `make signoff`
+from a clean checkout, both levels to GDS, with sign-off recorded in `runs/signoff.csv`, then `signoff
+run --release` at both levels at ca89f5b (`runs/release.rst`). The partition ends SIGNOFF OPEN: 27
+checks pass and only its die area goal is open, pending with the utilization target, since 53% did not
+route in three attempts and the outline that routes is 114.70 x 116.91 um at 34% (`runs/lbank_53.rst`).
+It is partition route 8 rebuilt byte for byte. The top ends SIGNOFF FAIL on two misses at SS. Hold
+misses by 8.4 ps on three endpoints, two of them scan inputs wired through one buffer to a partition's
+scan inputs. Port skew is 66.3 ps against 55.6 ps, because the fill register's copies (R36) are clocked
+up to 66 ps before the registers' mean. Setup (+23.4 ps at SS), IR drop (1.48% and 1.70%), clock slew
+(57.6 ps), routing, DRC, LVS and the gate-level tests pass, and flat timing agrees with the partition's
+views within 10 ps on all 19,952 pin figures. The die area goals of both levels stay open. Release 1.0
+has not been made (see below). Every miss is a row of `signoff/pending` or an open item below.
 
 Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 6 and 7 are the
 partition flow of this closure work, signed off with a copy of `signoff/lbank.toml` pointing at their
@@ -45,8 +35,9 @@ b273a5b on the RTL of 2829264, signed off with `signoff/lbank.toml` and recorded
 flow at e3b2771 on partition route 5's views. Top route 6 is the top flow at 9b90cc9 on partition route
 8's views with the RTL of cd585a4, and top route 7 the flow at cd585a4 with the RTL of cb7ad89. Top
 routes 8 and 9 are the flows of fbe38fc and d94365a from top route 7's placement, and top route 9 is signed
-off with a copy of `signoff/gcu.toml` pointing at its folder (the command names it gcu9) (`runs/gcu_trial.rst`). `runs/runs.rst` is the table of runs and the `.rst`
-files beside it are their records.
+off with a copy of `signoff/gcu.toml` pointing at its folder (the command names it gcu9) (`runs/gcu_trial.rst`). The seventh release run, the run of record, is `make signoff` from a clean checkout over
+its own build folder, recorded in `runs/signoff.csv` (`runs/release.rst`). `runs/runs.rst` is the table
+of runs and the `.rst` files beside it are their records.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,32 +45,32 @@ files beside it are their records.
 | same at base lines 20, 24 and 31 mod 64 | at most 32 cycles | 32, 32, 32 | same run |
 | unaligned base (fill-port bound) | 33 or 34 cycles | 33 to 34; base 0x308 with a 60-cycle L2: 33 | same run |
 | DAQ head to register-file port | at most 8 cycles | 8 | same run |
-| partition setup and hold, signed off | 0 | setup +56.8 ps at SS (TT +143.6 ps, FF +185.0 ps), hold +2.8 ps at FF | partition route 8, signoff |
-| partition port skew at SS | at most 55.6 ps | 30.1 ps | partition route 8, signoff |
-| partition gate-level tests | every test from random starts | 20 of 20 (route 7: 19 of 20, a junk SRAM write after the scan flush, fixed in the RTL, R32) | partition route 8, signoff |
-| partition slew, routing, DRC, LVS, IR drop | clean, 0.5% | worst slew 284.4 ps; clean; 0.33% (VDD), 0.34% (VSS) | partition route 8, signoff |
-| partition power, full load at TT | (recorded) | 25.97 mW | partition route 8, signoff |
-| partition die area | at most 11,300 um2 | **13,409 um2** (114.70 x 116.91 um) | partition route 8, signoff goals (open) |
-| partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | partition route 8, own check; `runs/lbank_53.rst` |
-| top setup and hold, signed off | 0 | **setup -11.75 ps** at SS on 2 endpoints (`window_filled[1]`; TT +86.9 ps, FF +132.3 ps); **hold -1.34 ps** at FF on 2 scan inputs (SS +2.2 ps, TT +2.2 ps); the L2 fill inputs' hold passes | top route 9, signoff (gcu9) |
-| top slew and capacitance | Liberty and SDC limits | pass (13 of 13) | top route 9, signoff |
-| top clocks | 60 ps clock slew, 55.6 ps port skew | **93.8 ps** clock slew at TT and **73.0 ps** port skew at SS on the free-running registers' leaf (R25; top route 3: 248 ps and 112.6 ps) | top route 9, signoff |
-| top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | clean (DRC on 347 windows); 24 of 24 gate-level tests | top route 9, signoff |
-| top die area | at most 156,000 um2 | **172,237 um2** (509.11 x 338.31 um), set by the partition's width | top route 3, signoff goals |
-| top IR drop | at most 3% with the partition's (2.5% at the top) | **12.25% (VDD), 9.90% (VSS)** on two rails left without a via along the partition rows; grid fixed, not yet routed | top route 9, signoff |
-| top power, full load at TT | (recorded) | 236.6 mW (the eight partitions at 25.97 mW each from their own run) | top route 9, signoff |
-| top channels | at most 12 um | 10.15 um between partitions | top route 9, own check |
-| cells | size check at 1.5 times the planned 93,000 and 19,000 | top 62,849 logic cells, partition 11,619; 216,436 placed over all levels (90,156 + 8 x 15,785) against the customer's 186,000 | top route 9 and partition route 8, signoff size |
-| flat timing against the views | within 10 ps on the boundary | flat worst slacks equal sign-off's (SS setup -11.8 ps, FF hold -1.3 ps); at the partition pins **5,069 figures at SS and 1,795 at FF over 10 ps** with the flow's views (output hold up to 26.9 ps; inputs up to 62.4 ps, the script's pin slacks); with views of the present views script written outside the flow and the script's pin table without reconvergence removal, every figure within 8.2 ps | top route 9 with partition route 8 (`runs/flat_views.rst`) |
-| SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 17.5% and 22.2% | partition route 8 and top route 9, own check |
-| clock-gated flops | at least 90% | partition 100.0%; top 99.8% | partition route 8 and top route 9, own check |
-| idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 2.9% (1.236 of 42.971 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | partition route 8 and top route 9 sign-off runs, own check |
-| pre-route layer capacitance | within 5% of extraction, M2 up | partition worst -1.9% (M6) on route 8, on the model fitted from route 5; top route 9: M2 to M6 within 1.9%, **M7 +5.3%** (1.7% of the length) on the route 3 fit; M7 refitted from top route 9, not yet built | own check |
-| stage margins | each covers the largest loss to sign-off | partition passes on route 8 (105.8, 54.7, 44.4 and 23.4 ps against 295, 110, 145 and 30 ps); top route 9, the first top built on them: **253.7** (synthesis), 69.6, 19.3 and 40.6 ps against 250, 70, 75 and 50 ps; the synthesis and placement margins are now 260 and 75 ps, not yet built | own check; `doc/correlation.rst` |
-| scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, 1,143 cycles; top 44 chains, 2,203 shift cycles | own scan simulation on partition route 8 and top route 3 |
-| four-state simulation | no unknown control output, enabled register-file lanes known | pass at both levels; the partition's final netlist with 568 clock gate edges checked | own Icarus simulation on partition route 8 (final) and top route 3 (synthesized and final) |
+| partition setup and hold, signed off | 0 | setup +56.8 ps at SS (TT +143.6 ps, FF +185.0 ps), hold +2.8 ps at FF | run of record (partition route 8 rebuilt), signoff |
+| partition port skew at SS | at most 55.6 ps | 30.1 ps | run of record (partition route 8 rebuilt), signoff |
+| partition gate-level tests | every test from random starts | 20 of 20 (route 7: 19 of 20, a junk SRAM write after the scan flush, fixed in the RTL, R32) | run of record (partition route 8 rebuilt), signoff |
+| partition slew, routing, DRC, LVS, IR drop | clean, 0.5% | worst slew 284.4 ps; clean; 0.33% (VDD), 0.34% (VSS) | run of record (partition route 8 rebuilt), signoff |
+| partition power, full load at TT | (recorded) | 25.97 mW | run of record (partition route 8 rebuilt), signoff |
+| partition die area | at most 11,300 um2 | **13,409 um2** (114.70 x 116.91 um) | run of record, signoff goals (open) |
+| partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | run of record, own check; `runs/lbank_53.rst` |
+| top setup and hold, signed off | 0 | setup +23.4 ps at SS (TT +131.5 ps, FF +184.2 ps); **hold -8.4 ps** at SS in the functional mode and **-6.8 ps** in shift on 3 endpoints (`scan_in[23]` and `scan_in[22]` into `u_bank5`, one register path at -1.5 ps; TT +1.2 ps, FF +1.4 ps); top route 9: setup -11.75 ps, hold -1.34 ps | run of record (release run 7), signoff |
+| top slew and capacitance | Liberty and SDC limits | pass (13 of 13; worst slew 273.1 ps at SS) | run of record, signoff |
+| top clocks | 60 ps clock slew, 55.6 ps port skew | clock slew 57.6 ps at TT (top route 9: 93.8 ps, R25); **port skew 66.3 ps** at SS on 82 of 2,371 port registers, the fill register's copies (`u_core/u_fill/p1_copy`) clocked early; 43.0 ps at TT | run of record, signoff |
+| top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | clean (DRC on 347 windows); 24 of 24 gate-level tests | run of record, signoff |
+| top die area | at most 156,000 um2 | **172,237 um2** (509.11 x 338.31 um), set by the partition's width | run of record, signoff goals |
+| top IR drop | at most 3% with the partition's (2.5% at the top) | 1.48% (VDD), 1.70% (VSS) (top route 9: 12.25% and 9.90%, R35) | run of record, signoff |
+| top power, full load at TT | (recorded) | 236.9 mW (the eight partitions at 25.97 mW each from their own run) | run of record, signoff |
+| top channels | at most 12 um | 10.15 um between partitions | run of record, own check |
+| cells | size check at 1.5 times the planned 93,000 and 19,000 | top 63,793 logic cells, partition 11,619; 216,673 placed over all levels (90,393 + 8 x 15,785) against the customer's 186,000 | run of record, signoff size and own check |
+| flat timing against the views | within 10 ps on the boundary | all 19,952 partition pin figures within 10 ps at SS and at FF (at most 8.5 ps apart); flat worst slacks: SS setup +23.4 ps, hold -10.4 ps (views -7.0 ps), FF hold +1.4 ps | run of record, `make flat-timing` |
+| SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 16.3% and 20.8% | run of record, own check |
+| clock-gated flops | at least 90% | partition 100.0%; top 99.8% | run of record, own check |
+| idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 3.2% (1.370 of 43.289 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | run of record, own check |
+| pre-route layer capacitance | within 5% of extraction, M2 up | partition worst -1.9% (M6); top worst -2.2% (M3), M7 -0.2% | run of record, own check |
+| stage margins | each covers the largest loss to sign-off | partition passes (105.8, 54.7, 44.4 and 23.4 ps against 295, 110, 145 and 30 ps); top **313.7, 183.4, 110.0 and 56.9 ps** against 260, 75, 75 and 50 ps (a fill register copy at synthesis, scan outputs after) | run of record, own check; `doc/correlation.rst` |
+| scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, 1,143 cycles; top 44 chains, 2,215 shift cycles | run of record, own scan simulation |
+| four-state simulation | no unknown control output, enabled register-file lanes known | pass at both levels on the synthesized and final netlists | run of record, `make signoff` (synthesized) and `make xprop-sim` on the final netlists |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `make ci-function` on 2829264's RTL |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20, partition 30 of 30 and 19 of 20 | signoff mutants at 2829264 (top) and 92259c4 (partition) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20 (the bench of 05f7072; 28 of 30 before), partition 30 of 30 and 19 of 20; survivors are two clock gate enables stuck at 1 (`runs/bench.rst`) | run of record, signoff mutants |
 
 Bold figures miss their targets.
 
@@ -181,49 +172,34 @@ and d393f3b beside the top's flow).
   on the side edges, in three attempts (the top's 1.5:1 shape with an 8 um band, a per-SRAM word select,
   a split fill pin order) and a probe at 48%; every vertical wire between the SRAM pins and the band
   passes the column between the stacks. The top's die area follows from the partition's width.
-- Partition hold at FF is +2.8 ps on route 8, with the flow's 10 ps hold margin.
-- The top is not signed off. Top route 9 misses setup by 11.75 ps at SS on 2 endpoints
-  (`u_core/u_fill/p1_id[1]` to `u_core/u_coalesce/window_filled[1]`, 1.01 ns of data path through the
-  bank slots) and hold by 1.34 ps at FF on 2 scan inputs of a queue mirror. Its IR drop failed on two
-  rails that the grid left without a via (12.25% on VDD): the grid now keeps 0.8 um off the partitions,
-  and a gate after the grid stage fails any rail over 10.8 um without a via, but no top has been routed
-  with the new grid. The fourth release run, the first with the fixed grid and the new leaf split, read
-  -86.0 ps at global routing (margin added back) on the paths from `p1_id`, 80 to 120 ps worse than top
-  route 9, and was stopped. The register fed all eight banks' slot lookups (256 ps from its clock pin
-  to the first lookup gate); R36 gives each bank its own copy. The fifth release run (8a70d25) has it,
-  and was in its tree stage at the end of this work. The earlier classes are recorded in
-  `runs/gcu_trial.rst`: the delay chains of the tree (cut back by `flow/gcu/clock_trim.tcl`), the reset
-  register's late clock (now 40 ps before the registers' mean), the global route margins in the final
-  SDC (removed), and the L2 fill inputs' hold (-28.0 ps on top route 6, passing on top route 9 with the
-  40 ps margin at global routing).
-- Hold repair at global routing takes about 50 minutes of the top's run: on top route 9 it brought
-  about a thousand endpoints within 10 ps of the margin up to it, one an iteration (1,131 buffers,
-  2,958 s). An earlier record read this as a loop without gain; that was wrong for top route 9.
-- The top's ECO has not yet routed at the top. Top ECOs 1 to 4 stopped on DRT-1231, a pin without an
-  access point on a cell that the ECO had not touched, and top ECO 6's fresh-session resume passed that
-  pin and stopped on another at its third iteration. Each such pin lies on a net that the ECO routes
-  again, 2.4 to 4.6 um from the nearest changed cell, with a single access point. The top's ECO stage now
-  routes every wire again after such a stop (about three hours, the machine to itself); that has not
-  run. The routed layout stays the top's database of record until the ECO has run clean.
-- `scan_out[0]` meets setup on top route 9 (every output does, at every corner); the closest output is
-  `l2req_valid` at +1.2 ps at SS, from the reset register.
-- The top's stage margins have not been checked on a run built with them.
-- Flat timing against the views (R37): the model's own output arcs read hold on every partition output
-  14.3 to 26.9 ps better than flat timing at SS on top route 9 with partition route 8, and setup on five
-  outputs up to 11.1 ps better at FF. The views script now measures each output's late and early arcs at
-  the port; on views of partition route 8 so written, outside the flow, every figure lies within 8.2 ps.
-  The flow's own views of the new script come with the next release run.
-- `runs/signoff.csv` holds partition route 8's figures and top route 2's, with power and wire length
-  from top route 3; no top of this closure work was recorded there.
-- Release 1.0 has not been made. A release run from a clean checkout takes about 7 to 8 hours here
-  (top detailed routing alone 2 h 20 min to 3 h or more, the top's sign-off run 70 min, the top's ECO,
-  when chosen, about 3.5 hours at about 40 GB); the stage keys let it go on over a session's end in the
-  same build folder. The fourth and fifth release runs were stopped for the fill register's paths (R36)
-  and at the end of a session; the sixth (b660095) was stopped in detailed routing when this work ended
-  (144 violations after 16 iterations), and its views are superseded (R37). The seventh (23c4949, build folder
-  `/var/cache/gcu-rel9`) goes on from its top's detailed route; its stages up to global route are
-  stamped there.
-- The stage margin check now judges a clock gate's copies, made at the tree stage, by the gate they
-  were copied from (a good and a bad case in `tests/cases/checks/reports/stage_margins/`). On top
-  route 9 it then fails at synthesis only: 253.7 ps of loss at the coalescer's gate enable against the
-  250 ps margin, now 260 ps; no run has been built with the new margins yet.
+- Partition hold at FF is +2.8 ps, with the flow's 10 ps hold margin. Flat timing reads it the same.
+- Top hold at SS misses by 8.4 ps in the functional mode and 6.8 ps in shift on three endpoints.
+  `scan_in[23]` and `scan_in[22]` each reach a scan input of `u_bank5` through one buffer, and the
+  partition's view asks 305.9 ps of hold after its clock pin. The flow's global route read +3.3 ps on
+  these paths with its 10 ps margin, 20 ps better than extraction. The fix is a delay cell on each net,
+  by the top's ECO stage. Its route has stopped on DRT-1231 in every top ECO so far, and after such a
+  stop it now routes every wire again (about three hours, the machine to itself), which has not run.
+- Top port skew at SS is 66.3 ps against 55.6 ps on 82 port registers, the fill register's copies for
+  each bank (R36), which take `l2fill_id` and are clocked up to 66 ps before the registers' mean. This
+  tree is the first built with the copies. Why it clocks them early has not been read; it is tree-stage
+  work and needs a new top run.
+- The placed total over all levels is 216,673 cells against the customer's about 186,000.
+- Two mutants survive, a clock gate enable stuck at 1 at each level (the coalescer's gate and the
+  partition's root gate). They change only idle clock power and no port in any bench run, and the
+  sign-off command's bench may not look inside the design, so no bench test catches them
+  (`runs/bench.rst`).
+- Review notes left open from R36: `p1_here` repeats `held_ram != 0`, the coalescer's beat valid and
+  completes still pass the 8:1 select, and the revised change has no whole-core formal check (the
+  8-cycle base case did not finish).
+- The partition's timing views rest on the SRAM's typical-only view, derated by 10%, so every figure
+  on a path through an SRAM is an estimate.
+
+## Release 1.0
+
+Release 1.0 has not been made. The release run is the run of record: `make signoff` from a clean
+checkout, then `signoff run --release` at both levels at ca89f5b (`runs/release.rst`). The partition's
+release verdict is SIGNOFF FAIL on its die area goal alone (an open item fails a release), and the
+top's is SIGNOFF FAIL (26 passed; failed slack, clocks, levels and goals; the record check passes). A level that is not signed off is released only when every miss left is a
+fault of the sign-off command or a target missed in three recorded attempts. The partition's die area
+is such a target. The top's hold and port skew at SS do not, so they are the next work,
+and the release waits for them.
