@@ -25,14 +25,15 @@ set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
 set routable $::env(RESULTS_DIR)/6_0_eco_routable.odb
 set access_list $::env(RESULTS_DIR)/6_0_eco_access.txt
 set retry_mark $::env(RESULTS_DIR)/6_0_eco_retry
+set eco_sdc $::env(RESULTS_DIR)/6_0_eco.sdc
 file delete -force $retry_mark
 if {$resume} {
-    if {![file exists $routable] || ![file exists $access_list]} {
-        error "eco: ECO_RESUME=1 needs $routable and $access_list from a route that stopped on DRT-1231"
+    if {![file exists $routable] || ![file exists $access_list] || ![file exists $eco_sdc]} {
+        error "eco: ECO_RESUME=1 needs $routable, $eco_sdc and $access_list from a route that stopped on DRT-1231"
     }
-    load_design 6_0_eco_routable.odb $base/6_final.sdc
+    load_design 6_0_eco_routable.odb 6_0_eco.sdc
 } else {
-    file delete -force $routable $access_list
+    file delete -force $routable $access_list $eco_sdc
     load_design $base/6_final.odb $base/6_final.sdc
 }
 set_propagated_clock [all_clocks]
@@ -82,22 +83,12 @@ if {!$resume} {
     set_dont_use $::env(DONT_USE_CELLS)
     source $::env(SETUP_DIR)/margins.tcl
 
-    # Level's own edits and constraints ahead of the repair
-    if {[info exists ::env(ECO_EDIT_TCL)]} {
-        source $::env(ECO_EDIT_TCL)
-    }
-
     proc eco::pins_of {net} {
         set pins {}
         foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
         foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
         return [lsort $pins]
     }
-
-    puts "eco: before repair"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -violators -format end
 
     # State before the repair: each cell's master and place, each signal net's pins
     set before_cells [dict create]
@@ -114,6 +105,17 @@ if {!$resume} {
 
     remove_fillers
     global_route -start_incremental
+
+    # Level's own edits and constraints ahead of the repair. They come after the state above is taken and
+    # the incremental global route has begun, so that cells they add are legalized and their nets routed.
+    if {[info exists ::env(ECO_EDIT_TCL)]} {
+        source $::env(ECO_EDIT_TCL)
+    }
+
+    puts "eco: before repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators -format end
 
     # Clock nets with slow sinks
     # repair_design leaves clock nets alone, and the tree builder drove some far-spread leaves with one
@@ -242,6 +244,7 @@ if {!$resume} {
     }
     puts "eco: $changed_nets nets changed, wires of $destroyed nets destroyed ($::env(ECO_ROUTE))"
 
+    write_sdc -no_timestamp $eco_sdc
     global_route -end_incremental -allow_congestion
     set route [expr {$destroyed > 0 || [llength $changed_cells] > 0}]
 } else {
@@ -300,7 +303,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/$base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The constraints as the ECO timed them, with the level's edits (ECO_EDIT_TCL)
+file copy -force $eco_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 estimate_parasitics -global_routing
 puts "eco: after repair (global-route estimate; the final report extracts the layout)"

@@ -1,9 +1,9 @@
 # gcu top level: the ECO stage on the routed top and the layout picture, included from flow/gcu/gcu.mk.
 # The ECO stage has a key of its own (flow/gcu/gcu.mk), so a change here keeps the stages before it.
 
-# The database of record: base, the routed layout, or eco, the ECO's variant (top-eco). It stays base
-# until the ECO's route at the top has run clean: top ECOs 1 to 4 stopped on DRT-1231 (runs/gcu_trial.rst).
-GCU_FINAL_VARIANT ?= base
+# The database of record: eco, the ECO's variant (top-eco) on the routed layout, or base, the routed
+# layout itself. The ECO mends the last hold misses and the fill data gate's port skew at SS.
+GCU_FINAL_VARIANT ?= eco
 
 # ECO on the routed top (flow/common/eco.tcl) in the variant 'eco', as for the partition: repair against
 # the flow's extraction of 6_final at sign-off's uncertainty (flow/gcu/eco_edit.tcl), a route of the
@@ -11,8 +11,12 @@ GCU_FINAL_VARIANT ?= base
 # hold margin of 10 ps covers the 8.4 ps by which sign-off read hold worse than the ECO's timing on top
 # route 6 (-28.0 against -19.6 ps). Clock nets with a sink over 75 ps at the slow corner, about
 # sign-off's 60 ps at the typical one, get a larger driver.
+# Clock gates whose earliest port register is over 60 ps before the registers' mean at SS (the flow's
+# extraction, which reads those registers about 1.1 times further out than sign-off) take delay buffers
+# until it is within 30 ps, with none of their registers over 45 ps after the mean (eco_edit.tcl).
 GCU_ECO = $(GCU_LATE) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 \
-	ECO_CLOCK_SLEW_PS=75 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
+	ECO_CLOCK_SLEW_PS=75 ECO_PORT_SKEW_EARLY_PS=60 ECO_PORT_SKEW_TARGET_PS=30 ECO_PORT_SKEW_LATE_PS=45 \
+	ECO_PORT_SKEW_BUFFERS=3 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
 GCU_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
 
 # A route that stops on a pin without an access point (DRT-1231) leaves the mark 6_0_eco_retry; the route
