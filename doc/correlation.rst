@@ -442,8 +442,95 @@ record, built with them, every stage falls short:
 
 The synthesis loss is at one of the fill register's copies for each bank (R36), which did not exist on
 top route 9. The later ones are at scan outputs in the functional mode, 51.6 ps and 45.2 ps from their
-budget at sign-off. What these losses are made of has not been read; the margins stay as they are until
-it has, and the check fails on the run of record.
+budget at sign-off.
+
+We took these losses apart as before, on the run of record's saved databases, for the largest loss of
+each stage and eleven more of the 30 largest. The sessions give the recorded slacks exactly at placement
+and the clock tree, within 3.8 ps at synthesis (after the floorplan's own repair, which ``1_synth`` does
+not hold), and at global route only for ``scan_out[12]`` (within 1.6 ps). Neither the placement estimate
+nor a new global route reproduced the global route stage's other records, so those are not split. The
+sign-off side agrees with sign-off's own slacks exactly.
+
+.. list-table:: What the top's largest losses are made of on the run of record (ps)
+   :header-rows: 1
+
+   * - stage, endpoint
+     - loss
+     - clock
+     - repair buffers
+     - wire
+     - other
+   * - synthesis, ``p1_copy[6][3]/D``
+     - 313.7
+     - +35.1
+     - +158.3
+     - +121.1
+     - -0.8 (load -7.2, setup +6.4)
+   * - synthesis, ``g_bank[2]`` mirror ``ram[2]/D``
+     - 305.6
+     - +7.6
+     - +159.6
+     - +132.4
+     - +6.0
+   * - placement, ``scan_out[40]``
+     - 183.4
+     - +50.3
+     - +101.2
+     - +39.4
+     - -7.5
+   * - clock tree, ``scan_out[40]``
+     - 110.0
+     - +31.9
+     - +69.9
+     - +26.9
+     - -18.7
+   * - global route, ``scan_out[12]``
+     - 56.9
+     - +22.9
+     - 0
+     - +33.5
+     - +0.5
+
+The causes, and what a better estimate would recover:
+
+* Synthesis has no wire. The fill register's copies take ``l2fill_id`` from the west edge's ports across
+  the die, and the bank 2 mirror takes the coalescer's request across the spine. Placement adds two or
+  three buffers to each, and the wire alone is 113 to 132 ps. A wire estimate at synthesis from the
+  floorplan's pin and unit positions would take most of the 240 to 290 ps.
+* The clock latencies that the ideal stages use are those of top route 3. The fill register's copies and
+  the wake registers now take the clock 34 to 76 ps earlier against the port budgets' reference than
+  the table says, the bank mirrors 8 to 30 ps, and ``u_return/buffer[1738]``, which launches
+  ``scan_out[40]``, 50 ps later. Measuring the table again from the run of record recovers 30 to 50 ps
+  at synthesis and placement.
+* The port budgets' reference register is chosen at the clock tree stage and kept in its SDC. It is 17
+  to 19 ps later in the estimate than sign-off's mean register, on every port path at the clock tree
+  and global route stages.
+* The long spine and edge nets read 27 to 34 ps short at the clock tree and global route stages
+  (``scan_out[12]``: 35.5 ps estimated, 64.2 ps extracted on one net).
+* The synthesis record is taken before the scan flops replace the plain ones, 6 to 15 ps of setup time.
+
+The repeaters that global route's slew repair adds on ``scan_out[40]``'s net to the west edge are not an
+estimate fault: they cost 101 ps against placement and 70 ps against the clock tree, and are the largest
+loss after synthesis. The fast corner and the shift mode were not taken apart.
+
+We then tried the first two estimates on the same databases, over all 500 endpoints. The margin
+calibration on the run of record's routed top moves 300 of the table's 338 entries by 10 ps or more
+(the return buffer's entry gates +164 to +167 ps, two banks' mirror gates about -110 ps) and adds 192
+pins, the tree's copies of the fill data gate and the return buffer's gates. With that table the
+placement stage's largest loss falls from 183.4 to 118.4 ps (``scan_out[40]`` to 114.4 ps), but the
+synthesis loss grows from 313.7 to 341.7 ps, because the fill data gate's figures are the original
+gate's, and three of its copies take the clock about 62 ps earlier (R39). Giving each copied gate the
+worst of its copies' figures gives 295.1 and 100.4 ps instead. The reference register lies only 8 to 11
+ps from the mean register of the stage's own estimate, so taking it again lowers the tree stage's loss
+from 110.0 to 99.4 ps and global route's from 56.9 to about 48 ps. With these, the margins would have
+to be about 305, 110, 105 and 55 ps. Placement repair on the new table and the tree were not run
+again, so these are estimates.
+
+The margins stay as they are, and the check fails on the run of record. A new latency table, the
+reference register taken again after each stage's last estimate and a synthesis wire estimate change
+every stage of the top, so they wait for the next top run, together with the structural fixes that no
+estimate replaces: buffering the long net to ``scan_out[40]`` at placement rather than in global
+route's slew repair, and keeping the tree stage's repair off the tree's cells (R39).
 
 
 Set-up and calibration

@@ -10,7 +10,8 @@ of the budgets, limits and closure plan, R31 from the independent review of the 
 partition's 53% attempts, R32 from a gate-level test of partition route 7, and R33 and R34 from the
 tree stage of top route 6, each with an independent review of its RTL change. R35 comes from the
 sign-off run of top route 9, R36 from the tree stage of the fourth release run, with an independent
-review of its RTL change, and R37 from flat timing of top route 9 against the partition's views.
+review of its RTL change, and R37 from flat timing of top route 9 against the partition's views. R38
+and R39 come from the seventh release run's top and its ECO.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -410,3 +411,45 @@ records.
      - flat timing on top route 9 and partition route 8 with views of the new script written outside
        the flow (``runs/flat_views.rst``); sign-off's macros, corners and slack checks on those views;
        ``make flat-timing`` in the run of record (all 19,952 pin figures within 10 ps at SS and FF)
+   * - R38
+     - The top's global route stage lowers the L2 fill inputs' minimum delays by 40 ps for its hold
+       repair and sets them back in its post hook with ``set_input_delay -add_delay``. That adds a
+       second delay beside the lowered one instead of replacing it, so the stage's SDC, and the route,
+       final and ECO stages after it, time these 524 inputs' hold 40 ps short (the post hook's own line
+       reads ``l2fill_beat hold slack 15.7 -> 15.7 ps``). The final report of the seventh release run
+       read -29.8 ps of hold, and an ECO on that SDC put 643 hold buffers on 379 endpoints, with
+       ``fill_data[475]`` at -27.1 ps where sign-off reads +21.5 ps.
+     - medium
+     - The top's ECO takes each such input's minimum delay off (``unset_input_delay``) and sets it
+       again from the tree stage's SDC, and writes the constraints it timed as the final SDC. The
+       global route stage's own hook keeps the fault until the top's flow runs again, since the fix
+       there changes every top stage's key; it has no effect on the layout, because no stage after
+       global route repairs hold.
+     - the ECO's first line on the run of record: ``l2fill_beat hold slack 15.2 -> 55.2 ps``, 524
+       delays set again, 106 hold endpoints and 142 buffers instead of 379 and 643
+   * - R39
+     - On the seventh release run at SS, 82 port registers were clocked 66.3 ps before the registers'
+       mean against 55.6 ps. All sit behind three of the fill data gate's 21 copies (``u_icg_split3``,
+       ``split5`` and ``split21``), while other copies take the clock up to 50 ps after the mean. They
+       are the fill register's per-bank copies (R36) and fill data registers, and take ``l2fill_id``
+       and ``l2fill_data``. The tree stage's chain trim balanced them: it took two of the eight delay
+       buffers ahead of exactly these 82 registers out, to bring their earliest tenth from 692.0 ps to
+       the 643.2 ps mean of the registers behind no chain. At the end of the stage 17 buffers of the
+       tree are SLVT, although the tree is built of LVT buffers only, and they are exactly the buffers
+       on these registers' branch: the root, one branch buffer, the leaf ahead of the trimmed chain
+       and both delay chains (8 and 6 buffers of about 21 ps instead of 25 ps). The only step of the
+       stage after the trim that changes a cell's Vt is its setup repair, whose table goes from 190
+       resized gates at its last iteration to 542 on its final line, and from -106.6 to -157.2 ps of
+       worst slack, at ``u_icg_split21``'s enable. On the stage's own estimate the three copies'
+       registers already arrive 66 to 67 ps before the mean.
+     - high
+     - The top's ECO puts delay buffers at the clock pin of each clock gate whose earliest port
+       register is more than 60 ps before the mean at SS in the flow's extraction, until it is within
+       30 ps, with none of the gate's registers beyond 45 ps after the mean (two buffers at each of the
+       three copies, -74 to -22 ps). Hold repair then takes the scan paths into the delayed registers.
+       The tree stage's repair still may change the tree's cells; keeping it off them (the clock
+       cells left untouched or the repair's Vt swaps off the clock network) changes every top stage's
+       key and waits for the next top run.
+     - the tree stage's log and ``4_cts.odb`` of the seventh release run (17 of 2,080 tree buffers
+       SLVT, all on the branch; the stage's estimate reads the copies 66.0 to 67.3 ps early); the ECO's
+       port skew lines; port skew at SS in the run of record's sign-off

@@ -143,19 +143,17 @@ and d393f3b beside the top's flow).
   writes the bump feed points that `signoff/gcu.toml` uses as IR-drop sources and fails if the committed
   ones differ. The top's grid stage ends with a gate (`flow/gcu/rail_check.tcl`) that fails any rail
   stretch over 10.8 um without a via up to the grid (R35).
-- `make top-eco`: the ECO round on the routed top (variant `eco`): sign-off's uncertainty, repair of
-  slew, setup and hold, a route of the changed nets, then the final report and GDS; with nothing to
-  repair the routing is kept. With `GCU_FINAL_VARIANT=eco` the build runs it after the final stage and
-  its database is the top's database of record (`signoff/gcu.toml` takes the variant as `variant`);
-  the default stays `base`, since its route at the top has stopped on DRT-1231, a pin without an
-  access point, in every top ECO so far (`runs/gcu_trial.rst`). The round writes its repaired database
-  before the route; a route that stops on DRT-1231 lists the cell. The stage can then route again in a
-  fresh session from that database with the listed cells' and their neighbours' nets destroyed
-  (`GCU_ECO_RESUMES` times; it routed the partition clean in partition ECO 5, `runs/lbank_trial.rst`),
-  but at the top it resumes none (top ECO 6's resume stopped again, on a pin 2.4 um from any changed
-  cell) and routes every wire again, about three hours; that has not yet run at the top. `make
-  lbank-eco` is the same round on the partition, without the fresh-session retry, and is not part of the
-  build.
+- `make top-eco`: the ECO round on the routed top (variant `eco`), which `GCU_FINAL_VARIANT` (default
+  `eco`) makes the top's database of record (`signoff/gcu.toml` takes the variant as `variant`). It sets
+  sign-off's uncertainty and the L2 fill inputs' minimum delays of the tree stage (R38), puts delay
+  buffers at the clock pins of clock gates whose port registers take the clock more than 60 ps before
+  the mean (R39), repairs slew, setup and hold, routes the changed nets and writes the final report and
+  GDS; with nothing to repair the routing is kept. Its incremental route has stopped on DRT-1231, a pin
+  without an access point on a flop that the round had not changed, in every top ECO so far
+  (`runs/gcu_trial.rst`). After such a stop the stage repairs again in a fresh session and routes every
+  wire (`GCU_ECO_RESUMES` = 0, since a resume that clears around the stopped pin only moved the fault in
+  top ECO 6). `make lbank-eco` is the same round on the partition, without the fresh-session retry, and
+  is not part of the build.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
   with its comparison against the views, the own checks (`checks-physical`, `checks-reports`) and the
   gate-level simulations (`scan-sim`, `xprop-sim`); it fails at the end if any step failed.
