@@ -452,4 +452,4 @@ records.
        key and waits for the next top run.
      - the tree stage's log and ``4_cts.odb`` of the seventh release run (17 of 2,080 tree buffers
        SLVT, all on the branch; the stage's estimate reads the copies 66.0 to 67.3 ps early); the ECO's
-       port skew lines; port skew at SS in the run of record's sign-off
+       port skew lines; on the flow's extraction after the ECO's full route, every port register within 55.6 ps of the mean at SS (the copies 14.2 to 20.8 ps early); sign-off's clocks check on it had not ended

@@ -1,7 +1,120 @@
-Release run
-===========
+Release runs
+============
 
-The seventh release run is the run of record of both levels. It is ``make signoff JOBS=8`` with
+Eighth release run
+------------------
+
+The eighth release run is the run of record of both levels. It runs under a clean clone of ae631e4
+(``/work/rel11``) over the seventh release run's build folder (``/var/cache/gcu-rel9``). ae631e4 adds the
+top's ECO stage to the database of record (``GCU_FINAL_VARIANT`` = ``eco``) and changes only the ECO's
+files, so the stage keys kept every stage up to the top's final one: the partition is partition route 8
+rebuilt and the top's routed database is the seventh run's. ``make signoff JOBS=8`` with sign-off's
+``--record`` began at 04:16 and ran the ECO stage (top ECO 7 in ``gcu_trial.rst``). Its incremental
+route stopped on DRT-1231, and the stage went on to repair in a fresh session and route every wire
+again. At 04:39 the orchestrating make was stopped by hand, since it runs its steps one after another
+and the full route would have left no time for them; the route went on. The remaining steps ran by
+hand with the same commands (``/var/cache/rel11_rest.sh``): the partition's sign-off beside the route
+(3 jobs), then the ECO stage's last steps and its stamp, and the top's sign-off from 08:27 at ceaba27,
+which changes only records and ``signoff/pending``.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off (recorded)
+     - what is open
+   * - ``lbank``
+     - SIGNOFF OPEN: 27 passed, goals open; every figure as in the seventh run (setup +56.8 ps at SS,
+       hold +2.8 ps at FF)
+     - die area 13,409 um2 against 11,300 (utilization 34.1% against 51 to 55%), three attempts recorded
+       in ``lbank_53.rst``
+   * - ``gcu``
+     - not ended when the session ended: 23 checks had passed (setup, hold, electrical, IR drop, routing, DRC, LVS, RTL comparison, gate-level tests, power, mutants and the rest), slack had failed only on the pending row for hold, and the clocks and constraint checks were still running
+     - die area 172,237 um2 against 156,000, the partition's open goal
+
+The top's recorded run failed its slack check only on the pending row for hold, which had nothing left to
+cover: hold passes at every corner and mode after the ECO's full route. The row was kept because the
+flow's own extraction read only +0.7 ps after that route; f224b17 takes it out. A new recorded sign-off
+run of the top, which would show whether it ends on its die area goal alone, has not been run.
+
+
+The top's ECO
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - minimum input delays of the L2 fill inputs set again from the tree stage's SDC (R38)
+     - 524 inputs, ``l2fill_beat`` hold slack 15.2 to 55.2 ps in the ECO's timing
+   * - delay buffers at clock gates with early port registers (R39)
+     - 2 buffers at each of ``u_icg_split3``, ``split5`` and ``split21``; their 82 registers from -74.3 to
+       -21.5 ps of the mean at SS (flow's extraction)
+   * - setup and hold repair at sign-off's uncertainty, 10 ps margins
+     - no setup repair; 142 hold buffers on 106 endpoints (worst -17.2 ps before)
+   * - incremental route
+     - DRT-1231 on ``u_return/buffer[41]``'s D pin at 10% of the first iteration
+   * - full route
+     - 95,389 nets, clean after 12 iterations, 3 h 31 min on 11 threads, peak 34.3 GB
+   * - the flow's final report
+     - setup +39.7 ps, hold +0.7 ps; the copies' registers 14.2 to 20.8 ps before the mean, every
+       port register within 55.6 ps (-55.6 to +55.1 ps on the flow's extraction)
+
+Top figures
+~~~~~~~~~~~
+
+From the recorded sign-off run (``build/signoff/gcu``), against the seventh run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - eighth release run (run of record)
+     - seventh release run
+   * - setup, SS / TT / FF
+     - 0
+     - +46.5 / +142.4 / +193.8 ps (``p1_copy[7][3]`` to a queue mirror's ``filled[6]`` at SS)
+     - +23.4 / +131.5 / +184.2 ps
+   * - output setup at SS
+     - 0
+     - +38.8 ps (``scan_out[12]``)
+     - +38.1 ps
+   * - hold, SS / TT / FF
+     - 0
+     - +3.3 (``scan_in[21]`` into ``u_bank5``) / +14.5 / +4.0 ps, both modes
+     - **-8.4** (func), **-6.8** (shift) / +1.2 / +1.4 ps
+   * - port skew, clk, SS / TT / FF
+     - 55.6 ps
+     - not read by sign-off (its clocks check had not ended); on the flow's extraction every port register lies within 55.6 ps of the mean at SS, the copies 14.2 to 20.8 ps before it
+     - **66.3** / 43.0 / 38.9 ps
+   * - IR drop, VDD / VSS
+     - 2.5%
+     - 1.48% / 1.70%
+     - 1.48% / 1.70%
+   * - routing, DRC, LVS, RTL comparison, gate-level tests
+     - clean
+     - routing, DRC and LVS clean, RTL comparison and 24 of 24 gate-level tests pass
+     - clean, 24 of 24
+   * - power at TT, ``+test=ustride``
+     - recorded
+     - passes; the figure is written at the end of the run, which had not ended
+     - 236.9 mW
+
+Not run on the eighth release run: flat timing, the own checks, the gate-level simulations of ``make
+signoff``, ``make handoff`` and ``signoff run --release`` at either level. They were started after the
+top's sign-off and stopped when the session ended, so their figures in the README are the seventh
+run's, on the same layout without the top's ECO (148 cells).
+
+
+Seventh release run
+-------------------
+
+The seventh release run was the run of record of both levels until the eighth, which keeps its build. It is ``make signoff JOBS=8`` with
 sign-off's ``--record`` from a clean clone over its own build folder (``/var/cache/gcu-rel9``), then
 ``signoff run --release`` at both levels. The build folder was started from a clean clone of 29c0caf,
 which was brought to 23c4949 before the partition's views stage and ran the top to global route. A
@@ -15,7 +128,7 @@ Release 1.0 has not been made, because the top misses hold by 8.4 ps and port sk
 Neither is a fault of the sign-off command, and neither is a target that three attempts have missed.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +153,7 @@ pending rows had nothing left to cover (IR drop, clock slew and port skew at TT 
 those rows out.
 
 Build
------
+~~~~~
 
 The partition was rebuilt from synthesis at 29c0caf. Its ``6_final.def`` and ``6_final.v`` are byte for
 byte those of partition route 8, and its views come from the views script of 23c4949, which measures
@@ -73,7 +186,7 @@ each output's late and early arcs at the port (R37). The top ran from synthesis 
      - the flow's report: setup +21.0 ps
 
 Top figures
------------
+~~~~~~~~~~~
 
 From the recorded sign-off run (``build/signoff/gcu``):
 
@@ -140,7 +253,7 @@ free-running registers' leaf of R25, which failed on top route 9, now passes (th
 57.6 ps at TT). Why the tree clocks the copies early has not been read yet.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``make flat-timing`` on both final netlists with sign-off's parasitics:
 
@@ -173,7 +286,7 @@ timing within the stated 10 ps, at both corners (R37). Flat hold at SS is 2 to 3
 views', on the same scan input paths.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``checks-physical`` and ``checks-reports`` on the final databases and the recorded sign-off runs:
 
@@ -236,14 +349,14 @@ to ``6_final.v``; 568 and 28,244 clock gate edges).
 sign-off, the partition's utilization and the top's stage margins.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` wrote 30 files in ``build/handoff`` (GDS, LEF, netlist, Liberty and SPEF per corner
 and SDC per mode and corner for both levels) with their manifest, committed as
 ``release_manifest.rst``.
 
 Not run
--------
+~~~~~~~
 
 - The top's ECO stage: hold at SS needs it, and it was not run, since after a DRT-1231 stop it routes
   every wire again (about three hours) and the session ended first.

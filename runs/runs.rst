@@ -471,6 +471,17 @@ files named in the last column.
      - 63,793 (top)
      - n/a
      - release.rst
+   * - release run 8 (run of record)
+     - both
+     - ae631e4 over release run 7's build: every stage kept to the top's final one; the top's ECO (6 clock delay buffers, 142 hold buffers), its incremental route stopped on DRT-1231, every wire routed again; the partition's sign-off recorded, the top's had not ended at the session's end
+     - the flow's final report +39.7 after the ECO; sign-off +46.5 at SS
+     - n/a
+     - the flow's final report +0.7; sign-off +3.3 at SS, +4.0 at FF
+     - 0
+     - clean after 12 iterations of the full route
+     - 63,793 before the ECO, 148 new or resized (top)
+     - n/a
+     - release.rst, gcu_trial.rst
    * - 53% A1
      - lbank
      - global route, 30 iterations

@@ -8,25 +8,24 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after detailed routing (seventh release run, the run of record): eight partitions around the spine of top logic, units coloured](runs/gcu_release.png)
+![Top level after the ECO (eighth release run, the run of record): eight partitions around the spine of top logic, units coloured](runs/gcu_release.png)
 
 The partition after routing (partition route 8): SRAM stacks at the sides, the word-select column
 between them, the band of flops and pins along the top edge.
 
 ![Partition lbank after detailed routing (partition route 8)](runs/lbank_route8.png)
 
-**Status: neither level is signed off.** The run of record is the seventh release run: `make signoff`
-from a clean checkout, both levels to GDS, with sign-off recorded in `runs/signoff.csv`, then `signoff
-run --release` at both levels at ca89f5b (`runs/release.rst`). The partition ends SIGNOFF OPEN: 27
-checks pass and only its die area goal is open, pending with the utilization target, since 53% did not
-route in three attempts and the outline that routes is 114.70 x 116.91 um at 34% (`runs/lbank_53.rst`).
-It is partition route 8 rebuilt byte for byte. The top ends SIGNOFF FAIL on two misses at SS. Hold
-misses by 8.4 ps on three endpoints, two of them scan inputs wired through one buffer to a partition's
-scan inputs. Port skew is 66.3 ps against 55.6 ps, because the fill register's copies (R36) are clocked
-up to 66 ps before the registers' mean. Setup (+23.4 ps at SS), IR drop (1.48% and 1.70%), clock slew
-(57.6 ps), routing, DRC, LVS and the gate-level tests pass, and flat timing agrees with the partition's
-views within 10 ps on all 19,952 pin figures. The die area goals of both levels stay open. Release 1.0
-has not been made (see below). Every miss is a row of `signoff/pending` or an open item below.
+**Status: neither level is signed off.** The run of record is the eighth release run
+(`runs/release.rst`): the seventh release run's build, `make signoff` from a clean checkout with both
+levels to GDS, under a clean clone of ae631e4, which adds the top's ECO stage to the database of record.
+Sign-off is recorded in `runs/signoff.csv`. The partition ends SIGNOFF OPEN: 27 checks pass and only its
+die area goal is open, pending with the utilization target, since 53% did not route in three attempts
+and the outline that routes is 114.70 x 116.91 um at 34% (`runs/lbank_53.rst`). It is partition route 8
+rebuilt byte for byte. The top's ECO mended both misses of the seventh run. Two delay buffers at each
+of three clock gate copies move their 82 registers back towards the clock's mean (R39), and 142 hold
+buffers repair hold. Its incremental route stopped on DRT-1231, so it routed every wire again (clean, 3 h
+31 min). Its recorded sign-off had not ended when the session ended. By then hold passed at every corner (+3.3 ps at SS), setup at +46.5 ps at SS, and IR drop, routing, DRC, LVS, the RTL comparison, the 24 gate-level tests, power and the mutants passed. Slack failed only on the pending row for hold, which had nothing left to cover and is now removed. Port skew and the constraint checks were still running; on the flow's extraction every port register lies within 55.6 ps of the mean. The die area goals of both levels stay open. Release 1.0 has not been made (see
+below). Every miss is a row of `signoff/pending` or an open item below.
 
 Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 6 and 7 are the
 partition flow of this closure work, signed off with a copy of `signoff/lbank.toml` pointing at their
@@ -35,8 +34,9 @@ b273a5b on the RTL of 2829264, signed off with `signoff/lbank.toml` and recorded
 flow at e3b2771 on partition route 5's views. Top route 6 is the top flow at 9b90cc9 on partition route
 8's views with the RTL of cd585a4, and top route 7 the flow at cd585a4 with the RTL of cb7ad89. Top
 routes 8 and 9 are the flows of fbe38fc and d94365a from top route 7's placement, and top route 9 is signed
-off with a copy of `signoff/gcu.toml` pointing at its folder (the command names it gcu9) (`runs/gcu_trial.rst`). The seventh release run, the run of record, is `make signoff` from a clean checkout over
-its own build folder, recorded in `runs/signoff.csv` (`runs/release.rst`). `runs/runs.rst` is the table
+off with a copy of `signoff/gcu.toml` pointing at its folder (the command names it gcu9) (`runs/gcu_trial.rst`). The seventh release run is `make signoff` from a clean checkout over its own build folder,
+and the eighth, the run of record, is the same build with the top's ECO stage, recorded in
+`runs/signoff.csv` (`runs/release.rst`). `runs/runs.rst` is the table
 of runs and the `.rst` files beside it are their records.
 
 | target | specification | measured | run |
@@ -51,24 +51,24 @@ of runs and the `.rst` files beside it are their records.
 | partition slew, routing, DRC, LVS, IR drop | clean, 0.5% | worst slew 284.4 ps; clean; 0.33% (VDD), 0.34% (VSS) | run of record (partition route 8 rebuilt), signoff |
 | partition power, full load at TT | (recorded) | 25.97 mW | run of record (partition route 8 rebuilt), signoff |
 | partition die area | at most 11,300 um2 | **13,409 um2** (114.70 x 116.91 um) | run of record, signoff goals (open) |
-| partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | run of record, own check; `runs/lbank_53.rst` |
-| top setup and hold, signed off | 0 | setup +23.4 ps at SS (TT +131.5 ps, FF +184.2 ps); **hold -8.4 ps** at SS in the functional mode and **-6.8 ps** in shift on 3 endpoints (`scan_in[23]` and `scan_in[22]` into `u_bank5`, one register path at -1.5 ps; TT +1.2 ps, FF +1.4 ps); top route 9: setup -11.75 ps, hold -1.34 ps | run of record (release run 7), signoff |
+| partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | seventh release run (before the top's ECO), own check; `runs/lbank_53.rst` |
+| top setup and hold, signed off | 0 | setup +46.5 ps at SS (TT +142.4 ps, FF +193.8 ps); hold +3.3 ps at SS (`scan_in[21]` into `u_bank5`), TT +14.5 ps, FF +4.0 ps, both modes; seventh release run before the ECO: hold **-8.4 ps** at SS | run of record (eighth release run), signoff (the run had not ended; these checks had) |
 | top slew and capacitance | Liberty and SDC limits | pass (13 of 13; worst slew 273.1 ps at SS) | run of record, signoff |
-| top clocks | 60 ps clock slew, 55.6 ps port skew | clock slew 57.6 ps at TT (top route 9: 93.8 ps, R25); **port skew 66.3 ps** at SS on 82 of 2,371 port registers, the fill register's copies (`u_core/u_fill/p1_copy`) clocked early; 43.0 ps at TT | run of record, signoff |
-| top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | clean (DRC on 347 windows); 24 of 24 gate-level tests | run of record, signoff |
+| top clocks | 60 ps clock slew, 55.6 ps port skew | not yet read by sign-off after the ECO; on the flow's extraction at SS every port register within 55.6 ps of the mean (-55.6 to +55.1 ps, the fill register's copies 14 to 21 ps early); seventh release run: **port skew 66.3 ps** at SS on 82 port registers, clock slew 57.6 ps at TT | flow's final report of the ECO; seventh release run, signoff |
+| top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | routing, DRC, LVS and RTL comparison pass, 24 of 24 gate-level tests | run of record, signoff |
 | top die area | at most 156,000 um2 | **172,237 um2** (509.11 x 338.31 um), set by the partition's width | run of record, signoff goals |
 | top IR drop | at most 3% with the partition's (2.5% at the top) | 1.48% (VDD), 1.70% (VSS) (top route 9: 12.25% and 9.90%, R35) | run of record, signoff |
-| top power, full load at TT | (recorded) | 236.9 mW (the eight partitions at 25.97 mW each from their own run) | run of record, signoff |
-| top channels | at most 12 um | 10.15 um between partitions | run of record, own check |
-| cells | size check at 1.5 times the planned 93,000 and 19,000 | top 63,793 logic cells, partition 11,619; 216,673 placed over all levels (90,393 + 8 x 15,785) against the customer's 186,000 | run of record, signoff size and own check |
-| flat timing against the views | within 10 ps on the boundary | all 19,952 partition pin figures within 10 ps at SS and at FF (at most 8.5 ps apart); flat worst slacks: SS setup +23.4 ps, hold -10.4 ps (views -7.0 ps), FF hold +1.4 ps | run of record, `make flat-timing` |
-| SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 16.3% and 20.8% | run of record, own check |
-| clock-gated flops | at least 90% | partition 100.0%; top 99.8% | run of record, own check |
-| idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 3.2% (1.370 of 43.289 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | run of record, own check |
-| pre-route layer capacitance | within 5% of extraction, M2 up | partition worst -1.9% (M6); top worst -2.2% (M3), M7 -0.2% | run of record, own check |
-| stage margins | each covers the largest loss to sign-off | partition passes (105.8, 54.7, 44.4 and 23.4 ps against 295, 110, 145 and 30 ps); top **313.7, 183.4, 110.0 and 56.9 ps** against 260, 75, 75 and 50 ps (a fill register copy at synthesis, scan outputs after) | run of record, own check; `doc/correlation.rst` |
-| scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, 1,143 cycles; top 44 chains, 2,215 shift cycles | run of record, own scan simulation |
-| four-state simulation | no unknown control output, enabled register-file lanes known | pass at both levels on the synthesized and final netlists | run of record, `make signoff` (synthesized) and `make xprop-sim` on the final netlists |
+| top power, full load at TT | (recorded) | power check passes on the run of record (its figure is written at the run's end); seventh release run 236.9 mW (the eight partitions at 25.97 mW each from their own run) | run of record and seventh release run, signoff |
+| top channels | at most 12 um | 10.15 um between partitions | seventh release run (before the top's ECO), own check |
+| cells | size check at 1.5 times the planned 93,000 and 19,000 | top 63,793 logic cells, partition 11,619; 216,673 placed over all levels (90,393 + 8 x 15,785) against the customer's 186,000 | seventh release run (before the top's ECO), signoff size and own check |
+| flat timing against the views | within 10 ps on the boundary | all 19,952 partition pin figures within 10 ps at SS and at FF (at most 8.5 ps apart); flat worst slacks: SS setup +23.4 ps, hold -10.4 ps (views -7.0 ps), FF hold +1.4 ps | seventh release run (before the top's ECO), `make flat-timing` |
+| SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 16.3% and 20.8% | seventh release run (before the top's ECO), own check |
+| clock-gated flops | at least 90% | partition 100.0%; top 99.8% | seventh release run (before the top's ECO), own check |
+| idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 3.2% (1.370 of 43.289 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | seventh release run (before the top's ECO), own check |
+| pre-route layer capacitance | within 5% of extraction, M2 up | partition worst -1.9% (M6); top worst -2.2% (M3), M7 -0.2% | seventh release run (before the top's ECO), own check |
+| stage margins | each covers the largest loss to sign-off | partition passes (105.8, 54.7, 44.4 and 23.4 ps against 295, 110, 145 and 30 ps); top **313.7, 183.4, 110.0 and 56.9 ps** against 260, 75, 75 and 50 ps (a fill register copy at synthesis, scan outputs after) | seventh release run (before the top's ECO), own check; `doc/correlation.rst` |
+| scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, 1,143 cycles; top 44 chains, 2,215 shift cycles | seventh release run (before the top's ECO), own scan simulation |
+| four-state simulation | no unknown control output, enabled register-file lanes known | pass at both levels on the synthesized and final netlists | seventh release run (before the top's ECO), `make signoff` (synthesized) and `make xprop-sim` on the final netlists |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `make ci-function` on 2829264's RTL |
 | mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20 (the bench of 05f7072; 28 of 30 before), partition 30 of 30 and 19 of 20; survivors are two clock gate enables stuck at 1 (`runs/bench.rst`) | run of record, signoff mutants |
 
@@ -171,16 +171,27 @@ and d393f3b beside the top's flow).
   a split fill pin order) and a probe at 48%; every vertical wire between the SRAM pins and the band
   passes the column between the stacks. The top's die area follows from the partition's width.
 - Partition hold at FF is +2.8 ps, with the flow's 10 ps hold margin. Flat timing reads it the same.
-- Top hold at SS misses by 8.4 ps in the functional mode and 6.8 ps in shift on three endpoints.
-  `scan_in[23]` and `scan_in[22]` each reach a scan input of `u_bank5` through one buffer, and the
-  partition's view asks 305.9 ps of hold after its clock pin. The flow's global route read +3.3 ps on
-  these paths with its 10 ps margin, 20 ps better than extraction. The fix is a delay cell on each net,
-  by the top's ECO stage. Its route has stopped on DRT-1231 in every top ECO so far, and after such a
-  stop it now routes every wire again (about three hours, the machine to itself), which has not run.
-- Top port skew at SS is 66.3 ps against 55.6 ps on 82 port registers, the fill register's copies for
-  each bank (R36), which take `l2fill_id` and are clocked up to 66 ps before the registers' mean. This
-  tree is the first built with the copies. Why it clocks them early has not been read; it is tree-stage
-  work and needs a new top run.
+- Top hold at SS missed by 8.4 ps on the seventh release run, two scan inputs wired through one buffer
+  to `u_bank5`'s scan inputs. The ECO repaired hold on the routed extraction, and after its full route
+  sign-off reads +3.3 ps at SS (`scan_in[21]` into `u_bank5`). The flow's own global route still reads
+  these paths about 20 ps better than extraction, so hold repair before routing leaves them short.
+- Top port skew at SS was 66.3 ps against 55.6 ps on the seventh release run: the tree stage's setup
+  repair swapped the 17 buffers of one branch to SLVT after the branch had been balanced, which put the
+  82 registers behind three of the fill data gate's copies 66 ps before the mean (R39). The ECO's delay
+  buffers mend it on the run of record. The tree stage itself still lets the repair change the tree's
+  cells, and the fix there waits for the next top run, since it changes every top stage's key.
+- The global route stage leaves its 40 ps input hold margin in the SDC that the later stages read,
+  because its reset adds a delay beside the lowered one (R38). The ECO sets the delays again and writes
+  the constraints it timed; the stage's own fix waits for the next top run. No stage after global route
+  repairs hold, so the layout is not affected, but the base variant's final report reads -29.8 ps of
+  hold from it.
+- Every incremental ECO route at the top has stopped on DRT-1231 on a flop that the ECO had not changed,
+  with a single access point, 2 to 5 um from the nearest new cell; the stage then routes every wire
+  again, which took 3 h 31 min on the run of record.
+- Top stage margins: the losses to sign-off (313.7, 183.4, 110.0 and 56.9 ps on the seventh release
+  run) are over the margins (260, 75, 75 and 50 ps) at every stage. `doc/correlation.rst` takes them
+  apart and gives what a refreshed latency table and the reference register would recover. The fixes
+  change every top stage and wait for the next top run.
 - The placed total over all levels is 216,673 cells against the customer's about 186,000.
 - Two mutants survive, a clock gate enable stuck at 1 at each level (the coalescer's gate and the
   partition's root gate). They change only idle clock power and no port in any bench run, and the
@@ -194,10 +205,9 @@ and d393f3b beside the top's flow).
 
 ## Release 1.0
 
-Release 1.0 has not been made. The release run is the run of record: `make signoff` from a clean
-checkout, then `signoff run --release` at both levels at ca89f5b (`runs/release.rst`). The partition's
-release verdict is SIGNOFF FAIL on its die area goal alone (an open item fails a release), and the
-top's is SIGNOFF FAIL (26 passed; failed slack, clocks, levels and goals; the record check passes). A level that is not signed off is released only when every miss left is a
-fault of the sign-off command or a target missed in three recorded attempts. The partition's die area
-is such a target. The top's hold and port skew at SS do not, so they are the next work,
-and the release waits for them.
+Release 1.0 has not been made. The last release runs were the seventh's (`signoff run --release` at
+both levels at ca89f5b, both SIGNOFF FAIL, `runs/release.rst`); none has run on the eighth. A level that
+is not signed off is released only when every miss left is a fault of the sign-off command or a target
+missed in three recorded attempts. The die area goals and the partition's utilization are such targets.
+The top's stage margins are not, so they are the next work, with a recorded sign-off of the top after
+the ECO, flat timing and the own checks on it, and then the release runs.
