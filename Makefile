@@ -52,7 +52,7 @@ ci-physical: ci-lbank-early ci-gcu-early
 # The test command: everything CI runs
 ci test:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-physical
-	$(MAKE) --no-print-directory checks-reports-selftest handoff-selftest flat-selftest
+	$(MAKE) --no-print-directory checks-reports-selftest handoff-selftest flat-selftest floorplan-selftest
 
 # Protocol models, outside CI
 model:

@@ -25,7 +25,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
 .PHONY: setup pins pins-check \
 	lbank-synth lbank-floorplan lbank-place lbank-cts lbank-grt lbank-route lbank-final lbank-clean \
-	lbank-check lbank-eco lbank-views gcu-synth gcu-floorplan gcu-place gcu-cts gcu-grt gcu-route gcu-final ci-flow
+	lbank-check floorplan-selftest lbank-eco lbank-views gcu-synth gcu-floorplan gcu-place gcu-cts gcu-grt gcu-route gcu-final ci-flow
 
 # Technology set-up
 setup: $(SETUP_DIR)/setup.mk
@@ -141,11 +141,27 @@ lbank-clean:
 
 # Floorplan and scan targets on the latest lbank database
 LBANK_LATEST = $$(ls -t $(LBANK_RESULTS)/[2-6]_*.odb | head -1)
-CHECK_FLOORPLAN = CHECK_CONFIG=flow/lbank/config.mk CHECK_PINS=pins/lbank.pins CHECK_LIMITS=signoff/lbank.limits.toml \
+CHECK_FLOORPLAN = CHECK_CONFIG=flow/lbank/config.mk CHECK_TOP_CONFIG=flow/gcu/config.mk CHECK_PINS=pins/lbank.pins CHECK_LIMITS=signoff/lbank.limits.toml \
 	$(OPENROAD_CHECK) scripts/flow/check_floorplan.tcl
 
 lbank-check:
 	CHECK_ODB=$(LBANK_LATEST) $(CHECK_FLOORPLAN)
+
+# Bad input of the floorplan check: a partition between the 80 um spine's width bound and the top's
+# shape's must fail on its width (the case's other faults, an empty outline's, are not what it tests).
+FLOORPLAN_CASES := tests/cases/floorplan
+FLOORPLAN_SELFTEST := $(FLOW_BUILD)/floorplan-selftest
+
+floorplan-selftest:
+	@mkdir -p $(FLOORPLAN_SELFTEST)
+	CASE_DEF=$(FLOORPLAN_CASES)/3_narrow.def CASE_ODB=$(FLOORPLAN_SELFTEST)/3_narrow.odb \
+		$(OPENROAD_CHECK) tests/cases/checks/physical/def_to_odb.tcl > $(FLOORPLAN_SELFTEST)/3_narrow_odb.log 2>&1 \
+		|| { tail -5 $(FLOORPLAN_SELFTEST)/3_narrow_odb.log; exit 1; }
+	if CHECK_ODB=$(FLOORPLAN_SELFTEST)/3_narrow.odb $(CHECK_FLOORPLAN) > $(FLOORPLAN_SELFTEST)/3_narrow.log 2>&1; then \
+		echo "SELFTEST FAIL the floorplan check passed 3_narrow"; exit 1; fi
+	grep -E "^FLOORPLAN FAIL die 108\.00 x 116\.91 um is narrower than the 112\.41 um" $(FLOORPLAN_SELFTEST)/3_narrow.log \
+		|| { echo "SELFTEST FAIL the floorplan check did not fail 3_narrow on its width"; exit 1; }
+	echo "floorplan-selftest: the check failed the narrow partition on its width"
 
 # Partition views for the top: one LEF, and one Liberty per corner, each corner in a session of its own
 # so that the fast view does not take the slow clock-to-output. LBANK_ABSTRACT_SOURCE=3_place or 4_cts

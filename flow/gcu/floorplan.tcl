@@ -13,7 +13,7 @@ margin::apply synth
 margin::uncertainty_for place
 
 # Die and core
-# Two rows of four partitions face an 80 um spine. The core keeps a margin of four rows inside the die.
+# Two rows of four partitions face the spine (GCU_SPINE_UM). The core keeps a margin of four rows inside the die.
 set geometry [gcu::geometry]
 set die_width [gcu::um [dict get $geometry die_width]]
 set die_height [gcu::um [dict get $geometry die_height]]

@@ -56,12 +56,13 @@ set final_area [expr {($cell_area + $scan_area) * $growth}]
 set core_area [expr {$final_area / $utilization + $sram_area}]
 set core_height [expr {ceil((2 * $macro_height + $halo + $::env(LBANK_BAND_UM)) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-# The top's 1.5:1 shape, with channels of at most 12 um and the 100 um spine, needs a partition width of
-# at least 0.75 height + 24 um (specification, Main sizes and margins).
-# LBANK_TOP_SHAPE = 0 drops that bound, for outlines that give up the top's shape.
+# The top's shape, with its channel limit, spine and edge band, bounds the partition's width from below
+# (scripts/flow/top_shape.tcl). LBANK_TOP_SHAPE = 0 drops that bound, for outlines that give up the shape.
 set min_core_width [expr {2 * ($macro_width + $halo_x) + 14}]
 if {$::env(LBANK_TOP_SHAPE)} {
-    set min_core_width [expr {max(0.75 * $die_height + 24 - 2 * $margin, $min_core_width)}]
+    source $::env(PROJECT_ROOT)/scripts/flow/top_shape.tcl
+    set top_width [top_shape::min_width $die_height [top_shape::settings $::env(PROJECT_ROOT)/flow/gcu/config.mk]]
+    set min_core_width [expr {max($top_width - 2 * $margin, $min_core_width)}]
 }
 
 # The column between the SRAM pin edges carries every vertical wire between the spine band and the

@@ -1,5 +1,5 @@
 # Floorplan and scan targets on a placed (or later) partition database and the flow's settings
-# CHECK_ODB=... CHECK_CONFIG=flow/lbank/config.mk CHECK_PINS=pins/lbank.pins CHECK_LIMITS=signoff/lbank.limits.toml \
+# CHECK_ODB=... CHECK_CONFIG=flow/lbank/config.mk CHECK_TOP_CONFIG=flow/gcu/config.mk CHECK_PINS=pins/lbank.pins CHECK_LIMITS=signoff/lbank.limits.toml \
 #   openroad -no_init -exit scripts/flow/check_floorplan.tcl
 
 set failures 0
@@ -9,13 +9,14 @@ proc fail {message} {
 }
 proc pass {message} { puts "FLOORPLAN PASS $message" }
 
-foreach name {CHECK_ODB CHECK_CONFIG CHECK_PINS CHECK_LIMITS} {
+foreach name {CHECK_ODB CHECK_CONFIG CHECK_TOP_CONFIG CHECK_PINS CHECK_LIMITS} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         puts "FLOORPLAN FAIL $name is not set or not readable"
         exit 1
     }
 }
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] top_shape.tcl]
 
 # Settings of the flow
 set stream [open $::env(CHECK_CONFIG)]
@@ -105,8 +106,9 @@ if {$stage >= 5 && abs($utilization - $target) > 0.03} {
 }
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
-if {$die_width < 0.75 * $die_height + 15 - 0.01} {
-    fail [format "die %.2f x %.2f um is narrower than 0.75 x height + 15 um" $die_width $die_height]
+set top_width [top_shape::min_width $die_height [top_shape::settings $::env(CHECK_TOP_CONFIG)]]
+if {$die_width < $top_width - 0.01} {
+    fail [format "die %.2f x %.2f um is narrower than the %.2f um that the top's shape needs" $die_width $die_height $top_width]
 }
 
 set before $failures
