@@ -75,9 +75,10 @@ signoff-lbank: signoff-build
 signoff-gcu: signoff-build
 	$(SIGNOFF) signoff/gcu.toml -D variant=$(GCU_FINAL_VARIANT) --out build/signoff/gcu
 
-# Flat timing: both levels' final netlists and sign-off's extracted parasitics, per corner and mode. In
-# the functional mode the top is also timed on the partition's views, and each partition pin's worst
-# setup and hold slack must agree between the two within FLAT_TOLERANCE ps.
+# Flat timing: both levels' final netlists and sign-off's extracted parasitics, per corner and mode. Flat
+# setup and hold must be at least zero. The top is also timed on the partition's views, and each partition
+# pin's worst setup and hold slack must agree between the two within FLAT_TOLERANCE ps. Every mode and
+# corner runs, and the target fails at the end if any of them failed.
 FLAT_OUT := build/flat
 FLAT_TOLERANCE := 10
 FLAT_RUN = sta -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/flow/flat_timing.tcl
@@ -87,24 +88,26 @@ flat-timing:
 	for spef in build/signoff/lbank/parasitics/SS.spef build/signoff/lbank/parasitics/FF.spef \
 		build/signoff/gcu/parasitics/SS.spef build/signoff/gcu/parasitics/FF.spef; do \
 		test -f $$spef || { echo "flat-timing: $$spef missing, run signoff-lbank and signoff-gcu first"; exit 1; }; done
+	failed=""
 	for mode in func shift; do for pair in slow:SS fast:FF; do corner=$${pair%:*}; kit=$${pair#*:}; \
 		out=$(FLAT_OUT)/$$mode-$$corner; \
 		export FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out SETUP_DIR=$(SETUP_DIR) \
 			FLAT_TOP_NETLIST=$(GCU_FINAL_RESULTS)/6_final.v FLAT_TOP_SPEF=build/signoff/gcu/parasitics/$$kit.spef; \
-		unset FLAT_COMPARE; \
-		if [ $$mode = func ]; then \
-			FLAT_LEVEL=views FLAT_PART_VIEW=$(LBANK_VIEWS_DIR)/lbank_$$corner.lib $(FLAT_RUN) \
-				| tee $(FLAT_OUT)-$$mode-$$corner-views.log | grep "^FLAT"; \
-			export FLAT_COMPARE=$$out/boundary_views.tsv FLAT_TOLERANCE=$(FLAT_TOLERANCE); \
-		fi; \
+		FLAT_LEVEL=views FLAT_PART_VIEW=$(LBANK_VIEWS_DIR)/lbank_$$corner.lib $(FLAT_RUN) \
+			> $(FLAT_OUT)-$$mode-$$corner-views.log 2>&1 || failed="$$failed $$mode-$$corner-views"; \
+		grep "^FLAT" $(FLAT_OUT)-$$mode-$$corner-views.log || failed="$$failed $$mode-$$corner-views"; \
 		FLAT_LEVEL=flat FLAT_PART_NETLIST=$(LBANK_FINAL_RESULTS)/6_final.v \
-			FLAT_PART_SPEF=build/signoff/lbank/parasitics/$$kit.spef $(FLAT_RUN) \
-			| tee $(FLAT_OUT)-$$mode-$$corner.log | grep "^FLAT"; \
+			FLAT_PART_SPEF=build/signoff/lbank/parasitics/$$kit.spef \
+			FLAT_COMPARE=$$out/boundary_views.tsv FLAT_TOLERANCE=$(FLAT_TOLERANCE) $(FLAT_RUN) \
+			> $(FLAT_OUT)-$$mode-$$corner.log 2>&1 || failed="$$failed $$mode-$$corner"; \
+		grep "^FLAT" $(FLAT_OUT)-$$mode-$$corner.log || failed="$$failed $$mode-$$corner"; \
 	done; done
+	if [ -n "$$failed" ]; then echo "flat-timing: failed:$$failed"; exit 1; fi
+	echo "flat-timing: flat setup and hold met and the views within $(FLAT_TOLERANCE) ps in every mode and corner"
 
 # Bad inputs of flat timing: a partition SPEF without one net, view figures 50 ps off, a view pin over
-# its slew limit and budgets that would count from a partition's register. Each must fail with its
-# message; the good case must pass.
+# its slew limit, budgets that would count from a partition's register, and negative flat setup and
+# hold. Each must fail with its message; the good case must pass.
 FLAT_CASES := tests/cases/flat
 FLAT_SELFTEST := $(FLAT_OUT)-selftest
 FLAT_CASE = FLAT_CORNER=slow FLAT_MODE=func FLAT_SDC=$(FLAT_CASES)/case.sdc SETUP_DIR=$(SETUP_DIR) \
@@ -128,6 +131,8 @@ flat-selftest:
 	$(call flat_fail,views_far,FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef FLAT_COMPARE=$(FLAT_CASES)/views_far.tsv,1 of 32 pin figures differ)
 	$(call flat_fail,views_slew,FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef FLAT_COMPARE=$(FLAT_CASES)/views_slew.tsv,1 partition pins over)
 	$(call flat_fail,budget_reference,FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef FLAT_SDC=$(FLAT_CASES)/case_budget.sdc,clk budgets count from u_bank7/held_reg/CLK)
+	$(call flat_fail,setup_negative,FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef FLAT_SDC=$(FLAT_CASES)/case_setup_negative.sdc,flat setup slack -86\.8 ps is below zero)
+	$(call flat_fail,hold_negative,FLAT_PART_SPEF=$(FLAT_CASES)/lbank.spef FLAT_SDC=$(FLAT_CASES)/case_hold_negative.sdc,flat hold slack -66\.0 ps is below zero)
 	if [ $$failures -ne 0 ]; then echo "flat-selftest: $$failures cases did not behave"; exit 1; fi
 	echo "flat-selftest: flat timing passed the good case and failed each bad one"
 

@@ -225,6 +225,17 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "FLAT %s %s %s setup %.1f ps hold %.1f ps" $level $corner $mode $setup $hold]
 
+# Flat timing must meet setup and hold, as each level's sign-off does. The views' session only gives the
+# figures to compare, so its slack is for sign-off to judge.
+set failures {}
+if {$level eq "flat"} {
+    foreach check {setup hold} {
+        if {[set $check] < 0} {
+            lappend failures [format "flat %s slack %.1f ps is below zero in %s at %s" $check [set $check] $mode $corner]
+        }
+    }
+}
+
 # Flat against the views at each partition pin
 # Within its slew limits the view may read a boundary pin at most FLAT_TOLERANCE ps away from flat
 # timing, either way.
@@ -245,6 +256,7 @@ if {[info exists ::env(FLAT_COMPARE)]} {
         close $stream
     }
     set compared 0
+    set view_only 0
     set beyond 0
     set limited {}
     set worst(setup) {0 {}}
@@ -258,6 +270,12 @@ if {[info exists ::env(FLAT_COMPARE)]} {
         foreach check {setup hold} flat_slack [lrange $flat($pin) 0 1] views_slack [lrange $views($pin) 0 1] {
             # Unconstrained on both sides
             if {abs($flat_slack) > 1e6 && abs($views_slack) > 1e6} continue
+            # A view's arcs hold in every mode, so it can time a path that the mode's case analysis
+            # disables inside the partition (the data inputs in shift). The reverse is a miss.
+            if {abs($flat_slack) > 1e6} {
+                incr view_only
+                continue
+            }
             incr compared
             set difference [expr {$views_slack - $flat_slack}]
             if {abs($difference) >= abs([lindex $worst($check) 0])} {
@@ -271,13 +289,13 @@ if {[info exists ::env(FLAT_COMPARE)]} {
         lassign $worst($check) difference where
         puts [format "FLAT compare %s: views minus flat at most %+.1f ps (%s)" $check $difference $where]
     }
-    set failures {}
+    if {$view_only} { puts "FLAT compare: $view_only pin figures timed by the view only, unconstrained in flat timing" }
     if {[llength $limited]} {
         lassign [lindex [lsort -real -decreasing -index 0 $limited] 0] slew pin
         lappend failures "[llength $limited] partition pins over the view's slew limit, where it does not hold\
             (worst $pin at $slew ps)"
     }
     if {$beyond} { lappend failures "$beyond of $compared pin figures differ from the views by more than $tolerance ps" }
-    if {[llength $failures]} { fail [join $failures "; "] }
-    puts "FLAT compare: $compared pin figures within $tolerance ps of the views"
+    if {!$beyond && ![llength $limited]} { puts "FLAT compare: $compared pin figures within $tolerance ps of the views" }
 }
+if {[llength $failures]} { fail [join $failures "; "] }
