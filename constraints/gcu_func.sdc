@@ -13,6 +13,14 @@ create_generated_clock -name clk_ctl -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 33 [get_clocks clk_ctl]
 set_clock_uncertainty -hold 8 [get_clocks clk_ctl]
 
+# Pin skew between clk and clk_ctl
+# The chip delivers the two clocks to their pins within 30 ps of each other, either way, so every
+# crossing takes that skew on top of each clock's own uncertainty.
+set_clock_uncertainty -setup 63 -from [get_clocks clk] -to [get_clocks clk_ctl]
+set_clock_uncertainty -setup 63 -from [get_clocks clk_ctl] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks clk_ctl]
+set_clock_uncertainty -hold 38 -from [get_clocks clk_ctl] -to [get_clocks clk]
+
 # Mode
 # Functional mode: scan_en is held low, so the scan flops take D and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]

@@ -42,9 +42,11 @@ Clocks
 
 None of the clocks is asynchronous to another. ``clk_ctl`` is constrained as a clock generated from the
 ``clk`` port with a division of two, so every crossing between the two domains is an ordinary timed path
-of one ``clk`` period, and the block has no synchronizers. The chip must therefore deliver both clocks to
-the block's pins with coincident rising edges, and any skew between the two pins counts in full against
-those paths. Inside the block both trees are balanced to the same insertion delay. In shift mode the
+of one ``clk`` period, and the block has no synchronizers. The chip must deliver both clocks to the
+block's pins with coincident rising edges, within 30 ps of each other either way. The constraints model
+that skew as an uncertainty between the two clocks (63 ps for setup and 38 ps for hold, each clock's own
+33 and 8 ps plus the 30 ps), and timing is closed with it. Inside the block both trees are balanced to
+the same insertion delay. In shift mode the
 tester drives the same shift clock on both ports, and a scan chain may pass between the two domains.
 
 The partition has one clock port, ``clk``. It is driven by the top's tree, and in shift mode it carries
