@@ -57,7 +57,8 @@ A reset of one domain alone has these effects:
    * - ``rst_n`` alone
      - Gathers in flight are abandoned without any further write. Queues, slots, the line buffer's state
        and the event counters are cleared. The control registers keep their values, and an AXI transfer
-       in progress completes normally (a counter read during the reset returns the cleared value).
+       in progress completes normally (a counter read whose ``axi_rvalid`` rises two or more ``clk``
+       cycles after the first edge that samples ``rst_n`` low returns the cleared value).
    * - ``axi_aresetn`` alone
      - The control registers return to their reset values and an AXI transfer in progress is dropped
        without a response. Gathers in flight continue and complete. The event counters keep counting.
@@ -120,7 +121,8 @@ Gather request (``issue_``)
      - tag returned with every write of the gather, and sent with its index requests
 
 The unit holds at most two gathers from acceptance until their last register-file write. ``issue_ready``
-is low while two are held, while ``CTRL.enable`` is 0, in reset and in shift mode. The two gathers held at
+is low while two are held, while ``CTRL.enable`` is 0, in reset and in shift mode. A write of ``CTRL``
+reaches ``issue_ready`` no later than the edge that takes its write response. The two gathers held at
 any time must carry different tags; the unit does not check this.
 
 Element address. For an active element e with index x (a signed 32-bit value from its index beat), the
@@ -168,10 +170,9 @@ Index fetch (``idx_``)
 
 The unit requests exactly the beats whose eight mask bits contain an active element, once each, in
 increasing beat order, and gathers in acceptance order. A gather with an empty mask makes no request.
-The source returns the beats in the order in which it took the requests, with any latency. Indices of
-inactive elements are ignored. The unit keeps at most 8 requests outstanding. A source that returns each
-beat within 6 cycles of the request and keeps ``idx_valid`` high sustains the full rate of 8 elements a
-cycle.
+The source returns the beats in the order in which it took the requests, with any latency, even in the
+cycle whose edge takes the request. Indices of inactive elements are ignored. The unit keeps at most 8
+requests outstanding.
 
 Register-file write (``rf_``)
 -----------------------------
@@ -298,10 +299,11 @@ L2 fill (``l2fill_``)
      - [511:0]
      - byte j of the beat at bits 8j+7 to 8j
 
-L2 returns both beats of every request exactly once, at one beat a cycle at most. Beats of different
-requests may interleave and come in any order, and the two beats of one request may come in either
-order. A beat whose identifier is not waiting for that beat (a stale or repeated beat) is dropped and
-counted in ``FILL_DROP``. An error on either beat poisons every element read from that line.
+L2 returns both beats of every request exactly once, at one beat a cycle at most, with any latency,
+even in the cycle whose edge takes the request. Beats of different requests may interleave and come in
+any order, and the two beats of one request may come in either order. A beat whose identifier is not
+waiting for that beat (a stale or repeated beat) is dropped and counted in ``FILL_DROP``. An error on
+either beat poisons every element read from that line.
 
 Control port (``axi_``)
 -----------------------
@@ -325,11 +327,12 @@ AXI4-Lite slave on ``clk_ctl``, 32-bit data, byte addresses ``[7:0]``, no protec
      - ``axi_rvalid`` out, ``axi_rready`` in, ``axi_rdata[31:0]`` out, ``axi_rresp[1:0]`` out
 
 A write takes effect once both its address and its data have been taken, which may happen in either
-order or in the same cycle. The unit takes one write and one read at a time. When a read and a write of
-the same register take effect in the same ``clk_ctl`` cycle, the read returns the value from before the
-write. Address bits 1 to 0 are ignored, and ``axi_wstrb`` must be all ones (other strobes write nothing
-and answer SLVERR). An address that no register uses, or a write to a read-only register, answers
-SLVERR (2'b10) and reads 0. Every other access answers OKAY.
+order or in the same cycle. The unit takes one write and one read at a time. A read whose address is
+taken no later than the edge that takes the last half of a write to the same register returns the value
+from before the write, and one taken later returns the new value. Address bits 1 to 0 are ignored, and
+``axi_wstrb`` must be all ones (other strobes write nothing and answer SLVERR). An address that no
+register uses, or a write to a read-only register, answers SLVERR (2'b10) and reads 0. Every other access
+answers OKAY.
 
 Registers
 ---------
@@ -397,12 +400,14 @@ Registers
      - ``COUNT_CLEAR``
      - WO
      - n/a
-     - writing bit 0 as 1 clears every counter. Reads answer SLVERR.
+     - writing bit 0 as 1 clears every counter. Reads answer SLVERR and return 0.
 
 The counters are 32 bits wide and wrap. They count in the core domain and are reset by ``rst_n`` only.
-A clear and an event in the same cycle leave the counter at 0. A clear takes effect within two cycles of
-``clk_ctl`` after the write response, and a read issued after that sees it. A read returns the count as
-it stood at most one ``clk_ctl`` cycle before ``axi_rvalid`` rises.
+An event counts at the edge of its port transfer, a dropped or erroneous fill beat one ``clk`` cycle
+later. A clear and an event in the same cycle leave the counter at 0. A clear takes effect within two
+cycles of ``clk_ctl`` after the write response, and a read issued after that sees it. A read of
+``STATUS`` or of a counter returns the value as it stood at most one ``clk_ctl`` cycle before
+``axi_rvalid`` rises.
 
 Throughput and latency
 ----------------------
@@ -414,7 +419,11 @@ when the element's line is already in the line buffer, no other element competes
 and ``rf_ready`` is high. An element whose index beat is taken in cycle t is therefore on ``rf_*`` in
 cycle t+9 at the earliest.
 
-A fully active gather at a line-aligned base with unit stride, cold lines, an index source that keeps up
-and an L2 that returns one beat per cycle makes its 32 writes in 32 consecutive cycles, both the first
-and the last counted. At any other 8-byte aligned base the gather touches 17 lines, 34 fill beats,
-which the fill port delivers in no fewer than 34 cycles, so its writes span 33 or 34 cycles.
+A fully active gather at a line-aligned base with unit stride, cold lines, an index source that returns
+each beat within 6 cycles of the request and keeps ``idx_valid`` high, and an L2 that returns one beat
+per cycle makes its 32 writes in 32 consecutive cycles, both the first and the last counted. At any
+other 8-byte aligned base the gather touches 17 lines, 34 fill beats, which the fill port delivers in no
+fewer than 34 cycles, so its writes span 33 or 34 cycles.
+
+The figures hold within one gather. With at most two gathers held, a stream of gathers runs slower,
+more so as the L2 round trip grows.

@@ -5,8 +5,9 @@ The gather coalescing unit (GCU) sits beside the vector register file of one cor
 processor. A gather brings a 48-bit base, a 256-bit element mask and a 6-bit tag. The unit fetches only
 the index beats that hold active elements, turns each active index into an address, merges the elements
 that fall in one 128-byte line, reads each line once from L2 into a line buffer, and writes the 64-bit
-elements to the register file eight lanes at a time. A fully active unit-stride gather runs at 8 elements
-per cycle at 900 MHz.
+elements to the register file eight lanes at a time. Within a fully active unit-stride gather the unit
+writes 8 elements per cycle at 900 MHz. With at most two gathers held, a stream of such gathers runs
+slower, more so as the L2 round trip grows.
 
 The line buffer is split into eight banks. Each bank is a hardened partition (``lbank``) with four SRAMs,
 the fill write path, the payload half of its request queue and the word select. Everything else is in the
@@ -359,7 +360,7 @@ SRAMs 0 and 1, beat 1 SRAMs 2 and 3). That fill is written at the same edge as a
 would read, which is why it is excluded. Across banks each lane goes to one bank, with a rotating
 priority per lane whose pointer moves past the winner. The grant of a bank is the set of lanes of its
 candidate that it won. Lost lanes stay in the entry and are offered again in the next cycle, and each
-lost lane counts once in ``REPLAYS``.
+lane lost in a cycle counts once in ``REPLAYS``, however many banks lose it.
 
 Per bank the grant register carries ``gnt_valid``, ``gnt_idx``, ``gnt_slot``, ``gnt_lanes``, ``gnt_ram``
 (the ram mask of the entry) and ``gnt_poison``. Because the ram mask travels with the grant, each SRAM
@@ -660,18 +661,25 @@ register, payload store and output register sit in a band of about 14 um along t
 
 Utilization is standard-cell area (taps included, fill and decap excluded) over core area less SRAM area,
 and must be 53% in the final layout. So the core area is the cell area / 0.53 + 6,224 um2. The die shape
-bounds the partition as well. With partition width w, height h, channel c and a margin m between each row
-and its north or south die edge:
+bounds the partition as well. With partition width w, height h, channel c, spine height S and an edge
+band m between each row and its north or south die edge:
 
-* die width W = 4w + 5c, die height H = 2h + 80 + 2m, and W = 1.5 H,
-* so 5c = 3h + 120 + 3m - 4w, and c at most 12 with m at least 0 gives w at least 0.75h + 15 um.
+* die width W = 4w + 5c, die height H = 2h + S + 2m, and W = 1.5 H,
+* so 5c = 3h + 1.5S + 3m - 4w, and c at most 12 um gives w at least 0.75h + 0.375S + 0.75m - 15 um,
+* which with the 100 um spine is 0.75h + 22.5 um + 0.75m, and about 0.75h + 24.1 um with the top's
+  edge band of 2.16 um.
+
+The flow applies the exact form. The top snaps the spine's far edge to the 0.27 um row grid and keeps
+each channel one 0.432 um column step under 12 um, so the bound is (1.5 H - 5 x 11.568) / 4. At the
+partition's height of 116.91 um (H = 338.31 um) that is 112.41 um, and the partition, 114.70 um wide
+because of its 46 um SRAM column, meets it.
 
 The first estimate of 2,500 um2 of cells gives a core of 2,500 / 0.53 + 6,224 = 10,941 um2. The height is
 the SRAM stacks plus the band, 93.6 + 14 = 107.6, about 108 um, and the width is then 10,941 / 108 = 101
-um, which meets w at least 0.75 x 108 + 15 = 96 um. As a check, 2,500 / (101 x 108 - 6,224) = 53.4%. With
-m = 2.5 um the die is 4 x 101 + 5 x 9.5 = 451.5, about 452 um wide and 2 x 108 + 80 + 5 = 301 um high,
-with channels of 9.5 um. These figures are estimates, and the first synthesis replaces the cell area and
-with it the outline.
+um. As a check, 2,500 / (101 x 108 - 6,224) = 53.4%. That width is short of the bound, 0.75 x 108 + 24.1
+= 105.1 um. With 12 um channels the die would be 4 x 101 + 5 x 12 = 464 um wide and 2 x 108 + 100 + 2 x
+2.16 = 320.3 um high, 1.45:1, and at 1.5:1 (480.5 um wide) the channels would be 15.3 um. These figures
+are estimates, and the first synthesis replaces the cell area and with it the outline.
 
 The outline as built is not the 53% one. The final layout of partition route 2 has 2,242 um2 of cells
 (taps, tree and repair included). At 53% that needs a core of 2,242 / 0.53 + 6,224 = 10,454 um2; at the
@@ -732,10 +740,10 @@ The spine height comes from the wires that run along it. At the worst cut they a
      - 1,497
 
 The ``rq_`` register of each bank is placed beside its partition and takes group A or B from the two push
-buses. Eight copies of the payload do not run along the spine. An 80 um spine has 1,666 horizontal tracks
-on M4 (48 nm pitch) and 1,250 on M6 (64 nm pitch). The buses take about half of them and leave the rest
-for the spine logic and the power straps. Each partition edge (101 um) carries 1,249 pins, which use both
-M3 and M5.
+buses. Eight copies of the payload do not run along the spine. The 100 um spine has 2,083 horizontal
+tracks on M4 (48 nm pitch) and 1,562 on M6 (64 nm pitch). The buses take about 41% of them and leave the
+rest for the spine logic and the power straps. Each partition edge (114.70 um) carries 1,249 pins, which
+use both M3 and M5.
 
 
 Power grid and IR drop
@@ -865,11 +873,12 @@ Main sizes and margins
      - at most 8 allowed
    * - partition, die
      - 114.70 x 116.91 um, 509.11 x 338.31 um
-     - a 46 um column between the SRAM stacks, the least that routed (see Floorplan); the 53% estimate
-       was about 101 x 108 um and 452 x 301 um
+     - a 46 um column between the SRAM stacks, the least that routed (see Floorplan); the top's 1.5:1
+       shape with 12 um channels needs a width of at least 112.41 um at this height; the 53% estimate
+       was about 101 x 108 um, too narrow for it
    * - spine
      - 100 um
-     - 1,497 wires on about half of the M4 and M6 tracks of 80 um, and 1.5:1 with the wider partition
+     - 1,497 wires on about 41% of its M4 and M6 tracks, and 1.5:1 with the wider partition
    * - IR drop
      - 2.5% top, 0.5% partition
      - 3% per rail in total
@@ -1054,6 +1063,26 @@ Changes since the freeze:
    * - 2829264
      - Every SRAM enable of the partition also needs the registered reset low (``lbank_sram``).
      - review finding R32, partition route 7's gate-level scan test
+   * - cb7ad89
+     - Each ``fill_valid`` is formed from its own bank's received bit, without the 8:1 select of the
+       banks' received bits (``gcu_fill``). Every write that reaches the return buffer is written into
+       the entry at the write pointer, also on a bypass, so ``rf_ready`` leaves the entry clock gate
+       enables (``gcu_return``).
+     - review findings R33 and R34, top route 6 setup at the clock tree stage
+   * - 64e1760
+     - The fill unit holds a copy of the held beat's slot and beat number for each bank, and the
+       beat's bank is decoded at the port, so each bank's slot lookup and mirror start from registers
+       of their own (``gcu_fill``, ``gcu_core``).
+     - review finding R36, the fourth release run's setup at the clock tree stage (``p1_id`` to
+       ``fill_valid``, -119.4 ps)
+   * - 8a70d25
+     - Each mirror's completes bit comes from its own bank's lookup, and the unloaded beat number port
+       of ``gcu_fill`` is removed (``gcu_fill``, ``gcu_core``).
+     - review finding R36, to take the mirrors' filled path off the 8:1 select as well
+   * - d393f3b
+     - An assertion in ``gcu_core`` checks that each mirror's own completes bit equals the shared one
+       whenever its bank holds the beat.
+     - review finding R36, whose proof of unchanged outputs rests on it
 
-With it the partition has 12,652 synthesized cells (partition trial r18). The fill clock gate's enable
-at the top was closed in the flow without an RTL change (review finding R21).
+With 7f18294 the partition has 12,652 synthesized cells (partition trial r18). The fill clock gate's
+enable at the top was closed in the flow without an RTL change (review finding R21).

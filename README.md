@@ -77,15 +77,16 @@ Bold figures miss their targets.
 ## RTL freeze
 
 The RTL is frozen at commit caee84d. Every later change needs a reason from a report, a review finding
-or a failing test, and CI runs coverage and mutants at both levels. Two changes have been made since,
-both in the partition: 7f18294 decodes the word to one-hot picks ahead of the grant register (R18), and
-2829264 holds the SRAM enables off while the partition's registered reset is asserted, so that the
-inverting scan chains cannot leave a write for the first capture edge after a shift (R32). Two are in
-the top, both at cb7ad89 from the tree stage of top route 6: each fill valid is formed from its own
-bank's slot state, which keeps an 8:1 select off the path into the partitions (R33, proved equal at
-every output), and the return buffer writes every arriving word into the entry at its write pointer,
-which keeps `rf_ready` off the entry clock gates at the cost of one entry clocked in nearly every cycle
-of a sustained workload (R34). Each had an independent review.
+or a failing test, and CI runs coverage and mutants at both levels. Six commits have changed the RTL
+since. Two are in the partition: 7f18294 decodes the word to one-hot picks ahead of the grant register
+(R18), and 2829264 holds the SRAM enables off while the partition's registered reset is asserted, so
+that the inverting scan chains cannot leave a write for the first capture edge after a shift (R32). Four
+are in the top. cb7ad89 forms each fill valid from its own bank's slot state, which keeps an 8:1 select
+off the path into the partitions (R33), and makes the return buffer write every arriving word into the
+entry at its write pointer, which keeps `rf_ready` off the entry clock gates (R34). 64e1760 and 8a70d25
+give the fill unit a copy of the held beat's slot and beat number for each bank and take each mirror's
+completes bit from its own bank's lookup (R36), and d393f3b adds the assertion in `gcu_core` on which
+R36's equivalence rests. The specification's RTL freeze section lists the six with their reasons.
 
 ## Layout of the repository
 
