@@ -136,6 +136,29 @@ report_wns >> $out/summary_$level.rpt
 report_worst_slack -max >> $out/summary_$level.rpt
 report_worst_slack -min >> $out/summary_$level.rpt
 
+# Crossings between the clk and clk_ctl pins' trees
+# Their worst slack on top of the constraints' pin skew is what a chip may add to it. In func the two
+# pins carry two clocks; in shift one clock drives both, so the crossings are the paths from the
+# registers that the clk_ctl pin clocks to those that the clk pin clocks, and the reverse.
+if {[llength [get_ports -quiet clk_ctl]]} {
+    set tree_registers {}
+    foreach port {clk clk_ctl} {
+        set sinks [get_fanout -from [get_ports $port] -flat -endpoints_only -only_cells]
+        set tree($port) [lsearch -all -inline -not -exact [lmap cell $sinks { get_full_name $cell }] ""]
+        if {![llength $tree($port)]} { fail "no register is clocked from the $port pin" }
+    }
+    foreach {from to} {clk clk_ctl clk_ctl clk} {
+        set figures {}
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -from [get_cells $tree($from)] -to [get_cells $tree($to)] \
+                -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $paths]} { fail "no path from the $from pin's registers to the $to pin's in $mode" }
+            lappend figures [get_property [lindex $paths 0] slack]
+        }
+        puts [format "FLAT crossing %s %s %s to %s setup %.1f ps hold %.1f ps" $level $mode $from $to {*}$figures]
+    }
+}
+
 # Paths across the partition boundary, both ways
 set boundary [get_pins -of_objects $copies]
 report_checks -path_delay max -through $boundary -group_path_count 20 -endpoint_path_count 1 \
