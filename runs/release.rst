@@ -1,6 +1,90 @@
 Release runs
 ============
 
+Ninth release run
+-----------------
+
+The ninth release run rebuilds both levels from the committed files on a new machine, on which the
+eighth run's build folder was no longer present. It runs under a clean clone of e6e21e2 (``/work/rel12``,
+``build`` linked to ``/var/cache/gcu-rel12``), brought to 66ac290 before the top's first stage. The later
+commits change the flat timing script, the top's constraints (30 ps of pin skew between ``clk`` and
+``clk_ctl``, d3b830a), the ECO's files and records. The partition ran from synthesis to its views
+(16:29 to 17:21, 6 threads) and its recorded sign-off beside the top's synthesis; the top ran from
+synthesis on those views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - result
+   * - partition flow and views
+     - 17:21
+     - every figure of its sign-off equal to the run of record's
+   * - partition sign-off (recorded, 3 jobs)
+     - 17:31
+     - SIGNOFF OPEN: 27 passed, goals open; setup +56.8 ps at SS, hold +2.8 ps at FF, 25.97 mW, 12,652
+       synthesized cells, die 13,409 um2
+   * - top synthesis
+     - 17:25
+     -
+   * - top floorplan
+     - 17:27
+     - die 509.112 x 338.310 um (1.505:1), channels 10.152 um
+   * - top placement
+     - 17:52
+     - +31.9 ps with the stage margin added back, as the seventh run
+   * - top clock tree
+     - 18:27
+     - -81.9 ps with the margin added back, as the seventh run
+   * - top global route
+     - 19:50
+     - -15.5 ps with the margin added back, no overflow, 1,183 hold buffers (the seventh run: 1,182)
+   * - top detailed route
+     - not ended
+     - started 19:50 and stopped when the work stopped
+
+The pin skew between the two clocks changed the top's layout by one hold buffer up to global route: the
+crossings between ``clk`` and ``clk_ctl`` have more hold slack than the 30 ps that the constraints now
+add. Their slack is reported by flat timing, which has not run on this build.
+
+Not run on the ninth release run: the top's detailed route (it was stopped), final stage and ECO, the
+top's sign-off, flat timing, the own checks, the gate-level simulations of ``make signoff``, ``make
+handoff`` and ``signoff run --release`` at either level. A later run goes on from the top's global route,
+whose stamp holds the key of the committed files.
+
+The ECO's route on a copy of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every top ECO's incremental route has stopped on DRT-1231. With the partition's routed database of this
+run, copied to ``/var/cache/exp15/lbank``, the ECO of ``flow/common/eco.tcl`` (4 threads, the partition's
+margins: 22 cells new or resized, 117 beside them, 231 nets rerouted) stops the same way, so each way of
+routing it was tried there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route of the same repair
+     - result
+   * - incremental, in the repairing session (reach of two sites and a row)
+     - 997 violations after the first iteration, then DRT-1231 at 80% of the second, on
+       ``u_payload.g_entry[5].entry_word[29]``'s SI pin, a neighbour of a changed cell whose nets were
+       all rerouted (as on partition route 8's ECO)
+   * - the same with ``-min_access_points 3``
+     - the same first iteration and the same stop
+   * - incremental in a fresh session on the repaired database
+     - the same first iteration, past the second (155 violations), then the same stop in the third
+   * - every signal wire of the repaired database routed again in a fresh session
+     - clean, 38 min 51 s (17,011 nets)
+   * - incremental, in the repairing session, reach of 5 um (2,864 cells beside, 3,875 nets)
+     - clean, 7,458 violations after the first iteration and 688 after the second
+
+The stopped pin has one access point, as at the top. A fresh session only delays the stop, so it comes
+from the wires kept around a rerouted pin rather than from the session. The ECO stage now reroutes the
+nets of every cell within 5 um of a changed cell, and after a stop routes every wire of the repaired
+database rather than repairing a second time. At the top the stopped pins lay 2 to 5 um from the nearest
+new cell; whether 5 um is enough there is shown only by the top's next ECO.
+
 Eighth release run
 ------------------
 

@@ -482,6 +482,28 @@ files named in the last column.
      - 63,793 before the ECO, 148 new or resized (top)
      - n/a
      - release.rst, gcu_trial.rst
+   * - release run 9
+     - both
+     - e6e21e2/66ac290 from a clean clone on a new machine, new build folder: partition rebuilt with every sign-off figure of the run of record, sign-off recorded (SIGNOFF OPEN); top from synthesis with the clocks' pin skew to global route, detailed route stopped
+     - place +31.9, cts -81.9, grt -15.5 (margins added back)
+     - n/a
+     - grt +3.3 (estimated, 10 ps margin in the repair)
+     - 0
+     - not run (top)
+     - n/a
+     - n/a
+     - release.rst
+   * - partition ECO trials
+     - lbank
+     - release run 9's partition copied, the ECO's routes of one repair (22 cells): incremental stopped on DRT-1231 in-session, with -min_access_points 3 and in a fresh session; full reroute and a 5 um reach clean
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean (full, 5 um reach)
+     - n/a
+     - n/a
+     - release.rst
    * - 53% A1
      - lbank
      - global route, 30 iterations

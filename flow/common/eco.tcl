@@ -14,8 +14,11 @@
 # stops on a pin without an access point (DRT-1231) adds that cell to 6_0_eco_access.txt, leaves the
 # mark 6_0_eco_retry and fails; the Makefile then runs this script again with ECO_RESUME=1, which reads
 # 6_0_eco_routable.odb, destroys the wires of the listed cells' nets and their neighbours' as well and
-# routes in a fresh session. A second route in the same session, tried on top route 9 (top ECO 4), began
-# with seven times the first one's violations, so each retry starts a new session.
+# routes in a fresh session. With ECO_ROUTE=full as well, the resumed session destroys every signal wire
+# of the repaired database instead, so that the repair is not run a second time. A second route in the
+# same session, tried on top route 9 (top ECO 4), began with seven times the first one's violations, so
+# each retry starts a new session.
+
 foreach name {ECO_BASE ECO_ROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN} {
     if {![info exists ::env($name)]} { error "eco: $name is not set" }
 }
@@ -28,8 +31,10 @@ set retry_mark $::env(RESULTS_DIR)/6_0_eco_retry
 set eco_sdc $::env(RESULTS_DIR)/6_0_eco.sdc
 file delete -force $retry_mark
 if {$resume} {
-    if {![file exists $routable] || ![file exists $access_list] || ![file exists $eco_sdc]} {
-        error "eco: ECO_RESUME=1 needs $routable, $eco_sdc and $access_list from a route that stopped on DRT-1231"
+    if {![file exists $routable] || ![file exists $eco_sdc]
+        || ($::env(ECO_ROUTE) ne "full" && ![file exists $access_list])} {
+        error "eco: ECO_RESUME=1 needs $routable, $eco_sdc and, unless ECO_ROUTE=full, $access_list\
+            from a route that stopped on DRT-1231"
     }
     load_design 6_0_eco_routable.odb 6_0_eco.sdc
 } else {
@@ -38,10 +43,17 @@ if {$resume} {
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-# Reach of a changed cell's neighbours: two sites across, one row up or down
+# Reach of a changed cell's neighbours: two sites across and one row up or down, or ECO_REACH_UM across
+# and the rows that it spans up or down. On a copy of the partition the incremental route of one repair
+# stopped on DRT-1231 in its second iteration with the first (at the same pin in a fresh session, a
+# session later), and routed clean with a reach of 5 um.
 set site [[lindex [$block getRows] 0] getSite]
 set reach_x [expr {2 * [$site getWidth]}]
 set reach_y [$site getHeight]
+if {[info exists ::env(ECO_REACH_UM)]} {
+    set reach_x [expr {round($::env(ECO_REACH_UM) * [$block getDbUnitsPerMicron])}]
+    set reach_y [expr {int(ceil(double($reach_x) / [$site getHeight])) * [$site getHeight]}]
+}
 
 namespace eval eco {}
 # Wires of the nets of the cells within reach of a cell, to be routed again
@@ -199,7 +211,7 @@ if {!$resume} {
             dict set reroute [$net getName] $net
         }
     } elseif {$::env(ECO_ROUTE) eq "incremental"} {
-        # Cells within two sites across and one row up or down of a changed cell
+        # Cells within reach of a changed cell
         set boxes {}
         foreach inst $changed_cells {
             set box [$inst getBBox]
@@ -247,6 +259,22 @@ if {!$resume} {
     write_sdc -no_timestamp $eco_sdc
     global_route -end_incremental -allow_congestion
     set route [expr {$destroyed > 0 || [llength $changed_cells] > 0}]
+} elseif {$::env(ECO_ROUTE) eq "full"} {
+    # A fresh session on the repaired database of a route that stopped on DRT-1231: every signal wire
+    # is destroyed and the placement kept.
+    global_route -start_incremental
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: resumed on the repaired database, wires of $destroyed nets destroyed (full)"
+    global_route -end_incremental -allow_congestion
+    set route 1
 } else {
     # A fresh session on the repaired database of a route that stopped on DRT-1231: the listed cells'
     # nets and their neighbours' lose their wires too.
@@ -256,10 +284,12 @@ if {!$resume} {
     close $stream
     set more 0
     foreach name $names {
+        if {$name eq ""} continue
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { error "eco: $name from $access_list is not in the design" }
         incr more [eco::destroy_near $block $inst $reach_x $reach_y]
     }
+    set names [lsearch -all -inline -not -exact $names ""]
     puts "eco: resumed on [llength $names] cells without pin access ([join $names {, }]):\
         wires of $more more nets destroyed"
     global_route -end_incremental -allow_congestion
@@ -277,6 +307,7 @@ if {!$route} {
     # tee runs its command's words as given, without substitution: the command is built as a list.
     set route_command [list detailed_route -droute_end_iter 30 -verbose 1 \
         -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    if {[info exists ::env(ECO_ROUTE_ARGS)]} { lappend route_command {*}$::env(ECO_ROUTE_ARGS) }
     if {[catch {tee -file $route_log $route_command} err]} {
         set stream [open $route_log]
         set text [read $stream]

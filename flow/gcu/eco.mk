@@ -15,18 +15,23 @@ GCU_FINAL_VARIANT ?= eco
 # Clock gates whose earliest port register is over 60 ps before the registers' mean at SS (the flow's
 # extraction, which reads those registers about 1.1 times further out than sign-off) take delay buffers
 # until it is within 30 ps, with none of their registers over 45 ps after the mean (eco_edit.tcl).
-GCU_ECO = $(GCU_LATE) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=10 \
+# The ECO runs on 14 threads, since nothing else can run beside its route (34.3 GB on 11 threads on the
+# eighth release run).
+GCU_ECO_CORES = 14
+GCU_ECO = $(GCU) NUM_CORES=$(GCU_ECO_CORES) FLOW_VARIANT=eco ECO_BASE=../base ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=10 \
 	ECO_CLOCK_SLEW_PS=75 ECO_PORT_SKEW_EARLY_PS=60 ECO_PORT_SKEW_TARGET_PS=30 ECO_PORT_SKEW_LATE_PS=45 \
-	ECO_PORT_SKEW_BUFFERS=3 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
+	ECO_PORT_SKEW_BUFFERS=3 ECO_REACH_UM=5 ECO_EDIT_TCL=$(abspath flow/gcu/eco_edit.tcl)
 GCU_ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl)
 
-# A route that stops on a pin without an access point (DRT-1231) leaves the mark 6_0_eco_retry; the route
-# can then run again from the repaired database in a fresh session (ECO_RESUME=1), with each listed
-# cell's and its neighbours' nets destroyed, GCU_ECO_RESUMES times, before all wires are routed again.
-# At the top none is tried: top ECO 6's resume took about 90 minutes and stopped at its third iteration on
-# another pin, and each pin on which a top ECO stopped lay on a net routed again, 2 to 5 um from the
-# nearest changed cell, so that the resumes chase one pin at a time (runs/gcu_trial.rst). Routing every
-# wire again takes about as long as the flow's detailed route (3 hours, 39 GB on top route 9).
+# The incremental route reroutes the nets of every cell within 5 um of a changed cell (ECO_REACH_UM). With
+# the script's default of two sites and a row, every top ECO stopped on DRT-1231, a pin without an access
+# point on a flop that it had not changed, 2 to 5 um from the nearest new cell (runs/gcu_trial.rst), and on
+# a copy of the partition the same stop came at a neighbour of a changed cell, while a reach of 5 um routed
+# clean (runs/release.rst, ninth release run). A route that stops so leaves the mark 6_0_eco_retry; it can
+# run again in a fresh session (ECO_RESUME=1) with each stopped cell's neighbours' nets destroyed as well,
+# GCU_ECO_RESUMES times, which at the top only moved the stop (top ECO 6), and then every signal wire of
+# the repaired database is routed again, without repairing a second time. That takes longer than the
+# flow's detailed route (3 h 31 min on 11 threads on the eighth release run).
 GCU_ECO_RESUMES ?= 0
 GCU_ECO_MARK = $(GCU_WORK)/results/asap7/gcu/eco/6_0_eco_retry
 GCU_ECO_RESUME = resumed=1; for attempt in $$(seq 1 $(GCU_ECO_RESUMES)); do [ -f $(GCU_ECO_MARK) ] || break; \
@@ -34,7 +39,9 @@ GCU_ECO_RESUME = resumed=1; for attempt in $$(seq 1 $(GCU_ECO_RESUMES)); do [ -f
 		> /dev/null; then resumed=0; break; fi; done; [ $$resumed = 0 ]
 GCU_ECO_STEPS = { $(GCU_ECO) ECO_ROUTE=incremental $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
 		|| { $(GCU_ECO_RESUME); } \
-		|| $(GCU_ECO) ECO_ROUTE=full $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null; } \
+		|| if [ -f $(GCU_ECO_MARK) ]; then \
+			$(GCU_ECO) ECO_ROUTE=full ECO_RESUME=1 $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null; \
+		else $(GCU_ECO) ECO_ROUTE=full $(GCU_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_full > /dev/null; fi; } \
 	&& $(GCU_ECO) do-6_report do-gds
 
 top-eco: top-final

@@ -24,8 +24,19 @@ and the outline that routes is 114.70 x 116.91 um at 34% (`runs/lbank_53.rst`). 
 rebuilt byte for byte. The top's ECO mended both misses of the seventh run. Two delay buffers at each
 of three clock gate copies move their 82 registers back towards the clock's mean (R39), and 142 hold
 buffers repair hold. Its incremental route stopped on DRT-1231, so it routed every wire again (clean, 3 h
-31 min). Its recorded sign-off had not ended when the session ended. By then hold passed at every corner (+3.3 ps at SS), setup at +46.5 ps at SS, and IR drop, routing, DRC, LVS, the RTL comparison, the 24 gate-level tests, power and the mutants passed. Slack failed only on the pending row for hold, which had nothing left to cover and is now removed. Port skew and the constraint checks were still running; on the flow's extraction every port register lies within 55.6 ps of the mean. The die area goals of both levels stay open. Release 1.0 has not been made (see
-below). Every miss is a row of `signoff/pending` or an open item below.
+31 min). Its recorded sign-off had not ended when the run was stopped. By then hold passed at every
+corner (+3.3 ps at SS), setup at +46.5 ps at SS, and IR drop, routing, DRC, LVS, the RTL comparison, the
+24 gate-level tests, power and the mutants passed. Port skew and the constraint checks had not ended.
+
+The committed files have changed since. Flat timing now fails on negative flat slack in each mode and
+corner and compares the views in shift too (e08707c), the top's constraints model 30 ps of pin skew
+between `clk` and `clk_ctl` (d3b830a), the ECO's hold margin is 15 ps, and its route reroutes a 5 um
+neighbourhood of each changed cell. The eighth run's database predates those changes and is no longer on
+this machine. The ninth release run rebuilds both levels from the committed files: its partition
+reproduces every sign-off figure of the run of record (SIGNOFF OPEN, recorded), and its top had reached
+global route, with the same figures as the seventh run's up to there, when the run was stopped. The
+figures below are the eighth run's unless a row names another. Every miss is a row of `signoff/pending`
+or an open item below, and Release 1.0 has not been made.
 
 Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 6 and 7 are the
 partition flow of this closure work, signed off with a copy of `signoff/lbank.toml` pointing at their
@@ -61,7 +72,7 @@ of runs and the `.rst` files beside it are their records.
 | top power, full load at TT | (recorded) | power check passes on the run of record (its figure is written at the run's end); seventh release run 236.9 mW (the eight partitions at 25.97 mW each from their own run) | run of record and seventh release run, signoff |
 | top channels | at most 12 um | 10.15 um between partitions | seventh release run (before the top's ECO), own check |
 | cells | size check at 1.5 times the planned 93,000 and 19,000 | top 63,793 logic cells, partition 11,619; 216,673 placed over all levels (90,393 + 8 x 15,785) against the customer's 186,000 | seventh release run (before the top's ECO), signoff size and own check |
-| flat timing against the views | within 10 ps on the boundary | all 19,952 partition pin figures within 10 ps at SS and at FF (at most 8.5 ps apart); flat worst slacks: SS setup +23.4 ps, hold -10.4 ps (views -7.0 ps), FF hold +1.4 ps | seventh release run (before the top's ECO), `make flat-timing` |
+| flat timing | flat setup and hold at least 0 in both modes at SS and FF; views within 10 ps of flat at every partition pin | flat setup +23.4 ps at SS; flat hold **-10.4 ps** at SS in func (views -7.0 ps) and **-8.8 ps** in shift, +1.4 ps at FF; all 19,952 partition pin figures within 10 ps at SS and at FF in func (at most 8.5 ps apart), shift not compared then; not run on the eighth release run | seventh release run (before the top's ECO), `make flat-timing` of the time, which did not fail on negative slack |
 | SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 16.3% and 20.8% | seventh release run (before the top's ECO), own check |
 | clock-gated flops | at least 90% | partition 100.0%; top 99.8% | seventh release run (before the top's ECO), own check |
 | idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 3.2% (1.370 of 43.289 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | seventh release run (before the top's ECO), own check |
@@ -139,7 +150,7 @@ and d393f3b beside the top's flow).
   through the views); the ECO's files (`flow/common/eco.tcl`, `flow/gcu/eco.mk`,
   `flow/gcu/eco_edit.tcl`) key only the top's ECO stage, and the picture's scripts and flat timing no
   stage. Thread counts are pinned, since placement and routing differ with
-  them: 6 for the partition, 4 for the top up to placement and 11 after it. `make lbank-views` writes
+  them: 6 for the partition, 4 for the top up to placement, 11 after it and 14 for its ECO. `make lbank-views` writes
   the partition's LEF and one Liberty per corner, each corner in a session of its own. `make top-bumps`
   writes the bump feed points that `signoff/gcu.toml` uses as IR-drop sources and fails if the committed
   ones differ. The top's grid stage ends with a gate (`flow/gcu/rail_check.tcl`) that fails any rail
@@ -148,13 +159,14 @@ and d393f3b beside the top's flow).
   `eco`) makes the top's database of record (`signoff/gcu.toml` takes the variant as `variant`). It sets
   sign-off's uncertainty and the L2 fill inputs' minimum delays of the tree stage (R38), puts delay
   buffers at the clock pins of clock gates whose port registers take the clock more than 60 ps before
-  the mean (R39), repairs slew, setup and hold, routes the changed nets and writes the final report and
-  GDS; with nothing to repair the routing is kept. Its incremental route has stopped on DRT-1231, a pin
-  without an access point on a flop that the round had not changed, in every top ECO so far
-  (`runs/gcu_trial.rst`). After such a stop the stage repairs again in a fresh session and routes every
-  wire (`GCU_ECO_RESUMES` = 0, since a resume that clears around the stopped pin only moved the fault in
-  top ECO 6). `make lbank-eco` is the same round on the partition, without the fresh-session retry, and
-  is not part of the build.
+  the mean (R39), repairs slew, setup and hold (15 ps hold margin), and routes again the nets of every
+  cell within 5 um of a changed cell. With the earlier reach of two sites and a row, every top ECO route
+  stopped on DRT-1231, a pin without an access point on a flop that the round had not changed
+  (`runs/gcu_trial.rst`); on a copy of the partition the 5 um reach routed clean where the old one
+  stopped (`runs/release.rst`, ninth release run), which has not yet been tried at the top. After such
+  a stop the stage routes every wire of the repaired database again. It runs on 14 threads, then writes
+  the final report and GDS; with nothing to repair the routing is kept. `make lbank-eco` is the same
+  round on the partition with the old reach, and is not part of the build.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
   with its comparison against the views, the own checks (`checks-physical`, `checks-reports`) and the
   gate-level simulations (`scan-sim`, `xprop-sim`); it fails at the end if any step failed.
@@ -187,8 +199,17 @@ and d393f3b beside the top's flow).
   repairs hold, so the layout is not affected, but the base variant's final report reads -29.8 ps of
   hold from it.
 - Every incremental ECO route at the top has stopped on DRT-1231 on a flop that the ECO had not changed,
-  with a single access point, 2 to 5 um from the nearest new cell; the stage then routes every wire
-  again, which took 3 h 31 min on the run of record.
+  with a single access point, 2 to 5 um from the nearest new cell; the stage then routed every wire
+  again, which took 3 h 31 min on the run of record. The 5 um reach that routed clean on a copy of the
+  partition has not run at the top.
+- Flat timing has not run on a database with the ECO. On the seventh release run it read flat hold of
+  -10.4 ps at SS in func and -8.8 ps in shift, 2 to 3.4 ps worse than sign-off on the scan inputs, and
+  the target then passed; it now fails on them. The ECO's hold margin of 15 ps is meant to cover that
+  difference, and the next run shows whether it does.
+- The 30 ps of pin skew between `clk` and `clk_ctl` is modelled in the functional mode only. In shift
+  mode the tester drives one clock on both pins, so skew between them is not modelled there, and the
+  hold slack of the chain links between the two pins' trees, which flat timing now reports, is what
+  the chip may allow. Neither figure has been measured yet.
 - Top stage margins: the losses to sign-off (313.7, 183.4, 110.0 and 56.9 ps on the seventh release
   run) are over the margins (260, 75, 75 and 50 ps) at every stage. `doc/correlation.rst` takes them
   apart and gives what a refreshed latency table and the reference register would recover. The fixes
@@ -207,8 +228,9 @@ and d393f3b beside the top's flow).
 ## Release 1.0
 
 Release 1.0 has not been made. The last release runs were the seventh's (`signoff run --release` at
-both levels at ca89f5b, both SIGNOFF FAIL, `runs/release.rst`); none has run on the eighth. A level that
-is not signed off is released only when every miss left is a fault of the sign-off command or a target
-missed in three recorded attempts. The die area goals and the partition's utilization are such targets.
-The top's stage margins are not, so they are the next work, with a recorded sign-off of the top after
-the ECO, flat timing and the own checks on it, and then the release runs.
+both levels at ca89f5b, both SIGNOFF FAIL, `runs/release.rst`); none has run on the eighth or ninth. A
+level that is not signed off is released only when every miss left is a fault of the sign-off command
+or a target missed in three recorded attempts. The die area goals and the partition's utilization are
+such targets. The top's stage margins are not. The next work is the ninth run's top from its global
+route through the ECO, its recorded sign-off, flat timing and the own checks on it, then the stage
+margins and the release runs.
