@@ -44,9 +44,28 @@ synthesis on those views.
      - not ended
      - started 19:50; stopped by hand at 21:00, 40% into its second iteration, when the partition trials beside it left 1 GB of memory free (it could not have ended in the session)
 
-The pin skew between the two clocks changed the top's layout by one hold buffer up to global route: the
-crossings between ``clk`` and ``clk_ctl`` have more hold slack than the 30 ps that the constraints now
-add. Their slack is reported by flat timing, which has not run on this build.
+The pin skew between the two clocks changed the top's layout by one hold buffer up to global route. On
+the global route's database with estimated parasitics and the committed functional constraints
+(``/var/cache/exp15/cross/cross.tcl``, 30 ps of skew modelled), the crossings' worst slacks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - ``clk`` to ``clk_ctl``
+     - +289.1 ps (``u_regs/awready_q``)
+     - +33.4 ps (``u_regs/axi_rdata[31]``)
+     - +15.8 ps (``u_regs/axi_rdata[31]``)
+   * - ``clk_ctl`` to ``clk``
+     - +213.7 ps (``u_issue/u_root_gate`` enable)
+     - +150.2 ps (``u_events/count_elements[0]``)
+     - +20.7 ps (``u_events/count_replays[3]``)
+
+These are estimates before routing; the figures for the tolerance are flat timing's on the final
+layout, which has not run on this build.
 
 Not run on the ninth release run: the top's detailed route (it was stopped), final stage and ECO, the
 top's sign-off, flat timing, the own checks, the gate-level simulations of ``make signoff``, ``make
@@ -75,9 +94,11 @@ routing it was tried there:
    * - incremental in a fresh session on the repaired database
      - the same first iteration, past the second (155 violations), then the same stop in the third
    * - every signal wire of the repaired database routed again in a fresh session
-     - clean, 38 min 51 s (17,011 nets)
+     - clean, 38 min 51 s (17,011 nets); again clean with the committed script, which then ran to its
+       end and the final report
    * - incremental, in the repairing session, reach of 5 um (2,864 cells beside, 3,875 nets)
-     - clean, 7,458 violations after the first iteration and 688 after the second
+     - clean, 7,458 violations after the first iteration and 688 after the second; again clean with the
+       committed script, which then ran to its end and the final report
 
 The stopped pin has one access point, as at the top. A fresh session only delays the stop, so it comes
 from the wires kept around a rerouted pin rather than from the session. The ECO stage now reroutes the

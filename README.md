@@ -209,7 +209,9 @@ and d393f3b beside the top's flow).
 - The 30 ps of pin skew between `clk` and `clk_ctl` is modelled in the functional mode only. In shift
   mode the tester drives one clock on both pins, so skew between them is not modelled there, and the
   hold slack of the chain links between the two pins' trees, which flat timing now reports, is what
-  the chip may allow. Neither figure has been measured yet.
+  the chip may allow. In func at the ninth run's global route, with estimated parasitics, the crossings
+  kept +15.8 ps (`clk` to `clk_ctl`) and +20.7 ps (`clk_ctl` to `clk`) of hold at FF beyond the 30 ps;
+  the figures on the final layout, and the shift mode's, have not been measured.
 - Top stage margins: the losses to sign-off (313.7, 183.4, 110.0 and 56.9 ps on the seventh release
   run) are over the margins (260, 75, 75 and 50 ps) at every stage. `doc/correlation.rst` takes them
   apart and gives what a refreshed latency table and the reference register would recover. The fixes
