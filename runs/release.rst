@@ -42,7 +42,7 @@ synthesis on those views.
      - -15.5 ps with the margin added back, no overflow, 1,183 hold buffers (the seventh run: 1,182)
    * - top detailed route
      - not ended
-     - started 19:50; stopped by hand at 21:00, 40% into its second iteration, when the partition trials beside it left 1 GB of memory free (it could not have ended in the session)
+     - started 19:50; stopped by hand at 21:00, 40% into its second iteration, when the partition trials beside it left 1 GB of memory free (it could not have ended before the work stopped)
 
 The pin skew between the two clocks changed the top's layout by one hold buffer up to global route. On
 the global route's database with estimated parasitics and the committed functional constraints
