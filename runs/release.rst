@@ -40,9 +40,20 @@ synthesis on those views.
    * - top global route
      - 19:50
      - -15.5 ps with the margin added back, no overflow, 1,183 hold buffers (the seventh run: 1,182)
-   * - top detailed route
+   * - top detailed route, first attempt
      - not ended
      - started 19:50; stopped by hand at 21:00, 40% into its second iteration, when the partition trials beside it left 1 GB of memory free (it could not have ended before the work stopped)
+   * - top detailed route (next session, clone of 3c81b32)
+     - 01:00
+     - clean after its iterations (38,299 violations after the first, 10,137 after the second, 8,594
+       after the third, 0 at the end), 3 h 15 min on 11 threads, peak 29.9 GB
+   * - top final stage
+     - 01:07
+     - the flow's final report at the flow's uncertainty: setup +21.4 ps, hold -25.3 ps (the global
+       route stage's second minimum delay on the L2 fill inputs, R38)
+   * - top ECO (top ECO 8)
+     - not ended
+     - started 01:07; its repair and route are below
 
 The pin skew between the two clocks changed the top's layout by one hold buffer up to global route. On
 the global route's database with estimated parasitics and the committed functional constraints
@@ -64,13 +75,147 @@ the global route's database with estimated parasitics and the committed function
      - +150.2 ps (``u_events/count_elements[0]``)
      - +20.7 ps (``u_events/count_replays[3]``)
 
-These are estimates before routing; the figures for the tolerance are flat timing's on the final
-layout, which has not run on this build.
+These are estimates before routing.
 
-Not run on the ninth release run: the top's detailed route (it was stopped), final stage and ECO, the
-top's sign-off, flat timing, the own checks, the gate-level simulations of ``make signoff``, ``make
-handoff`` and ``signoff run --release`` at either level. A later run goes on from the top's global route,
-whose stamp holds the key of the committed files.
+Second session of the ninth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of 3c81b32 (``/work/rel13``) over the same build folder kept every stage up to the top's
+global route by key, since the later commits change only records, and ran ``make top-final`` (detailed
+route and final stage, rows above) and then ``make top-eco``. Beside the route, ``make xprop-sim`` on the
+synthesized netlists of both levels and ``make scan-sim-lbank`` on the partition's final netlist passed:
+the partition's four chains of 2,091 flops shift in 1,143 cycles; the top's four-state run made 8
+register-file writes with 8 lanes enabled and checked 16,073 clock gate edges, the partition's 568.
+
+Top ECO 8
+^^^^^^^^^
+
+The ECO stage of the committed files (15 ps hold margin, 5 um reach, 14 threads) on the routed top:
+
+.. code-block:: text
+
+   eco inputs: l2fill_beat hold slack 14.6 -> 54.6 ps
+   eco inputs: 524 minimum input delays set again from .../base/4_cts.sdc
+   port_skew: 12643 registers on clk, mean 633.3 ps at the slow corner, 2475 registers on port paths
+   port_skew: u_core/u_fill/u_data_gate/u_icg_split21, 10 registers (10 on port paths) from -74.0 to -21.2 ps, 2 buffers (BUFx4_ASAP7_75t_L)
+   port_skew: u_core/u_fill/u_data_gate/u_icg_split3, 36 registers (36 on port paths) from -72.9 to -22.0 ps, 2 buffers (BUFx4_ASAP7_75t_L)
+   port_skew: u_core/u_fill/u_data_gate/u_icg_split5, 36 registers (36 on port paths) from -75.2 to -24.1 ps, 2 buffers (BUFx4_ASAP7_75t_L)
+   worst slack max 28.99
+   worst slack min -16.89
+   [INFO RSZ-0046] Found 2089 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2145 hold buffers.
+   eco: 2151 cells new or resized, 0 changed or removed
+   eco: 80687 cells beside a changed cell
+   eco: 4159 nets changed, wires of 82174 nets destroyed (incremental)
+
+The delay buffers at the three fill data gate copies came out as on the eighth run. The hold repair
+did not: the eighth run's ECO, at a 10 ps margin and without the pin skew, repaired 106 endpoints with
+142 buffers. A timing session on the same database with the ECO's constraints, which writes nothing
+(``/var/cache/exp16/holddist.tcl``), counted the hold endpoints under 15 ps by corner and kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - below 0 ps
+     - 0 to 10 ps
+     - 10 to 15 ps
+   * - FF
+     - 5, all ``scan_en`` into ``clk_ctl`` registers' scan enables
+     - 84, of them 50 scan inputs between ``clk`` flops
+     - 1,956, of them 1,746 scan inputs between ``clk`` flops, 147 other ``clk`` paths, 40 into
+       partitions and 11 ``scan_en`` paths
+   * - SS
+     - 27: 25 ``scan_en`` into ``clk_ctl`` registers, and ``scan_in[22]`` and ``scan_in[23]`` into ``u_bank5``
+     - 34, of them 33 ``scan_en`` paths
+     - 1 into a partition
+
+Most of the repair is scan input hops that the global route stage's repair left 10 to 15 ps above zero
+at FF on the flow's extraction. The ``scan_en`` paths into ``clk_ctl`` registers are timed in ``func``
+with ``scan_en`` left free, as the flow does for every stage (``flow/gcu/floorplan.tcl``), so they take
+the 38 ps hold uncertainty between the clocks; sign-off holds ``scan_en`` low in ``func``. The 2,151
+cells are spread over the whole top, and their 5 um neighbourhoods hold 80,687 cells, so the
+incremental route destroyed the wires of 82,174 nets, nearly a full route. Its first iteration ended
+with 41,631 violations (the flow's own route: 38,299).
+
+Sign-off of the routed top before the ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+To see how sign-off reads the layout that the ECO repairs, ``signoff run signoff/gcu.toml -D
+variant=base --only slack,clocks -j 3 --out build/signoff/gcu-base`` ran beside the ECO's route. With
+``--only`` it is no sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold (``func``; ``shift`` the same within 0.3 ps)
+   * - SS
+     - +22.8 ps
+     - -12.2 ps, ``scan_in[23]`` and -8.9 ps ``scan_in[22]`` into ``u_bank5``, 2 endpoints; next +0.3 ps, a
+       scan input hop from ``u_issue`` into ``u_core/u_l2req``
+   * - TT
+     - +132.1 ps
+     - +2.6 ps
+   * - FF
+     - +185.2 ps
+     - +0.4 ps, a scan input hop inside ``u_issue``; the five worst within 4.2 ps
+
+The same timing session as above, asked for these eight endpoints (``/var/cache/exp16/pinslack.tcl``),
+reads them on the flow's extraction within 1.1 ps of sign-off: at FF +0.45, +2.28, +4.16, +3.94 and
++4.09 ps for sign-off's five worst (+0.4, +2.3, +4.2, +3.9 and +4.1 ps), at SS -11.16 and -7.88 ps
+for the two ``u_bank5`` scan inputs (-12.2 and -8.9 ps) and +0.28 ps for the hop into ``u_l2req``
+(+0.3 ps). On this layout, then, the ECO's timing reads hold as sign-off does, to within about 1 ps
+and on the better side at SS; top route 6 had read 8.4 ps apart. The 15 ps margin is what makes the
+repair reach the 1,956 endpoints between 10 and 15 ps at FF (at FF, by 1 ps bins from 8 ps: 15, 44, 102,
+236, 315, 528 and 775 endpoints, ``/var/cache/exp16/holdbins.tcl``); a 10 ps margin would have taken
+at most 150 endpoints (89 under 10 ps at FF, 61 at SS).
+
+Flat timing's script on the same layout, with these parasitics (``/var/cache/exp16/flatbase/run.sh``:
+the top's netlist with the partition's views, then with the partitions' netlists and their sign-off
+parasitics) gives the crossings between the two clocks' trees, with the 30 ps of pin skew modelled in
+``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - flat setup and hold (views level)
+     - ``clk`` to ``clk_ctl``: setup, hold
+     - ``clk_ctl`` to ``clk``: setup, hold
+   * - ``func`` SS
+     - +22.8 ps, **-14.2 ps** (+23.2 ps, -8.1 ps); fails
+     - +287.8 ps, +48.9 ps
+     - +409.8 ps, +147.2 ps
+   * - ``func`` FF
+     - +185.2 ps, +0.4 ps (+186.2 ps, +0.4 ps)
+     - +367.3 ps, +23.7 ps
+     - +735.1 ps, +24.1 ps
+   * - ``shift`` SS
+     - SHIFT_SS_FLAT (+4,762.4 ps, -12.3 ps)
+     - +4,762.4 ps, +78.9 ps (views level)
+     - +9,328.8 ps, +177.2 ps (views level)
+   * - ``shift`` FF
+     - SHIFT_FF_FLAT (+4,842.0 ps, +0.4 ps)
+     - +4,842.0 ps, +53.7 ps
+     - +9,654.1 ps, +54.1 ps (views level)
+
+The crossings read the same at both levels wherever both ran. Flat hold at SS in ``func`` is 2.0 ps
+worse than sign-off's on the same ``u_bank5`` scan input, as on the seventh run, and the script fails
+on it. In ``func`` the crossings keep +23.7 ps (``clk`` to ``clk_ctl``) and +24.1 ps (``clk_ctl`` to
+``clk``) of hold at FF beyond the 30 ps of pin skew, and over 287 ps of setup at SS. In ``shift``, with
+no skew modelled, the same links keep +53.7 and +54.1 ps of hold at FF. These are figures of the layout
+before the ECO, which adds hold buffers and reroutes most nets; the figures of the database of record
+have not been measured.
+
+Not run on the ninth release run: the end of the top's ECO, the top's recorded sign-off, flat timing on
+the database of record, ``make checks-reports``, the top's scan shift simulation, ``make handoff`` and
+``signoff run --release`` at either level. ``make checks-physical`` ran on the partition's database and
+the routed top before the ECO (``build/checks-physical-base``): every run passes but the partition's
+utilization, which misses as before (34.1% against 51 to 55%); channels 10.15 um, SLVT share 23.8% of
+area and 27.8% of cells in the partition, 16.3% and 20.8% at the top, clock-gated flops 100.0% and
+99.8%, pre-route layer capacitance worst -1.9% (M6) and -2.3% (M3).
 
 The ECO's route on a copy of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,10 +8,13 @@ GCU_FINAL_VARIANT ?= eco
 # ECO on the routed top (flow/common/eco.tcl) in the variant 'eco', as for the partition: repair against
 # the flow's extraction of 6_final at sign-off's uncertainty (flow/gcu/eco_edit.tcl), a route of the
 # changed nets, then the final report and GDS; with nothing to repair the routing is kept as it was. The
-# hold margin of 15 ps covers the 8.4 ps by which sign-off read hold worse than the ECO's timing on top
-# route 6 (-28.0 against -19.6 ps) and the 2 to 3.4 ps by which flat timing read the scan inputs' hold
-# worse than sign-off on the seventh release run, since flat timing must meet hold too. Clock nets with
-# a sink over 75 ps at the slow corner, about sign-off's 60 ps at the typical one, get a larger driver.
+# hold margin of 15 ps covers what routing gives back on the repaired paths (the eighth release run's ECO
+# repaired to 10 ps, and its final report read +0.7 ps after the route) and the 2 to 3.4 ps by which flat
+# timing read the scan inputs' hold worse than sign-off on the seventh release run, since flat timing
+# must meet hold too. Before any repair, sign-off read hold 8.4 ps worse than the ECO's timing on top
+# route 6, and within 1.1 ps of it at the eight worst endpoints of the ninth release run's routed top.
+# Clock nets with a sink over 75 ps at the slow corner, about sign-off's 60 ps at the typical one, get a
+# larger driver.
 # Clock gates whose earliest port register is over 60 ps before the registers' mean at SS (the flow's
 # extraction, which reads those registers about 1.1 times further out than sign-off) take delay buffers
 # until it is within 30 ps, with none of their registers over 45 ps after the mean (eco_edit.tcl).

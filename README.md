@@ -32,11 +32,16 @@ The committed files have changed since. Flat timing now fails on negative flat s
 corner and compares the views in shift too (e08707c), the top's constraints model 30 ps of pin skew
 between `clk` and `clk_ctl` (d3b830a), the ECO's hold margin is 15 ps, and its route reroutes a 5 um
 neighbourhood of each changed cell. The eighth run's database predates those changes and is no longer on
-this machine. The ninth release run rebuilds both levels from the committed files: its partition
-reproduces every sign-off figure of the run of record (SIGNOFF OPEN, recorded), and its top had reached
-global route, with the same figures as the seventh run's up to there, when the run was stopped. The
-figures below are the eighth run's unless a row names another. Every miss is a row of `signoff/pending`
-or an open item below, and Release 1.0 has not been made.
+this machine. The ninth release run rebuilds both levels from the committed files. Its partition
+reproduces every sign-off figure of the run of record (SIGNOFF OPEN, recorded). Its top routed clean
+(3 h 15 min) and ran its final stage, on which sign-off's timing checks alone (not a sign-off) read
+setup +22.8 ps at SS and hold -12.2 ps at SS on the same two `u_bank5` scan inputs as the seventh run,
++0.4 ps at FF. Its ECO repaired 2,151 cells: the six clock delay buffers of R39 and 2,145 hold buffers,
+most of them on scan input hops that stood 10 to 15 ps above zero at FF, which the 15 ps margin takes
+in. Their 5 um neighbourhoods cover most of the top, so the ECO's route rerouted 82,174 nets, about as
+long as a full route, and that route had not ended when the work stopped, so the ninth run's top has
+no sign-off yet. The figures below are the eighth run's unless a row names another. Every miss is a row
+of `signoff/pending` or an open item below, and Release 1.0 has not been made.
 
 Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 6 and 7 are the
 partition flow of this closure work, signed off with a copy of `signoff/lbank.toml` pointing at their
@@ -163,7 +168,8 @@ and d393f3b beside the top's flow).
   cell within 5 um of a changed cell. With the earlier reach of two sites and a row, every top ECO route
   stopped on DRT-1231, a pin without an access point on a flop that the round had not changed
   (`runs/gcu_trial.rst`); on a copy of the partition the 5 um reach routed clean where the old one
-  stopped (`runs/release.rst`, ninth release run), which has not yet been tried at the top. After such
+  stopped (`runs/release.rst`, ninth release run); at the top its first route, on the ninth run, had
+  not ended when the work stopped. After such
   a stop the stage routes every wire of the repaired database again. It runs on 14 threads, then writes
   the final report and GDS; with nothing to repair the routing is kept. `make lbank-eco` is the same
   round on the partition with the old reach, and is not part of the build.
@@ -198,20 +204,31 @@ and d393f3b beside the top's flow).
   the constraints it timed; the stage's own fix waits for the next top run. No stage after global route
   repairs hold, so the layout is not affected, but the base variant's final report reads -29.8 ps of
   hold from it.
-- Every incremental ECO route at the top has stopped on DRT-1231 on a flop that the ECO had not changed,
-  with a single access point, 2 to 5 um from the nearest new cell; the stage then routed every wire
-  again, which took 3 h 31 min on the run of record. The 5 um reach that routed clean on a copy of the
-  partition has not run at the top.
+- Every incremental ECO route at the top with the reach of two sites and a row stopped on DRT-1231 on a
+  flop that the ECO had not changed, with a single access point, 2 to 5 um from the nearest new cell;
+  the stage then routed every wire again, which took 3 h 31 min on the run of record. The ninth run's
+  ECO route, with the 5 um reach, had passed its first iteration (41,631 violations) without a
+  DRT-1231 stop when the work stopped. With 2,151 changed cells the reach covers 80,687 cells, so that
+  route is nearly a full one.
+- The ECO's 15 ps hold margin puts 2,145 hold buffers on the ninth run's routed top, against 142 at
+  10 ps on the eighth: 1,746 of the 2,045 endpoints under 15 ps at FF are scan input hops at 10 to
+  15 ps on the flow's extraction, and sign-off's worst hold at FF is on such hops (+0.4, +2.3 and
+  +4.2 ps among its five worst, before the ECO). Before the repair the ECO's timing reads the eight
+  worst endpoints within 1.1 ps of sign-off. Meeting that margin in the global route stage's hold
+  repair would spare the ECO its reroute; it changes every top stage and waits for the next top run.
 - Flat timing has not run on a database with the ECO. On the seventh release run it read flat hold of
   -10.4 ps at SS in func and -8.8 ps in shift, 2 to 3.4 ps worse than sign-off on the scan inputs, and
-  the target then passed; it now fails on them. The ECO's hold margin of 15 ps is meant to cover that
-  difference, and the next run shows whether it does.
+  the target then passed; it now fails on them. On the ninth run's routed top before its ECO, with
+  sign-off's parasitics, it read flat setup +22.8 ps at SS and flat hold -14.2 ps at SS in func, 2.0 ps
+  worse than sign-off on the same `u_bank5` scan input, and +0.4 ps at FF, and failed on them
+  (`runs/release.rst`).
 - The 30 ps of pin skew between `clk` and `clk_ctl` is modelled in the functional mode only. In shift
   mode the tester drives one clock on both pins, so skew between them is not modelled there, and the
-  hold slack of the chain links between the two pins' trees, which flat timing now reports, is what
-  the chip may allow. In func at the ninth run's global route, with estimated parasitics, the crossings
-  kept +15.8 ps (`clk` to `clk_ctl`) and +20.7 ps (`clk_ctl` to `clk`) of hold at FF beyond the 30 ps;
-  the figures on the final layout, and the shift mode's, have not been measured.
+  hold slack of the chain links between the two pins' trees, which flat timing reports, is what the
+  chip may allow. On the ninth run's routed top before its ECO, with sign-off's parasitics, the
+  crossings kept +23.7 ps (`clk` to `clk_ctl`) and +24.1 ps (`clk_ctl` to `clk`) of hold at FF beyond the 30 ps modelled in func, and over 287 ps of setup at SS; in shift, with no skew
+  modelled, +53.7 and +54.1 ps of hold at FF. The figures of the database of record, after the ECO, have
+  not been measured.
 - Top stage margins: the losses to sign-off (313.7, 183.4, 110.0 and 56.9 ps on the seventh release
   run) are over the margins (260, 75, 75 and 50 ps) at every stage. `doc/correlation.rst` takes them
   apart and gives what a refreshed latency table and the reference register would recover. The fixes
@@ -233,6 +250,6 @@ Release 1.0 has not been made. The last release runs were the seventh's (`signof
 both levels at ca89f5b, both SIGNOFF FAIL, `runs/release.rst`); none has run on the eighth or ninth. A
 level that is not signed off is released only when every miss left is a fault of the sign-off command
 or a target missed in three recorded attempts. The die area goals and the partition's utilization are
-such targets. The top's stage margins are not. The next work is the ninth run's top from its global
-route through the ECO, its recorded sign-off, flat timing and the own checks on it, then the stage
-margins and the release runs.
+such targets. The top's stage margins are not. The next work is the ninth run's top ECO (about 3.5 h:
+the repair, then a nearly full route), its recorded sign-off, flat timing and the own checks on it, then
+the stage margins and the release runs.
