@@ -193,18 +193,21 @@ parasitics) gives the crossings between the two clocks' trees, with the 30 ps of
      - +367.3 ps, +23.7 ps
      - +735.1 ps, +24.1 ps
    * - ``shift`` SS
-     - SHIFT_SS_FLAT (+4,762.4 ps, -12.3 ps)
-     - +4,762.4 ps, +78.9 ps (views level)
-     - +9,328.8 ps, +177.2 ps (views level)
+     - +4,762.4 ps, **-14.4 ps** (+4,762.4 ps, -12.3 ps); fails
+     - +4,762.4 ps, +78.9 ps
+     - +9,328.8 ps, +177.2 ps
    * - ``shift`` FF
-     - SHIFT_FF_FLAT (+4,842.0 ps, +0.4 ps)
+     - +4,842.0 ps, +0.4 ps (+4,842.0 ps, +0.4 ps)
      - +4,842.0 ps, +53.7 ps
-     - +9,654.1 ps, +54.1 ps (views level)
+     - +9,654.1 ps, +54.1 ps
 
-The crossings read the same at both levels wherever both ran. Flat hold at SS in ``func`` is 2.0 ps
-worse than sign-off's on the same ``u_bank5`` scan input, as on the seventh run, and the script fails
-on it. In ``func`` the crossings keep +23.7 ps (``clk`` to ``clk_ctl``) and +24.1 ps (``clk_ctl`` to
-``clk``) of hold at FF beyond the 30 ps of pin skew, and over 287 ps of setup at SS. In ``shift``, with
+The crossings read the same at both levels. Flat hold at SS is 2.0 ps worse than sign-off's on the
+same ``u_bank5`` scan input in both modes (-14.2 against -12.2 ps in ``func``, -14.4 against -12.4 ps in
+``shift``), as on the seventh run, and the script fails on both. Its views level reads hold at SS in
+``func`` 4.1 ps better than sign-off, which also times the partitions by their views (-8.1 against
+-12.2 ps), while in ``shift`` the two agree within 0.1 ps; the cause has not been looked into. In
+``func`` the crossings keep +23.7 ps (``clk`` to ``clk_ctl``) and +24.1 ps (``clk_ctl`` to ``clk``) of
+hold at FF beyond the 30 ps of pin skew, and over 287 ps of setup at SS. In ``shift``, with
 no skew modelled, the same links keep +53.7 and +54.1 ps of hold at FF. These are figures of the layout
 before the ECO, which adds hold buffers and reroutes most nets; the figures of the database of record
 have not been measured.
