@@ -53,7 +53,7 @@ synthesis on those views.
        route stage's second minimum delay on the L2 fill inputs, R38)
    * - top ECO (top ECO 8)
      - not ended
-     - started 01:07; its repair and route are below
+     - started 01:07, stopped by hand at 03:29 in the third iteration of its route; below
 
 The pin skew between the two clocks changed the top's layout by one hold buffer up to global route. On
 the global route's database with estimated parasitics and the committed functional constraints
@@ -135,8 +135,12 @@ at FF on the flow's extraction. The ``scan_en`` paths into ``clk_ctl`` registers
 with ``scan_en`` left free, as the flow does for every stage (``flow/gcu/floorplan.tcl``), so they take
 the 38 ps hold uncertainty between the clocks; sign-off holds ``scan_en`` low in ``func``. The 2,151
 cells are spread over the whole top, and their 5 um neighbourhoods hold 80,687 cells, so the
-incremental route destroyed the wires of 82,174 nets, nearly a full route. Its first iteration ended
-with 41,631 violations (the flow's own route: 38,299).
+incremental route destroyed the wires of 82,174 nets, nearly a full route. Its first two iterations
+ended with 41,631 and 6,117 violations (the flow's own route: 38,299 and 10,137), with no DRT-1231 stop.
+At 03:29, 2 h 0 min into the route and early in its third iteration, the stage was stopped by hand
+(the make and every process under it at once, so that its fallback did not start), since it could not
+end before the work did and the CI run of the records needed the cores. It left no stamp; the
+repaired database ``6_0_eco_routable.odb`` stays in the build folder.
 
 Sign-off of the routed top before the ECO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -484,7 +484,7 @@ files named in the last column.
      - release.rst, gcu_trial.rst
    * - release run 9
      - both
-     - e6e21e2/66ac290 from a clean clone on a new machine, new build folder: partition rebuilt with every sign-off figure of the run of record, sign-off recorded (SIGNOFF OPEN); top from synthesis with the clocks' pin skew to global route; in a second session (3c81b32) the top's detailed route and final stage, then top ECO 8 (6 clock delay buffers, 2,145 hold buffers at the 15 ps margin, 82,174 nets rerouted), its route stopped at the work's end after its first iteration; sign-off's timing checks alone and flat timing's script on the routed top before the ECO
+     - e6e21e2/66ac290 from a clean clone on a new machine, new build folder: partition rebuilt with every sign-off figure of the run of record, sign-off recorded (SIGNOFF OPEN); top from synthesis with the clocks' pin skew to global route; in a second session (3c81b32) the top's detailed route and final stage, then top ECO 8 (6 clock delay buffers, 2,145 hold buffers at the 15 ps margin, 82,174 nets rerouted), its route stopped by hand in its third iteration (41,631 and 6,117 violations after the first two, no DRT-1231); sign-off's timing checks alone and flat timing's script on the routed top before the ECO
      - place +31.9, cts -81.9, grt -15.5 (margins added back); final +21.4 (flow's report); sign-off timing alone before the ECO +22.8 at SS
      - n/a
      - grt +3.3 (estimated, 10 ps margin in the repair); final -25.3 (flow's report, R38); sign-off timing alone before the ECO -12.2 at SS, +0.4 at FF

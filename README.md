@@ -39,8 +39,8 @@ setup +22.8 ps at SS and hold -12.2 ps at SS on the same two `u_bank5` scan inpu
 +0.4 ps at FF. Its ECO repaired 2,151 cells: the six clock delay buffers of R39 and 2,145 hold buffers,
 most of them on scan input hops that stood 10 to 15 ps above zero at FF, which the 15 ps margin takes
 in. Their 5 um neighbourhoods cover most of the top, so the ECO's route rerouted 82,174 nets, about as
-long as a full route, and that route had not ended when the work stopped, so the ninth run's top has
-no sign-off yet. The figures below are the eighth run's unless a row names another. Every miss is a row
+long as a full route, and that route was stopped by hand in its third iteration, since it could not end
+before the work did, so the ninth run's top has no sign-off yet. The figures below are the eighth run's unless a row names another. Every miss is a row
 of `signoff/pending` or an open item below, and Release 1.0 has not been made.
 
 Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 6 and 7 are the
@@ -168,8 +168,8 @@ and d393f3b beside the top's flow).
   cell within 5 um of a changed cell. With the earlier reach of two sites and a row, every top ECO route
   stopped on DRT-1231, a pin without an access point on a flop that the round had not changed
   (`runs/gcu_trial.rst`); on a copy of the partition the 5 um reach routed clean where the old one
-  stopped (`runs/release.rst`, ninth release run); at the top its first route, on the ninth run, had
-  not ended when the work stopped. After such
+  stopped (`runs/release.rst`, ninth release run); at the top its first route, on the ninth run, passed
+  two iterations without a stop and was then stopped by hand. After such
   a stop the stage routes every wire of the repaired database again. It runs on 14 threads, then writes
   the final report and GDS; with nothing to repair the routing is kept. `make lbank-eco` is the same
   round on the partition with the old reach, and is not part of the build.
@@ -207,8 +207,9 @@ and d393f3b beside the top's flow).
 - Every incremental ECO route at the top with the reach of two sites and a row stopped on DRT-1231 on a
   flop that the ECO had not changed, with a single access point, 2 to 5 um from the nearest new cell;
   the stage then routed every wire again, which took 3 h 31 min on the run of record. The ninth run's
-  ECO route, with the 5 um reach, had passed its first iteration (41,631 violations) without a
-  DRT-1231 stop when the work stopped. With 2,151 changed cells the reach covers 80,687 cells, so that
+  ECO route, with the 5 um reach, passed two iterations (41,631 and 6,117 violations) without a
+  DRT-1231 stop and was stopped by hand in its third, 2 h 0 min in, since it could not end before the
+  work did. With 2,151 changed cells the reach covers 80,687 cells, so that
   route is nearly a full one.
 - The ECO's 15 ps hold margin puts 2,145 hold buffers on the ninth run's routed top, against 142 at
   10 ps on the eighth: 1,746 of the 2,045 endpoints under 15 ps at FF are scan input hops at 10 to
