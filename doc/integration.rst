@@ -46,7 +46,13 @@ of one ``clk`` period, and the block has no synchronizers. The chip must deliver
 block's pins with coincident rising edges, within 30 ps of each other either way. The constraints model
 that skew as an uncertainty between the two clocks (63 ps for setup and 38 ps for hold, each clock's own
 33 and 8 ps plus the 30 ps), and timing is closed with it. Inside the block both trees are balanced to
-the same insertion delay. In shift mode the
+the same insertion delay. On the run of record the crossing paths keep more than that: hold of the
+``clk`` to ``clk_ctl`` paths, which bounds how late ``clk_ctl`` may come, keeps 26.2 ps at the fast
+corner beyond the 30 ps, and hold of the ``clk_ctl`` to ``clk`` paths, which bounds how early, 18.4 ps;
+so the block tolerates ``clk_ctl`` up to 56.2 ps late and 48.4 ps early against ``clk`` at its pins,
+and setup allows more (314.2 ps early and 443.9 ps late at the slow corner). The chip should budget to
+the 30 ps; the rest is that layout's margin, and a new layout gives figures of its own (see the last
+table). In shift mode the
 tester drives the same shift clock on both ports, and a scan chain may pass between the two domains.
 
 The partition has one clock port, ``clk``. It is driven by the top's tree, and in shift mode it carries
@@ -374,10 +380,12 @@ top and of flat timing that rests on them.
 Known limits
 ------------
 
-* The top is not signed off. In the run of record it misses hold by 8.4 ps at SS on three endpoints
-  (two scan inputs wired to ``u_bank5``) and the clock port skew at SS (66.3 ps against 55.6 ps, the
-  fill register's copies clocked early), and each miss stands in ``signoff/pending``. Its views are
-  delivered from that routed database.
+* The top is not signed off. In the run of record its clock slew at the typical corner is 60.567 ps
+  against 60 ps on three of its 12,702 clock pins (``u_core/u_coalesce/g_table[3].bank[0]`` the worst),
+  in both modes; every other check passes but the open die area goal. Its views are delivered from
+  that routed database.
+* The partition's views model mode ``func`` only. In ``shift`` they read setup and hold at the eight
+  ``gnt_valid`` pins 23 to 43 ps lower than flat timing does, on the safe side.
 * With the model's own output arcs, the partition's views read output hold better than flat timing by up
   to 27 ps at SS on top route 9 with partition route 8. The views script now measures each output's late
   and early arcs at the port, and in the run of record all 19,952 figures at the partition pins lie
@@ -393,8 +401,8 @@ Known limits
 Figures of the run of record
 ----------------------------
 
-These figures come from the seventh release run, the run of record (``runs/release.rst``), whose
-partition is partition route 8 rebuilt byte for byte.
+These figures come from the ninth release run, the run of record (``runs/release.rst``), whose
+partition reproduces every sign-off figure of partition route 8.
 
 .. list-table::
    :header-rows: 1
@@ -406,17 +414,25 @@ partition is partition route 8 rebuilt byte for byte.
      - ``gcu`` 509.112 x 338.310 um, ``lbank`` 114.696 x 116.910 um
      - final layouts
    * - sign-off
-     - ``lbank`` OPEN on its die area goal (setup +56.8 ps at SS, hold +2.8 ps at FF). ``gcu`` fails
-       (setup +23.4 ps at SS, hold -8.4 ps at SS, clock port skew 66.3 ps at SS).
+     - ``lbank`` OPEN on its die area goal (setup +56.8 ps at SS, hold +2.8 ps at FF). ``gcu`` fails on
+       clock slew at TT (60.567 ps against 60 ps, three pins); setup +27.6 ps at SS, hold +21.7 ps at SS
+       and +10.2 ps at FF, port skew 53.7 ps at SS.
      - sign-off runs of both levels
    * - flat timing against the views
-     - flat worst setup at SS +23.4 ps (views +25.2 ps), hold -10.4 ps (views -7.0 ps); at FF hold
-       +1.4 ps on both. All 19,952 partition pin figures within the 10 ps tolerance at SS and FF.
+     - flat worst setup at SS +27.6 ps (views +27.7 ps), hold +19.5 ps (views +21.3 ps); at FF hold
+       +2.8 ps (views +10.2 ps, the difference is the partition's own SRAM input hold). In ``func`` all
+       19,952 partition pin figures within the 10 ps tolerance at SS and FF; in ``shift`` the eight
+       ``gnt_valid`` pins are not (see Known limits).
+     - ``make flat-timing``
+   * - crossings between ``clk`` and ``clk_ctl``, ``func``
+     - beyond the 30 ps of pin skew modelled: hold +26.2 ps (``clk`` to ``clk_ctl``) and +18.4 ps
+       (``clk_ctl`` to ``clk``) at the fast corner, setup +284.2 and +413.9 ps at the slow corner; so
+       ``clk_ctl`` may come up to 56.2 ps late and 48.4 ps early against ``clk``
      - ``make flat-timing``
    * - clock insertion delay, slow corner
      - ``gcu`` ``clk`` 480.6 to 691.5 ps, ``clk_ctl`` 547.2 to 637.5 ps (rising edges, the partition's
        internal latency included). ``lbank`` ``clk`` 242.8 to 358.2 ps.
-     - latency report of ``make handoff``, ``lbank_slow.lib``
+     - latency report of ``make handoff`` on the seventh release run (the ninth run's is not read here), ``lbank_slow.lib``
    * - static IR drop
      - ``lbank`` 0.33% (VDD) and 0.34% (VSS), ``gcu`` 1.48% (VDD) and 1.70% (VSS)
      - sign-off runs of both levels

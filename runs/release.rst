@@ -216,13 +216,121 @@ no skew modelled, the same links keep +53.7 and +54.1 ps of hold at FF. These ar
 before the ECO, which adds hold buffers and reroutes most nets; the figures of the database of record
 have not been measured.
 
-Not run on the ninth release run: the end of the top's ECO, the top's recorded sign-off, flat timing on
+Not run in the second session: the end of the top's ECO, the top's recorded sign-off, flat timing on
 the database of record, ``make checks-reports``, the top's scan shift simulation, ``make handoff`` and
 ``signoff run --release`` at either level. ``make checks-physical`` ran on the partition's database and
 the routed top before the ECO (``build/checks-physical-base``): every run passes but the partition's
 utilization, which misses as before (34.1% against 51 to 55%); channels 10.15 um, SLVT share 23.8% of
 area and 27.8% of cells in the partition, 16.3% and 20.8% at the top, clock-gated flops 100.0% and
 99.8%, pre-route layer capacitance worst -1.9% (M6) and -2.3% (M3).
+
+Third session of the ninth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of 23b72bb (``/work/rel14``) over the same build folder kept every stage up to the top's
+final one by key and ran ``make top-eco`` alone (04:07 to 08:50). Its repair was the second session's,
+cell for cell: the six clock delay buffers, 2,145 hold buffers on 2,089 endpoints, 2,151 cells new or
+resized, 82,174 nets rerouted. Then, on that database of record, the top's sign-off was recorded
+(``signoff run -j 12 --record``, ``build/signoff/gcu``), and beside it flat timing (started once the
+sign-off's parasitics were written), ``make checks-physical``, ``make scan-sim-gcu`` and ``make
+xprop-sim`` on the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - top ECO 8's route
+     - clean, with no DRT-1231 stop: 41,631, 6,117, 4,047, 524 and 133 violations after the first five
+       iterations, 61 and 53 after the next, one from the stubborn tiles' first pass, 0 after the
+       sixteenth; 3 h 59 min on 14 threads, peak 41.6 GB
+   * - the flow's final report
+     - setup +30.0 ps, hold +7.9 ps (the flow's extraction, every corner)
+   * - sign-off's timing (``build/signoff/gcu/timing``)
+     - setup +27.6 ps at SS (``rst`` to ``l2fill_ready``), +122.5 ps at TT, +175.9 ps at FF; hold
+       +21.7 ps at SS (``scan_in[21]`` into ``u_bank5``), +19.2 ps at TT, +10.2 ps at FF (``u_fill``'s
+       ``fill_data[162]`` to ``fill_data[171]``); ``shift`` within 0.3 ps of ``func`` on hold
+   * - ``make checks-physical``
+     - every run passes but the partition's utilization (34.1%, the known miss); at the top SLVT 16.1%
+       of area and 20.3% of cells, clock-gated flops 99.8%, layer capacitance worst -2.2% (M3) over
+       95,188 nets; channels 10.15 um
+   * - ``make scan-sim-gcu``
+     - 44 chains shift in 2,215 cycles, none fails
+   * - ``make xprop-sim`` on both final netlists
+     - pass: 8 register-file writes with 8 lanes enabled, 28,244 clock gate edges at the top
+
+The top's recorded sign-off ended SIGNOFF FAIL (26 passed; failed: clocks; open: levels, goals). Its
+only failing items are clock slew at TT in both modes: 60.567 ps against 60 ps on three of 12,702 clock
+pins, the worst ``u_core/u_coalesce/g_table[3].bank[0]``. Port skew at SS is 53.7 ps (57 ``clk_ctl``
+port registers within 17.5 ps), IR drop 1.48% (VDD) and 1.70% (VSS), power 237.0 mW at TT, worst data
+slew 276.3 ps at SS; routing, DRC (the sampled windows), LVS, the RTL comparison, the 24 gate-level tests
+and the mutants pass. ``make checks-reports`` passes idle power (top 3.2%) and the summed IR drop
+(2.04%) and fails the top's stage margins at synthesis, placement, tree and global route. ``make
+handoff`` wrote its 30 files (``release_manifest.rst``).
+
+Flat timing (``make flat-timing``, sign-off's parasitics of both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - flat setup, hold (views level)
+     - views against flat at the partition pins
+   * - ``func`` SS
+     - +27.6 ps, +19.5 ps (+27.7 ps, +21.3 ps)
+     - all 19,952 within 10 ps (setup at most 8.5 ps apart, hold 7.1 ps)
+   * - ``func`` FF
+     - +175.9 ps, +2.8 ps (+176.6 ps, +10.2 ps)
+     - all 19,952 within 10 ps (setup 8.3 ps, hold 3.5 ps)
+   * - ``shift`` SS
+     - +4,758.8 ps, +19.5 ps (+4,758.8 ps, +21.5 ps)
+     - **8 of 19,888 differ by more than 10 ps**: hold at the eight ``gnt_valid`` pins, the views
+       23.3 to 33.7 ps lower than flat; 64 ``gnt_ram`` figures are timed by the views only
+   * - ``shift`` FF
+     - +4,839.4 ps, +2.8 ps (+4,839.4 ps, +10.2 ps)
+     - **16 of 19,888 differ**: setup and hold at the eight ``gnt_valid`` pins, the views 26.6 to
+       28.2 ps (setup) and 31.4 to 42.8 ps (hold) lower than flat; 64 ``gnt_ram`` figures as at SS
+
+Flat setup and hold are at least zero in both modes at both corners. The worst flat hold at FF,
++2.8 ps, is the partition's own (``u_sram.u_ram2/wd_in[61]`` in each copy, +2.79 ps as in its sign-off);
+at SS it is +19.5 ps on a ``u_bank5`` payload register. ``make flat-timing`` fails on the comparison in
+``shift``. The partition's views are written from its functional constraints only, and in ``func``
+flat timing reads the same hold at these pins (``u_bank0``: views 170.0 ps, flat 170.8 ps at SS). In
+``shift`` the view keeps 170.0 ps and flat timing reads 203.7 ps. ``gnt_valid`` drives the enable of
+the grant unit's clock gate (``rtl/lbank_grant.sv``), which ``shift`` opens with ``scan_en`` held high,
+so the difference most likely comes from arcs that the view keeps and ``shift`` disables; the paths
+have not been traced. Every differing figure is on the views' lower side, so timing the top on the
+views is the safer reading there. The miss stands: the
+target compares views that model ``func`` only against flat timing in ``shift``, and the fix (views
+for ``shift``, or a comparison that leaves out the arcs that ``shift`` disables) has not been made.
+
+The crossings between the two clocks' trees, with the 30 ps of pin skew modelled in ``func`` and none
+in ``shift``, read the same at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - ``clk`` to ``clk_ctl``: setup, hold
+     - ``clk_ctl`` to ``clk``: setup, hold
+   * - ``func`` SS
+     - +284.2 ps, +54.6 ps
+     - +413.9 ps, +146.5 ps
+   * - ``func`` FF
+     - +364.7 ps, +26.2 ps
+     - +738.5 ps, +18.4 ps
+   * - ``shift`` SS
+     - +4,758.8 ps, +84.6 ps
+     - +9,332.9 ps, +176.5 ps
+   * - ``shift`` FF
+     - +4,839.4 ps, +56.2 ps
+     - +9,657.5 ps, +48.4 ps
+
+Hold of the ``clk`` to ``clk_ctl`` paths bounds how late ``clk_ctl`` may come, and hold of the
+``clk_ctl`` to ``clk`` paths how early. Beyond the 30 ps modelled, ``func`` keeps 26.2 and 18.4 ps at
+FF, so the block tolerates ``clk_ctl`` up to 56.2 ps late and 48.4 ps early against ``clk`` at its pins;
+setup allows far more (``clk_ctl`` 314.2 ps early and 443.9 ps late at SS). The ``shift`` figures, with no
+skew modelled, agree (56.2 and 48.4 ps at FF).
 
 The ECO's route on a copy of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -484,12 +484,12 @@ files named in the last column.
      - release.rst, gcu_trial.rst
    * - release run 9
      - both
-     - e6e21e2/66ac290 from a clean clone on a new machine, new build folder: partition rebuilt with every sign-off figure of the run of record, sign-off recorded (SIGNOFF OPEN); top from synthesis with the clocks' pin skew to global route; in a second session (3c81b32) the top's detailed route and final stage, then top ECO 8 (6 clock delay buffers, 2,145 hold buffers at the 15 ps margin, 82,174 nets rerouted), its route stopped by hand in its third iteration (41,631 and 6,117 violations after the first two, no DRT-1231); sign-off's timing checks alone and flat timing's script on the routed top before the ECO
+     - e6e21e2/66ac290 from a clean clone on a new machine, new build folder: partition rebuilt with every sign-off figure of the run of record, sign-off recorded (SIGNOFF OPEN); top from synthesis with the clocks' pin skew to global route; in a second session (3c81b32) the top's detailed route and final stage, then top ECO 8 (6 clock delay buffers, 2,145 hold buffers at the 15 ps margin, 82,174 nets rerouted), its route stopped by hand in its third iteration (41,631 and 6,117 violations after the first two, no DRT-1231); sign-off's timing checks alone and flat timing's script on the routed top before the ECO; in a third session (23b72bb) the ECO again to its end, the top's recorded sign-off (SIGNOFF FAIL on clock slew at TT, 60.567 ps on 3 pins), flat timing (met; shift comparison fails at gnt_valid), own checks and hand-off
      - place +31.9, cts -81.9, grt -15.5 (margins added back); final +21.4 (flow's report); sign-off timing alone before the ECO +22.8 at SS
      - n/a
      - grt +3.3 (estimated, 10 ps margin in the repair); final -25.3 (flow's report, R38); sign-off timing alone before the ECO -12.2 at SS, +0.4 at FF
      - 0
-     - clean (top's detailed route, 3 h 15 min)
+     - clean (top's detailed route, 3 h 15 min; ECO route, 3 h 59 min on 14 threads, no DRT-1231)
      - n/a
      - n/a
      - release.rst

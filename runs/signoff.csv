@@ -20,18 +20,18 @@ gcu,bench_ustride_write_cycles,32
 gcu,bench_ustride_write_cycles_line20,32
 gcu,bench_ustride_write_cycles_line24,32
 gcu,bench_ustride_write_cycles_line31,32
-gcu,cell_area_um2,12583.1
+gcu,cell_area_um2,12740.3
 gcu,core_area_um2,170412
 gcu,die_area_um2,172238
 gcu,excepted_endpoints,0
 gcu,exceptions,2
-gcu,hold_slack_ns,-0.008423
+gcu,hold_slack_ns,0.01023
 gcu,period_ns,1.111
-gcu,power_mw,236.932
-gcu,setup_slack_ns,0.023416
+gcu,power_mw,237.015
+gcu,setup_slack_ns,0.0276
 gcu,synth_cells,70868
 gcu,timed_endpoints,62866
-gcu,wire_length_um,1.86121e+06
+gcu,wire_length_um,1.86051e+06
 lbank,bench_idle_end_ns,7651
 lbank,bench_idle_start_ns,7095
 lbank,bench_load_end_ns,7095

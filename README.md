@@ -8,40 +8,32 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after the ECO (eighth release run, the run of record): eight partitions around the spine of top logic, units coloured](runs/gcu_release.png)
+![Top level after the ECO (ninth release run, the run of record): eight partitions around the spine of top logic, units coloured](runs/gcu_release.png)
 
 The partition after routing (partition route 8): SRAM stacks at the sides, the word-select column
 between them, the band of flops and pins along the top edge.
 
 ![Partition lbank after detailed routing (partition route 8)](runs/lbank_route8.png)
 
-**Status: neither level is signed off.** The run of record is the eighth release run
-(`runs/release.rst`): the seventh release run's build, `make signoff` from a clean checkout with both
-levels to GDS, under a clean clone of ae631e4, which adds the top's ECO stage to the database of record.
-Sign-off is recorded in `runs/signoff.csv`. The partition ends SIGNOFF OPEN: 27 checks pass and only its
-die area goal is open, pending with the utilization target, since 53% did not route in three attempts
-and the outline that routes is 114.70 x 116.91 um at 34% (`runs/lbank_53.rst`). It is partition route 8
-rebuilt byte for byte. The top's ECO mended both misses of the seventh run. Two delay buffers at each
-of three clock gate copies move their 82 registers back towards the clock's mean (R39), and 142 hold
-buffers repair hold. Its incremental route stopped on DRT-1231, so it routed every wire again (clean, 3 h
-31 min). Its recorded sign-off had not ended when the run was stopped. By then hold passed at every
-corner (+3.3 ps at SS), setup at +46.5 ps at SS, and IR drop, routing, DRC, LVS, the RTL comparison, the
-24 gate-level tests, power and the mutants passed. Port skew and the constraint checks had not ended.
-
-The committed files have changed since. Flat timing now fails on negative flat slack in each mode and
-corner and compares the views in shift too (e08707c), the top's constraints model 30 ps of pin skew
-between `clk` and `clk_ctl` (d3b830a), the ECO's hold margin is 15 ps, and its route reroutes a 5 um
-neighbourhood of each changed cell. The eighth run's database predates those changes and is no longer on
-this machine. The ninth release run rebuilds both levels from the committed files. Its partition
-reproduces every sign-off figure of the run of record (SIGNOFF OPEN, recorded). Its top routed clean
-(3 h 15 min) and ran its final stage, on which sign-off's timing checks alone (not a sign-off) read
-setup +22.8 ps at SS and hold -12.2 ps at SS on the same two `u_bank5` scan inputs as the seventh run,
-+0.4 ps at FF. Its ECO repaired 2,151 cells: the six clock delay buffers of R39 and 2,145 hold buffers,
-most of them on scan input hops that stood 10 to 15 ps above zero at FF, which the 15 ps margin takes
-in. Their 5 um neighbourhoods cover most of the top, so the ECO's route rerouted 82,174 nets, about as
-long as a full route, and that route was stopped by hand in its third iteration, since it could not end
-before the work did, so the ninth run's top has no sign-off yet. The figures below are the eighth run's unless a row names another. Every miss is a row
-of `signoff/pending` or an open item below, and Release 1.0 has not been made.
+**Status: neither level is signed off.** The run of record is the ninth release run
+(`runs/release.rst`): both levels rebuilt from the committed files in a new build folder, the top
+with its ECO stage (variant `eco`), and sign-off recorded at both levels in `runs/signoff.csv`. The
+partition ends SIGNOFF OPEN: 27 checks pass and only its die area goal is open, pending with the
+utilization target, since 53% did not route in three attempts and the outline that routes is 114.70 x
+116.91 um at 34% (`runs/lbank_53.rst`); every figure of its sign-off equals partition route 8's. The
+top's ECO put two delay buffers at each of three clock gate copies of the fill data register (R39) and
+2,145 hold buffers on 2,089 endpoints under its 15 ps hold margin, most of them scan input hops; their
+5 um neighbourhoods cover most of the top, so its route rerouted 82,174 nets (clean, 3 h 59 min on 14
+threads, no DRT-1231 stop). The top's recorded sign-off ends SIGNOFF FAIL on one check, clock slew at TT: 60.567 ps
+against 60 ps on three of 12,702 clock pins (`u_core/u_coalesce/g_table[3].bank[0]` the worst), in both
+modes; 26 checks pass, among them setup (+27.6 ps at SS) and hold (+21.7 ps at SS, +10.2 ps at FF) in
+both modes, port skew (53.7 ps at SS), IR drop, routing, DRC, LVS and the 24 gate-level tests, and the
+levels and die area goals are open. Flat timing meets setup and hold in both modes at SS and
+FF, and the views agree with it within 10 ps at every partition pin in `func`; `make flat-timing`
+still fails on the comparison in `shift`, where the partition's views, written for `func` only, read
+the eight `gnt_valid` pins 23 to 43 ps lower than flat timing (an open item below). The figures below
+are the ninth run's unless a row names another. Every miss is a row of `signoff/pending` or an open
+item below, and Release 1.0 has not been made.
 
 Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 6 and 7 are the
 partition flow of this closure work, signed off with a copy of `signoff/lbank.toml` pointing at their
@@ -51,8 +43,9 @@ flow at e3b2771 on partition route 5's views. Top route 6 is the top flow at 9b9
 8's views with the RTL of cd585a4, and top route 7 the flow at cd585a4 with the RTL of cb7ad89. Top
 routes 8 and 9 are the flows of fbe38fc and d94365a from top route 7's placement, and top route 9 is signed
 off with a copy of `signoff/gcu.toml` pointing at its folder (the command names it gcu9) (`runs/gcu_trial.rst`). The seventh release run is `make signoff` from a clean checkout over its own build folder,
-and the eighth, the run of record, is the same build with the top's ECO stage, recorded in
-`runs/signoff.csv` (`runs/release.rst`). `runs/runs.rst` is the table
+the eighth is the same build with the top's ECO stage, and the ninth, the run of record, rebuilds both
+levels from the committed files in a new build folder, with the top's ECO; their sign-off runs are
+recorded in `runs/signoff.csv` (`runs/release.rst`). `runs/runs.rst` is the table
 of runs and the `.rst` files beside it are their records.
 
 | target | specification | measured | run |
@@ -61,30 +54,30 @@ of runs and the `.rst` files beside it are their records.
 | same at base lines 20, 24 and 31 mod 64 | at most 32 cycles | 32, 32, 32 | same run |
 | unaligned base (fill-port bound) | 33 or 34 cycles | 33 to 34; base 0x308 with a 60-cycle L2: 33 | same run |
 | DAQ head to register-file port | at most 8 cycles | 8 | same run |
-| partition setup and hold, signed off | 0 | setup +56.8 ps at SS (TT +143.6 ps, FF +185.0 ps), hold +2.8 ps at FF | run of record (partition route 8 rebuilt), signoff |
-| partition port skew at SS | at most 55.6 ps | 30.1 ps | run of record (partition route 8 rebuilt), signoff |
-| partition gate-level tests | every test from random starts | 20 of 20 (route 7: 19 of 20, a junk SRAM write after the scan flush, fixed in the RTL, R32) | run of record (partition route 8 rebuilt), signoff |
-| partition slew, routing, DRC, LVS, IR drop | clean, 0.5% | worst slew 284.4 ps; clean; 0.33% (VDD), 0.34% (VSS) | run of record (partition route 8 rebuilt), signoff |
-| partition power, full load at TT | (recorded) | 25.97 mW | run of record (partition route 8 rebuilt), signoff |
+| partition setup and hold, signed off | 0 | setup +56.8 ps at SS (TT +143.6 ps, FF +185.0 ps), hold +2.8 ps at FF | run of record (ninth release run), partition route 8 rebuilt, signoff |
+| partition port skew at SS | at most 55.6 ps | 30.1 ps | run of record (ninth release run), partition route 8 rebuilt, signoff |
+| partition gate-level tests | every test from random starts | 20 of 20 (route 7: 19 of 20, a junk SRAM write after the scan flush, fixed in the RTL, R32) | run of record (ninth release run), partition route 8 rebuilt, signoff |
+| partition slew, routing, DRC, LVS, IR drop | clean, 0.5% | worst slew 284.4 ps; clean; 0.33% (VDD), 0.34% (VSS) | run of record (ninth release run), partition route 8 rebuilt, signoff |
+| partition power, full load at TT | (recorded) | 25.97 mW | run of record (ninth release run), partition route 8 rebuilt, signoff |
 | partition die area | at most 11,300 um2 | **13,409 um2** (114.70 x 116.91 um) | run of record, signoff goals (open) |
-| partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | seventh release run (before the top's ECO), own check; `runs/lbank_53.rst` |
-| top setup and hold, signed off | 0 | setup +46.5 ps at SS (TT +142.4 ps, FF +193.8 ps); hold +3.3 ps at SS (`scan_in[21]` into `u_bank5`), TT +14.5 ps, FF +4.0 ps, both modes; seventh release run before the ECO: hold **-8.4 ps** at SS | run of record (eighth release run), signoff (the run had not ended; these checks had) |
-| top slew and capacitance | Liberty and SDC limits | pass (13 of 13; worst slew 273.1 ps at SS) | run of record, signoff |
-| top clocks | 60 ps clock slew, 55.6 ps port skew | not yet read by sign-off after the ECO; on the flow's extraction at SS every port register within 55.6 ps of the mean (-55.6 to +55.1 ps, the fill register's copies 14 to 21 ps early); seventh release run: **port skew 66.3 ps** at SS on 82 port registers, clock slew 57.6 ps at TT | flow's final report of the ECO; seventh release run, signoff |
-| top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | routing, DRC, LVS and RTL comparison pass, 24 of 24 gate-level tests | run of record, signoff |
-| top die area | at most 156,000 um2 | **172,237 um2** (509.11 x 338.31 um), set by the partition's width | run of record, signoff goals |
-| top IR drop | at most 3% with the partition's (2.5% at the top) | 1.48% (VDD), 1.70% (VSS) (top route 9: 12.25% and 9.90%, R35) | run of record, signoff |
-| top power, full load at TT | (recorded) | power check passes on the run of record (its figure is written at the run's end); seventh release run 236.9 mW (the eight partitions at 25.97 mW each from their own run) | run of record and seventh release run, signoff |
-| top channels | at most 12 um | 10.15 um between partitions | seventh release run (before the top's ECO), own check |
-| cells | size check at 1.5 times the planned 93,000 and 19,000 | top 63,793 logic cells, partition 11,619; 216,673 placed over all levels (90,393 + 8 x 15,785) against the customer's 186,000 | seventh release run (before the top's ECO), signoff size and own check |
-| flat timing | flat setup and hold at least 0 in both modes at SS and FF; views within 10 ps of flat at every partition pin | flat setup +23.4 ps at SS; flat hold **-10.4 ps** at SS in func (views -7.0 ps) and **-8.8 ps** in shift, +1.4 ps at FF; all 19,952 partition pin figures within 10 ps at SS and at FF in func (at most 8.5 ps apart), shift not compared then; not run on the eighth release run | seventh release run (before the top's ECO), `make flat-timing` of the time, which did not fail on negative slack |
-| SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 16.3% and 20.8% | seventh release run (before the top's ECO), own check |
-| clock-gated flops | at least 90% | partition 100.0%; top 99.8% | seventh release run (before the top's ECO), own check |
-| idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 3.2% (1.370 of 43.289 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | seventh release run (before the top's ECO), own check |
-| pre-route layer capacitance | within 5% of extraction, M2 up | partition worst -1.9% (M6); top worst -2.2% (M3), M7 -0.2% | seventh release run (before the top's ECO), own check |
-| stage margins | each covers the largest loss to sign-off | partition passes (105.8, 54.7, 44.4 and 23.4 ps against 295, 110, 145 and 30 ps); top **313.7, 183.4, 110.0 and 56.9 ps** against 260, 75, 75 and 50 ps (a fill register copy at synthesis, scan outputs after) | seventh release run (before the top's ECO), own check; `doc/correlation.rst` |
-| scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, 1,143 cycles; top 44 chains, 2,215 shift cycles | seventh release run (before the top's ECO), own scan simulation |
-| four-state simulation | no unknown control output, enabled register-file lanes known | pass at both levels on the synthesized and final netlists | seventh release run (before the top's ECO), `make signoff` (synthesized) and `make xprop-sim` on the final netlists |
+| partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | run of record (ninth release run), own check; `runs/lbank_53.rst` |
+| top setup and hold, signed off | 0 | setup +27.6 ps at SS (TT +122.5 ps, FF +175.9 ps); hold +21.7 ps at SS (`scan_in[21]` into `u_bank5`), TT +19.2 ps, FF +10.2 ps, both modes; before the ECO hold **-12.2 ps** at SS | run of record (ninth release run), signoff; before the ECO its timing checks alone |
+| top slew and capacitance | Liberty and SDC limits | pass (13 of 13; worst slew 276.3 ps at SS) | run of record (ninth release run), signoff |
+| top clocks | 60 ps clock slew, 55.6 ps port skew | port skew 53.7 ps at SS (43.3 TT, 39.2 FF); **clock slew 60.567 ps** at TT on 3 of 12,702 clock pins (`u_core/u_coalesce/g_table[3].bank[0]`), both modes | run of record (ninth release run), signoff |
+| top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | routing, DRC, LVS and RTL comparison pass, 24 of 24 gate-level tests | run of record (ninth release run), signoff |
+| top die area | at most 156,000 um2 | **172,238 um2** (509.11 x 338.31 um), set by the partition's width | run of record (ninth release run), signoff goals |
+| top IR drop | at most 3% with the partition's (2.5% at the top) | 1.48% (VDD), 1.70% (VSS) (top route 9: 12.25% and 9.90%, R35) | run of record (ninth release run), signoff |
+| top power, full load at TT | (recorded) | 237.0 mW (the eight partitions at 25.97 mW each from their own run) | run of record (ninth release run), signoff |
+| top channels | at most 12 um | 10.15 um between partitions | run of record (ninth release run), own check |
+| cells | size check at 1.5 times the planned 93,000 and 19,000 | top 63,793 logic cells, partition 11,619; 218,826 placed over all levels (92,546 + 8 x 15,785) against the customer's 186,000 | run of record (ninth release run), signoff size and own check |
+| flat timing | flat setup and hold at least 0 in both modes at SS and FF; views within 10 ps of flat at every partition pin | flat setup +27.6 ps at SS, hold +19.5 ps at SS and +2.8 ps at FF, both modes; in func all 19,952 partition pin figures within 10 ps (at most 8.5 ps apart); **in shift 8 (SS) and 16 (FF) of 19,888 apart by more**, the eight `gnt_valid` pins, the views 23 to 43 ps lower | run of record (ninth release run), `make flat-timing` (fails on the shift comparison) |
+| SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 16.1% and 20.3% | run of record (ninth release run), own check |
+| clock-gated flops | at least 90% | partition 100.0%; top 99.8% | run of record (ninth release run), own check |
+| idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 3.2% (1.388 of 43.395 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | run of record (ninth release run), own check |
+| pre-route layer capacitance | within 5% of extraction, M2 up | partition worst -1.9% (M6); top worst -2.2% (M3), M7 -0.5% | run of record (ninth release run), own check |
+| stage margins | each covers the largest loss to sign-off | partition passes; **top short at synthesis, placement, tree and global route** (margins 260, 75, 75 and 50 ps) | run of record (ninth release run), own check; `doc/correlation.rst` |
+| scan shift, both levels | every chain shifts | partition 4 chains, 2,091 flops, 1,143 cycles; top 44 chains, 2,215 shift cycles | run of record (ninth release run), own scan simulation |
+| four-state simulation | no unknown control output, enabled register-file lanes known | pass at both levels on the synthesized and final netlists | run of record (ninth release run), `make xprop-sim` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `make ci-function` on 2829264's RTL |
 | mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20 (the bench of 05f7072; 28 of 30 before), partition 30 of 30 and 19 of 20; survivors are two clock gate enables stuck at 1 (`runs/bench.rst`) | run of record, signoff mutants |
 
@@ -168,9 +161,8 @@ and d393f3b beside the top's flow).
   cell within 5 um of a changed cell. With the earlier reach of two sites and a row, every top ECO route
   stopped on DRT-1231, a pin without an access point on a flop that the round had not changed
   (`runs/gcu_trial.rst`); on a copy of the partition the 5 um reach routed clean where the old one
-  stopped (`runs/release.rst`, ninth release run); at the top its first route, on the ninth run, passed
-  two iterations without a stop and was then stopped by hand. After such
-  a stop the stage routes every wire of the repaired database again. It runs on 14 threads, then writes
+  stopped (`runs/release.rst`, ninth release run); at the top, on the ninth run, it routed clean with no
+  stop. After a DRT-1231 stop the stage routes every wire of the repaired database again. It runs on 14 threads, then writes
   the final report and GDS; with nothing to repair the routing is kept. `make lbank-eco` is the same
   round on the partition with the old reach, and is not part of the build.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
@@ -190,10 +182,15 @@ and d393f3b beside the top's flow).
   a split fill pin order) and a probe at 48%; every vertical wire between the SRAM pins and the band
   passes the column between the stacks. The top's die area follows from the partition's width.
 - Partition hold at FF is +2.8 ps, with the flow's 10 ps hold margin. Flat timing reads it the same.
-- Top hold at SS missed by 8.4 ps on the seventh release run, two scan inputs wired through one buffer
-  to `u_bank5`'s scan inputs. The ECO repaired hold on the routed extraction, and after its full route
-  sign-off reads +3.3 ps at SS (`scan_in[21]` into `u_bank5`). The flow's own global route still reads
-  these paths about 20 ps better than extraction, so hold repair before routing leaves them short.
+- Top clock slew at TT is 60.567 ps against 60 ps on three of the 12,702 clock pins, the worst
+  `u_core/u_coalesce/g_table[3].bank[0]`, in both modes; it fails the top's sign-off. The ECO's clock
+  slew repair takes nets with a sink over 75 ps at SS as the stand-in for sign-off's 60 ps at TT, and
+  these pins lie under it. A repair of that net on the routed database, and sign-off again, is the next
+  step; it was not run, since it could not end in the work's time.
+- Hold at the top is met only through the ECO. The routed top read -12.2 ps at SS before it on the
+  ninth run (two scan inputs wired to `u_bank5`'s scan inputs) and +21.7 ps after it. The flow's own
+  global route still reads these paths about 20 ps better than extraction, so hold repair before
+  routing leaves them short.
 - Top port skew at SS was 66.3 ps against 55.6 ps on the seventh release run: the tree stage's setup
   repair swapped the 17 buffers of one branch to SLVT after the branch had been balanced, which put the
   82 registers behind three of the fill data gate's copies 66 ps before the mean (R39). The ECO's delay
@@ -205,36 +202,38 @@ and d393f3b beside the top's flow).
   repairs hold, so the layout is not affected, but the base variant's final report reads -29.8 ps of
   hold from it.
 - Every incremental ECO route at the top with the reach of two sites and a row stopped on DRT-1231 on a
-  flop that the ECO had not changed, with a single access point, 2 to 5 um from the nearest new cell;
-  the stage then routed every wire again, which took 3 h 31 min on the run of record. The ninth run's
-  ECO route, with the 5 um reach, passed two iterations (41,631 and 6,117 violations) without a
-  DRT-1231 stop and was stopped by hand in its third, 2 h 0 min in, since it could not end before the
-  work did. With 2,151 changed cells the reach covers 80,687 cells, so that
-  route is nearly a full one.
-- The ECO's 15 ps hold margin puts 2,145 hold buffers on the ninth run's routed top, against 142 at
-  10 ps on the eighth: 1,746 of the 2,045 endpoints under 15 ps at FF are scan input hops at 10 to
-  15 ps on the flow's extraction, and sign-off's worst hold at FF is on such hops (+0.4, +2.3 and
-  +4.2 ps among its five worst, before the ECO). Before the repair the ECO's timing reads the eight
-  worst endpoints within 1.1 ps of sign-off. Meeting that margin in the global route stage's hold
-  repair would spare the ECO its reroute; it changes every top stage and waits for the next top run.
-- Flat timing has not run on a database with the ECO. On the seventh release run it read flat hold of
-  -10.4 ps at SS in func and -8.8 ps in shift, 2 to 3.4 ps worse than sign-off on the scan inputs, and
-  the target then passed; it now fails on them. On the ninth run's routed top before its ECO, with
-  sign-off's parasitics, it read flat setup +22.8 ps at SS and flat hold -14.2 ps at SS in func, 2.0 ps
-  worse than sign-off on the same `u_bank5` scan input, and +0.4 ps at FF, and failed on them
-  (`runs/release.rst`).
+  flop that the ECO had not changed, with a single access point, 2 to 5 um from the nearest new cell.
+  With the 5 um reach the ninth run's ECO route ended clean with no stop, but its 2,151 changed cells
+  take in 80,687 cells beside them, so it rerouted 82,174 nets and took 3 h 59 min on 14 threads, longer
+  than the flow's own route (3 h 15 min on 11).
+- The ECO's 15 ps hold margin put 2,145 hold buffers on the ninth run's routed top, against 142 at
+  10 ps on the eighth: 1,746 of the 2,045 endpoints under 15 ps at FF were scan input hops at 10 to
+  15 ps on the flow's extraction. Before the repair the ECO's timing read the eight worst endpoints
+  within 1.1 ps of sign-off. Meeting that margin in the global route stage's hold repair would spare
+  the ECO its reroute; it changes every top stage and waits for the next top run.
+- `make flat-timing` fails on its comparison in `shift`. Flat setup and hold are met in both modes
+  at SS and FF (worst flat hold +2.8 ps at FF, the partition's own SRAM write data input, and +19.5 ps
+  at SS), and in `func` all 19,952 partition pin figures lie within 10 ps of the views. In `shift`
+  the eight `gnt_valid` pins differ by more: at SS their hold in the views is 23.3 to 33.7 ps lower
+  than flat, at FF setup 26.6 to 28.2 ps and hold 31.4 to 42.8 ps lower. The views are written from the
+  partition's functional constraints only, and in `func` flat timing and the views agree at these pins
+  (170.8 and 170.0 ps of hold at `u_bank0`, SS). `gnt_valid` drives the enable of the grant unit's
+  clock gate, which `shift` opens with `scan_en`, so the difference most likely comes from arcs that
+  the views keep and `shift` disables; the paths have not been traced. Every such figure is on the
+  views' safe side. Views for `shift`, or a comparison that leaves out such arcs, have not been made
+  (`runs/release.rst`, ninth release run).
 - The 30 ps of pin skew between `clk` and `clk_ctl` is modelled in the functional mode only. In shift
-  mode the tester drives one clock on both pins, so skew between them is not modelled there, and the
-  hold slack of the chain links between the two pins' trees, which flat timing reports, is what the
-  chip may allow. On the ninth run's routed top before its ECO, with sign-off's parasitics, the
-  crossings kept +23.7 ps (`clk` to `clk_ctl`) and +24.1 ps (`clk_ctl` to `clk`) of hold at FF beyond the 30 ps modelled in func, and over 287 ps of setup at SS; in shift, with no skew
-  modelled, +53.7 and +54.1 ps of hold at FF. The figures of the database of record, after the ECO, have
-  not been measured.
+  mode the tester drives one clock on both pins, so skew between them is not modelled there. On the
+  run of record the crossings keep 26.2 ps (`clk` to `clk_ctl`) and 18.4 ps (`clk_ctl` to `clk`) of
+  hold at FF beyond the 30 ps in `func`, so the block tolerates `clk_ctl` up to 56.2 ps late and 48.4 ps
+  early against `clk` (`doc/integration.rst`, Clocks); in shift, with no skew modelled, the same links
+  keep 56.2 and 48.4 ps of hold at FF.
 - Top stage margins: the losses to sign-off (313.7, 183.4, 110.0 and 56.9 ps on the seventh release
-  run) are over the margins (260, 75, 75 and 50 ps) at every stage. `doc/correlation.rst` takes them
+  run) are over the margins (260, 75, 75 and 50 ps) at every stage, and the check fails at every stage
+  on the ninth run too. `doc/correlation.rst` takes them
   apart and gives what a refreshed latency table and the reference register would recover. The fixes
   change every top stage and wait for the next top run.
-- The placed total over all levels is 216,673 cells against the customer's about 186,000.
+- The placed total over all levels is 218,826 cells against the customer's about 186,000.
 - Two mutants survive, a clock gate enable stuck at 1 at each level (the coalescer's gate and the
   partition's root gate). They change only idle clock power and no port in any bench run, and the
   sign-off command's bench may not look inside the design, so no bench test catches them
@@ -251,6 +250,7 @@ Release 1.0 has not been made. The last release runs were the seventh's (`signof
 both levels at ca89f5b, both SIGNOFF FAIL, `runs/release.rst`); none has run on the eighth or ninth. A
 level that is not signed off is released only when every miss left is a fault of the sign-off command
 or a target missed in three recorded attempts. The die area goals and the partition's utilization are
-such targets. The top's stage margins are not. The next work is the ninth run's top ECO (about 3.5 h:
-the repair, then a nearly full route), its recorded sign-off, flat timing and the own checks on it, then
-the stage margins and the release runs.
+such targets. The top's clock slew at TT, its stage margins and the shift comparison of flat timing
+are not. The next work is a repair of the one clock net over the slew limit on the routed top, with
+sign-off again at the top, then the flat timing comparison in shift, the stage margins and the release
+runs.
