@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/gcu/gcu.mk
 include scripts/checks/checks.mk
 include scripts/checks/reports.mk
+include scripts/checks/clock_slew.mk
 include scripts/sim/sim.mk
 include scripts/handoff/handoff.mk
 
@@ -52,7 +53,7 @@ ci-physical: ci-lbank-early ci-gcu-early
 # The test command: everything CI runs
 ci test:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-physical
-	$(MAKE) --no-print-directory checks-reports-selftest handoff-selftest flat-selftest floorplan-selftest
+	$(MAKE) --no-print-directory checks-reports-selftest handoff-selftest flat-selftest floorplan-selftest clock-slew-selftest
 
 # Protocol models, outside CI
 model:

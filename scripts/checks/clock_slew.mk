@@ -1,0 +1,45 @@
+# Clock slew of the routed levels, included from the project's Makefile; runs from the project's root.
+
+CLOCK_SLEW_BUILD := build/clock-slew
+CLOCK_SLEW_RUN = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/checks/clock_slew.tcl
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The flow's clock slew rule: the ECO sizes up a clock net's driver when a register on it is over 75 ps at
+# SS (flow/gcu/eco.mk), before its route.
+CLOCK_SLEW_GATE = CLOCK_CORNER=SS CLOCK_LIMIT_PS=75
+
+# Bad inputs
+# A leaf whose far flops are at 62.6 ps at TT and 71.9 ps at SS must fail the gate, and its plan must size
+# the buffer up until the flops are within 56 ps. The same leaf within the limit passes, and without the
+# leaf's parasitics or without a layout it fails.
+CLOCK_SLEW_CASES := tests/cases/clock_slew
+CLOCK_SLEW_SELFTEST := $(CLOCK_SLEW_BUILD)/selftest
+CLOCK_SLEW_CASE = CLOCK_ODB=$(CLOCK_SLEW_SELFTEST)/clock_leaf.odb CLOCK_SDC=$(CLOCK_SLEW_CASES)/clock_leaf.sdc CLOCK_EXTRA_LIBS=
+
+# $(call clock_slew_case,name,environment,expected verdict as an extended regular expression)
+clock_slew_case = $(CLOCK_SLEW_CASE) $(2) $(CLOCK_SLEW_RUN) > $(CLOCK_SLEW_SELFTEST)/$(1).log 2>&1 && status=0 || status=$$?; \
+	if grep -qE "^$(3)" $(CLOCK_SLEW_SELFTEST)/$(1).log && { [ $$status -eq 0 ] || ! grep -q "^CHECK PASS" $(CLOCK_SLEW_SELFTEST)/$(1).log; }; then \
+		echo "clock slew on $(1): $$(grep '^CHECK' $(CLOCK_SLEW_SELFTEST)/$(1).log)"; \
+	else \
+		echo "SELFTEST FAIL clock slew on $(1): exit $$status, $$(grep '^CHECK' $(CLOCK_SLEW_SELFTEST)/$(1).log || echo 'no verdict')"; \
+		failures=$$((failures + 1)); \
+	fi;
+
+.PHONY: clock-slew-selftest
+
+clock-slew-selftest:
+	@mkdir -p $(CLOCK_SLEW_SELFTEST)
+	CASE_DEF=$(CLOCK_SLEW_CASES)/clock_leaf.def CASE_ODB=$(CLOCK_SLEW_SELFTEST)/clock_leaf.odb \
+		$(OPENROAD_CHECK) tests/cases/checks/physical/def_to_odb.tcl > $(CLOCK_SLEW_SELFTEST)/clock_leaf_odb.log 2>&1 \
+		|| { tail -5 $(CLOCK_SLEW_SELFTEST)/clock_leaf_odb.log; exit 1; }
+	failures=0
+	$(call clock_slew_case,over_limit,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/over_limit.spef,CHECK FAIL clock_slew: 8 of 8 register clock pins over)
+	$(call clock_slew_case,within_limit,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/within_limit.spef,CHECK PASS clock_slew)
+	$(call clock_slew_case,no_leaf,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/no_leaf.spef,CHECK FAIL clock_slew: 1 clock nets to register pins have no parasitics)
+	$(call clock_slew_case,no_layout,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/over_limit.spef CLOCK_ODB=$(CLOCK_SLEW_SELFTEST)/missing.odb,CHECK FAIL clock_slew: cannot read)
+	$(call clock_slew_case,over_limit_plan,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/over_limit.spef \
+		CLOCK_TARGET_PS=56 CLOCK_PLAN=$(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt,CHECK PASS clock_slew)
+	grep -qx "u_clkbuf BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R" $(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt \
+		|| { echo "SELFTEST FAIL clock slew plan of over_limit: $$(cat $(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt)"; failures=$$((failures + 1)); }
+	if [ $$failures -ne 0 ]; then echo "clock-slew-selftest: $$failures cases did not behave"; exit 1; fi
+	echo "clock-slew-selftest: the gate failed the leaf over the limit and each bad input, and the plan repaired it"
