@@ -11,6 +11,7 @@ include flow/gcu/gcu.mk
 include scripts/checks/checks.mk
 include scripts/checks/reports.mk
 include scripts/checks/clock_slew.mk
+include flow/closure/clock.mk
 include scripts/sim/sim.mk
 include scripts/handoff/handoff.mk
 
@@ -69,6 +70,8 @@ signoff-build:
 	$(MAKE) --no-print-directory lbank-views
 	$(MAKE) --no-print-directory top-final
 	if [ "$(GCU_FINAL_VARIANT)" = eco ]; then $(MAKE) --no-print-directory top-eco; fi
+	if [ "$(GCU_FINAL_VARIANT)" = clock ]; then $(MAKE) --no-print-directory top-clock; fi
+	$(MAKE) --no-print-directory clock-slew
 
 signoff-lbank: signoff-build
 	$(SIGNOFF) signoff/lbank.toml --out build/signoff/lbank

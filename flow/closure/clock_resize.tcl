@@ -1,0 +1,17 @@
+# Clock drivers sized up by the plan of scripts/checks/clock_slew.tcl, as an edit of flow/common/eco.tcl
+set stream [open $::env(CLOCK_PLAN)]
+set lines [split [string trim [read $stream]] \n]
+close $stream
+set block [ord::get_db_block]
+foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line name before after
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "clock_resize: $name is not in the design" }
+    set master [[$inst getMaster] getName]
+    if {$master ne $before} { error "clock_resize: $name is $master, not $before as planned" }
+    set bigger [[ord::get_db] findMaster $after]
+    if {$bigger eq "NULL" || ![$inst swapMaster $bigger]} { error "clock_resize: $name cannot take $after" }
+    puts "eco: clock driver $name $before -> $after"
+}
+puts "eco: [llength [lsearch -all -inline -not -exact $lines {}]] clock drivers from $::env(CLOCK_PLAN)"
