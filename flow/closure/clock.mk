@@ -9,33 +9,35 @@ GCU_FINAL_VARIANT = clock
 
 GCU_ECO_RESULTS = $(GCU_WORK)/results/asap7/gcu/eco
 GCU_CLOCK_RESULTS = $(GCU_WORK)/results/asap7/gcu/clock
-GCU_CLOCK_PLAN = $(abspath $(GCU_CLOCK_RESULTS))/clock_plan.txt
-GCU_CLOCK_FILES = flow/closure/clock.mk flow/closure/clock_resize.tcl scripts/checks/clock_slew.tcl scripts/checks/clock_slew.mk
+GCU_CLOCK_PLAN = $(GCU_CLOCK_RESULTS)/clock_plan.txt
+GCU_CLOCK_FILES = flow/closure/clock.mk flow/closure/clock_swap.tcl scripts/checks/clock_slew.tcl scripts/checks/clock_slew.mk
 GCU_CLOCK_KEY = $(GCU_ECO_KEY)-$(shell cat $(GCU_CLOCK_FILES) | sha256sum | cut -c1-16)
 
 # Plan
-# Drivers of clock nets with a register over 56 ps at TT in the ECO's final extraction are sized up until
-# none is. The 4 ps under the limit cover the route of the resized net and its neighbours: the ECO's
-# route moved the worst pin of the ninth release run's top from 56.9 to 60.6 ps.
-GCU_CLOCK_TARGET_PS = 56
+# Drivers of clock nets with a register over 59 ps at TT in the ECO's final extraction take a faster
+# threshold voltage until none is. No wire changes, so the extraction stays the one that sign-off reads;
+# the flow's and sign-off's extractions gave the same slews at the three pins over the limit on the
+# ninth release run, and the 1 ps under the limit is kept for any difference between them.
+GCU_CLOCK_TARGET_PS = 59
 GCU_CLOCK_PLAN_RUN = CLOCK_ODB=$(GCU_ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(GCU_ECO_RESULTS)/6_final.spef \
 	CLOCK_SDC=constraints/gcu_func.sdc CLOCK_EXTRA_LIBS="$(GCU_CLOCK_VIEWS)" $(CLOCK_SLEW_GATE) \
 	CLOCK_TARGET_PS=$(GCU_CLOCK_TARGET_PS) CLOCK_PLAN=$(GCU_CLOCK_PLAN) $(CLOCK_SLEW_RUN) \
 	> $(GCU_CLOCK_RESULTS)/clock_plan.log 2>&1 || { grep "^clock_slew\|^CHECK" $(GCU_CLOCK_RESULTS)/clock_plan.log; exit 1; }; \
 	grep "^clock_slew\|^CHECK" $(GCU_CLOCK_RESULTS)/clock_plan.log
 
-# Resize and route
-# The ECO script in the variant 'clock', on the ECO's final layout, with the plan as its edit. The ECO's
-# variant has no 6_final.sdc, so the base folder links its layout, its extraction and the constraints that
-# it timed (6_1_fill.sdc). The repairs run at zero margin, so that they only mend what the resize may
-# break. The incremental route takes the nets within 5 um of the resized drivers, as in the ECO.
-GCU_CLOCK_BASE = $(GCU_WORK)/results/asap7/gcu/clock_base
-GCU_CLOCK = $(GCU) NUM_CORES=$(GCU_ECO_CORES) FLOW_VARIANT=clock ECO_BASE=../clock_base ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
-	ECO_SLEW_MARGIN=0 ECO_REACH_UM=5 ECO_EDIT_TCL=$(abspath flow/closure/clock_resize.tcl) CLOCK_PLAN=$(GCU_CLOCK_PLAN)
-GCU_CLOCK_STEPS = mkdir -p $(GCU_CLOCK_RESULTS) $(GCU_CLOCK_BASE) $(CLOCK_SLEW_BUILD) && { $(GCU_CLOCK_PLAN_RUN); } \
-	&& ln -sfn ../eco/6_final.odb $(GCU_CLOCK_BASE)/6_final.odb && ln -sfn ../eco/6_final.spef $(GCU_CLOCK_BASE)/6_final.spef \
-	&& ln -sfn ../eco/6_1_fill.sdc $(GCU_CLOCK_BASE)/6_final.sdc \
-	&& $(GCU_CLOCK) ECO_ROUTE=incremental run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+# Swap
+# A resized driver would need a route of its nets, and on this layout the router reroutes the whole top
+# from the ECO's guides: the first attempt in the clock variant, for one BUFx8 to BUFx16f, stopped on
+# DRT-1231 at an unchanged flop about 90 um away, and again at another after the nets around it were
+# destroyed. A swap keeps the cell's footprint and pins, so the ECO's wires, fill and constraints
+# (6_1_fill.sdc) are kept, and the final report and GDS follow.
+GCU_CLOCK = $(GCU) NUM_CORES=$(GCU_ECO_CORES) FLOW_VARIANT=clock
+GCU_CLOCK_SWAP = CLOCK_BASE_ODB=$(GCU_ECO_RESULTS)/6_final.odb CLOCK_PLAN=$(GCU_CLOCK_PLAN) \
+	CLOCK_OUT_ODB=$(GCU_CLOCK_RESULTS)/6_1_fill.odb $(OPENROAD_CHECK) flow/closure/clock_swap.tcl \
+	> $(GCU_CLOCK_RESULTS)/clock_swap.log 2>&1 || { tail -5 $(GCU_CLOCK_RESULTS)/clock_swap.log; exit 1; }; \
+	grep "^clock_swap" $(GCU_CLOCK_RESULTS)/clock_swap.log
+GCU_CLOCK_STEPS = rm -rf $(GCU_CLOCK_RESULTS) && mkdir -p $(GCU_CLOCK_RESULTS) $(CLOCK_SLEW_BUILD) && { $(GCU_CLOCK_PLAN_RUN); } \
+	&& { $(GCU_CLOCK_SWAP); } && cp $(GCU_ECO_RESULTS)/6_1_fill.sdc $(GCU_CLOCK_RESULTS)/6_1_fill.sdc \
 	&& $(GCU_CLOCK) do-6_report do-gds \
 	&& failed="" && { $(call clock_slew_level,gcu,$(GCU_CLOCK_RESULTS)/6_final.odb,$(GCU_CLOCK_RESULTS)/6_final.spef,$(GCU_CLOCK_VIEWS)) } \
 	&& [ -z "$$failed" ]

@@ -32,9 +32,10 @@ clock-slew:
 	echo "clock-slew: every register clock pin within the limit at TT in both modes at both levels"
 
 # Bad inputs
-# A leaf whose far flops are at 62.6 ps at TT and 71.9 ps at SS must fail the gate, and its plan must size
-# the buffer up until the flops are within 56 ps. The same leaf within the limit passes, and without the
-# leaf's parasitics or without a layout it fails.
+# A leaf whose far flops are at 62.6 ps at TT and 71.9 ps at SS must fail the gate, and its plan must swap
+# the buffer to SLVT, which brings the flops within 59 ps, and fail against 50 ps. The same leaf within the
+# limit passes, and without the leaf's parasitics or without a layout it fails. The swap takes the plan
+# and refuses a plan that resizes the buffer.
 CLOCK_SLEW_CASES := tests/cases/clock_slew
 CLOCK_SLEW_SELFTEST := $(CLOCK_SLEW_BUILD)/selftest
 CLOCK_SLEW_CASE = CLOCK_ODB=$(CLOCK_SLEW_SELFTEST)/clock_leaf.odb CLOCK_SDC=$(CLOCK_SLEW_CASES)/clock_leaf.sdc CLOCK_EXTRA_LIBS=
@@ -62,8 +63,20 @@ clock-slew-selftest:
 	$(call clock_slew_case,no_leaf,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/no_leaf.spef,CHECK FAIL clock_slew: 1 clock nets to register pins have no parasitics)
 	$(call clock_slew_case,no_layout,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/over_limit.spef CLOCK_ODB=$(CLOCK_SLEW_SELFTEST)/missing.odb,CHECK FAIL clock_slew: cannot read)
 	$(call clock_slew_case,over_limit_plan,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/over_limit.spef \
-		CLOCK_TARGET_PS=56 CLOCK_PLAN=$(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt,CHECK PASS clock_slew)
-	grep -qx "u_clkbuf BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R" $(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt \
+		CLOCK_TARGET_PS=59 CLOCK_PLAN=$(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt,CHECK PASS clock_slew)
+	$(call clock_slew_case,over_limit_plan_short,$(CLOCK_SLEW_GATE) CLOCK_SPEF=$(CLOCK_SLEW_CASES)/over_limit.spef \
+		CLOCK_TARGET_PS=50 CLOCK_PLAN=$(CLOCK_SLEW_SELFTEST)/over_limit_plan_short.txt,CHECK FAIL clock_slew: plan leaves u_flop7/CLK at 57\.73 ps)
+	grep -qx "u_clkbuf BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL" $(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt \
 		|| { echo "SELFTEST FAIL clock slew plan of over_limit: $$(cat $(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt)"; failures=$$((failures + 1)); }
+	CLOCK_BASE_ODB=$(CLOCK_SLEW_SELFTEST)/clock_leaf.odb CLOCK_OUT_ODB=$(CLOCK_SLEW_SELFTEST)/swapped.odb \
+		CLOCK_PLAN=$(CLOCK_SLEW_SELFTEST)/over_limit_plan.txt $(OPENROAD_CHECK) flow/closure/clock_swap.tcl \
+		> $(CLOCK_SLEW_SELFTEST)/swap.log 2>&1 && grep -q "^clock_swap: 1 clock drivers swapped" $(CLOCK_SLEW_SELFTEST)/swap.log \
+		&& echo "clock swap on over_limit's plan: $$(grep '^clock_swap: u_clkbuf' $(CLOCK_SLEW_SELFTEST)/swap.log)" \
+		|| { echo "SELFTEST FAIL clock swap on over_limit's plan: $$(tail -1 $(CLOCK_SLEW_SELFTEST)/swap.log)"; failures=$$((failures + 1)); }
+	if CLOCK_BASE_ODB=$(CLOCK_SLEW_SELFTEST)/clock_leaf.odb CLOCK_OUT_ODB=$(CLOCK_SLEW_SELFTEST)/resized.odb \
+		CLOCK_PLAN=$(CLOCK_SLEW_CASES)/plan_resize.txt $(OPENROAD_CHECK) flow/closure/clock_swap.tcl \
+		> $(CLOCK_SLEW_SELFTEST)/swap_resize.log 2>&1 || ! grep -q "BUFx8_ASAP7_75t_R is not drawn as BUFx4_ASAP7_75t_R" $(CLOCK_SLEW_SELFTEST)/swap_resize.log; then \
+		echo "SELFTEST FAIL clock swap took a resize: $$(tail -1 $(CLOCK_SLEW_SELFTEST)/swap_resize.log)"; failures=$$((failures + 1)); \
+	else echo "clock swap refuses a resize: $$(grep -o 'clock_swap: .*not drawn as [^ ]*' $(CLOCK_SLEW_SELFTEST)/swap_resize.log)"; fi
 	if [ $$failures -ne 0 ]; then echo "clock-slew-selftest: $$failures cases did not behave"; exit 1; fi
-	echo "clock-slew-selftest: the gate failed the leaf over the limit and each bad input, and the plan repaired it"
+	echo "clock-slew-selftest: the gate failed the leaf over the limit and each bad input, and the plan mended it"

@@ -1,7 +1,7 @@
 # Clock slew at the registers' clock pins of a routed level at one corner, against a limit
 # CLOCK_ODB, CLOCK_SDC, CLOCK_SPEF, CLOCK_CORNER (TT, SS or FF), CLOCK_LIMIT_PS, CLOCK_EXTRA_LIBS (macro
 # views at that corner); with CLOCK_TARGET_PS and CLOCK_PLAN, the drivers of nets with a pin over the
-# target are sized up until it is met, and the resized drivers are written to CLOCK_PLAN.
+# target take a faster threshold voltage until it is met, and the swapped drivers are written to CLOCK_PLAN.
 
 foreach name {CLOCK_ODB CLOCK_SDC CLOCK_SPEF CLOCK_CORNER CLOCK_LIMIT_PS CLOCK_EXTRA_LIBS} {
     if {![info exists ::env($name)]} {
@@ -79,14 +79,14 @@ proc worst_pins {pins} {
     return [lsort -real -decreasing -index 0 $rows]
 }
 
-# Plan: drivers sized up, one step at a time
-# Only buffers are sized. A net whose driver is a gate or is at its family's largest size stays over the
-# target, and the plan fails on it.
+# Plan: drivers swapped to a faster threshold voltage, one step at a time
+# The kit draws each cell alike in every threshold voltage, so a swap changes no wire and the layout's
+# parasitics stay as read. A net whose driver is already SLVT stays over the target, and the plan fails.
 if {[info exists ::env(CLOCK_TARGET_PS)] && [info exists ::env(CLOCK_PLAN)]} {
     set target $::env(CLOCK_TARGET_PS)
-    set ladder {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+    set ladder {R L SL}
     set plan [dict create]
-    for {set round 1} {$round <= [llength $ladder]} {incr round} {
+    for {set round 1} {$round < [llength $ladder]} {incr round} {
         set over [dict create]
         foreach row [worst_pins $pins] {
             lassign $row slew pin
@@ -97,31 +97,27 @@ if {[info exists ::env(CLOCK_TARGET_PS)] && [info exists ::env(CLOCK_PLAN)]} {
             if {![dict exists $over $name]} { dict set over $name [list $slew [get_full_name $pin] [$driver instance]] }
         }
         if {[dict size $over] == 0} break
-        set resized 0
+        set swapped 0
         dict for {name worst} $over {
             set inst [lindex $worst 2]
             set master [get_property $inst ref_name]
-            if {![regexp {^(BUFx[0-9]+f?)(_.*)$} $master -> size suffix]} {
-                puts "clock_slew: [lindex $worst 1] at [format %.2f [lindex $worst 0]] ps, driver $name ($master) is not a buffer"
+            set faster ""
+            if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+                set next [lindex $ladder [expr {[lsearch -exact $ladder $vt] + 1}]]
+                if {$next ne "" && [get_lib_cells -quiet $base$next] ne ""} { set faster $base$next }
+            }
+            if {$faster eq ""} {
+                puts "clock_slew: [lindex $worst 1] at [format %.2f [lindex $worst 0]] ps, driver $name ($master) has no faster threshold voltage"
                 continue
             }
-            set step [lsearch -exact $ladder $size]
-            set bigger ""
-            foreach next [lrange $ladder [expr {$step + 1}] end] {
-                if {[get_lib_cells -quiet $next$suffix] ne ""} { set bigger $next$suffix; break }
-            }
-            if {$step < 0 || $bigger eq ""} {
-                puts "clock_slew: [lindex $worst 1] at [format %.2f [lindex $worst 0]] ps, driver $name ($master) has no larger size"
-                continue
-            }
-            replace_cell $inst [get_lib_cells $bigger]
+            replace_cell $inst [get_lib_cells $faster]
             set db_name [[sta::sta_to_db_inst $inst] getName]
-            if {![dict exists $plan $db_name]} { dict set plan $db_name [list $master $bigger] }
-            dict set plan $db_name [list [lindex [dict get $plan $db_name] 0] $bigger]
-            puts "clock_slew: [lindex $worst 1] at [format %.2f [lindex $worst 0]] ps, $name $master -> $bigger"
-            incr resized
+            if {![dict exists $plan $db_name]} { dict set plan $db_name [list $master $faster] }
+            dict set plan $db_name [list [lindex [dict get $plan $db_name] 0] $faster]
+            puts "clock_slew: [lindex $worst 1] at [format %.2f [lindex $worst 0]] ps, $name $master -> $faster"
+            incr swapped
         }
-        if {$resized == 0} break
+        if {$swapped == 0} break
     }
     set stream [open $::env(CLOCK_PLAN) w]
     dict for {name sizes} $plan { puts $stream [list $name {*}$sizes] }
@@ -130,7 +126,7 @@ if {[info exists ::env(CLOCK_TARGET_PS)] && [info exists ::env(CLOCK_PLAN)]} {
     lassign [lindex $rows 0] worst pin
     if {$worst > $target} {
         puts "CHECK FAIL clock_slew: plan leaves [get_full_name $pin] at [format %.2f $worst] ps,\
-            over the target of $target ps at $corner ([dict size $plan] drivers resized)"
+            over the target of $target ps at $corner ([dict size $plan] drivers swapped)"
         exit 1
     }
     puts "clock_slew: plan of [dict size $plan] drivers in $::env(CLOCK_PLAN), worst pin\
