@@ -11,7 +11,8 @@ partition's 53% attempts, R32 from a gate-level test of partition route 7, and R
 tree stage of top route 6, each with an independent review of its RTL change. R35 comes from the
 sign-off run of top route 9, R36 from the tree stage of the fourth release run, with an independent
 review of its RTL change, and R37 from flat timing of top route 9 against the partition's views. R38
-and R39 come from the seventh release run's top and its ECO.
+and R39 come from the seventh release run's top and its ECO, and R40 from the ninth release run's top
+sign-off.
 
 The last column names the run that covers each case. Top bench runs are named by their plusargs
 (``test=ustride`` and so on, listed in the design description), and their results are in the run
@@ -452,4 +453,21 @@ records.
        key and waits for the next top run.
      - the tree stage's log and ``4_cts.odb`` of the seventh release run (17 of 2,080 tree buffers
        SLVT, all on the branch; the stage's estimate reads the copies 66.0 to 67.3 ps early); the ECO's
-       port skew lines; on the flow's extraction after the ECO's full route, every port register within 55.6 ps of the mean at SS (the copies 14.2 to 20.8 ps early); sign-off's clocks check on it had not ended
+       port skew lines; on the flow's extraction after the ECO's full route, every port register within 55.6 ps of the mean at SS (the copies 14.2 to 20.8 ps early); sign-off's port skew on the ninth release run, 53.7 ps at SS
+   * - R40
+     - On the ninth release run's top after its ECO, three registers of ``g_table[3]`` in the coalescer
+       took the clock at 60.567 ps of slew at TT against the 60 ps limit, in both modes. Their leaf
+       (``clkbuf_2_1__f_u_core/u_coalesce/g_table[3].entry_clk``, a BUFx8 LVT buffer with nine flops
+       and a dummy load) reaches them about 55 um from the driver, where the wire's RC, not the driver,
+       sets the slew: 25.0 ps at the driver, 67.1 ps at SS. The ECO's clock rule sizes a driver up only
+       for a register over 75 ps at SS, and measures before its own route, which took the same pin from
+       56.9 to 60.6 ps. No step of the flow read clock slew at TT on the routed layout.
+     - high
+     - A gate (``scripts/checks/clock_slew.tcl``) reads every register clock pin at TT on the final
+       layout and the flow's extraction in both modes and fails at 60 ps; ``make signoff-build`` runs it
+       at both levels. The top's clock stage (``make top-clock``) plans faster threshold voltages for the
+       drivers of nets over 59 ps and swaps them on the ECO's layout without changing a wire: this leaf's
+       driver becomes BUFx8 SLVT, and sign-off reads 58.862 ps at TT on the ninth release run.
+     - ``make clock-slew-selftest`` (a leaf at 62.6 ps at TT and 71.9 ps at SS passes the flow's
+       earlier rule and fails the gate); the clock stage's gate and sign-off's clocks check on the run of
+       record

@@ -380,10 +380,10 @@ top and of flat timing that rests on them.
 Known limits
 ------------
 
-* The top is not signed off. In the run of record its clock slew at the typical corner is 60.567 ps
-  against 60 ps on three of its 12,702 clock pins (``u_core/u_coalesce/g_table[3].bank[0]`` the worst),
-  in both modes; every other check passes but the open die area goal. Its views are delivered from
-  that routed database.
+* Neither level is signed off. Both end SIGNOFF OPEN in the run of record: every check passes but
+  the die area goal, and at the top the levels check, which reads the partition's OPEN verdict. The
+  top's clock slew at the typical corner is 58.862 ps against the 60 ps limit. Its views are delivered
+  from that routed database.
 * The partition's views model mode ``func`` only. In ``shift`` they read setup and hold at the eight
   ``gnt_valid`` pins 23 to 43 ps lower than flat timing does, on the safe side.
 * With the model's own output arcs, the partition's views read output hold better than flat timing by up
@@ -402,7 +402,7 @@ Figures of the run of record
 ----------------------------
 
 These figures come from the ninth release run, the run of record (``runs/release.rst``), whose
-partition reproduces every sign-off figure of partition route 8.
+partition reproduces every sign-off figure of partition route 8, with the top after its clock stage.
 
 .. list-table::
    :header-rows: 1
@@ -414,12 +414,12 @@ partition reproduces every sign-off figure of partition route 8.
      - ``gcu`` 509.112 x 338.310 um, ``lbank`` 114.696 x 116.910 um
      - final layouts
    * - sign-off
-     - ``lbank`` OPEN on its die area goal (setup +56.8 ps at SS, hold +2.8 ps at FF). ``gcu`` fails on
-       clock slew at TT (60.567 ps against 60 ps, three pins); setup +27.6 ps at SS, hold +21.7 ps at SS
-       and +10.2 ps at FF, port skew 53.7 ps at SS.
+     - ``lbank`` OPEN on its die area goal (setup +56.8 ps at SS, hold +2.8 ps at FF). ``gcu`` OPEN on
+       its die area goal and the partition's verdict; setup +23.5 ps at SS, hold +21.8 ps at SS and
+       +10.2 ps at FF, port skew 53.7 ps at SS, clock slew 58.862 ps at TT.
      - sign-off runs of both levels
    * - flat timing against the views
-     - flat worst setup at SS +27.6 ps (views +27.7 ps), hold +19.5 ps (views +21.3 ps); at FF hold
+     - flat worst setup at SS +23.5 ps (views +27.7 ps), hold +19.5 ps (views +21.3 ps); at FF hold
        +2.8 ps (views +10.2 ps, the difference is the partition's own SRAM input hold). In ``func`` all
        19,952 partition pin figures within the 10 ps tolerance at SS and FF; in ``shift`` the eight
        ``gnt_valid`` pins are not (see Known limits).

@@ -332,6 +332,90 @@ FF, so the block tolerates ``clk_ctl`` up to 56.2 ps late and 48.4 ps early agai
 setup allows far more (``clk_ctl`` 314.2 ps early and 443.9 ps late at SS). The ``shift`` figures, with no
 skew modelled, agree (56.2 and 48.4 ps at FF).
 
+Fourth session of the ninth run: the clock stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third session's top sign-off failed only on clock slew at TT: 60.567 ps against 60 ps at three
+registers of ``g_table[3]`` in the coalescer, in both modes. Their leaf,
+``clkbuf_2_1__f_u_core/u_coalesce/g_table[3].entry_clk``, is a BUFx8 LVT buffer at (333.9, 171.7) um
+that drives six slot flops about 30 um away, the three bank flops about 55 um away and a dummy load. Its
+output slew is 25.0 ps and the wire's RC takes it to 60.6 ps at the bank flops, 67.1 ps at SS. The ECO
+sizes a clock driver up only for a register over 75 ps at SS and measures before its own route; on the
+routed top before the ECO the same pin read 56.9 ps at TT. The flow's extraction of the ECO's layout
+(``6_final.spef``) gave the same slews as sign-off's own at TT at the three pins (60.567, 60.534 and
+60.284 ps).
+
+A case went into the project's tests first (``tests/cases/clock_slew``, 94121c8): a BUFx4 buffer
+driving eight flops 40 um away, 62.6 ps at TT and 71.9 ps at SS. Judged by the flow's rule as it stood
+(75 ps at SS) it passed, and ``make clock-slew-selftest`` failed on it. The gate at 60 ps at TT
+(24fa1e5) fails it (5 of 8 flops over), and the selftest passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make top-clock`` at 24fa1e5: plan (BUFx8 L to BUFx16f L, 55.1 ps at TT), ECO script with the
+       resize as its edit, 781 nets rerouted around the buffer
+     - stopped on DRT-1231 at ``u_return/buffer[3130]``'s D pin, 6 min into the router's first
+       iteration; that flop is about 90 um from the buffer and its nets kept their wires
+   * - the same at a resumed session (the nets of 361 more cells around that flop destroyed)
+     - stopped on DRT-1231 at ``u_return/buffer[1762]``'s SE pin; stopped by hand in the second resume.
+       The router read 998,270 guides, the whole top's, so each route reroutes the top (the ECO's took
+       3 h 59 min)
+   * - ``make top-clock`` at 6be862f (16:33 to 16:54): plan of threshold voltage swaps
+     - one driver, BUFx8 L to SL, 58.86 ps at TT on the ECO's extraction (BUFx10 L would give 58.2,
+       BUFx12f L 56.3 ps, each with a route)
+   * - swap, final report, GDS
+     - the swap checked the new cell's size and pin shapes against the old; the flow's final report
+       setup +30.0 ps, hold +7.9 ps, as after the ECO
+   * - the stage's gate (``build/clock-slew``)
+     - 58.86 ps at ``u_core/u_coalesce/g_table[3].bank[0]``, 12,702 register clock pins, both modes
+   * - ``make clock-slew`` on both levels
+     - partition 29.89 ps (2,092 pins), top 58.86 ps, both modes; the partition's figure equals its
+       sign-off's
+   * - the top's sign-off, recorded (``signoff run -j 12 --record``, 16:54 to 18:35)
+     - SIGNOFF OPEN: 27 passed; open: levels (the partition is OPEN), goals (die area)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the ECO (third session)
+     - after the clock stage
+   * - clock slew at TT, both modes
+     - **60.567 ps**, 3 of 12,702 pins over
+     - 58.862 ps, none over
+   * - setup at SS, TT, FF (``func``)
+     - +27.6, +122.5, +175.9 ps
+     - +23.5, +122.5, +176.8 ps
+   * - hold at SS, TT, FF (``func``)
+     - +21.7, +19.2, +10.2 ps
+     - +21.8, +17.0, +10.2 ps
+   * - port skew at SS (``clk``)
+     - 53.7 ps
+     - 53.7 ps
+   * - IR drop, power
+     - 1.48% / 1.70%, 237.0 mW
+     - 1.48% / 1.70%, 237.0 mW
+
+The worst setup at SS is on the same path as before, ``rst`` to ``l2fill_ready``, now 4.1 ps lower.
+The path does not pass the swapped leaf, and the cause has not been traced. Hold at TT moved to
+``axi_wstrb[2]`` into ``u_regs/w_full`` in ``func``.
+
+Flat timing on this layout (``make flat-timing``, sign-off's new parasitics): flat setup and hold at
+SS +23.5 and +19.5 ps in ``func``, +4,758.8 and +19.5 ps in ``shift``; at FF +176.8 and +2.8 ps in
+``func``, +4,839.4 and +2.8 ps in ``shift``. The views agree with flat timing within 10 ps at all 19,952
+pin figures in ``func`` (at most 8.5 ps apart). In ``shift`` 8 (SS) and 16 (FF) of 19,888 figures
+differ by more, at the eight ``gnt_valid`` pins, as before (views 23.3 to 42.8 ps lower), so the target
+fails there. The crossings read as in the third session (``func`` FF hold +26.2 and +18.4 ps).
+
+The own checks on this layout: ``make checks-physical`` passes but the partition's utilization (34.1%),
+with the top's figures unchanged (SLVT 16.1% of area and 20.3% of cells, 18,771 of 92,546); ``make
+scan-sim-gcu`` shifts 44 chains in 2,215 cycles with no failure; ``make xprop-sim-gcu`` on the final
+netlist passes (28,244 clock gate edges). The layout picture was not drawn again: the swap changes no
+shape that it draws.
+
 The ECO's route on a copy of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -493,6 +493,17 @@ files named in the last column.
      - n/a
      - n/a
      - release.rst
+   * - top clock stage
+     - gcu
+     - release run 9's ECO, fourth session: at 24fa1e5 a BUFx8 to BUFx16f resize of the ``g_table[3]`` leaf driver, whose route stopped on DRT-1231 twice at unchanged ``u_return`` flops; at 6be862f the same driver swapped to SLVT with no wire changed, final report, GDS and the clock slew gate; the top's recorded sign-off SIGNOFF OPEN (clock slew 58.862 ps at TT), flat timing (met; shift comparison fails at gnt_valid), own checks
+     - final +30.0 (flow's report); sign-off +23.5 at SS
+     - n/a
+     - final +7.9 (flow's report); sign-off +21.8 at SS, +10.2 at FF
+     - 0
+     - clean (no wire changed)
+     - n/a
+     - n/a
+     - release.rst
    * - partition ECO trials
      - lbank
      - release run 9's partition copied, the ECO's routes of one repair (22 cells): incremental stopped on DRT-1231 in-session, with -min_access_points 3 and in a fresh session; full reroute and a 5 um reach clean

@@ -28,7 +28,7 @@ gcu,exceptions,2
 gcu,hold_slack_ns,0.01023
 gcu,period_ns,1.111
 gcu,power_mw,237.015
-gcu,setup_slack_ns,0.0276
+gcu,setup_slack_ns,0.023534
 gcu,synth_cells,70868
 gcu,timed_endpoints,62866
 gcu,wire_length_um,1.86051e+06

@@ -8,32 +8,33 @@ register file eight lanes a cycle. The top level `gcu` holds the front end, coal
 arbiter and return path on a spine between two rows of four hardened `lbank` partitions, each with
 four `fakeram7_64x256` SRAMs (32 in all).
 
-![Top level after the ECO (ninth release run, the run of record): eight partitions around the spine of top logic, units coloured](runs/gcu_release.png)
+![Top level after the ECO (ninth release run, drawn before the clock stage, which changes no shape that the picture draws): eight partitions around the spine of top logic, units coloured](runs/gcu_release.png)
 
 The partition after routing (partition route 8): SRAM stacks at the sides, the word-select column
 between them, the band of flops and pins along the top edge.
 
 ![Partition lbank after detailed routing (partition route 8)](runs/lbank_route8.png)
 
-**Status: neither level is signed off.** The run of record is the ninth release run
-(`runs/release.rst`): both levels rebuilt from the committed files in a new build folder, the top
-with its ECO stage (variant `eco`), and sign-off recorded at both levels in `runs/signoff.csv`. The
-partition ends SIGNOFF OPEN: 27 checks pass and only its die area goal is open, pending with the
-utilization target, since 53% did not route in three attempts and the outline that routes is 114.70 x
-116.91 um at 34% (`runs/lbank_53.rst`); every figure of its sign-off equals partition route 8's. The
-top's ECO put two delay buffers at each of three clock gate copies of the fill data register (R39) and
-2,145 hold buffers on 2,089 endpoints under its 15 ps hold margin, most of them scan input hops; their
-5 um neighbourhoods cover most of the top, so its route rerouted 82,174 nets (clean, 3 h 59 min on 14
-threads, no DRT-1231 stop). The top's recorded sign-off ends SIGNOFF FAIL on one check, clock slew at TT: 60.567 ps
-against 60 ps on three of 12,702 clock pins (`u_core/u_coalesce/g_table[3].bank[0]` the worst), in both
-modes; 26 checks pass, among them setup (+27.6 ps at SS) and hold (+21.7 ps at SS, +10.2 ps at FF) in
-both modes, port skew (53.7 ps at SS), IR drop, routing, DRC, LVS and the 24 gate-level tests, and the
-levels and die area goals are open. Flat timing meets setup and hold in both modes at SS and
-FF, and the views agree with it within 10 ps at every partition pin in `func`; `make flat-timing`
-still fails on the comparison in `shift`, where the partition's views, written for `func` only, read
-the eight `gnt_valid` pins 23 to 43 ps lower than flat timing (an open item below). The figures below
-are the ninth run's unless a row names another. Every miss is a row of `signoff/pending` or an open
-item below, and Release 1.0 has not been made.
+**Status: neither level is signed off; both end SIGNOFF OPEN.** The run of record is the ninth release
+run (`runs/release.rst`): both levels rebuilt from the committed files in a new build folder, the top
+with its ECO stage and its clock stage (variant `clock`), and sign-off recorded at both levels in
+`runs/signoff.csv`. The partition ends SIGNOFF OPEN: 27 checks pass and only its die area goal is open,
+pending with the utilization target, since 53% did not route in three attempts and the outline that
+routes is 114.70 x 116.91 um at 34% (`runs/lbank_53.rst`); every figure of its sign-off equals
+partition route 8's. The top's ECO put two delay buffers at each of three clock gate copies of the fill
+data register (R39) and 2,145 hold buffers on 2,089 endpoints under its 15 ps hold margin, and rerouted
+82,174 nets (clean, 3 h 59 min on 14 threads). Its clock stage then swapped one clock leaf driver,
+`clkbuf_2_1__f_u_core/u_coalesce/g_table[3].entry_clk`, from BUFx8 LVT to SLVT on the ECO's wires, which
+took the worst clock slew at TT from 60.567 ps (three pins over the 60 ps limit) to 58.862 ps (R40). The
+top's recorded sign-off on that layout ends SIGNOFF OPEN: 27 checks pass, among them clocks (clock slew
+58.862 ps at TT, port skew 53.7 ps at SS), setup (+23.5 ps at SS) and hold (+21.8 ps at SS, +10.2 ps at
+FF) in both modes, IR drop, routing, DRC, LVS and the 24 gate-level tests; open are the levels check,
+since the partition is OPEN, and the die area goal. Flat timing meets setup and hold in both modes at SS
+and FF, and the views agree with it within 10 ps at every partition pin in `func`; `make flat-timing`
+still fails on the comparison in `shift`, where the partition's views, written for `func` only, read the
+eight `gnt_valid` pins 23 to 43 ps lower than flat timing (an open item below). The figures below are
+the ninth run's, after the clock stage, unless a row names another. Every miss is a row of
+`signoff/pending` or an open item below, and Release 1.0 has not been made.
 
 Run names: partition route 5 is the partition flow at 6a46e6a. Partition routes 6 and 7 are the
 partition flow of this closure work, signed off with a copy of `signoff/lbank.toml` pointing at their
@@ -44,8 +45,8 @@ flow at e3b2771 on partition route 5's views. Top route 6 is the top flow at 9b9
 routes 8 and 9 are the flows of fbe38fc and d94365a from top route 7's placement, and top route 9 is signed
 off with a copy of `signoff/gcu.toml` pointing at its folder (the command names it gcu9) (`runs/gcu_trial.rst`). The seventh release run is `make signoff` from a clean checkout over its own build folder,
 the eighth is the same build with the top's ECO stage, and the ninth, the run of record, rebuilds both
-levels from the committed files in a new build folder, with the top's ECO; their sign-off runs are
-recorded in `runs/signoff.csv` (`runs/release.rst`). `runs/runs.rst` is the table
+levels from the committed files in a new build folder, with the top's ECO and, in its fourth session
+(6be862f), the top's clock stage; their sign-off runs are recorded in `runs/signoff.csv` (`runs/release.rst`). `runs/runs.rst` is the table
 of runs and the `.rst` files beside it are their records.
 
 | target | specification | measured | run |
@@ -61,16 +62,16 @@ of runs and the `.rst` files beside it are their records.
 | partition power, full load at TT | (recorded) | 25.97 mW | run of record (ninth release run), partition route 8 rebuilt, signoff |
 | partition die area | at most 11,300 um2 | **13,409 um2** (114.70 x 116.91 um) | run of record, signoff goals (open) |
 | partition utilization | 53% (51 to 55%) | **34.1%**; three attempts at 53% and a probe at 48% overflowed in global routing | run of record (ninth release run), own check; `runs/lbank_53.rst` |
-| top setup and hold, signed off | 0 | setup +27.6 ps at SS (TT +122.5 ps, FF +175.9 ps); hold +21.7 ps at SS (`scan_in[21]` into `u_bank5`), TT +19.2 ps, FF +10.2 ps, both modes; before the ECO hold **-12.2 ps** at SS | run of record (ninth release run), signoff; before the ECO its timing checks alone |
+| top setup and hold, signed off | 0 | setup +23.5 ps at SS (`rst` to `l2fill_ready`; +27.6 ps before the clock stage), TT +122.5 ps, FF +176.8 ps; hold +21.8 ps at SS (`rq_row[13]` into `u_bank5`), TT +17.0 ps, FF +10.2 ps, in both modes; before the ECO hold **-12.2 ps** at SS | run of record (ninth release run), signoff; before the ECO its timing checks alone |
 | top slew and capacitance | Liberty and SDC limits | pass (13 of 13; worst slew 276.3 ps at SS) | run of record (ninth release run), signoff |
-| top clocks | 60 ps clock slew, 55.6 ps port skew | port skew 53.7 ps at SS (43.3 TT, 39.2 FF); **clock slew 60.567 ps** at TT on 3 of 12,702 clock pins (`u_core/u_coalesce/g_table[3].bank[0]`), both modes | run of record (ninth release run), signoff |
+| top clocks | 60 ps clock slew, 55.6 ps port skew | clock slew 58.862 ps at TT (`u_core/u_coalesce/g_table[3].bank[0]`; 60.567 ps on 3 pins before the clock stage), both modes; port skew 53.7 ps at SS (43.3 TT, 39.2 FF) | run of record (ninth release run), signoff; before the clock stage its sign-off after the ECO |
 | top routing, DRC, LVS, RTL comparison, gate-level tests | clean, every test | routing, DRC, LVS and RTL comparison pass, 24 of 24 gate-level tests | run of record (ninth release run), signoff |
 | top die area | at most 156,000 um2 | **172,238 um2** (509.11 x 338.31 um), set by the partition's width | run of record (ninth release run), signoff goals |
 | top IR drop | at most 3% with the partition's (2.5% at the top) | 1.48% (VDD), 1.70% (VSS) (top route 9: 12.25% and 9.90%, R35) | run of record (ninth release run), signoff |
 | top power, full load at TT | (recorded) | 237.0 mW (the eight partitions at 25.97 mW each from their own run) | run of record (ninth release run), signoff |
 | top channels | at most 12 um | 10.15 um between partitions | run of record (ninth release run), own check |
 | cells | size check at 1.5 times the planned 93,000 and 19,000 | top 63,793 logic cells, partition 11,619; 218,826 placed over all levels (92,546 + 8 x 15,785) against the customer's 186,000 | run of record (ninth release run), signoff size and own check |
-| flat timing | flat setup and hold at least 0 in both modes at SS and FF; views within 10 ps of flat at every partition pin | flat setup +27.6 ps at SS, hold +19.5 ps at SS and +2.8 ps at FF, both modes; in func all 19,952 partition pin figures within 10 ps (at most 8.5 ps apart); **in shift 8 (SS) and 16 (FF) of 19,888 apart by more**, the eight `gnt_valid` pins, the views 23 to 43 ps lower | run of record (ninth release run), `make flat-timing` (fails on the shift comparison) |
+| flat timing | flat setup and hold at least 0 in both modes at SS and FF; views within 10 ps of flat at every partition pin | flat setup +23.5 ps at SS in `func` (+4,758.8 ps in `shift`), hold +19.5 ps at SS and +2.8 ps at FF, both modes; in func all 19,952 partition pin figures within 10 ps (at most 8.5 ps apart); **in shift 8 (SS) and 16 (FF) of 19,888 apart by more**, the eight `gnt_valid` pins, the views 23 to 43 ps lower | run of record (ninth release run), `make flat-timing` (fails on the shift comparison) |
 | SLVT share | at most 32% per level | partition 23.8% of area, 27.8% of cells; top 16.1% and 20.3% | run of record (ninth release run), own check |
 | clock-gated flops | at least 90% | partition 100.0%; top 99.8% | run of record (ninth release run), own check |
 | idle power against full load | at most 15% | partition 3.9% (0.188 of 4.766 mW, `+test=idle +seed=4`); top 3.2% (1.388 of 43.395 mW, `+test=ustride +seed=1`), with every bench source holding its fields while valid is low | run of record (ninth release run), own check |
@@ -133,7 +134,7 @@ checks.
 runs what CI runs: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 partition through placement with the flow's gates and the floorplan and scan check, `signoff run
 --early` on the placed partition and on the synthesized top, and the bad-input cases of the report
-checks, the hand-off collection and flat timing. `.ci/run` installs what is missing and calls it
+checks, the hand-off collection, flat timing and the clock slew gate. `.ci/run` installs what is missing and calls it
 (14 min 58 s in a clean clone with an empty HOME on this machine at c3189e9, 14 min 15 s at 8a70d25
 and d393f3b beside the top's flow).
 
@@ -165,13 +166,26 @@ and d393f3b beside the top's flow).
   stop. After a DRT-1231 stop the stage routes every wire of the repaired database again. It runs on 14 threads, then writes
   the final report and GDS; with nothing to repair the routing is kept. `make lbank-eco` is the same
   round on the partition with the old reach, and is not part of the build.
+- `make top-clock`: the top's final stage (variant `clock`, now `GCU_FINAL_VARIANT`, set in
+  `flow/closure/clock.mk`, whose setting replaces the default `eco` that `flow/gcu/eco.mk` and the
+  comment in `flow/gcu/gcu.mk` still name, since a change to those files keys the ECO and the top
+  again). It reads the ECO's final layout and extraction at TT, plans a faster threshold voltage for the
+  driver of each clock net with a register over 59 ps, applies it only where the new cell is drawn as
+  the old one, so that no wire changes, and writes the final report and GDS. Its key is the ECO's and its
+  own files'. It ends with the clock slew gate on its layout.
+- `make clock-slew`: the clock slew gate (`scripts/checks/clock_slew.tcl`) on both levels' final
+  layouts, with the flow's extraction at TT in both modes; it fails where a register clock pin is over
+  the specification's 60 ps. `make signoff-build` ends with it, so it fails the flow before sign-off.
 - `make signoff`: both levels from a clean checkout to GDS, `signoff run` at both levels, flat timing
   with its comparison against the views, the own checks (`checks-physical`, `checks-reports`) and the
   gate-level simulations (`scan-sim`, `xprop-sim`); it fails at the end if any step failed.
 - `make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels
   in `build/handoff/`, with a manifest of what each file is and which run made it.
 - `make checks-selftest`, `make checks-reports-selftest`, `make sim-selftest`, `make flat-selftest`,
-  `make handoff-selftest`: each own check on its bad inputs in `tests/cases/`, where it must fail.
+  `make handoff-selftest`, `make clock-slew-selftest`: each own check on its bad inputs in
+  `tests/cases/`, where it must fail. The clock slew cases hold a leaf at 62.6 ps at TT and 71.9 ps at
+  SS, which the ECO's earlier rule (75 ps at SS) passed and the gate fails; its plan swaps the leaf's
+  buffer to SLVT (57.7 ps).
 
 ## Open items
 
@@ -182,11 +196,17 @@ and d393f3b beside the top's flow).
   a split fill pin order) and a probe at 48%; every vertical wire between the SRAM pins and the band
   passes the column between the stacks. The top's die area follows from the partition's width.
 - Partition hold at FF is +2.8 ps, with the flow's 10 ps hold margin. Flat timing reads it the same.
-- Top clock slew at TT is 60.567 ps against 60 ps on three of the 12,702 clock pins, the worst
-  `u_core/u_coalesce/g_table[3].bank[0]`, in both modes; it fails the top's sign-off. The ECO's clock
-  slew repair takes nets with a sink over 75 ps at SS as the stand-in for sign-off's 60 ps at TT, and
-  these pins lie under it. A repair of that net on the routed database, and sign-off again, is the next
-  step; it was not run, since it could not end in the work's time.
+- Top clock slew at TT is 58.862 ps against 60 ps after the clock stage's swap, 1.1 ps of margin on
+  the leaf of `g_table[3]`, whose far flops sit about 55 um from their driver. The ECO's own clock rule
+  (75 ps at SS, `flow/gcu/eco.mk`) is still in the ECO and is no stand-in for the limit; the gate after
+  the route is what holds it. `flow/gcu/eco.mk` still names `eco` as the default database of record
+  and `flow/gcu/gcu.mk` says the variant is set there; `flow/closure/clock.mk` sets `clock`, and the
+  comments wait for the next change to those files, since any change to them keys the ECO or every top
+  stage again. `flow/closure/clock_resize.tcl` is the resize that `make top-clock` tried at 24fa1e5,
+  whose route stopped on DRT-1231 twice; it is not part of the build.
+- The clock stage's swap left setup at SS 4.1 ps lower on the same output path (`rst` to
+  `l2fill_ready`, +27.6 to +23.5 ps), and flat timing reads the same; the path does not pass the
+  swapped leaf, and why it moved has not been traced.
 - Hold at the top is met only through the ECO. The routed top read -12.2 ps at SS before it on the
   ninth run (two scan inputs wired to `u_bank5`'s scan inputs) and +21.7 ps after it. The flow's own
   global route still reads these paths about 20 ps better than extraction, so hold repair before
@@ -250,7 +270,7 @@ Release 1.0 has not been made. The last release runs were the seventh's (`signof
 both levels at ca89f5b, both SIGNOFF FAIL, `runs/release.rst`); none has run on the eighth or ninth. A
 level that is not signed off is released only when every miss left is a fault of the sign-off command
 or a target missed in three recorded attempts. The die area goals and the partition's utilization are
-such targets. The top's clock slew at TT, its stage margins and the shift comparison of flat timing
-are not. The next work is a repair of the one clock net over the slew limit on the routed top, with
-sign-off again at the top, then the flat timing comparison in shift, the stage margins and the release
-runs.
+such targets. The top's stage margins and the shift comparison of flat timing, both own checks that
+still fail, are not. Each level's sign-off now leaves open only its die area goal and, at the top, the
+levels check on the partition's OPEN verdict. The next work is the flat timing comparison in shift, the
+top's stage margins and the release runs.
