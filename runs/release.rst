@@ -413,8 +413,12 @@ fails there. The crossings read as in the third session (``func`` FF hold +26.2 
 The own checks on this layout: ``make checks-physical`` passes but the partition's utilization (34.1%),
 with the top's figures unchanged (SLVT 16.1% of area and 20.3% of cells, 18,771 of 92,546); ``make
 scan-sim-gcu`` shifts 44 chains in 2,215 cycles with no failure; ``make xprop-sim-gcu`` on the final
-netlist passes (28,244 clock gate edges). The layout picture was not drawn again: the swap changes no
-shape that it draws.
+netlist passes (28,244 clock gate edges); ``make checks-reports`` passes idle power (partition 3.9%,
+top 3.2%) and the summed IR drop (2.043% on VSS at ``u_bank1``) and fails the top's stage margins at
+synthesis, placement, tree and global route, as before; ``make handoff`` wrote its 30 files
+(``release_manifest.rst``). The layout picture was not drawn again: the swap changes no shape that it
+draws. A CI dry run of 6be862f (``.ci/run`` in a clean clone with an empty HOME) passed in 15 min 39 s,
+beside the own checks and the hand-off.
 
 The ECO's route on a copy of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

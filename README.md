@@ -135,8 +135,8 @@ runs what CI runs: `signoff run --only lock,design,bench,coverage,mutants` on bo
 partition through placement with the flow's gates and the floorplan and scan check, `signoff run
 --early` on the placed partition and on the synthesized top, and the bad-input cases of the report
 checks, the hand-off collection, flat timing and the clock slew gate. `.ci/run` installs what is missing and calls it
-(14 min 58 s in a clean clone with an empty HOME on this machine at c3189e9, 14 min 15 s at 8a70d25
-and d393f3b beside the top's flow).
+(14 min 58 s in a clean clone with an empty HOME on this machine at c3189e9, 15 min 39 s at 6be862f
+beside the own checks and the hand-off).
 
 ## Build and sign-off
 
